@@ -334,7 +334,9 @@ derivation of collocated motion vectors:
    the collocated list's ``lt``, there is no candidate.
 4. Otherwise ``td`` is the collocated list's ``dist`` and ``tb`` is the
    target's ``TB_L0`` or ``TB_L1``. When the target is long-term, or
-   ``td = tb``, or ``td = 0``, the decoded vector is taken unscaled.
+   ``td = tb``, or ``td = 0``, the decoded vector is taken unscaled and each
+   component is clipped to Clip3(-131072, 131071, v). The clip matters only
+   for a stored component that decodes to 131072.
 5. Otherwise ``tx = (16384 + (|td| >> 1)) / td`` (division rounded toward
    zero), ``f = Clip3(-4096, 4095, (tb * tx + 32) >> 6)``, and each component
    is ``Clip3(-131072, 131071, Sign(f * v) * ((|f * v| + 127) >> 8))``, where
@@ -552,7 +554,10 @@ cycle from the other macro. When they share a macro, C is read in the
 following cycle only if the first entry gives no candidate for some list; the
 router keeps that cycle free. The result for each list comes from the first
 entry when it gives a candidate, else from C when ``lk_b_valid`` is set.
-When ``lk_a_center`` is set, ``rs_lX_center`` is set for both lists.
+``rs_lX_center`` is set when ``lk_a_center`` is set, or when the first entry
+gives no candidate for that list and ``lk_b_valid`` is set, whether or not C
+gives one. The ``pic_`` inputs are registered, so they must be stable from one
+cycle before a lookup reaches the pins.
 
 A bank may take a lookup in every cycle (``BANK_ISSUE_GAP`` is 1 with two
 scalers and 2 with one). It holds up to ``REFILL_CREDITS`` refill entries,
