@@ -1,0 +1,84 @@
+{
+  "top": "tmvp_bank",
+  "files": [
+    "rtl/tmvp_pkg.sv",
+    "rtl/tmvp_sram_256x64.sv",
+    "rtl/tmvp_sram_128x64.sv",
+    "rtl/tmvp_bank_candidate.sv",
+    "rtl/tmvp_bank_select.sv",
+    "rtl/tmvp_bank_scaler.sv",
+    "rtl/tmvp_bank_refill.sv",
+    "rtl/tmvp_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tmvp_tb",
+    "files": [
+      "rtl/tmvp_async_fifo.sv",
+      "rtl/tmvp_axi_master.sv",
+      "rtl/tmvp_cfg_cross.sv",
+      "rtl/tmvp_clock_gate.sv",
+      "rtl/tmvp_ctrl.sv",
+      "rtl/tmvp_engine.sv",
+      "rtl/tmvp_engine_address.sv",
+      "rtl/tmvp_engine_refill.sv",
+      "rtl/tmvp_engine_writeback.sv",
+      "rtl/tmvp_fifo_reset_sync.sv",
+      "rtl/tmvp_mv_round.sv",
+      "rtl/tmvp_packer.sv",
+      "rtl/tmvp_regfile.sv",
+      "rtl/tmvp_reset_sync.sv",
+      "rtl/tmvp_root_gate.sv",
+      "rtl/tmvp_router.sv",
+      "rtl/tmvp_router_issue.sv",
+      "rtl/tmvp_router_lane.sv",
+      "rtl/tmvp_router_return.sv",
+      "rtl/tmvp_rsp_buffer.sv",
+      "rtl/tmvp_sync2.sv",
+      "rtl/tmvp_top_link.sv",
+      "rtl/tmvp_window.sv",
+      "rtl/tmvp.sv",
+      "tb/tmvp_ref_pkg.sv",
+      "tb/tmvp_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tmvp_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/tmvp_bank.tcl",
+    "sdc": [
+      "constraints/tmvp_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,90 @@
+# Sign-off configuration of the top level, tmvp
+
+include = "signoff/tmvp.limits.toml"
+design  = "designs/tmvp.json"
+
+[files]
+synth = "build/tmvp/synth/netlist.v"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tmvp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tmvp_shift.sdc"]
+
+# Corners, from the approved cell list
+
+[[corner]]
+name = "SS"
+lib  = ["build/cells/asap7sc7p5t_*_SS_nldm_*.lib"]
+
+[[corner]]
+name = "TT"
+lib  = ["build/cells/asap7sc7p5t_*_TT_nldm_*.lib"]
+
+[[corner]]
+name = "FF"
+lib  = ["build/cells/asap7sc7p5t_*_FF_nldm_*.lib"]
+
+# Memories, and the four bank partitions as one hardened block
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "tmvp_bank"
+lef  = "build/tmvp_bank/abstract/tmvp_bank.lef"
+lib  = { SS = "build/tmvp_bank/abstract/tmvp_bank_SS.lib", TT = "build/tmvp_bank/abstract/tmvp_bank_TT.lib", FF = "build/tmvp_bank/abstract/tmvp_bank_FF.lib" }
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched by location after placement, and the clock gates take scan_en there"
+
+# Crossings (interface specification, section 2.3)
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fab_n", "rst_cfg_n"]
+reason = "each reset asserts and releases through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_engine.*.write_gray", "u_engine.*.read_gray",
+          "u_engine.u_core_handshake.phase", "u_engine.u_fab_handshake.phase"]
+reason = "Gray pointers of the FIFOs between clk_core and clk_fab, and the Gray-coded phases of their reset handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_engine.*.storage"]
+reason = "FIFO words, read only at a pointer that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cross.start_toggle", "u_cfg_cross.status_echo", "u_cfg_cross.status_toggle",
+          "u_cfg_cross.u_cfg_link.request", "u_cfg_cross.u_cfg_link.acknowledge",
+          "u_cfg_cross.u_core_link.request", "u_cfg_cross.u_core_link.acknowledge"]
+reason = "picture start and status toggles, and the reset handshake between clk_cfg and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cross.snapshot_*"]
+reason = "status snapshot held by clk_core until clk_cfg echoes its toggle, and loaded only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.pic_width", "u_regfile.pic_height", "u_regfile.pic_params",
+          "u_regfile.col_base", "u_regfile.cur_base"]
+reason = "picture registers, held while BUSY and copied into clk_core only on the synchronized start toggle"
