@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : power grid
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+
+# ---- Supply nets ------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- Standard-cell grid -----------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
+add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch $pdn_rail_pitch -offset 0 -followpins
+foreach strap $pdn_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+foreach connect $pdn_connects {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# ---- Macro grids ------------------------------------------------------------
+
+# The SRAMs bring M4 straps, reached from the M5 straps that cross them. The
+# grid's halo stays inside the rows' own keep-out.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+
+foreach block_grid $pdn_block_grids {
+  lassign $block_grid cells lower upper cut_pitch
+  define_pdn_grid -name block -voltage_domains CORE -macro -cells $cells -halo 0
+  add_pdn_connect -grid block -layers [list $lower $upper] -cut_pitch $cut_pitch
+}
+
+pdngen
+
+# ---- Check ------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $report_dir/pdn_$net.rpt
+}
+
+save_stage

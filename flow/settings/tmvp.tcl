@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# tmvp.tcl : flow settings of the top level
+# ----------------------------------------------------------------------------
+
+# ---- Libraries --------------------------------------------------------------
+
+set flow_corner     SS
+set sram_masters    {fakeram_256x64}
+
+# DFFHQx4 has no scan twin
+set dont_use_cells  {DFFHQx4_ASAP7_75t_*}
+
+# ---- Floorplan --------------------------------------------------------------
+
+set floorplan_style      top
+set partition_master     tmvp_bank
+set utilization_target   0.52
+
+# Timing-driven placement grew the first netlist by 18% (router and engine
+# paths that synthesis left short), and the tree and hold buffers add more.
+set area_allowance       1.20
+set core_margin          2.16
+set macro_halo           2.16
+set tap_distance         25
+
+# The floorplan check holds placement within five points of the target
+set utilization_bounds   {0.47 0.57}
+
+# Partitions by name order, mirrored so that every lookup edge faces the
+# middle channel and every SRAM column the west or east die edge.
+set partition_slots {
+  {NW  R0}
+  {NE  MY}
+  {SW  MX}
+  {SE  R180}
+}
+
+# The columns nearly abut. A gap of 1.08 um puts the pins of mirrored copies
+# on the same tracks as those of the others, and leaves no row between them.
+set vertical_channel     1.08
+set partition_halo       0.54
+set row_halo             0.54
+set channel_limit        12.0
+
+# Share of the horizontal tracks that channels and strips give to signals:
+# M2 loses most to cell pins and rails, M6 some to straps.
+set horizontal_tracks {
+  {M2  0.036  0.25}
+  {M4  0.048  0.70}
+  {M6  0.064  0.60}
+}
+
+# Logic of each strip by instance prefix, sized at the utilization target
+set strip_logic {
+  {west   {u_router*}}
+  {north  {u_packer*}}
+  {east   {u_engine* u_axi*}}
+  {south  {u_regfile* u_cfg* u_ctrl* u_reset*}}
+}
+set strip_minimum        5.4
+
+# The router's own logic spills into the north and south strips, so they are
+# sized to fill only part of their tracks at the busiest cut.
+set strip_track_use      0.70
+
+# The engine's two SRAMs stand on the east edge across the middle channel,
+# pins facing west, so that refill and drain reach both rows of banks.
+set sram_pin_strip       2.16
+
+# ---- Pins -------------------------------------------------------------------
+
+# On the south edge the floorplan puts the core clock and reset at the
+# vertical channel, scan to the west of it and the register port to the east.
+set pin_sides {
+  {left    {lk_*}}
+  {top     {wb_*}}
+  {right   {axi_* clk_fab rst_fab_n}}
+  {bottom  {cfg_* scan_* clk_core rst_core_n clk_cfg rst_cfg_n}}
+}
+set pin_hor_layers       {M4 M6}
+set pin_ver_layers       {M5 M7}
+
+# ---- Power grid -------------------------------------------------------------
+
+# M8 and M9 carry power alone, and M9 straps are the supply pins of the top.
+set pdn_pin_layers       {M9}
+set pdn_rail_width       0.018
+set pdn_rail_pitch       0.54
+
+# Straps: layer, width, spacing, pitch, offset
+set pdn_straps {
+  {M5  0.12   0.072  5.4   0.300}
+  {M6  0.288  0.096  5.4   0.513}
+  {M7  0.544  0.544  10.8  1.000}
+  {M8  1.6    1.6    21.6  2.000}
+  {M9  1.6    1.6    21.6  2.000}
+}
+
+# Connections: lower, upper, cut pitch. V6 cuts need 45 nm of space and V8
+# cuts 57 nm, more than pdngen leaves by default.
+set pdn_connects {
+  {M1  M2  ""}
+  {M2  M5  ""}
+  {M5  M6  ""}
+  {M6  M7  {0.078 0.078}}
+  {M7  M8  ""}
+  {M8  M9  {0.114 0.114}}
+}
+
+# The partitions' M6 supply straps are joined from the M7 straps above them
+set pdn_block_grids {
+  {tmvp_bank  M6  M7  {0.078 0.078}}
+}
+
+# ---- Scan -------------------------------------------------------------------
+
+# Chains 0 to 3 run inside the partitions. The core logic takes two chains,
+# the fabric and configuration domains one each.
+set scan_flop_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude         {*stage1* *stage2*}
+set scan_enable_port     scan_en
+set scan_chains {
+  {core_a  clk_core  scan_in[4]  scan_out[4]}
+  {core_b  clk_core  scan_in[5]  scan_out[5]}
+  {fabric  clk_fab   scan_in[6]  scan_out[6]}
+  {config  clk_cfg   scan_in[7]  scan_out[7]}
+}
+set scan_buffer          BUFx4_ASAP7_75t_R
+set scan_fanout          24
+set scan_band            8.64
+
+# ---- Placement --------------------------------------------------------------
+
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set place_density        0.60
+set setup_margin         0
+
