@@ -21,6 +21,12 @@ include tools/pnr.mk
 # Protocol models
 include model/murphi/model.mk
 
+# Own sign-off scripts
+include tools/checks.mk
+
+# Continuous integration
+include ci.mk
+
 FORCE:
 .PHONY: FORCE
 
@@ -37,19 +43,19 @@ define write_sum
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-SLOW_LIBRARIES := $(CELLS_DIR)/*_SS_*.lib
+STAGE_LIBRARIES := $(CELLS_DIR)/*_SS_*.lib $(CELLS_DIR)/*_FF_*.lib
 
 # ============================================================================
 # Levels
 # ============================================================================
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch place
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 CORNERS := SS TT FF
 
 BLOCK_VIEWS := build/tmvp_bank/abstract
 
-FLOW_INPUTS_tmvp_bank := flow/load.tcl flow/settings/tmvp_bank.tcl constraints/tmvp_bank_func.sdc
-FLOW_INPUTS_tmvp      := flow/load.tcl flow/settings/tmvp.tcl constraints/tmvp_func.sdc \
+FLOW_INPUTS_tmvp_bank := flow/load.tcl flow/reports.tcl flow/settings/tmvp_bank.tcl constraints/tmvp_bank_func.sdc
+FLOW_INPUTS_tmvp      := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl constraints/tmvp_func.sdc \
                          $(BLOCK_VIEWS)/tmvp_bank.lef $(BLOCK_VIEWS)/tmvp_bank_SS.lib
 
 BLOCK_ENV_tmvp_bank :=
@@ -67,7 +73,7 @@ endef
 # stage_rules LEVEL STAGE DESIGN_IN
 define stage_rules
 build/$(1)/$(2).sum: $(3) flow/$(2).tcl $$(FLOW_INPUTS_$(1)) FORCE
-	$$(call write_sum,$$@,$(3) flow/$(2).tcl $$(FLOW_INPUTS_$(1)) $$(SLOW_LIBRARIES))
+	$$(call write_sum,$$@,$(3) flow/$(2).tcl $$(FLOW_INPUTS_$(1)) $$(STAGE_LIBRARIES))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	$$(call run_stage,$(1),$(2),$(3))
@@ -84,6 +90,9 @@ PREVIOUS_scan_swap    := pdn
 PREVIOUS_global_place := scan_swap
 PREVIOUS_scan_stitch  := global_place
 PREVIOUS_place        := scan_stitch
+PREVIOUS_cts          := place
+PREVIOUS_route        := cts
+PREVIOUS_final        := route
 
 $(foreach level,tmvp_bank tmvp, \
   $(eval $(call stage_rules,$(level),floorplan,build/$(level)/synth/netlist.v)) \

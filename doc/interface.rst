@@ -46,9 +46,13 @@ Port          Frequency   Shift mode   Logic
 
 Each reset is active low. Both its edges are passed through a two-flop
 synchronizer of its own clock before any logic uses it, so every register
-sees a synchronous reset. The clock of a reset must run while the reset is
-low. The minimum lengths below include the synchronizers and the reset
-handshake of every crossing that the domain shares (section 2.3).
+sees a synchronous reset. A change at the port reaches the logic at the third
+or fourth rising edge of its clock. The clock of a reset must run while the
+reset is low, and at power-up the three resets must be low together for at
+least their minimum lengths, because each crossing's handshake starts from
+the reset of both its sides. The minimum lengths below include the
+synchronizers and the reset handshake of every crossing that the domain
+shares (section 2.3).
 
 ==============  ==============  ================================
 Port            Clock           Minimum low time
@@ -62,9 +66,11 @@ A core reset alone clears every lookup in flight, the response buffers,
 the window, the write-back staging state and the memory engine. The fabric
 side finishes any AXI burst that it has started, from its own beat count:
 write beats carry no strobes, and read data and write responses are
-absorbed. The register file keeps its values. The core's copy of the picture
-registers is cleared, and lookups and write-back stay stalled until the next
-picture start (section 7.3).
+absorbed. The register file keeps its values, and ``STATUS.READY`` reads 0
+until the next picture start. The core's copy of the picture registers is
+cleared, and lookups and write-back stay stalled until the next picture start
+(section 7.3). A picture start that was pending is abandoned and ``BUSY``
+clears.
 
 A fabric reset alone abandons every refill and drain in flight. Slots that
 were fetching become invalid and are fetched again once the fabric side is
@@ -74,12 +80,15 @@ columns that are already valid.
 
 A configuration reset alone returns the register file to its reset values.
 The core keeps its copy of the picture registers, and the running picture
-continues unchanged.
+continues unchanged. A picture start that was pending is abandoned without
+loading the core's copy, and a running picture resumes.
 
 No port accepts a transfer while the logic behind it is in reset or while a
 crossing that it needs has not finished its reset handshake. Ready,
-acknowledge and valid outputs are low from the first cycle of a reset until
-the first cycle in which a transfer can be taken.
+acknowledge and valid outputs are low from the edge at which a reset reaches
+the logic until the first cycle in which a transfer can be taken. The
+register port needs the configuration crossing for every access, so it
+acknowledges nothing during a core reset either.
 
 2.3 Crossings
 -------------
@@ -103,6 +112,19 @@ then are both cleared. Neither side uses the crossing again until both report
 that they are out of reset. A configuration reset alone therefore never loads
 the core's picture registers, and a core reset alone never lets the fabric
 side pop entries that were not written.
+
+The configuration crossing carries its reset state on a request and an
+acknowledge line in each direction. A side in reset raises its request. The
+other side stops using the crossing at once, clears its end and echoes the
+request as its acknowledge. The requesting side then clears its own end,
+including the picture registers after a configuration reset, and lowers the
+request when its reset has ended. The crossing is used again when all four
+lines are low. From the port edge to the cleared crossing takes at most
+8 ``clk_cfg`` and 4 ``clk_core`` cycles (44 ns) for a configuration reset,
+and 8 ``clk_core`` and 4 ``clk_cfg`` cycles (28 ns) for a core reset. After
+the handshake the
+register port also waits for the first status from the core, so that a read
+never returns status from before a reset.
 
 3 Top-level ports
 =================
@@ -360,10 +382,12 @@ its slot is answered with no candidate for either list and is counted in
 ``MISS_COUNT``. A position outside the picture is never fetched.
 
 The first lookup of another CTU row, and the first after a picture start,
-waits until all accepted lookups have left the banks. The unit then
-invalidates every slot, sets ``h`` to that lookup's column and starts its
-fetches, so a row may begin at any column. While such a lookup waits, no lane
-accepts further lookups of the old row into the banks.
+waits until all accepted lookups have left the banks and any fetch in flight
+has ended. The unit then invalidates every slot, sets ``h`` to that lookup's
+column and starts its fetches, so a row may begin at any column. Lookups of
+the old row that were already waiting are served first. Lookups that arrive
+after the first lookup of the other row are held at their lane, where they
+keep no slot and do not raise ``h``.
 
 5.4 Ordering, latency and throughput
 ------------------------------------
@@ -426,21 +450,22 @@ write-back uses ``CUR_BASE``.
 ----------------
 
 The registers are in the ``clk_cfg`` domain. Reads of an unmapped address
-return zero and writes to it are ignored. The table below lists them.
+return zero and writes to it are ignored. An address whose bits 1:0 are not
+zero is unmapped. The table below lists the registers.
 
-=======  ================  ======  ========  ==================================================
-Offset   Name              Access  Reset     Description
-=======  ================  ======  ========  ==================================================
-0x00     ``CTRL``          W       0         bit 0 ``START``: picture start; reads as zero
-0x04     ``STATUS``        R       0         bit 0 ``BUSY`` (picture start pending), bit 1 ``LOST_WB``, bit 2 ``AXI_ERR``, bit 3 ``READY`` (a picture is running)
-0x08     ``PIC_SIZE``      RW      0         bits 13:0 ``PIC_WIDTH``, bits 29:16 ``PIC_HEIGHT``, in luma samples
-0x0C     ``COL_BASE``      RW      0         collocated field base, bits 10:0 ignored
-0x10     ``CUR_BASE``      RW      0         current field base, bits 10:0 ignored
-0x14     ``PIC_PARAMS``    RW      0         bits 7:0 ``TB_L0``, 15:8 ``TB_L1`` (signed), 16 ``LT_L0``, 17 ``LT_L1``, 18 ``NO_BACKWARD_PRED``, 19 ``COLLOCATED_FROM_L0``
-0x18     ``MISS_COUNT``    R       0         lookups answered for a column older than the window, saturating at 2^32-1
-0x1C     ``CLEAR``         W       0         bit 0 clears ``LOST_WB``, bit 1 clears ``AXI_ERR``, bit 2 clears ``MISS_COUNT``
+=======  ================  ======  ==========  ==================================================
+Offset   Name              Access  Reset       Description
+=======  ================  ======  ==========  ==================================================
+0x00     ``CTRL``          W       0           bit 0 ``START``: picture start; reads as zero
+0x04     ``STATUS``        R       0           bit 0 ``BUSY`` (picture start pending), bit 1 ``LOST_WB``, bit 2 ``AXI_ERR``, bit 3 ``READY`` (a picture is running)
+0x08     ``PIC_SIZE``      RW      0           bits 13:0 ``PIC_WIDTH``, bits 29:16 ``PIC_HEIGHT``, in luma samples
+0x0C     ``COL_BASE``      RW      0           collocated field base, bits 10:0 ignored
+0x10     ``CUR_BASE``      RW      0           current field base, bits 10:0 ignored
+0x14     ``PIC_PARAMS``    RW      0           bits 7:0 ``TB_L0``, 15:8 ``TB_L1`` (signed), 16 ``LT_L0``, 17 ``LT_L1``, 18 ``NO_BACKWARD_PRED``, 19 ``COLLOCATED_FROM_L0``
+0x18     ``MISS_COUNT``    R       0           lookups answered for a column older than the window, saturating at 2^32-1
+0x1C     ``CLEAR``         W       0           bit 0 clears ``LOST_WB``, bit 1 clears ``AXI_ERR``, bit 2 clears ``MISS_COUNT``
 0x20     ``ID``            R       0x544D5650  constant
-=======  ================  ======  ========  ==================================================
+=======  ================  ======  ==========  ==================================================
 
 7.2 Register writes during a picture
 ------------------------------------
@@ -450,7 +475,11 @@ The core uses a copy of ``PIC_SIZE``, ``COL_BASE``, ``CUR_BASE`` and
 registers during a picture changes only the register file; the running
 picture is unaffected, and the new value takes effect at the next picture
 start. A write while ``BUSY`` is set is acknowledged only when ``BUSY`` clears.
-Status bits and ``MISS_COUNT`` reach the register file within 200 ns.
+Status bits and ``MISS_COUNT`` reach the register file within 50 ns.
+``LOST_WB``, ``AXI_ERR`` and ``MISS_COUNT`` are kept in the register file, so
+a core reset leaves them and a configuration reset clears them. A ``CLEAR``
+write takes precedence over a status event that reaches the register file in
+the same cycle.
 
 7.3 Picture start
 -----------------
@@ -460,7 +489,10 @@ write-back beats, waits until every accepted lookup has left the banks and
 every staged CTU has been written to memory and acknowledged, loads its copy
 of the picture registers, invalidates the window, clears ``BUSY`` and sets
 ``READY``. Lookups and write-back are accepted again from the next cycle.
-After a core reset nothing is accepted until the first picture start.
+``BUSY`` clears together with the status that follows the start, so a
+``STATUS`` read that shows ``BUSY`` clear also shows the new ``READY``.
+``READY`` stays set while a later start is pending. After a core reset
+nothing is accepted until the first picture start.
 
 8 Contention
 ============

@@ -1,0 +1,245 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings with their fixes and tests
+   ----------------------------------------------------------------------------
+
+=============================
+Kirkham-TMVP design review
+=============================
+
+The block plan was reviewed before design work by working concrete cases
+through it, once for normal operation, once for limits, errors and mode
+changes, and once for the budgets. Only faults that could be shown with a
+failing case are listed. The plan was changed wherever a fix is given. A
+second review of the changed plan added findings R11 to R15. A test or run
+marked "planned" does not exist yet.
+
+1 Severity
+==========
+
+The table below defines the severity classes.
+
+=========  ================================================================
+Severity   Meaning
+=========  ================================================================
+high       wrong results, a hang or a missed limit
+medium     lost throughput or a target at risk, with results still correct
+rejected   the finding did not hold when checked
+=========  ================================================================
+
+2 Findings
+==========
+
+The table below gives every finding, its failing case, the fix or the reason
+for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A 16x16 CU at (64, 64) reads BR at (80, 80) in bank 2. The entry is
+       intra, so the lookup was sent again for C at (72, 72) in bank 1 and
+       answered after about 24 cycles without any bank conflict, past the
+       limit of 15. A long-term mismatch on one list did the same.
+     - high
+     - Both positions are computed in stage 2. A C in the same bank is read
+       in the same pass, in the same cycle from the other macro or in a booked
+       following cycle from the same macro. A C in another bank is sent there
+       as a secondary read. A dropped secondary is a bank conflict. Latency
+       is 14 cycles with two scalers and 15 with one, fallbacks included.
+     - Bench run of center fallbacks at light load for every CU shape, with
+       intra and long-term BR entries, printing the latency (planned);
+       Murphi bank model (booked edge)
+   * - R2
+     - Power-up with the core reset held and no traffic. The root-gate
+       enable register cleared, the partitions saw no clock edge, their valid
+       bits stayed unknown, and stale results left once a lookup opened the
+       gate.
+     - high
+     - The root-gate enable includes the core reset, stretched by 8 cycles
+       after its release, and stays high one cycle after the last ``rs_`` or
+       ``dr_`` valid. Fine gates open during reset.
+     - Four-state reset simulation with no unknown control output (planned);
+       bench run of a core reset alone with lookups in every partition stage
+       and an access in the first cycle after it (planned)
+   * - R3
+     - (a) The refill front stood at column 10 and no lookup needed column 11,
+       so a lookup in column 12 waited forever for column 13. (b) A picture
+       7680 samples wide has columns 0 to 59; a lookup in column 59 waited for
+       column 60, or its fetch read at base + 4,177,920 in CTU row 33, past
+       the end of the field. (c) A fabric reset abandoned the fetch of the
+       front column and nothing fetched it again. (d) The first lookup after a
+       reset fell in the middle of a row.
+     - high
+     - Slots are invalid, fetching or valid. The refill follows ``h``, the
+       highest column needed in the row, keeps ``h - 1`` to
+       ``min(h + 2, last column)`` valid or fetching, never fetches outside
+       the picture, fetches again after an abandoned fetch and lets a row
+       start at any column.
+     - Murphi window model (skipped column, last column, abandoned fetch,
+       start in the middle of a row); bench refill run (planned)
+   * - R4
+     - The refilled column was in the same macro as the column being read,
+       since the macro was ``c mod 2`` for both. Each of the 64 refill writes
+       of a bank waited 8 cycles and then displaced an issued lookup, about
+       576 cycles per column at 8 lookups in 9, and the router had no way to
+       hold back.
+     - medium
+     - The window macros are split by 8x8 row parity, so every column spans
+       both. A bank queues a few refill entries and writes the one whose
+       macro is free. An entry that has waited 8 cycles asks the router for a
+       free cycle.
+     - Murphi bank model; bench ``+test=workload`` with refill active,
+       lookup rate figure (planned)
+   * - R5
+     - (a) A configuration reset after an odd number of register-set
+       transfers flipped the toggle, and the core loaded reset values in the
+       middle of a picture. (b) A core reset dropped a write pointer from Gray
+       00111 to 00000, so the fabric side popped entries never written and
+       sent stale AW and W beats. A fabric reset alone let stale read beats
+       into the window.
+     - high
+     - Each crossing is reset as a whole. The reset of either side is passed
+       to the other, both hold until both have stopped, then both clear, and
+       neither uses the crossing until both are out of reset. The minimum
+       reset lengths include this round trip.
+     - Bench run of each reset alone in each cycle of a transfer across each
+       crossing, and of all resets together from a random state, at the
+       minimum lengths (planned)
+   * - R6
+     - A component of 63 is stored exactly by the standard's rounding, but
+       the planned decode gave 62 or 64, because it dropped the implied
+       leading one. The candidate differed from a conforming decoder's, and
+       the multiplier was one bit short.
+     - high
+     - The standard's rounding and decode are used,
+       ``(m XOR 32) << (e - 1)`` for ``e > 0``, with a 7 x 13-bit product.
+     - Reference model test over every 18-bit component value against the
+       standard's formulas (planned); bench cases with ``td`` equal to
+       ``tb`` (planned)
+   * - R7
+     - A top 230 um high less two partitions of 108 um left 14 um for the
+       middle channel and both strips. With M1 to M6 blocked over the
+       partitions and M7 running north to south, about 510 horizontal tracks
+       had to carry about 340 refill and drain wires and 200 lookup wires,
+       plus the strips' own logic.
+     - high
+     - Three east-west bands (north strip, middle channel, south strip), with
+       partition pins on both short edges by interface. The outline follows
+       from the synthesis areas and the track count at each cut line.
+     - First top floorplan and global route, with the congestion map and a
+       track-count table per cut line in its run record (planned)
+   * - R8
+     - At 0.139 um2 a cell, the top's 14,000 cells are about 1,940 um2. The
+       planned outline gave about 23% utilization and the tightest 2 x 2
+       outline about 40%, against 52%, with the top about 0.78 as wide as
+       high.
+     - medium
+     - No change to the target. The outline is the smallest that holds the
+       strips and routes, the channel widths are chosen with utilization in
+       view, and the plan derives the resulting ratio. A miss stays listed
+       with its figure.
+     - Utilization script on every placed top; run record of the outline
+       derivation (planned)
+   * - R9
+     - Aligned CUs 32 samples or wider place BR in one bank (64x64, 32x32 and
+       64x32 at (0, 0) all read bank 0), so four such lanes take four cycles.
+     - medium
+     - None to the interleave by 8x8 column, which is fixed. The interface
+       specification asks mode decision to spread such lookups, and the
+       bench measures a mixed-shape rate beside the distinct-bank one.
+     - Bench mixed-shape run printing its rate (planned)
+   * - R10
+     - The kit was said to ship a simulation model of ``fakeram7_128x64``.
+     - rejected
+     - Its Verilog is an empty stub; only its Liberty and LEF are complete.
+       The plan's wording was made exact, and the project supplies the model.
+     - RTL and gate-level simulation with the project's macro models
+       (planned)
+   * - R11
+     - ``START`` was written while a CTU was still being drained and written
+       over AXI and lookups were in the banks. The core loaded the new
+       ``CUR_BASE``, so the CTU went to the new picture's field, and the
+       window kept columns of the old collocated field for the new picture's
+       lookups.
+     - high
+     - A picture start stops accepting lookups and beats, waits until the
+       accepted lookups have left the banks and every staged CTU is written
+       and acknowledged, then loads the picture registers and invalidates the
+       window. A fetch still in flight finishes unreported, and the engine
+       takes no new fetch until it has.
+     - Murphi window model (picture start against fetches and lookups);
+       bench run with a CTU in flight at ``START`` and a new picture starting
+       in CTU row 0 (planned)
+   * - R12
+     - The engine reported a column done when it sent the last ``rf_``
+       entry. That entry still waited in the bank's refill queue behind
+       lookups, and a lookup accepted for the slot read the previous column's
+       entry.
+     - high
+     - ``fetch_done`` is given only when the credit of every entry sent has
+       come back, and a bank returns a credit only for an entry written to
+       its macro.
+     - Murphi window model (no slot valid while its entries are queued);
+       Murphi bank model (reads return their own refill's data); bench
+       refill under full load (planned)
+   * - R13
+     - A raw reset asserted a few picoseconds before a ``clk_core`` edge
+       reached some synchronous-reset flops in that cycle and the rest in the
+       next. A Gray write pointer then changed in two bits at once, and the
+       fabric side read a pointer value that was never written.
+     - high
+     - Both edges of every reset pass through a two-flop synchronizer of
+       their own clock, the clock runs during reset, and the minimum reset
+       lengths include the synchronizer delay.
+     - Bench resets at random phases, alone and together, at the minimum
+       lengths (planned); crossing check of the sign-off run (planned)
+   * - R14
+     - ``lk_rsp_ready`` was low for a few cycles while results came back from
+       the banks at their fixed latency, or the second pass of one lookup
+       returned in the same cycle as a later lookup of the same lane. The
+       result had no place to go and was lost, because the banks cannot
+       stall.
+     - high
+     - Each lane keeps a response buffer of 16 entries and takes a request
+       only when an entry can be reserved for it. Responses may return out
+       of request order with their tags.
+     - Bench run with response back-pressure and second passes on one lane
+       (planned)
+   * - R15
+     - With the planned 190 x 245 um outline the top's own cells give about
+       20% utilization instead of 52%, while the middle channel carries about
+       110 lookup and response wires per bank.
+     - medium
+     - The top outline is derived from 52% and the track count at each cut
+       line before the partition pins are fixed. Partition columns may nearly
+       abut, the top's logic and macros are gathered where the data flow
+       allows, and inner pins can be reached over the partitions on M7. Where
+       52% and a near-square outline cannot both hold, the top is as near
+       square as the channel limit and utilization allow and the ratio is
+       derived.
+     - Utilization script on every placed top; run record of the outline
+       and track-count derivation (planned)
+
+3 Figures found sound
+=====================
+
+The review recomputed the figures in the table below and found them sound.
+
+==============================  ==================================================
+Figure                          Result
+==============================  ==================================================
+bank stages                     each stage from the SRAM read to the output
+                                register fits 1.0 ns at the slow corner with x1
+                                LVT cells, the derated 240 ps read included
+root-gate enable                about 300 ps of setup slack
+insertion delay split           300 ps to the partition pins and 295 ps inside
+                                hold
+hold buffers at the SRAM pins   about 1% of the area
+==============================  ==================================================

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# model.mk : build and run the Murphi protocol models
+# ----------------------------------------------------------------------------
+
+MODEL_SOURCE  := model/murphi
+MODEL_BUILD   := build/murphi
+MODEL_THREADS := 2
+MODEL_LIMIT_S := 300
+MODEL_CFLAGS  := -O2 -mcx16
+MODEL_TARGETS := model-window model-window3 model-bank
+
+.PHONY: model $(MODEL_TARGETS)
+.NOTPARALLEL: model
+
+model: $(MODEL_TARGETS)
+
+# Source of each run and the number of lines changed from it
+model-window:  MODEL_FROM  := $(MODEL_SOURCE)/window.m
+model-window:  MODEL_EDITS := 0
+model-bank:    MODEL_FROM  := $(MODEL_SOURCE)/bank.m
+model-bank:    MODEL_EDITS := 0
+
+# The three-lane run is cut down to fit the time limit: one entry per
+# column, and no fabric reset or picture start.
+model-window3: MODEL_FROM  := $(MODEL_SOURCE)/window.m
+model-window3: MODEL_EDITS := 4
+model-window3: MODEL_SED   := \
+  -e 's/^\(  LANES: *\)2;/\13;/' \
+  -e 's/^\(  ENTRIES: *\)2;/\11;/' \
+  -e 's/^\(  FABRIC_RESETS: *\)true;/\1false;/' \
+  -e 's/^\(  PICTURE_STARTS: *\)true;/\1false;/'
+
+# The verifier exits non-zero when it finds an error. A run that reaches
+# the time limit fails too.
+$(MODEL_TARGETS): model-%:
+	mkdir -p $(MODEL_BUILD)
+	sed -e '' $(MODEL_SED) $(MODEL_FROM) > $(MODEL_BUILD)/$*.m
+	test "$$(diff $(MODEL_FROM) $(MODEL_BUILD)/$*.m | grep -c '^>' || true)" -eq $(MODEL_EDITS)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off \
+	  --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
+	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	@status=0; \
+	start=$$(date +%s); \
+	timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	explored=$$(grep -E -m 1 '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$*.log || true); \
+	if [ $$status -eq 124 ]; then \
+	  echo "model $*: FAIL, still running after $(MODEL_LIMIT_S) s"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  echo "model $*: FAIL (exit $$status), see $(MODEL_BUILD)/$*.log"; \
+	  grep -E -m 3 'failed|violated|deadlock|error' $(MODEL_BUILD)/$*.log || true; \
+	  exit 1; \
+	fi; \
+	echo "model $*: PASS in $$seconds s,$$explored"
