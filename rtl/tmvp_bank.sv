@@ -607,15 +607,24 @@ module tmvp_bank
   // Checks
   // --------------------------------------------------------------------------
 
+  // Valid bits are random until the first reset, so the checks wait for it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The router leaves the cycle after a same-macro center pair empty
-  booked_cycle_free : assert property (@(posedge clk_core) disable iff (!reset_n) !(access_valid && access_b_booked && request_valid));
+  booked_cycle_free : assert property (@(posedge clk_core) disable iff (!reset_n || !checks_armed) !(access_valid && access_b_booked && request_valid));
 
   // With one scaler a lookup may come only every second cycle
   if (SCALERS_PER_BANK == 1) begin : g_issue_gap
-    issue_gap : assert property (@(posedge clk_core) disable iff (!reset_n) !(access_valid && request_valid));
+    issue_gap : assert property (@(posedge clk_core) disable iff (!reset_n || !checks_armed) !(access_valid && request_valid));
   end
 
   // The top never sends a staging write and a drain read together
-  staging_or_drain : assert property (@(posedge clk_core) disable iff (!reset_n) !(staging_write && drain_request));
+  staging_or_drain : assert property (@(posedge clk_core) disable iff (!reset_n || !checks_armed) !(staging_write && drain_request));
 
 endmodule

@@ -135,7 +135,16 @@ module tmvp_bank_refill
   // Checks
   // --------------------------------------------------------------------------
 
+  // Valid bits are random until the first reset, so the check waits for it
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // The top never has more than REFILL_CREDITS entries outstanding
-  push_has_room : assert property (@(posedge clk) disable iff (!rst_n) !(push && (&valid)));
+  push_has_room : assert property (@(posedge clk) disable iff (!rst_n || !check_armed) !(push && (&valid)));
 
 endmodule
