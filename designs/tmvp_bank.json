@@ -51,14 +51,28 @@
       "rtl/tmvp_window.sv",
       "rtl/tmvp.sv",
       "tb/tmvp_ref_pkg.sv",
+      "tb/tmvp_bench_pkg.sv",
+      "tb/tmvp_axi_memory.sv",
       "tb/tmvp_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
+      "+test=mixed",
+      "+test=center",
+      "+test=window",
+      "+test=resets",
+      "+test=sweep",
+      "+test=registers",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
       "+test=idle"
-    ]
+    ],
+    "data": [
+      "tests/cases/tmvp_ref_vectors.hex"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/tmvp_model.py",

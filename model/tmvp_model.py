@@ -216,6 +216,8 @@ def candidate(entry, target, params):
         return 0, 0, 0
     td = col.dist
     tb = params.tb(target)
+    # A component rounded up to 2^17 does not fit 18 bits, so the unscaled
+    # candidate saturates like the scaled one.
     if params.lt(target) or td == tb or td == 0:
         return 1, clip_mv(col.mvx), clip_mv(col.mvy)
     factor = distance_scale_factor(td, tb)
