@@ -11,8 +11,14 @@ The block plan was reviewed before design work by working concrete cases
 through it, once for normal operation, once for limits, errors and mode
 changes, and once for the budgets. Only faults that could be shown with a
 failing case are listed. The plan was changed wherever a fix is given. A
-second review of the changed plan added findings R11 to R15. A test or run
-marked "planned" does not exist yet.
+second review of the changed plan added findings R11 to R15. Findings C1 and
+C2 are changes of the architecture made during the design, each with the
+case that forced it. The protocol models added findings W1 to W3 and B1.
+
+The last column names the testbench runs (``+test=NAME`` of
+``tb/tmvp_tb.sv``), the protocol models (``make model``), the project's own
+check scripts (``scripts/checks/``) and the run records (``runs/``) that
+cover each finding. A test or run marked "planned" does not exist yet.
 
 1 Severity
 ==========
@@ -30,12 +36,12 @@ rejected   the finding did not hold when checked
 2 Findings
 ==========
 
-The table below gives every finding, its failing case, the fix or the reason
-for none, and the test or run that covers it.
+The table below gives every finding of the two reviews, its failing case,
+the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 31 22
+   :widths: 5 31 8 28 28
 
    * - ID
      - Failing case
@@ -53,9 +59,10 @@ for none, and the test or run that covers it.
        following cycle from the same macro. A C in another bank is sent there
        as a secondary read. A dropped secondary is a bank conflict. Latency
        is 14 cycles with two scalers and 15 with one, fallbacks included.
-     - Bench run of center fallbacks at light load for every CU shape, with
-       intra and long-term BR entries, printing the latency (planned);
-       Murphi bank model (booked edge)
+     - ``+test=center`` (every CU shape at light load, with intra and
+       long-term BR entries, inside the picture and at its right and bottom
+       edges, printing the fallback latency); ``+test=workload`` (fallback
+       latency under full load); bank model (booked edge)
    * - R2
      - Power-up with the core reset held and no traffic. The root-gate
        enable register cleared, the partitions saw no clock edge, their valid
@@ -65,9 +72,11 @@ for none, and the test or run that covers it.
      - The root-gate enable includes the core reset, stretched by 8 cycles
        after its release, and stays high one cycle after the last ``rs_`` or
        ``dr_`` valid. Fine gates open during reset.
-     - Four-state reset simulation with no unknown control output (planned);
-       bench run of a core reset alone with lookups in every partition stage
-       and an access in the first cycle after it (planned)
+     - Four-state reset check ``scripts/checks/tmvp_reset_check.sv``, on the
+       RTL (``make checks-reset``) and on the netlists
+       (``make checks-reset-netlist``); ``+test=resets`` (core reset with
+       lookups in every partition stage, a register read during it, and
+       lookups and beats offered from the first cycle after it)
    * - R3
      - (a) The refill front stood at column 10 and no lookup needed column 11,
        so a lookup in column 12 waited forever for column 13. (b) A picture
@@ -82,8 +91,12 @@ for none, and the test or run that covers it.
        ``min(h + 2, last column)`` valid or fetching, never fetches outside
        the picture, fetches again after an abandoned fetch and lets a row
        start at any column.
-     - Murphi window model (skipped column, last column, abandoned fetch,
-       start in the middle of a row); bench refill run (planned)
+     - Window model (skipped column, last column, abandoned fetch, start in
+       the middle of a row); ``+test=window`` (a row starting at column 30
+       with skipped columns, the last columns and the last CTU row of a
+       7680 x 4320 picture); ``+test=resets`` and ``+test=sweep`` (fabric
+       reset during a fetch and in each of 24 fabric cycles after a refill
+       read)
    * - R4
      - The refilled column was in the same macro as the column being read,
        since the macro was ``c mod 2`` for both. Each of the 64 refill writes
@@ -95,8 +108,8 @@ for none, and the test or run that covers it.
        both. A bank queues a few refill entries and writes the one whose
        macro is free. An entry that has waited 8 cycles asks the router for a
        free cycle.
-     - Murphi bank model; bench ``+test=workload`` with refill active,
-       lookup rate figure (planned)
+     - Bank model; ``+test=workload`` (refill and write-back running, lookup
+       rate printed)
    * - R5
      - (a) A configuration reset after an odd number of register-set
        transfers flipped the toggle, and the core loaded reset values in the
@@ -109,9 +122,12 @@ for none, and the test or run that covers it.
        to the other, both hold until both have stopped, then both clear, and
        neither uses the crossing until both are out of reset. The minimum
        reset lengths include this round trip.
-     - Bench run of each reset alone in each cycle of a transfer across each
-       crossing, and of all resets together from a random state, at the
-       minimum lengths (planned)
+     - ``+test=sweep`` (configuration reset in each of 12 cycles of a picture
+       start and 10 of a status transfer, fabric reset in each of 24 cycles
+       after a refill read, core reset in each of 12, and core and fabric
+       resets in each of 20 cycles of a write burst); ``+test=resets`` (each
+       reset alone in traffic, and all three together at their minimum
+       lengths from random offsets); crossing check of the sign-off run
    * - R6
      - A component of 63 is stored exactly by the standard's rounding, but
        the planned decode gave 62 or 64, because it dropped the implied
@@ -120,9 +136,12 @@ for none, and the test or run that covers it.
      - high
      - The standard's rounding and decode are used,
        ``(m XOR 32) << (e - 1)`` for ``e > 0``, with a 7 x 13-bit product.
-     - Reference model test over every 18-bit component value against the
-       standard's formulas (planned); bench cases with ``td`` equal to
-       ``tb`` (planned)
+     - ``make ci-model`` (reference model over every 18-bit component value
+       and every stored code, the component 63, ``td`` equal to ``tb`` and
+       to 0); the model's vectors (``tests/cases/``), with ``td`` equal to
+       ``tb`` in about a fifth of the selection records, checked at the start
+       of every bench run; every bench response checked against the
+       reference
    * - R7
      - A top 230 um high less two partitions of 108 um left 14 um for the
        middle channel and both strips. With M1 to M6 blocked over the
@@ -133,8 +152,10 @@ for none, and the test or run that covers it.
      - Three east-west bands (north strip, middle channel, south strip), with
        partition pins on both short edges by interface. The outline follows
        from the synthesis areas and the track count at each cut line.
-     - First top floorplan and global route, with the congestion map and a
-       track-count table per cut line in its run record (planned)
+     - ``runs/tmvp-floorplan.rst`` (track count per cut line by
+       ``make tmvp-track-count``, trial global routes of seven floorplans);
+       ``runs/tmvp-route.rst`` (middle channel free of cells, detailed route
+       still open)
    * - R8
      - At 0.139 um2 a cell, the top's 14,000 cells are about 1,940 um2. The
        planned outline gave about 23% utilization and the tightest 2 x 2
@@ -145,8 +166,8 @@ for none, and the test or run that covers it.
        strips and routes, the channel widths are chosen with utilization in
        view, and the plan derives the resulting ratio. A miss stays listed
        with its figure.
-     - Utilization script on every placed top; run record of the outline
-       derivation (planned)
+     - Utilization script in ``make check-tmvp-place`` on every placed top;
+       ``runs/tmvp-floorplan.rst``, section 2 (outline derivation)
    * - R9
      - Aligned CUs 32 samples or wider place BR in one bank (64x64, 32x32 and
        64x32 at (0, 0) all read bank 0), so four such lanes take four cycles.
@@ -154,14 +175,14 @@ for none, and the test or run that covers it.
      - None to the interleave by 8x8 column, which is fixed. The interface
        specification asks mode decision to spread such lookups, and the
        bench measures a mixed-shape rate beside the distinct-bank one.
-     - Bench mixed-shape run printing its rate (planned)
+     - ``+test=mixed`` (rate of random CU shapes) beside ``+test=workload``
    * - R10
      - The kit was said to ship a simulation model of ``fakeram7_128x64``.
      - rejected
      - Its Verilog is an empty stub; only its Liberty and LEF are complete.
        The plan's wording was made exact, and the project supplies the model.
-     - RTL and gate-level simulation with the project's macro models
-       (planned)
+     - The project's models in ``macros/``, used by every bench run on the
+       RTL and by the gate-level simulation of the sign-off run
    * - R11
      - ``START`` was written while a CTU was still being drained and written
        over AXI and lookups were in the banks. The core loaded the new
@@ -174,9 +195,10 @@ for none, and the test or run that covers it.
        and acknowledged, then loads the picture registers and invalidates the
        window. A fetch still in flight finishes unreported, and the engine
        takes no new fetch until it has.
-     - Murphi window model (picture start against fetches and lookups);
-       bench run with a CTU in flight at ``START`` and a new picture starting
-       in CTU row 0 (planned)
+     - Window model (picture start against fetches and lookups);
+       ``+test=registers`` (``START`` with a CTU draining slowly, the new
+       picture starting in CTU row 0, ``START`` while lookups wait for a
+       refill, and lookups offered across a start)
    * - R12
      - The engine reported a column done when it sent the last ``rf_``
        entry. That entry still waited in the bank's refill queue behind
@@ -186,9 +208,9 @@ for none, and the test or run that covers it.
      - ``fetch_done`` is given only when the credit of every entry sent has
        come back, and a bank returns a credit only for an entry written to
        its macro.
-     - Murphi window model (no slot valid while its entries are queued);
-       Murphi bank model (reads return their own refill's data); bench
-       refill under full load (planned)
+     - Window model (no slot valid while its entries are queued); bank model
+       (reads return their own refill's data); ``+test=window`` (refill
+       under full load) and ``+test=workload``
    * - R13
      - A raw reset asserted a few picoseconds before a ``clk_core`` edge
        reached some synchronous-reset flops in that cycle and the rest in the
@@ -198,8 +220,10 @@ for none, and the test or run that covers it.
      - Both edges of every reset pass through a two-flop synchronizer of
        their own clock, the clock runs during reset, and the minimum reset
        lengths include the synchronizer delay.
-     - Bench resets at random phases, alone and together, at the minimum
-       lengths (planned); crossing check of the sign-off run (planned)
+     - ``+test=resets`` and ``+test=sweep``, with the fabric and
+       configuration clocks at a random phase for each seed and the
+       power-up releases at random moments; crossing check of the sign-off
+       run
    * - R14
      - ``lk_rsp_ready`` was low for a few cycles while results came back from
        the banks at their fixed latency, or the second pass of one lookup
@@ -209,9 +233,11 @@ for none, and the test or run that covers it.
      - high
      - Each lane keeps a response buffer of 16 entries and takes a request
        only when an entry can be reserved for it. Responses may return out
-       of request order with their tags.
-     - Bench run with response back-pressure and second passes on one lane
-       (planned)
+       of request order with their tags (finding C1).
+     - ``+test=stress`` with seeds 1 and 2 (``lk_rsp_ready`` low in 40% of
+       cycles, every lane filled to its 16 entries with ``lk_rsp_ready``
+       held low, center fallbacks from intra entries); assertion
+       ``results_on_time`` in ``tmvp_router_return``
    * - R15
      - With the planned 190 x 245 um outline the top's own cells give about
        20% utilization instead of 52%, while the middle channel carries about
@@ -224,10 +250,98 @@ for none, and the test or run that covers it.
        52% and a near-square outline cannot both hold, the top is as near
        square as the channel limit and utilization allow and the ratio is
        derived.
-     - Utilization script on every placed top; run record of the outline
-       and track-count derivation (planned)
+     - Utilization script in ``make check-tmvp-place`` on every placed top;
+       ``runs/tmvp-floorplan.rst``, sections 2 and 3 (outline and track
+       counts)
 
-3 Figures found sound
+3 Changes of the architecture
+=============================
+
+The table below gives the changes of the architecture made during the
+design, each with the failing case that it answers. The block plan,
+section 15, lists them with the other changes since the first plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The case of R14. The banks return a result at their fixed latency
+       whatever ``lk_rsp_ready`` does, and the first plan had only the
+       lane output register to hold it.
+     - high
+     - The bank latency stays fixed. Each lane keeps a response buffer of
+       16 entries, reserved when a request is taken and freed by the
+       response handshake, which also holds the C position for a second
+       pass.
+     - ``+test=stress`` (seeds 1 and 2); ``+test=workload`` (rate with the
+       buffers in place); assertion ``results_on_time``
+   * - C2
+     - The partition core derived from the synthesized area at 53% is
+       52.3 x 78.8 um, and the plan's single SRAM column is 105.6 um tall.
+       Keeping the column needs a core of 72 x 108 um at about 17%
+       utilization.
+     - high
+     - The SRAMs stand in two columns, a window macro at the inner end of
+       each long edge and the staging macro above the west one, 0.48 um
+       apart within a column.
+     - ``runs/tmvp_bank-floorplan.rst``, section 2;
+       ``runs/tmvp_bank-route.rst`` (routed partition, DRC and LVS pass);
+       floorplan check of ``make check-tmvp_bank-place`` (macro orientation
+       and keep-outs)
+
+4 Protocol model findings
+=========================
+
+The models found the faults in the table below. Their failing sequences and
+fixes are given in the block plan, section 5.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - ID
+     - Fault
+     - Covered by
+   * - W1
+     - A row change while a fetch is in flight lets the fetch end on a slot
+       of the new row.
+     - Window model; ``+test=window`` (row change while lookups of the old
+       row wait for a refill, six times)
+   * - W2
+     - Two rows take the window from each other, and a lookup sees three row
+       changes.
+     - Window model; ``+test=window`` (row changes back and forth)
+   * - W3
+     - A lookup held behind a row change keeps a slot that another lookup
+       needs, and the window deadlocks.
+     - Window model with three lanes (``window3``); a bench sequence of its
+       own is planned
+   * - B1
+     - The router's free cycle for a refill falls on the gap after a
+       same-macro pair, and a refill entry starves.
+     - Bank model; a bench sequence of its own is planned
+
+The models check the row-change rules as first written, and the RTL uses
+other rules for W1 and W2 (block plan, section 5.1). Those two rules rest on
+``+test=window`` alone.
+
+5 Status
+========
+
+The last sign-off run of the partition passed every bench run except
+``+test=window``, which stops with "row change in flight: lookups not
+answered after 20000 cycles". Until that run passes, W1 and W2 are not shown
+on the RTL, and R3 and R12 rest on the models and the other runs. The top has
+no routed layout yet, so the checks that need its final netlist and
+parasitics have not run on it.
+
+6 Figures found sound
 =====================
 
 The review recomputed the figures in the table below and found them sound.
@@ -240,6 +354,5 @@ bank stages                     each stage from the SRAM read to the output
                                 LVT cells, the derated 240 ps read included
 root-gate enable                about 300 ps of setup slack
 insertion delay split           300 ps to the partition pins and 295 ps inside
-                                hold
 hold buffers at the SRAM pins   about 1% of the area
 ==============================  ==================================================

@@ -72,23 +72,34 @@ cleared, and lookups and write-back stay stalled until the next picture start
 (section 7.3). A picture start that was pending is abandoned and ``BUSY``
 clears.
 
-A fabric reset alone abandons every refill and drain in flight. Slots that
-were fetching become invalid and are fetched again once the fabric side is
-out of reset. Write-back CTUs whose data had not all been accepted by AXI are
-lost, and the sticky ``LOST_WB`` status bit is set. Lookups continue for
-columns that are already valid.
+A fabric reset alone abandons the refill in flight if any of its read data
+is still to come. Its slot becomes invalid and is fetched again once the
+fabric crossing is back in use. A refill whose read data had all arrived is
+completed. A write-back CTU is lost when the fabric reset reaches the core
+side after any of its write commands or beats had been passed toward the
+fabric and before all its write responses had returned. The sticky
+``LOST_WB`` status bit is then set, even when memory had accepted all the
+data of that CTU, and the CTU's place in memory holds unspecified values. A
+CTU that is still staged, or is being drained from the banks without having
+sent anything toward the fabric, waits and is written once the crossing is
+back in use. Lookups continue for columns that are already valid.
 
 A configuration reset alone returns the register file to its reset values.
 The core keeps its copy of the picture registers, and the running picture
-continues unchanged. A picture start that was pending is abandoned without
-loading the core's copy, and a running picture resumes.
+continues unchanged. A picture start that was pending either completes or is
+abandoned, but the core's copy is never loaded in part. It completes, with
+the new picture running, when the core had already loaded its copy before
+the reset reached the crossing. Otherwise the copy is not loaded and a
+running picture resumes. In both cases ``BUSY`` reads 0 after the reset.
 
 No port accepts a transfer while the logic behind it is in reset or while a
 crossing that it needs has not finished its reset handshake. Ready,
 acknowledge and valid outputs are low from the edge at which a reset reaches
 the logic until the first cycle in which a transfer can be taken. The
 register port needs the configuration crossing for every access, so it
-acknowledges nothing during a core reset either.
+acknowledges nothing during a core reset either. An access that is pending
+when a reset begins is acknowledged after the reset, and a read then returns
+the values after the reset.
 
 2.3 Crossings
 -------------
@@ -122,9 +133,14 @@ request when its reset has ended. The crossing is used again when all four
 lines are low. From the port edge to the cleared crossing takes at most
 8 ``clk_cfg`` and 4 ``clk_core`` cycles (44 ns) for a configuration reset,
 and 8 ``clk_core`` and 4 ``clk_cfg`` cycles (28 ns) for a core reset. After
-the handshake the
-register port also waits for the first status from the core, so that a read
-never returns status from before a reset.
+the handshake the register port also waits for the first status from the
+core, so that a read never returns status from before a reset.
+
+The crossings between ``clk_core`` and ``clk_fab`` are in use again 7 to 13
+``clk_core`` cycles after the later of the two resets has been released. At
+power-up the two resets must both be low for at least 8 ``clk_fab`` cycles
+after they have passed their synchronizers, which the minimum lengths of
+section 2.2 cover.
 
 3 Top-level ports
 =================
@@ -224,7 +240,8 @@ Port                    Dir    Width   Description
 
 The unit is an AXI4 master with 32-bit addresses, 128-bit data and 4-bit
 IDs. Only the signals in the table below are present. The interconnect
-supplies cache and protection attributes.
+supplies cache and protection attributes. Read data that arrives with an
+error response is stored as received, and only ``AXI_ERR`` records it.
 
 =================  =====  ======  =============================================
 Port               Dir    Width   Description
@@ -241,8 +258,8 @@ Port               Dir    Width   Description
 ``axi_wlast``      out    1
 ``axi_wvalid``     out    1
 ``axi_wready``     in     1
-``axi_bid``        in     4
-``axi_bresp``      in     2
+``axi_bid``        in     4       ignored
+``axi_bresp``      in     2       any value but OKAY sets ``AXI_ERR``
 ``axi_bvalid``     in     1
 ``axi_bready``     out    1
 ``axi_arid``       out    4       read ID, always 0
@@ -252,9 +269,9 @@ Port               Dir    Width   Description
 ``axi_arburst``    out    2       always INCR
 ``axi_arvalid``    out    1
 ``axi_arready``    in     1
-``axi_rid``        in     4
+``axi_rid``        in     4       ignored
 ``axi_rdata``      in     128
-``axi_rresp``      in     2
+``axi_rresp``      in     2       any value but OKAY sets ``AXI_ERR``
 ``axi_rlast``      in     1
 ``axi_rvalid``     in     1
 ``axi_rready``     out    1
@@ -332,17 +349,26 @@ positions are derived, each rounded down to the 8x8 grid:
 - center ``C = (x + w/2, y + h/2)``.
 
 The entry of a position lies in CTU column ``x8 >> 4`` and bank
-``x8 mod 4``, where ``x8 = x >> 3``. A request whose CU does not lie inside the
-picture, or whose ``log2w`` or ``log2h`` is outside 2 to 7, is answered with
-no candidate for either list and no memory access.
+``x8 mod 4``, where ``x8 = x >> 3``. A CU counts as inside the picture only
+when it lies there wholly, that is when ``x + w <= PIC_WIDTH`` and
+``y + h <= PIC_HEIGHT``. A request whose CU is not inside the picture, or
+whose ``log2w`` or ``log2h`` is outside 2 to 7, is answered with no candidate
+for either list and no memory access.
+
+A lookup belongs to the CTU row of C, ``(y + h/2) >> 7``. This is the row of
+BR whenever BR is used, and it decides the window row of section 5.3 for a
+CU that crosses a CTU row boundary.
 
 5.2 Candidate selection
 -----------------------
 
 For each target list ``X`` (L0 and L1) the result is taken from the BR entry
 when BR is used and that entry gives a candidate for ``X``. Otherwise it is
-taken from the C entry, and ``lk_rsp_lX_center`` is set. When neither gives a
-candidate, ``lk_rsp_lX_valid`` is low and the vector is zero.
+taken from the C entry, and ``lk_rsp_lX_center`` is set whether or not C gives
+a candidate. When neither gives a candidate, ``lk_rsp_lX_valid`` is low and
+the vector is zero. A response that needed no memory access (a CU outside
+the picture, a size outside 2 to 7, or a miss of section 5.3) has both valid
+bits and both center bits low and every vector zero.
 
 An entry gives a candidate for ``X`` as follows, after the standard's
 derivation of collocated motion vectors:
@@ -368,26 +394,36 @@ derivation of collocated motion vectors:
 ----------
 
 The unit keeps an eight-column window of the collocated CTU row, which is the
-CTU row of the requesting CU. Column ``c`` is kept in slot ``c mod 8``. A
-slot is invalid, fetching or valid. Let ``h`` be the highest CTU column that
-any waiting or accepted lookup of the current CTU row has needed since the row
-began. The unit keeps every column from ``h - 1`` to
-``min(h + 2, last column)`` valid or fetching, and fetches the older of two
-missing columns first. A slot is released for a new column only when no
-waiting or accepted lookup needs its old column.
+CTU row of the lookup (section 5.1). Column ``c`` is kept in slot ``c mod 8``.
+A slot is invalid, fetching or valid. Let ``h`` be the highest CTU column
+that any waiting or accepted lookup of the current CTU row has needed since
+the row began. The unit keeps every column from ``h - 1`` to
+``min(h + 2, last column)`` valid or fetching. It fetches one column at a
+time, always the oldest missing one, and waits for that column's slot while
+the slot still holds a column in use rather than fetching a younger column
+first. A slot is released for a new column only when no waiting or accepted
+lookup of the current row needs its old column.
 
-A lookup waits at the lane until every column that its own positions need is
-valid. A lookup that needs a column older than ``h - 1`` that is no longer in
-its slot is answered with no candidate for either list and is counted in
-``MISS_COUNT``. A position outside the picture is never fetched.
+A lookup waits at its lane until every column that its own positions need is
+valid. A lookup that needs a column older than ``h - 1`` which its slot no
+longer holds, valid or fetching, is answered with no candidate for either
+list and is counted in ``MISS_COUNT``. This test is made in every cycle in
+which the lookup waits, because a fabric reset can abandon the fetch of such
+a column after the lookup arrived. A position outside the picture is never
+fetched.
 
-The first lookup of another CTU row, and the first after a picture start,
-waits until all accepted lookups have left the banks and any fetch in flight
-has ended. The unit then invalidates every slot, sets ``h`` to that lookup's
-column and starts its fetches, so a row may begin at any column. Lookups of
-the old row that were already waiting are served first. Lookups that arrive
-after the first lookup of the other row are held at their lane, where they
-keep no slot and do not raise ``h``.
+A lookup of another CTU row opens that row once the lookup that opened the
+current row has left its lane. From then on no lookup is sent to the banks
+until every lookup already sent, second passes included, has left them. The
+unit then invalidates every slot, sets ``h`` to the column of the opening
+lookup's first position and starts its fetches, so a row may begin at any
+column. A fetch of the old row that is still in flight runs to its end, and
+its slot takes no new column before that. Lookups of the old row that are
+still waiting are then lookups of another row, and their row is opened again
+in turn. When lookups of several other rows wait, the lanes take turns to
+open the next row. A lookup of a row other than the current one keeps no slot
+and does not raise ``h``. The first lookup after a picture start opens its
+row in the same way.
 
 5.4 Ordering, latency and throughput
 ------------------------------------
@@ -399,9 +435,12 @@ the request is taken in cycle ``t``, its response is valid in cycle
 ``t + 14``. Center fallbacks within the same pass take the same 14 cycles.
 
 Each lane keeps a response buffer of 16 entries and takes a request only when
-a buffer entry is free for it. While ``lk_rsp_ready`` is low, responses
-collect there and the lane stops accepting requests once all 16 entries are
-reserved. No response is ever dropped.
+a buffer entry is free for it. The entry is reserved when the request is
+taken and freed by the response handshake, so at most 16 lookups of a lane
+are outstanding. While ``lk_rsp_ready`` is low, responses collect there and
+the lane stops accepting requests once all 16 entries are reserved. No
+response is ever dropped. Finished responses of a lane leave in turn over the
+buffer entries, so a response is never held back indefinitely by later ones.
 
 Four lookups a cycle are accepted when the four lanes address four different
 banks at their first positions. The bank of the first position is BR's when
@@ -412,8 +451,11 @@ BR is used and C's otherwise. A bank conflict costs at least one cycle:
 - When BR and C fall in one bank and in 8x8 rows of equal parity, the bank
   is kept free of other lookups in the following cycle.
 - When C falls in another bank, a secondary read is sent there in the same
-  cycle if that bank has no first position to serve; otherwise it is dropped.
-  If the lookup then needs C, it takes a second pass through the banks.
+  cycle if that bank has no first position to serve, and otherwise it is
+  dropped. Of several secondaries for one bank, the one of the lowest lane is
+  sent. A lookup whose secondary was dropped and that needs C takes a second
+  pass through the banks, which goes ahead of the next first pass of its
+  lane.
 - A bank whose refill has waited 8 cycles is left without a lookup for one
   cycle.
 
@@ -429,9 +471,10 @@ A beat's entries are rounded and clipped as section 4 gives, and entry ``k``
 is written to bank ``k`` of the staging store. A CTU's beats may come in any
 order. The beat with ``wb_last`` set closes the CTU; its ``wb_ctu_x`` and
 ``wb_ctu_y`` give the CTU's place. The unit then writes the CTU's 256 entries
-to memory in 8 bursts, in address order. Entries that no beat of the CTU
-wrote hold unspecified values in memory, so every beat of a CTU inside the
-picture must be sent.
+to memory in 8 bursts, in address order. When two closed CTUs wait, the order
+in which they are written is free, and each is written in address order.
+Entries that no beat of the CTU wrote hold unspecified values in memory, so
+every beat of a CTU inside the picture must be sent.
 
 Two CTUs are staged at a time. ``wb_ready`` is low while the CTU to be written
 next has no free staging half, during a picture start, and during reset.
@@ -475,7 +518,8 @@ The core uses a copy of ``PIC_SIZE``, ``COL_BASE``, ``CUR_BASE`` and
 registers during a picture changes only the register file; the running
 picture is unaffected, and the new value takes effect at the next picture
 start. A write while ``BUSY`` is set is acknowledged only when ``BUSY`` clears.
-Status bits and ``MISS_COUNT`` reach the register file within 50 ns.
+A status event in the core (a miss, a lost CTU, an error response, or the
+end of a picture start) is seen in ``STATUS`` or ``MISS_COUNT`` within 50 ns.
 ``LOST_WB``, ``AXI_ERR`` and ``MISS_COUNT`` are kept in the register file, so
 a core reset leaves them and a configuration reset clears them. A ``CLEAR``
 write takes precedence over a status event that reaches the register file in
@@ -500,28 +544,36 @@ nothing is accepted until the first picture start.
 The table below gives the outcome wherever two requests meet on one address
 or resource.
 
-=========================================================  ===================================================================================
-Case                                                        Outcome
-=========================================================  ===================================================================================
-two lanes whose first positions are in one bank             round-robin among the lanes; the loser retries the next cycle
-primary and secondary reads for one bank in one cycle       the primary is served and the secondary is dropped; its lookup takes a second pass if it needs C
-BR and C in one bank, same row parity                       both read in consecutive cycles; the bank takes no other lookup in the second
-lookup read and refill write on one macro                   the lookup reads; refill writes in a free cycle, or in a cycle the router leaves free after 8 cycles of waiting
-packer write and drain read on one staging macro            the packer writes; the drain reads in a free cycle, or takes a cycle from the packer after 8 cycles of waiting
-write-back into a staging half not yet drained              ``wb_ready`` stays low until the half is drained
-register write during a picture                             takes effect at the next picture start (7.2)
-lookup to a column in the window but not yet valid          waits until the column is valid
-lookup to a column older than the window and released       answered with no candidate and counted in ``MISS_COUNT``
-responses of one lane                                       may return out of request order
-refill read and write-back to the same memory address       order is free; the two fields must not overlap
-=========================================================  ===================================================================================
+=====================================================  ===============================================================================================================
+Case                                                   Outcome
+=====================================================  ===============================================================================================================
+two lanes whose first positions are in one bank        round-robin among the lanes; the loser retries the next cycle
+primary and secondary reads for one bank in one cycle  the primary is served and the secondary is dropped; its lookup takes a second pass if it needs C
+secondary reads of several lanes for one bank          the lowest lane's is sent; the others are dropped as above
+second pass and first pass of one lane                 the second pass is sent first
+BR and C in one bank, same row parity                  both read in consecutive cycles; the bank takes no other lookup in the second
+lookup read and refill write on one macro              the lookup reads; refill writes in a free cycle, or in a cycle the router leaves free after 8 cycles of waiting
+packer write and drain read on one staging macro       the packer writes; the drain reads in a free cycle, or takes a cycle from the packer after 8 cycles of waiting
+write-back into a staging half not yet drained         ``wb_ready`` stays low until the half is drained
+two closed CTUs waiting to be written                  order free; each CTU is written in address order (6)
+register write during a picture                        takes effect at the next picture start (7.2)
+lookups offered across a picture start                 those taken before acceptance stops see the old picture, the rest the new one (7.3)
+lookup to a column in the window but not yet valid     waits until the column is valid
+lookup to a column older than the window and released  answered with no candidate and counted in ``MISS_COUNT``
+lookups of two CTU rows                                the row changes once the current row's opening lookup has left its lane (5.3)
+responses of one lane                                  may return out of request order
+refill read and write-back to the same memory address  order is free; the two fields must not overlap
+=====================================================  ===============================================================================================================
 
 9 Partition ports
 =================
 
 The bank partition ``tmvp_bank`` is instantiated four times (``u_bank0`` to
 ``u_bank3``). Every partition input and output is registered next to its pin
-inside the partition. Bank ``b`` holds the 8x8 columns ``x8`` with
+inside the partition. The input registers of ``lk_valid``, ``rf_valid``,
+``st_valid`` and ``dr_req`` take ``rst_core_n`` at the pin, and the rest of
+the partition takes it one cycle later, so a transfer in the first cycle
+after the reset is kept. Bank ``b`` holds the 8x8 columns ``x8`` with
 ``x8 mod 4 = b``; within a CTU its column index is ``x8 >> 2 mod 4``.
 
 An entry of slot ``s``, 8x8 row ``r`` and bank column ``k`` is in window
@@ -594,6 +646,7 @@ cycle before a lookup reaches the pins.
 A bank may take a lookup in every cycle (``BANK_ISSUE_GAP`` is 1 with two
 scalers and 2 with one). It holds up to ``REFILL_CREDITS`` refill entries,
 writes whichever entry matches a macro that no lookup reads in that cycle, and
-returns one ``rf_credit`` pulse for each entry written. The top starts with
+returns one ``rf_credit`` pulse for each entry written. A booked cycle in
+which C turns out not to be needed is free for a refill write. The top starts with
 ``REFILL_CREDITS`` credits per bank. A slot becomes valid only when all four
 banks have returned the credits of its last entries.

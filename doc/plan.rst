@@ -38,53 +38,110 @@ bank                 partition  window store, staging store, lookup read, list s
 ``SCALERS_PER_BANK`` sets the number of scaling pipelines in a bank. With two,
 a bank finishes a lookup every cycle and the unit four a cycle. With one, L1 is
 scaled a cycle after L0, a bank takes a lookup every second cycle and the
-latency grows by one cycle. The value is fixed after the first synthesis, as
-the one whose cell count comes nearest the planned size (section 14).
+latency grows by one cycle. The value is 2, fixed after the first synthesis
+(section 14).
 
 2 Lookup pipeline
 =================
 
 A lookup that meets no bank conflict passes the stages in the table below,
-one cycle each. A request taken in cycle ``t`` is answered in cycle
-``t + 14`` with two scalers and ``t + 15`` with one, which meets the limit of
-15 cycles. The bank stages are ``BANK_LATENCY`` in ``tmvp_pkg``.
+one cycle each, and each stage ends in the register that it names. A request
+taken in cycle ``t`` is answered in cycle ``t + 14``, which meets the limit of
+15 cycles. Stages 4 to 12 are the bank's ``BANK_LATENCY`` of 9 cycles in
+``tmvp_pkg``. With one scaler it would be 10 cycles and the latency 15.
 
-=====  =========  ==================================================================
-Stage  Level      Work
-=====  =========  ==================================================================
-1      top        lane input register
-2      top        BR and C positions, use of BR, bank, slot and window check
-3      top        bank arbitration into the issue register (drives ``lk_``)
+=====  =========  ==========================================================================
+Stage  Level      Work and register
+=====  =========  ==========================================================================
+1      top        lane input register, or its skid entry
+2      top        BR and C positions, use of BR, size and picture checks, window status
+                  of both columns, into the second-stage register
+3      top        round-robin arbitration per bank and choice of secondary reads, into the
+                  issue register that drives ``lk_``
 4      partition  input register
-5      partition  SRAM read of the first position (and of C in the other macro)
-6      partition  read register, SRAM read of C in the same macro when needed
+5      partition  SRAM read of the first position, and of C in the other macro
+6      partition  decision from the raw flags of the first entry whether C is needed,
+                  read register of the first entry, SRAM read of C in the same macro
 7      partition  read register of C
-8      partition  unpack, list selection, long-term check
-9      partition  reciprocal of ``td`` from a 256-entry table
-10     partition  distance scale factor ``tb * tx``
-11     partition  significand times scale factor
-12     partition  exponent shift, rounding and clipping into the output register
-13     top        response register, merge of primary and secondary by list
-14     top        lane output register
-=====  =========  ==================================================================
+8      partition  unpack, list selection and long-term check, into the selection register
+9      partition  ``|tx|`` from the 256-entry table, choice of scaling, ``|tb|`` and the
+                  decoded significand
+10     partition  scale factor ``|tb| * |tx|`` (8 x 15 bits), rounding and clip to 13 bits
+11     partition  products ``|f|`` times the significands of x and y (13 x 7 bits)
+12     partition  shift by ``e - 1``, rounding, sign and clip to 18 bits, into the output
+                  register that drives ``rs_``
+13     top        merge of primary and secondary results by list, into the response
+                  register
+14     top        response buffer bypass or a finished buffer entry, into the lane output
+                  register that drives ``lk_rsp_``
+=====  =========  ==========================================================================
 
 Every partition pin is registered next to the pin, so stages 3, 4, 12 and 13
 are the registers on either side of the partition boundary and the paths
 between levels run register to register. The derated SRAM access (about
 240 ps) leaves time in stage 6 to decide from the raw flags of the first entry
-whether C is needed. The tx table, the 8 x 15-bit product ``tb * tx``, the
-7 x 13-bit product and the shifter each have a stage of their own.
+whether C is needed. That figure rests on the typical-only SRAM model and is
+an estimate. The lane's ``lk_req_ready`` is a register, so each lane has one
+skid entry beside its input register for the request that arrives while the
+second stage is held.
 
 The first position is BR when BR is used and C otherwise. A C in the bank of
 the first position travels with the primary read on ``lk_b_``. A C in another
 bank is sent there as a secondary read in the same cycle when that bank has no
-primary to serve, and the router merges both results at stage 13. A dropped
-secondary, when C is needed, sends the lookup through the banks a second time
-as a C-only primary. That case and a lost arbitration are bank conflicts.
+primary to serve, the lowest lane winning among several, and the router
+merges both results at stage 13. A dropped secondary, when C is needed, sends
+the lookup through the banks a second time as a C-only primary, ahead of the
+next first pass of its lane. That case and a lost arbitration are bank
+conflicts.
 
-Each lane keeps a response buffer of 16 entries. A request is taken only when
-an entry can be reserved for it, so a result that the banks return at their
-fixed latency always has a place, whatever ``lk_rsp_ready`` does.
+Each read carries an 8-bit ticket to the bank and back on ``rs_ticket``. It
+holds the kind (final, split, secondary or second pass), the lane and the
+lane's buffer entry. A split primary is one whose C was sent to another bank.
+It is final when the first entry gives a candidate for both lists or when the
+secondary came back in the same cycle, and otherwise it marks its entry for a
+second pass.
+
+The table below gives the figures that the testbench printed in its last
+runs on the RTL (``+test=workload``, ``+test=mixed`` and ``+test=center``).
+
+=====================================================  ==========
+Figure                                                 Value
+=====================================================  ==========
+lookups per 1,000 cycles, four lanes, distinct banks   3,981
+lookups per 1,000 cycles, mixed CU shapes              1,368
+largest latency without bank conflict                  14 cycles
+largest latency of center fallbacks, full load         14 cycles
+largest latency of center fallbacks, light load        14 cycles
+=====================================================  ==========
+
+2.1 Response buffers
+--------------------
+
+The banks cannot stall, and a result comes back exactly ``BANK_LATENCY``
+cycles after its issue whatever ``lk_rsp_ready`` does. The first plan had
+only the lane output register, so a result that came back while
+``lk_rsp_ready`` was low, or in the same cycle as the second pass of an
+earlier lookup of the same lane, had no place and was lost (design review,
+finding R14). Each lane therefore keeps a response buffer of 16 entries, a
+change of the architecture that section 15 lists.
+
+An entry is reserved when the request is taken and freed by the ``lk_rsp_``
+handshake. A lane takes a request only while an entry is free, so it has at
+most 16 lookups outstanding and every result has a place. The entry holds the
+tag, the bank, slot, row and column of C for a second pass, and the two lists
+of the result. A final result that finds an output register free bypasses the
+buffer and is stored as well. A result that needs a second pass marks its
+entry, whose C position is then sent from the buffer, and the second pass
+fills only the lists that the first position left without a candidate.
+Finished entries leave in turn through two output registers, so that
+``lk_rsp_ready`` moves only the head and the full bits and reaches no load
+enable. Sixteen entries keep one request a cycle going on every lane at the
+14-cycle latency, as the workload run shows.
+
+The buffers are the largest unit of the top. At the first synthesis they took
+about 14,700 of the router's 23,670 cells (``runs/synth-first.rst``,
+section 2), and their flags are among the registers that load in every cycle
+and get no clock gate (section 8.1).
 
 3 Entry format
 ==============
@@ -107,10 +164,13 @@ candidate for an intra entry, the collocated list by the prediction flags and
 the picture's ``NO_BACKWARD_PRED`` and ``COLLOCATED_FROM_L0``, and no candidate
 on a long-term mismatch. Selection between BR and C happens before scaling, so
 each list is scaled once. ``tx`` comes from a table of 256 entries indexed by
-``td``, the scale factor is clipped to 13 bits, and the product of the
-significand and the factor is shifted by the exponent before the rounding and
-clipping to 18 bits. A long-term target, ``td = tb`` or ``td = 0`` bypasses the
-scaling. The per-picture constants reach every bank on its ``pic_`` pins and
+``td``. The scale factor ``(tb * tx + 32) >> 6`` is formed on magnitudes, and
+a negative product is rounded with 31 in place of 32, which gives the same
+result as the signed formula. The factor is clipped to 13 bits, and the
+product of the significand and the factor is shifted by the exponent before
+the rounding and clipping to 18 bits. A long-term target, ``td = tb`` or
+``td = 0`` bypasses the scaling, and the unscaled vector is clipped to 18 bits
+as well. The per-picture constants reach every bank on its ``pic_`` pins and
 are stable while lookups are in flight.
 
 5 Window and refill
@@ -124,34 +184,54 @@ invalid, fetching or valid and records its column. The engine takes one fetch
 at a time on ``fetch_valid``/``fetch_ready``, reads the CTU column into the
 read-return buffer with 8 AXI bursts, writes each entry to its bank on
 ``rf_`` within the bank's credits, and reports ``fetch_done`` or
-``fetch_abandon``. The window model (section 5.3) fixed the following rules
-where the specification leaves a choice.
+``fetch_abandon``. The RTL fixes the following rules where the specification
+leaves a choice.
 
 - A slot is valid only from ``fetch_done``, which the engine gives when the
   credits of every entry it has sent are back. Entries still queued in a bank
   therefore never meet a lookup.
-- A fetching slot is never given to another column. A fetch ends only with
-  ``fetch_done`` or ``fetch_abandon``.
+- A fetching slot is never given to another column. A fetch ends with
+  ``fetch_done`` or ``fetch_abandon``, or unreported after a picture start.
+- ``h`` is the highest column of a first position among the lookups of the
+  current row in the lanes' second stage, taken as a maximum over two cycles.
+  The lower bound ``h - 1`` follows a cycle later. A late ``h`` only delays a
+  fetch ahead of need or a miss answer.
 - The window fetches the oldest missing column of ``h - 1`` to
-  ``min(h + 2, last column)`` and waits for its slot when that slot still holds
-  a column in use; it does not skip ahead to a younger one.
-- The miss test is repeated in every cycle in which a lookup waits, because a
-  fabric reset can abandon the fetch of an old column after the lookup
-  arrived.
-- A row change waits for the fetch in flight as well as for the accepted
-  lookups. Otherwise the ``fetch_done`` or ``fetch_abandon`` of the old row
-  arrives for a slot that the change has invalidated.
-- A picture start does not wait for the fetch in flight. The engine lets it
-  finish without ``fetch_done`` or ``fetch_abandon`` and takes no new fetch
-  until its entries are written and their credits are back.
-- When the first lookup of another row arrives, lookups of the current row
-  already waiting at their lanes are still accepted. Lookups that reach the
-  window check later are held. A held lookup does not raise ``h`` and does not
-  keep a slot from being released. With two rows a lookup sees at most two
-  row changes while it waits.
+  ``min(h + 2, last column)`` and waits for its slot while that slot still
+  holds a column in use. It does not skip ahead to a younger one. The choice
+  is made a cycle ahead and dropped when any slot changes in that cycle, and
+  only one fetch request is open at a time.
+- A slot is in use for ``BANK_LATENCY + 1`` cycles after an issue register
+  reads it, while a second pass needs it, and while a lookup of the current
+  row in the lanes' second stage needs it.
+- A miss is any needed column below ``h - 1`` that its slot no longer holds,
+  valid or fetching. The test is repeated in every cycle in which a lookup
+  waits, because a fabric reset can abandon the fetch of an old column after
+  the lookup arrived.
+- A lookup of another row opens it once the lookup that opened the current
+  row has left its lane. Issue to the banks then stops until every lookup in
+  the banks, every partial result and every second pass has finished, and
+  the window changes row. The lane that opens the next row is taken
+  round-robin, so that with three rows asked for at once none waits behind
+  the other two indefinitely.
+- A row change does not wait for the fetch in flight. A fetching slot stays
+  busy as stale, takes no new column, and turns invalid instead of valid
+  when its ``fetch_done`` or ``fetch_abandon`` arrives.
+- A picture start does not wait for the fetch in flight either. The engine
+  lets it finish without ``fetch_done`` or ``fetch_abandon`` and takes no new
+  fetch until its entries are written and their credits are back.
+- A lookup of another row keeps no slot and does not raise ``h``.
 - ``fetch_abandon`` is given only for a fetch whose read data had not all
   arrived. Entries already sent to a bank are still written and credited, and
   the next ``fetch_done`` waits for their credits too.
+
+The window model (section 5.3) checked these rules as they were first
+written, and two of them differ in the RTL. The model changes the row only
+when no lookup of the current row is waiting or accepted and no fetch is in
+flight (the fixes of findings W1 and W2 in section 5.6). The RTL changes it
+once the opening lookup has left its lane and lets the fetch in flight end on
+a stale slot. The model has not been run with the RTL's two rules, so they
+rest on the testbench alone (``+test=window``).
 
 5.2 Bank port sharing
 ---------------------
@@ -170,19 +250,20 @@ C in the same macro (booked, read only if needed)   end of ``t + 2``
 ==================================================  ====================
 
 The router issues nothing to a bank in the cycle after a same-macro pair, so
-the booked edge has no other read. A booked edge counts as used by the refill
-even when C turns out not to be needed, because the decision comes too late in
-the cycle for the write enable.
+the booked edge has no other read. When the raw flags of the first entry show
+that C is not needed, the bank leaves the booked edge to a refill write. The
+bank model counts the booked edge as used in every case, which can only
+lengthen the refill waits that it bounds.
 
 A bank queues up to ``REFILL_CREDITS`` refill entries. At every edge it writes
 the oldest queued entry whose macro no read uses at that edge and returns one
 ``rf_credit`` pulse for it. ``rs_refill_wait`` is raised while an entry has
-waited 8 cycles or more. On seeing it the router leaves the bank without a
-lookup for one cycle and then ignores the flag for 4 cycles, which covers the
-round trip to the bank and back. When the router's issue register holds a
-same-macro pair at that moment, the following cycle is the booked gap and
-frees no macro, so the router leaves the next cycle free as well. Without that
-rule a refill entry can starve (section 5.6, finding B1).
+waited 8 cycles or more. The router registers the flag, leaves the bank
+without a lookup for one cycle and then ignores the flag for 4 cycles, which
+covers the round trip to the bank and back. It never spends that free cycle
+on a cycle that is already without a lookup, the gap after a same-macro pair
+or the issue gap of a one-scaler bank, and frees the following cycle instead.
+Without that rule a refill entry can starve (section 5.6, finding B1).
 
 5.3 Window model
 ----------------
@@ -272,8 +353,8 @@ with the design's 4 credits. The second figure comes from a separate run of
 the same model with 4 credits and 4 entries a refill (1,577,089 states in
 about 220 s), which is too slow for the routine run. The model lets the
 router act on ``rs_refill_wait`` in the cycle in which the flag is high. With
-one more register on that path the longest wait grows by one cycle (16 with
-2 credits) and every other check still holds.
+one more register on that path, as the RTL has it, the longest wait grows by
+one cycle (16 with 2 credits) and every other check still holds.
 
 5.5 Model runs
 --------------
@@ -297,7 +378,8 @@ bank       80,325      1,195,265     8 s
 
 Run against the rules as first read, the models found the four faults in the
 table below. Each is fixed by a rule of section 5.1 or 5.2, and each is a case
-for the testbench.
+for the testbench. The fixes of W1 and W2 are those that the model checks.
+The RTL answers both cases by other rules (section 5.1).
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +397,9 @@ for the testbench.
        of a fabric reset, or the ``fetch_done``, arrives for a slot that the
        row change has invalidated, and a slot of the new row can turn valid
        with entries of the old one.
-     - A row change waits for the fetch in flight. A picture start lets it
-       finish unreported.
+     - Model: a row change waits for the fetch in flight. RTL: the fetching
+       slot stays stale and takes no new column until its fetch ends. A
+       picture start lets the fetch finish unreported.
    * - W2
      - window
      - A row-0 lookup waits for its columns when a row-1 lookup arrives. With
@@ -324,16 +407,18 @@ for the testbench.
        once. The row-0 lookup changes it back before the row-1 lookup is
        served, and so on. The row-0 lookup saw three row changes, and each
        discarded the window.
-     - Lookups already waiting when another row is asked for are served
-       first.
+     - Model: lookups already waiting when another row is asked for are
+       served first. RTL: the row changes again only once its opening lookup
+       has left its lane.
    * - W3
      - window3
      - Lane 1 starts row 0 with a lookup of columns 0 and 1. Lane 2 then
        needs columns 3 and 4, so ``h`` becomes 4 and the lane 1 lookup is
        answered as a miss for column 1. Lane 0 asks for row 1. Lane 1 sends
        another row-0 lookup at column 0, which is held behind the change but
-       keeps column 0 in slot 0. Column 4 needs slot 0, so lane 2 waits for column 4, the row
-       change waits for lane 2, and lane 1 waits for the row change. With 8
+       keeps column 0 in slot 0. Column 4 needs slot 0, so lane 2 waits for
+       column 4, the row change waits for lane 2, and lane 1 waits for the
+       row change. With 8
        slots the same happens with columns 0 and 8.
      - A held lookup keeps no slot and does not raise ``h``.
    * - B1
@@ -362,25 +447,79 @@ booked edge not counted as used by the refill          bank     two accesses to 
 no gap after a same-macro pair                         bank     lookup issued into a booked cycle
 =====================================================  =======  =============================================
 
+5.7 Refill timing
+-----------------
+
+The engine takes one fetch at a time, and the phases of a fetch do not
+overlap. It sends the 8 read bursts, writes the 128 beats into the
+read-return buffer at one entry a cycle (256 cycles), sends the 256 entries to
+the banks at one entry a cycle within the credits of each bank (256 cycles),
+and gives ``fetch_done`` when the last credits are back. The table below
+gives the time from the accepted fetch to ``fetch_done``, measured in a
+simulation of the engine alone.
+
+======================================================  =============
+AXI slave                                               Cycles
+======================================================  =============
+ready in every cycle, short read latency (best case)    528
+typical                                                 580
+ready in 30% of cycles, read latency of 200 cycles      about 1,100
+======================================================  =============
+
+At 8K120 a core takes a CTU every 8,192 cycles (16,384 luma samples at two a
+cycle), and a CTU row needs one new collocated column for each CTU, so even
+the slow case leaves the refill well ahead of need.
+
+The crossing FIFOs between ``clk_core`` and ``clk_fab`` have the depths in the
+table below.
+
+=========================  ===========================================
+FIFO                       Depth x width
+=========================  ===========================================
+read commands              2 x 24 (address bits 31:8)
+write commands             2 x 24
+write data                 4 x 128
+read data                  4 x 129 (data and the error flag)
+write responses            2 x 1 (the error flag)
+=========================  ===========================================
+
 6 Write-back, staging and drain
 ===============================
 
-The packer registers a beat, rounds and packs its four entries and writes
-entry ``k`` to the staging macro of bank ``k`` at ``half*64 + row*4 + strip``.
-The same address and write enable go to all four banks. Two CTUs are staged
-at a time, one in each half of the 128x64 staging macro. The first CTU after a
+The packer takes one beat a cycle. It registers the beat, rounds the
+components in two stages, and writes entry ``k`` to the staging macro of bank
+``k`` at ``half*64 + row*4 + strip`` from its staging-write register. The same
+address and write enable go to all four banks. One spare entry in the packer
+absorbs the cycle that ``staging_block`` takes. Two CTUs are staged at a
+time, one in each half of the 128x64 staging macro. The first CTU after a
 reset or a picture start uses half 0, and the half changes after each last
 beat.
 
 When the last beat of a CTU is written, the engine drains the half. It reads
-the 64 entries of every bank (the result is ``DRAIN_LATENCY`` cycles after the
-read), fills the 256x64 write-out buffer in raster order, frees the half once
-the reads are done, and writes the CTU as 8 bursts of 16 beats in address
-order. A drain read never shares a cycle with a packer write. The packer has
-the port first, and a drain read that has waited 8 cycles raises
-``staging_block``, which holds the packer for one cycle. The layout of the
-collocated field in memory is given in the interface specification,
-section 6.
+one bank a cycle in raster order (the result is ``DRAIN_LATENCY`` cycles
+after the read), fills the 256x64 write-out buffer, frees the half once the
+reads are done, and writes the CTU as 8 bursts of 16 beats in address order.
+When both halves wait, the older CTU is drained first, although the interface
+leaves that order free. A drain read never shares a cycle with a packer
+write. The packer has the port first, and a drain read that has waited
+8 cycles raises ``staging_block``, which holds the packer for one cycle. The
+layout of the collocated field in memory is given in the interface
+specification, section 6.
+
+The table below gives the drain times, measured in the same simulation.
+Both are small beside the 8,192 cycles of a CTU at 8K120.
+
+==============================================  ============
+Interval                                        Cycles
+==============================================  ============
+last beat of a CTU to its half freed            258
+last beat of a CTU to its last write response   528 to 988
+==============================================  ============
+
+A fabric reset loses the CTU that has sent any command or beat toward the
+fabric and not yet received all its write responses, and sets ``LOST_WB``. A
+CTU still staged, or still being drained into the write-out buffer, waits
+until the crossing is back in use and is then written.
 
 7 Memories
 ==========
@@ -402,9 +541,10 @@ write-out buffer             ``fakeram_256x64``   top        1      drain from b
 
 On both bank ports the lower-priority side asks for a cycle once it has
 waited 8 cycles, and the unit that drives the other side leaves one free, so
-nothing already issued is displaced. The macros have a typical timing view only (read data
-218 ps after the clock, 50 ps setup), so timing is signed off with a 10%
-derate on them and every figure that rests on them is an estimate. The kit's
+nothing already issued is displaced. The macros have a typical timing view
+only (read data 218 ps after the clock, 50 ps setup), so timing is signed off
+with a 10% derate on them and every figure that rests on them is an
+estimate. The kit's
 Verilog of ``fakeram7_128x64`` is an empty stub, so the project supplies the
 simulation model of both macros.
 
@@ -430,6 +570,13 @@ gates open during reset, so that the reset reaches every register. At least
 92% of the flops at each level sit behind a gate. In shift mode ``scan_en``
 drives the test enable of every gate and holds it open.
 
+At the first synthesis 96.1% of the partition's flops and 89.1% of the top's
+own sat behind a gate (``runs/synth-first.rst``, section 3). The top misses
+the target because most of its 1,258 free flops load in every cycle: the
+merged lists of the return stage, the picture room per CU size, the flags of
+the response buffers and the drain's fill register. The miss is listed as
+pending.
+
 8.2 Insertion delay and skew
 ----------------------------
 
@@ -439,6 +586,25 @@ clock pins, the root gates included, and 295 ps from the partition pin to its
 registers and macros. The top's own registers and SRAMs are balanced to the
 partitions' registers, and the skew across the hierarchy is at most 100 ps.
 Both are measured on the flat design by the project's own script.
+
+The table below gives the arrivals at the slow corner after the first clock
+tree of the top, with placement estimates and the partition's views
+(``runs/tmvp-route.rst``, section 3). The views come from the partition's
+database with ideal clocks, so these figures are estimates. The flat figure
+of the routed layout has not been measured.
+
+=================================  =====================  ==============
+Point                              Arrival                Budget
+=================================  =====================  ==============
+partition clock pins               219.7 to 225.7 ps      300 ps
+inside the partitions (views)      128 to 165 ps          295 ps
+top registers                      346.0 to 375.8 ps      none
+engine SRAMs                       352.6 ps               none
+=================================  =====================  ==============
+
+The top's registers and SRAMs land within about 30 ps of the partitions'
+registers, and the core insertion delay is at most about 390 ps against the
+limit of 595 ps.
 
 9 Crossings
 ===========
@@ -477,8 +643,9 @@ Reset          Clears
 =============  ====================================================================================
 core           lanes, response buffers, window, packer, engine, bank pipelines and refill queues,
                the core's copy of the picture registers; the core waits for the next picture start
-fabric         AXI channel registers and the fabric side of the FIFOs; the engine abandons the
-               fetch and the drain in flight and sets ``LOST_WB`` for a CTU not fully accepted
+fabric         AXI channel registers and the fabric side of the FIFOs; the engine abandons a fetch
+               whose read data is still to come, loses a CTU that has sent anything toward the
+               fabric without all its write responses back and sets ``LOST_WB`` (section 6)
 configuration  register file and the configuration side of ``tmvp_cfg_cross``; the running
                picture keeps its values
 =============  ====================================================================================
@@ -503,25 +670,99 @@ every clock gate.
 12 Floorplan
 ============
 
-12.1 What the plan fixes
-------------------------
+12.1 Partition
+--------------
 
-The partition's width and height are in the ratio 1:1.5. Its three macros
-stand in one column along a long edge, with their pins facing the logic. The
-column is 105.6 um tall (two 256x64 macros of 16.72 x 42.0 um and one 128x64
-of 16.72 x 21.6 um). The ``lk_`` and ``rs_`` pins sit on the short edge that
-faces the top's middle channel, and the ``rf_``, ``st_``, ``dr_`` and ``pic_``
-pins on the other short edge. Signals use M1 to M6, and the power pins are M6
-straps.
+The partition's outline follows from its synthesized cell area, the
+utilization target of 53% and the height-to-width ratio of 1.5. With ``A``
+the planned cell area and ``K`` the SRAM footprints grown by their 2.16 um
+halos, the core width is ``W = sqrt((A / 0.53 + K) / 1.5)`` and the height
+``H = 1.5 W``, rounded up to 8 sites in width and 2 rows in height, which costs
+about 2 points of utilization. The table below gives the figures of the first
+floorplan (``runs/tmvp_bank-floorplan.rst``, section 1).
+
+==================================  ====================
+Quantity                            Value
+==================================  ====================
+synthesized cell area               891.9 um2
+growth from the scan swap           98.3 um2
+allowance for repair and tree       1.06
+planned cell area ``A``             1,049.6 um2
+SRAM keep-out ``K``                 2,075.3 um2
+core ``W x H``                      52.272 x 78.840 um
+height over width                   1.508
+planned utilization                 51.3%
+==================================  ====================
+
+The die is 54.432 x 81.024 um. Its height is a whole number of 0.192 um
+periods, the common period of the M4 and M6 tracks, so that the tracks of
+copies flipped in y fall on the top's own tracks
+(``runs/tmvp_bank-route.rst``, run I).
+
+The three SRAMs stacked make a column of 105.6 um, 107.8 um with the halo,
+which does not fit the derived height of 78.8 um. A single column would need
+a core of 72 x 108 um and leave the partition at about 17% utilization, so
+the SRAMs are divided between both long edges, tallest first
+(``runs/tmvp_bank-floorplan.rst``, section 2). This is a change of the
+architecture (section 15). The arrangement is as follows.
+
+- The west edge holds the first window macro at the inner (south) end and the
+  staging macro above it, 63.6 um in all, with pins facing east.
+- The east edge holds the second window macro at the inner end, 42.0 um, with
+  pins facing west.
+
+Both window macros sit beside the lookup pins, and the staging macro is
+nearest the staging and drain pins. The logic fills the 14.5 um between the
+columns over the window macros and the full width above them. The SRAMs of a
+column stand 0.48 um (ten M4 tracks) apart, so that the router can enter the
+pin at the end of one macro clear of its neighbour's obstruction
+(``runs/tmvp_bank-route.rst``, run E). Each SRAM has a hard blockage over its
+halo and a 2.16 um soft blockage along its pin edge, which global placement
+keeps clear for the hold buffers at the SRAM inputs.
+
+The ``lk_`` and ``rs_`` pins (115) are spread over the whole inner (south)
+short edge on M5. The ``rf_``, ``st_``, ``dr_`` and ``pic_`` pins (240), the
+clock, the reset and the scan pins are on the outer (north) short edge. No
+pin stands on a long edge, because there the mirrored copies at the top face
+each other across the 1.08 um vertical channel, and copies flipped in y put
+such pins 24 nm off the M4 tracks (``runs/tmvp_bank-route.rst``, run H).
+Signals use M1 to M6, and the power pins are M6 straps.
+
+The table below gives the final partition (``runs/tmvp_bank-route.rst``,
+section 3, run I) against its targets. Timing at paths that touch the SRAMs,
+and every figure of the partition's views for the top, rest on the SRAMs'
+typical-only model and are estimates.
+
+===================================  ==================  ==============
+Figure                               Result              Target
+===================================  ==================  ==============
+standard cells                       7,574               none
+utilization, final                   56.5%               53%
+setup slack at SS (sign-off)         +44.5 ps            >= 0
+hold slack at FF (sign-off)          +10.9 ps            >= 0
+insertion delay at SS                141.8 to 160.0 ps   295 ps share
+hold buffers                         8.41% of area       < 10%
+SLVT cells                           4.0%                <= 28%
+static IR drop                       0.40%               1.0% share
+===================================  ==================  ==============
+
+The hold and port buffers came on top of the allowance of 1.06, which puts the
+final utilization 3.5 points over the target and inside the floorplan check's
+band of 48% to 58%.
+
+12.2 Top
+--------
 
 The top places the four partitions in a 2 x 2 array, mirrored so that every
-lookup edge faces the horizontal middle channel and every macro column faces
-the die's west or east edge. The partitions block M1 to M6, and the top routes
-over them on M7, which runs north to south. East to west wiring therefore has
+lookup edge faces the horizontal middle channel and every outer edge the
+north or south strip. The partitions block M1 to M6, and the top routes over
+them on M7, which runs north to south. East to west wiring therefore has
 three bands: the north strip, the middle channel and the south strip. The
 lookups use the middle channel. Refill, drain and staging wiring of the north
-banks uses the north strip and of the south banks the south strip. The units
-and ports are placed by edge, as the table below gives.
+banks uses the north strip and of the south banks the south strip. The
+partition columns nearly abut, with a vertical channel of 1.08 um that holds
+no row and puts the pins of mirrored copies on the same tracks as the others.
+The units and ports are placed by edge, as the table below gives.
 
 ======  ====================================================================
 Edge    Contents
@@ -530,41 +771,89 @@ west    lookup ports, lane registers and router
 north   write-back ports and packer
 east    AXI ports, fabric domain, memory engine and its two macros
 south   register port and scan ports, configuration domain in the south-east
-        corner, ``clk_core`` where the vertical channel meets the edge
+        corner, ``clk_core`` and ``rst_core_n`` where the vertical channel
+        meets the edge
 ======  ====================================================================
 
 Channels between partitions are at most 12 um wide. M8 and M9 carry power
 only.
 
-12.2 Derivation of the sizes
-----------------------------
+Each band is sized from the wires that cross its busiest cut. A micron of
+band height gives 30.9 signal tracks: M2 at 0.036 um pitch with a quarter
+left by cell pins and rails, M4 at 0.048 um with 70% and M6 at 0.064 um with
+60% beside the straps. The 460 lookup and response wires of the four banks
+would need 14.9 um, so the middle channel stops at the 12 um limit (44 rows,
+11.88 um, 367 tracks), and the other 93 wires reach the inner pins over the
+partitions on M7 from the strips. Each strip carries the 240 refill, staging,
+drain and picture wires of one bank and those 93 wires, at 70% of its tracks
+because the router's own logic spills into the strips, which gives
+``(240 + 93) / (30.9 x 0.7) = 15.4`` um, rounded to 58 rows of 15.66 um
+(``runs/tmvp-floorplan.rst``, section 2.1).
 
-The outlines are derived from the first synthesis areas and are recorded with
-the run that fixes them. The partition's placeable area is its standard-cell
-area divided by 0.53. Its outline adds the macro footprints with their halos
-and takes the 1:1.5 ratio. When the macro column with its halos does not fit
-the height that results, the macros are arranged as the height allows and the
-record gives the reason.
+With ``A`` the planned cell area of the top, ``u = 0.52``, ``K`` the
+partitions and SRAMs grown by their halos (0.54 and 2.16 um), ``H`` the sum of
+the band and partition heights and ``C`` the width of the two partition
+columns with the vertical channel, the west and east strips share the width
+``S = (A / u + K) / H - C`` by the logic placed in each, the router on the
+west, and the memory engine, the fabric side and the two engine SRAMs on the
+east. The table below gives the figures (``runs/tmvp-floorplan.rst``,
+section 2.2).
 
-The top's outline follows from the 2 x 2 array of partitions, the channel
-widths and the strips. Each channel and strip is sized from the track count
-at its cut line: the wires that must cross it, divided by the tracks that the
-free layers offer per micron. The strips then receive the top's own cells at
-52% utilization. The top's own logic is small beside the channels and the
-engine's macros, so its utilization is the figure most at risk. The channel
-widths are chosen with it in view, and the top logic is gathered where the
-data flow allows. A 2 x 2 array of 1:1.5 partitions with narrow channels
-cannot be square, so the top is made as near square as the channel limit and
-its utilization allow, and the record gives the ratio that results.
+==================================  ====================
+Quantity                            Value
+==================================  ====================
+synthesized cell area               6,041.4 um2
+growth from the scan swap           838.1 um2
+allowance for repair and tree       1.20
+planned cell area ``A``             8,255.4 um2
+keep-out ``K``                      19,893.2 um2
+height ``H``                        205.20 um
+columns ``C``                       109.94 um
+west strip                          40.18 um
+east strip                          24.62 um
+core                                174.744 x 205.200 um
+height over width                   1.174
+planned utilization                 51.7%
+==================================  ====================
+
+The allowance of 1.20 follows from the first placement, where timing-driven
+placement grew the cell area by 18%. A utilization of 52% and a near-square
+outline hold together here, because the top's own logic is large beside the
+partitions. The ratio of 1.17 is set by the channel limit, which moves lookup
+wires into the north and south strips and makes them taller. With the strips
+at the height that the track count alone gives, the outline was 182.1 x
+194.9 um (ratio 1.07), and its trial global route overflowed.
+
+The track count on the globally placed top (``make tmvp-track-count``,
+``runs/tmvp-floorplan.rst``, section 3) leaves three crossings over their
+tracks: the middle channel at the west column (133%), where every lookup wire
+passes, and the vertical channel in the south strip (115%) and in the middle
+channel (114%). North-south wires use at most 36% of M3, M5 and M7. The router's
+return stage was first placed in the middle channel beside the bank pins and
+took the tracks that the lookups need. The channel's rows are therefore cut
+back to the strips, so that it holds no cells, which took the trial global
+route from 3,145 tracks of overflow to 47 (``runs/tmvp-route.rst``,
+section 2, run K).
+
+At placement (``runs/tmvp-floorplan.rst``, run F) the top holds 46,912
+standard cells (8,008 um2) at 50.4% utilization, and timing at the slow
+corner with ideal clocks meets on every clock (``clk_core`` +11.0 ps). The
+global route of the flow still ends 80 tracks over the adjusted capacity,
+and detailed routing leaves 52 to 55 violations at the outer pins of the two
+north partitions (``runs/tmvp-route.rst``, sections 2 and 4). The top has no
+routed database without violations yet, and none of its figures comes from
+extracted wires.
 
 12.3 Utilization
 ----------------
 
 Utilization is the standard-cell area, without fill, taps and decap, divided
-by the placeable area of the level. The placeable area is the core area less
-the footprints of SRAMs and partitions with their halos; channels count as
+by the placeable area of the level. The placeable area is the core less the
+footprints of SRAMs and partitions with their halos, and channels count as
 placeable. The targets are 53% in the partition and 52% at the top, measured
-by the project's own script on the placed design.
+by the project's own script on the placed design. The figures so far are
+56.5% in the final partition and 50.4% in the placed top (sections 12.1 and
+12.2).
 
 12.4 Power grid and IR drop
 ---------------------------
@@ -572,7 +861,9 @@ by the project's own script on the placed design.
 The static IR drop limit of 2.5% per rail is split between the levels because
 their drops add: 1.0% inside the partition and 1.5% at the top. The partition
 grid ends in M6 straps, which the top reaches from M7. For the IR analysis each
-256x64 macro draws 1.5 mW and each 128x64 macro 1.0 mW.
+256x64 macro draws 1.5 mW and each 128x64 macro 1.0 mW. The final partition
+drops 0.40% (``runs/tmvp_bank-route.rst``, section 3). The top's drop has not
+been measured.
 
 13 Cell list
 ============
@@ -583,11 +874,66 @@ taps stay) and without any SLVT flop, latch or clock gate, and prints the
 counts that it removed. Synthesis, repair, clock tree synthesis, hold fixing
 and ECOs at both levels read only these copies. SLVT cells are at most 28% of
 the cells at each level, and hold buffers less than 10% of the cell area.
+Each flavour loses 61 cells below x1 at each corner, and SLVT loses its 33
+flops, latches and clock gates (``runs/synth-first.rst``, section 1).
 
 14 Size
 =======
 
 The plan is 22,000 cells per partition and 14,000 cells of the top's own,
-102,000 in all. ``SCALERS_PER_BANK`` is chosen after the first synthesis of
-the partition as the value whose cell count comes nearest the plan, and the
-lookup rate and latency follow from it (section 2).
+102,000 in all. The table below compares it with the first synthesis
+(``runs/synth-first.rst``, section 2) and the latest layouts. Macros are not
+counted.
+
+=================================  ============  ============  ============
+Figure                             tmvp_bank     tmvp (own)    four banks and top
+=================================  ============  ============  ============
+plan                               22,000        14,000        102,000
+first synthesis                    5,823         34,723        58,015
+layout (routed bank, placed top)   7,574         46,912        77,208
+=================================  ============  ============  ============
+
+The partition is about a quarter of its plan, and the top's own cells are
+2.5 times theirs.
+Most of the top's growth is the response buffers of section 2.1, about
+14,700 cells, which the plan did not have. ``SCALERS_PER_BANK`` was to be the
+value whose cell count comes nearest the plan. It stays at 2, because one
+scaler would save only about 1,300 cells a bank, taking the partition further
+from its planned size, and would halve the lookup rate
+(``runs/synth-first.rst``, section 6).
+
+15 Changes of the architecture
+==============================
+
+The table below lists the changes of the architecture since its first plan,
+with the failing case that each answers. The design review keeps the first
+two as findings C1 and C2, the third is the fix of its finding R1, and the
+last is a change of the top floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Change
+     - Failing case
+     - Section
+   * - Fixed bank latency with a response buffer of 16 entries per lane,
+       reserved when a request is taken
+     - A result that came back while ``lk_rsp_ready`` was low, or in the same
+       cycle as the second pass of an earlier lookup of the lane, had no place
+       and was lost, because the banks cannot stall (finding R14).
+     - 2.1
+   * - Partition SRAMs in two columns, one on each long edge
+     - The derived partition core is 78.8 um high, and the single column of
+       the plan is 105.6 um tall. Keeping the column needs a core of
+       72 x 108 um at about 17% utilization against 53%.
+     - 12.1
+   * - Bank pipeline of 9 stages and a lookup latency of 14 cycles, against 8
+       and 13 in the plan
+     - A center fallback within the same pass needs the booked read of C and
+       its read register (finding R1).
+     - 2
+   * - Middle channel of the top kept free of cells
+     - The router's return stage was placed in the channel and took its
+       tracks, and the trial global route overflowed by 3,145 tracks.
+     - 12.2
