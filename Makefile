@@ -56,10 +56,12 @@ BLOCK_VIEWS := build/tmvp_bank/abstract
 
 FLOW_INPUTS_tmvp_bank := flow/load.tcl flow/reports.tcl flow/settings/tmvp_bank.tcl constraints/tmvp_bank_func.sdc
 FLOW_INPUTS_tmvp      := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl constraints/tmvp_func.sdc \
-                         $(BLOCK_VIEWS)/tmvp_bank.lef $(BLOCK_VIEWS)/tmvp_bank_SS.lib
+                         $(BLOCK_VIEWS)/tmvp_bank.lef $(BLOCK_VIEWS)/tmvp_bank_SS.lib \
+                         $(BLOCK_VIEWS)/tmvp_bank_FF.lib
 
 BLOCK_ENV_tmvp_bank :=
-BLOCK_ENV_tmvp      := BLOCK_LEF=$(BLOCK_VIEWS)/tmvp_bank.lef BLOCK_LIB_SS=$(BLOCK_VIEWS)/tmvp_bank_SS.lib
+BLOCK_ENV_tmvp      := BLOCK_LEF=$(BLOCK_VIEWS)/tmvp_bank.lef BLOCK_LIB_SS=$(BLOCK_VIEWS)/tmvp_bank_SS.lib \
+                       BLOCK_LIB_FF=$(BLOCK_VIEWS)/tmvp_bank_FF.lib
 
 # run_stage LEVEL STAGE DESIGN_IN
 define run_stage
@@ -101,6 +103,31 @@ $(foreach level,tmvp_bank tmvp, \
 
 # The stitched netlist is the flow's last netlist for the equivalence check
 build/tmvp_bank/scan_stitch.v build/tmvp/scan_stitch.v: build/%/scan_stitch.v: build/%/scan_stitch.odb ;
+build/tmvp_bank/final.v build/tmvp/final.v: build/%/final.v: build/%/final.odb ;
+build/tmvp_bank/final.spef build/tmvp/final.spef: build/%/final.spef: build/%/final.odb ;
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The kit's cell layouts are merged into the routed layout with KLayout and
+# the platform's layer map. The SRAMs have no layout and stay empty cells.
+GDS_BLACK_BOXES := fakeram_256x64 fakeram7_128x64
+GDS_BLOCKS_tmvp_bank :=
+GDS_BLOCKS_tmvp      := build/tmvp_bank/final.gds
+GDS_BLOCK_LEFS_tmvp_bank :=
+GDS_BLOCK_LEFS_tmvp      := $(BLOCK_VIEWS)/tmvp_bank.lef
+
+.SECONDEXPANSION:
+build/tmvp_bank/final.gds build/tmvp/final.gds: build/%/final.gds: build/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
+	klayout -zz -rd def_in=build/$*/final.def -rd gds_out=$@ -rd top=$* -rd platform=$(PLATFORM_DIR) \
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$(GDS_BLOCKS_$*)" \
+	  -rd block_lefs="$(GDS_BLOCK_LEFS_$*)" -r flow/gds.py \
+	  > build/$*/logs/gds.log 2>&1 || { tail -5 build/$*/logs/gds.log; exit 1; }
+	tail -1 build/$*/logs/gds.log
+
+$(foreach level,tmvp_bank tmvp,$(eval $(level)-gds: build/$(level)/final.gds))
+.PHONY: tmvp_bank-gds tmvp-gds
 
 # ============================================================================
 # Partition views for the top
@@ -114,19 +141,20 @@ $(BLOCK_VIEWS)/func_undriven.sdc: constraints/tmvp_bank_func.sdc
 	grep -v set_driving_cell $< > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ABSTRACT_INPUTS := build/tmvp_bank/place.odb flow/abstract.tcl $(FLOW_INPUTS_tmvp_bank) \
-                   $(BLOCK_VIEWS)/func_undriven.sdc
+ABSTRACT_INPUTS := build/tmvp_bank/final.odb build/tmvp_bank/final.spef flow/abstract.tcl \
+                   $(FLOW_INPUTS_tmvp_bank) $(BLOCK_VIEWS)/func_undriven.sdc
 
 $(BLOCK_VIEWS)/tmvp_bank.sum: $(ABSTRACT_INPUTS) FORCE
 	$(call write_sum,$@,$(ABSTRACT_INPUTS))
 
 $(BLOCK_VIEWS)/tmvp_bank.lef: $(BLOCK_VIEWS)/tmvp_bank.sum
-	LEVEL=tmvp_bank DESIGN_IN=build/tmvp_bank/place.odb VIEW=lef VIEW_OUT=$@ \
+	LEVEL=tmvp_bank DESIGN_IN=build/tmvp_bank/final.odb VIEW=lef VIEW_OUT=$@ \
 	  REPORT_DIR=build/tmvp_bank/reports SDC=$(BLOCK_VIEWS)/func_undriven.sdc \
 	  $(call pnr_run,flow/abstract.tcl,build/tmvp_bank/logs/abstract_lef.log)
 
 $(BLOCK_VIEWS)/tmvp_bank_%.lib: $(BLOCK_VIEWS)/tmvp_bank.sum
-	LEVEL=tmvp_bank DESIGN_IN=build/tmvp_bank/place.odb VIEW=liberty VIEW_OUT=$@ CORNER=$* \
+	LEVEL=tmvp_bank DESIGN_IN=build/tmvp_bank/final.odb VIEW=liberty VIEW_OUT=$@ CORNER=$* \
+	  SPEF_IN=build/tmvp_bank/final.spef \
 	  REPORT_DIR=build/tmvp_bank/reports SDC=$(BLOCK_VIEWS)/func_undriven.sdc \
 	  $(call pnr_run,flow/abstract.tcl,build/tmvp_bank/logs/abstract_$*.log)
 

@@ -2,6 +2,7 @@
 # abstract.tcl : partition LEF and one corner's timing view
 # ----------------------------------------------------------------------------
 
+set clock_tree_built 1
 source flow/load.tcl
 
 set view_out $::env(VIEW_OUT)
@@ -10,11 +11,15 @@ file mkdir [file dirname $view_out]
 switch $::env(VIEW) {
   lef {
     # Every layer the partition uses is closed to the top, which reaches the
-    # pins at the edge and the M6 supply straps from M7.
-    write_abstract_lef -bloat_occupied_layers $view_out
+    # pins at the edge and the M6 supply straps from M7. Within half a micron
+    # of the edge the shapes are kept as drawn: closed up to the edge, the
+    # view left the top's router only via stacks on the pins themselves, whose
+    # M6 pads then shorted to the obstruction.
+    set edge_detail 0.5
+    write_abstract_lef -edge_detail $edge_detail $view_out
   }
   liberty {
-    estimate_parasitics -placement
+    read_spef $::env(SPEF_IN)
     write_timing_model -library_name tmvp_bank_$::env(CORNER) -cell_name tmvp_bank $view_out
   }
   default {

@@ -74,6 +74,7 @@ if {$floorplan_style eq "partition"} {
     foreach column $columns {
       set width  [tcl::mathfunc::max 0 {*}[lmap inst $column {sram_width $inst}]]
       set height [tcl::mathop::+ 0 {*}[lmap inst $column {sram_height $inst}]]
+      set height [expr {$height + ([llength $column] - 1) * $::sram_gap}]
       set keepout [expr {$keepout + ($width + $::macro_halo) * ($height + $::macro_halo)}]
       set tallest [expr {max($tallest, $height + $::macro_halo)}]
     }
@@ -118,8 +119,14 @@ if {$floorplan_style eq "partition"} {
   set core_lly $core_margin
   set core_urx [expr {$core_margin + $width}]
   set core_ury [expr {$core_margin + $height}]
+
+  # The die height is a whole number of M4 and M6 pitches (192 nm), so that
+  # copies flipped in y at the top keep their pins and tracks on the top's
+  # own. At 1,687.5 M4 pitches the pin ends of such copies stood half a
+  # track off, and the router left spacing faults at them.
+  set die_ury [snap_up [expr {$core_ury + $core_margin}] $track_period]
   initialize_floorplan \
-    -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+    -die_area [list 0 0 [expr {$core_urx + $core_margin}] $die_ury] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury] \
     -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
@@ -144,8 +151,9 @@ if {$floorplan_style eq "partition"} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
       }
       $inst setPlacementStatus FIRM
-      set y [expr {$y + [sram_height $inst]}]
+      set y [expr {$y + [sram_height $inst] + $sram_gap}]
     }
+    set y [expr {$y - $sram_gap}]
     dict set column_tops $edge $y
     if {$edge eq "west"} {
       set logic_llx [expr {$core_llx + $column_width + $macro_halo}]
@@ -200,6 +208,7 @@ if {$floorplan_style eq "top"} {
   set srams [masters_matching fakeram*]
   set sram_width  [tcl::mathfunc::max 0 {*}[lmap inst $srams {microns [[$inst getMaster] getWidth]}]]
   set sram_stack  [tcl::mathop::+ 0 {*}[lmap inst $srams {microns [[$inst getMaster] getHeight]}]]
+  set sram_stack  [expr {$sram_stack + max(0, [llength $srams] - 1) * $sram_gap}]
   set sram_room   [expr {$sram_width > 0 ? $sram_width + $macro_halo : 0}]
 
   # Logic of each strip at the utilization target
@@ -314,11 +323,12 @@ if {$floorplan_style eq "top"} {
     -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
 
-  # Partition corners sit on the M4 and M5 pitch of 48 nm
+  # Partition corners sit on the M4 and M5 pitch of 48 nm in x, and on the
+  # common M4 and M6 period in y
   set west_x  [snap_up [expr {$core_llx + $west}] 0.048]
   set east_x  [expr {$west_x + $part_width + $vertical_channel}]
-  set south_y [snap_up [expr {$core_lly + $south}] 0.048]
-  set north_y [snap_up [expr {$south_y + $part_height + $middle}] 0.048]
+  set south_y [snap_up [expr {$core_lly + $south}] $track_period]
+  set north_y [snap_up [expr {$south_y + $part_height + $middle}] $track_period]
   set corners [dict create NW [list $west_x $north_y] NE [list $east_x $north_y] \
     SW [list $west_x $south_y] SE [list $east_x $south_y]]
 
@@ -330,8 +340,9 @@ if {$floorplan_style eq "top"} {
   foreach inst $srams {
     place_macro -macro_name [$inst getName] -location [list $sram_x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $sram_gap}]
   }
+  set y [expr {$y - $sram_gap}]
   set soft_blockages {}
   if {[llength $srams] > 0} {
     lappend soft_blockages [list [expr {$sram_x - $macro_halo - $sram_pin_strip}] $sram_bottom \
@@ -351,6 +362,37 @@ if {$floorplan_style eq "top"} {
     place_macro -macro_name [$inst getName] -location [dict get $corners $corner] \
       -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+  }
+
+  # The middle channel between the partition columns carries the lookup and
+  # response wires of all four banks and takes no cells: its rows are cut
+  # back to the strips on either side before the taps go in.
+  if {$middle_channel_free} {
+    set left   [to_dbu $west_x]
+    set right  [to_dbu [expr {$east_x + $part_width}]]
+    set bottom [to_dbu [expr {$south_y + $part_height}]]
+    set top    [to_dbu $north_y]
+    set halo   [to_dbu $partition_halo]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+        continue
+      }
+      set step   [$row getSpacing]
+      set site   [$row getSite]
+      set orient [$row getOrient]
+      set name   [$row getName]
+      set west_sites [expr {($left - $halo - [$box xMin]) / $step}]
+      set east_start [expr {[$box xMin] + (($right + $halo - [$box xMin] + $step - 1) / $step) * $step}]
+      set east_sites [expr {([$box xMax] - $east_start) / $step}]
+      odb::dbRow_destroy $row
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+      }
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $step
+      }
+    }
   }
 
   # Ports by edge. On the south edge the core clock and reset stand where the

@@ -29,25 +29,34 @@ if {[info exists ::env(BLOCK_LEF)]} {
 
 # Only the pruned copies of the cell libraries are read, so that repair uses
 # the approved cell list alone.
-proc read_corner_libraries {corner} {
+proc read_corner_libraries {corner {scene ""}} {
   set libraries [lsort [glob -nocomplain $::cells_dir/asap7sc7p5t_*VT_${corner}_nldm_2*.lib*]]
   if {[llength $libraries] == 0} {
     error "no $corner libraries in $::cells_dir"
   }
-  foreach library $libraries {
-    read_liberty $library
-  }
-  foreach macro $::sram_masters {
-    read_liberty $::platform/lib/NLDM/$macro.lib
-  }
+  lappend libraries {*}[lmap macro $::sram_masters {file join $::platform lib NLDM $macro.lib}]
   if {[info exists ::env(BLOCK_LIB_$corner)]} {
-    read_liberty $::env(BLOCK_LIB_$corner)
+    lappend libraries $::env(BLOCK_LIB_$corner)
+  }
+  foreach library $libraries {
+    if {$scene eq ""} {
+      read_liberty $library
+    } else {
+      read_liberty -corner $scene $library
+    }
   }
 }
 
-# A view of another corner is written in a session of its own
+# A view of another corner is written in a session of its own. Stages that
+# repair hold set load_repair_corners before this file is sourced, and read
+# the slow and fast corners together.
 if {[info exists ::env(CORNER)]} {
   read_corner_libraries $::env(CORNER)
+} elseif {[info exists load_repair_corners]} {
+  define_corners {*}$repair_corners
+  foreach corner $repair_corners {
+    read_corner_libraries $corner $corner
+  }
 } else {
   read_corner_libraries $flow_corner
 }
@@ -68,6 +77,12 @@ set dbu   [$block getDbUnitsPerMicron]
 log_begin $report_dir/sdc_read.log
 read_sdc $::env(SDC)
 log_end
+
+# Stages behind the clock tree set ::clock_tree_built first, so that port
+# budgets count from the mean register arrival.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 

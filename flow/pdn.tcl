@@ -38,8 +38,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 foreach block_grid $pdn_block_grids {
-  lassign $block_grid cells lower upper cut_pitch
-  define_pdn_grid -name block -voltage_domains CORE -macro -cells $cells -halo 0
+  lassign $block_grid cells lower upper cut_pitch halo
+  define_pdn_grid -name block -voltage_domains CORE -macro -cells $cells -halo $halo
   add_pdn_connect -grid block -layers [list $lower $upper] -cut_pitch $cut_pitch
 }
 

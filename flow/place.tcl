@@ -7,6 +7,10 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# ---- Port buffers -----------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
 # ---- Electrical repair ------------------------------------------------------
 
 repair_design -slew_margin 10 -cap_margin 10

@@ -7,3 +7,18 @@ tmvp-D-engine-thin-strips,tmvp,place,7.5,0.0,,2957,,7904.3,50.9,tmvp-floorplan.r
 tmvp-E-strips-70pct,tmvp,place,24.1,0.0,,396,,7981.1,50.5,tmvp-floorplan.rst
 tmvp-F-next-netlist,tmvp,place,11.0,0.0,,2471,,8007.7,50.4,tmvp-floorplan.rst
 tmvp-G-strips-60pct,tmvp,place,-18.4,-22.0,,2035,,,50.2,tmvp-floorplan.rst
+tmvp_bank-A-sram-hung,tmvp_bank,cts,10.9,0.0,15.1,,,1123.3,55.1,tmvp_bank-route.rst
+tmvp_bank-B-sram-on-tree,tmvp_bank,cts,24.6,0.0,15.0,,,1107.8,54.3,tmvp_bank-route.rst
+tmvp_bank-C-no-tree-flag,tmvp_bank,route,15.9,0.0,13.1,0,1,1234.9,60.6,tmvp_bank-route.rst
+tmvp_bank-D-hold-margin-8,tmvp_bank,route,29.4,0.0,9.2,0,1,1114.0,54.6,tmvp_bank-route.rst
+tmvp_bank-E-sram-gap,tmvp_bank,final,35.8,0.0,7.9,0,0,1113.0,54.9,tmvp_bank-route.rst
+tmvp_bank-F-port-buffers,tmvp_bank,final,29.7,0.0,4.0,0,0,1123.0,55.4,tmvp_bank-route.rst
+tmvp_bank-G-routed-hold,tmvp_bank,final,29.7,0.0,9.2,0,0,1140.5,56.2,tmvp_bank-route.rst
+tmvp_bank-H-outer-pins,tmvp_bank,final,36.4,0.0,8.7,0,0,1114.2,54.9,tmvp_bank-route.rst
+tmvp_bank-I-track-period,tmvp_bank,final,42.1,0.0,10.4,0,0,1146.1,56.5,tmvp_bank-route.rst
+tmvp-F-current-netlist,tmvp,place,38.6,0.0,,3145,,,,tmvp-route.rst
+tmvp-I-return-region,tmvp,place,29.3,0.0,,4736,,,,tmvp-route.rst
+tmvp-J-channel-adjustment,tmvp,place,12.4,0.0,,339,,,,tmvp-route.rst
+tmvp-K-channel-free,tmvp,place,12.4,0.0,,47,,,,tmvp-route.rst
+tmvp-R6-sram-gap,tmvp,route,-187.3,-107200.5,8.2,119,55,8919.4,60.6,tmvp-route.rst
+tmvp-R8-strap-halo,tmvp,final,-89.2,-34481.0,8.8,52,0,8884.2,60.4,tmvp-route.rst

@@ -5,6 +5,8 @@ design  = "designs/tmvp.json"
 
 [files]
 synth = "build/tmvp/synth/netlist.v"
+def   = "build/tmvp/final.def"
+gds   = "build/tmvp/final.gds"
 
 # Modes
 

@@ -5,6 +5,8 @@ design  = "designs/tmvp_bank.json"
 
 [files]
 synth = "build/tmvp_bank/synth/netlist.v"
+def   = "build/tmvp_bank/final.def"
+gds   = "build/tmvp_bank/final.gds"
 
 # Modes
 

@@ -12,6 +12,9 @@ set dont_use_cells  {DFFHQx4_ASAP7_75t_*}
 
 # ---- Floorplan --------------------------------------------------------------
 
+# Common period of the M4 (48 nm) and M6 (64 nm) tracks
+set track_period         0.192
+
 set floorplan_style      top
 set partition_master     tmvp_bank
 set utilization_target   0.52
@@ -38,6 +41,10 @@ set partition_slots {
 # The columns nearly abut. A gap of 1.08 um puts the pins of mirrored copies
 # on the same tracks as those of the others, and leaves no row between them.
 set vertical_channel     1.08
+
+# The middle channel is kept free of cells, so that all its tracks carry the
+# lookup and response wires of the four banks.
+set middle_channel_free  1
 set partition_halo       0.54
 set row_halo             0.54
 set channel_limit        12.0
@@ -66,6 +73,10 @@ set strip_track_use      0.70
 # The engine's two SRAMs stand on the east edge across the middle channel,
 # pins facing west, so that refill and drain reach both rows of banks.
 set sram_pin_strip       2.16
+
+# The engine SRAMs stand apart by ten M4 tracks, so that the router can
+# enter a pin at the end of one clear of its neighbour's obstruction.
+set sram_gap             0.48
 
 # ---- Pins -------------------------------------------------------------------
 
@@ -108,8 +119,11 @@ set pdn_connects {
 }
 
 # The partitions' M6 supply straps are joined from the M7 straps above them
+# (cells, lower, upper, cut pitch, halo). The core straps stop half a micron
+# short of the partitions: ending at their edge, M5 straps left spacing
+# faults with the wires into the pins beside them.
 set pdn_block_grids {
-  {tmvp_bank  M6  M7  {0.078 0.078}}
+  {tmvp_bank  M6  M7  {0.078 0.078}  0.5}
 }
 
 # ---- Scan -------------------------------------------------------------------
@@ -136,3 +150,29 @@ set clock_layers         M4-M7
 set place_density        0.60
 set setup_margin         0
 
+# ---- Clock tree -------------------------------------------------------------
+
+set repair_corners       {SS FF}
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                          BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_max_skew       40
+set hold_margin          8
+set cts_setup_margin     10
+
+# ---- Routing ----------------------------------------------------------------
+
+set route_layer_adjustment 0.25
+set route_congestion_iterations 100
+
+# The setup misses left behind the tree are all on scan_en into the clk_fab
+# scan flops, under the crossing bound of the constraints, and no repair
+# closes them, so one round of repair on extracted wires serves hold.
+set routed_repair_rounds 1
+
+# ---- Fill -------------------------------------------------------------------
+
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

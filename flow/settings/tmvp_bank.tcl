@@ -12,6 +12,9 @@ set dont_use_cells  {DFFHQx4_ASAP7_75t_*}
 
 # ---- Floorplan --------------------------------------------------------------
 
+# Common period of the M4 (48 nm) and M6 (64 nm) tracks
+set track_period         0.192
+
 # Utilization counts standard cells without taps, fill and decap, over the
 # core less each SRAM footprint grown by its halo.
 set floorplan_style      partition
@@ -30,6 +33,10 @@ set area_allowance       1.06
 # where the outline is tall enough, else divided between both long edges.
 set sram_column          {fakeram_256x64 fakeram_256x64 fakeram7_128x64}
 set macro_halo           2.16
+
+# SRAMs of one column stand apart by ten M4 tracks, so that the router can
+# enter a pin at the end of one clear of its neighbour's obstruction.
+set sram_gap             0.48
 set row_halo             2.16
 set tap_distance         25
 
@@ -41,13 +48,14 @@ set sram_pin_strip       2.16
 # ---- Pins -------------------------------------------------------------------
 
 # Lookups face the middle channel at the top (inner edge, south), refill,
-# staging, drain and picture constants face the strips (outer edge, north).
-# Clock, reset and scan sit midway up the east edge, nearest the sinks and
-# facing the vertical channel where the top's clock spine runs.
+# staging, drain, picture constants, clock, reset and scan face the strips
+# (outer edge, north). No pin stands on a long edge: there the mirrored
+# copies at the top face each other across the 1.08 um vertical channel,
+# and copies flipped in y put the pins half an M4 pitch off the tracks,
+# since 81.0 um is 1687.5 pitches.
 set pin_sides {
   {bottom  {lk_* rs_*}}
-  {top     {rf_* st_* dr_* pic_*}}
-  {right   {clk_core rst_core_n scan_en scan_in scan_out}}
+  {top     {rf_* st_* dr_* pic_* clk_core rst_core_n scan_en scan_in scan_out}}
 }
 set pin_side_span        12.0
 set pin_hor_layers       {M4 M6}
@@ -91,3 +99,33 @@ set signal_layers        M2-M6
 set clock_layers         M4-M6
 set place_density        0.62
 set setup_margin         0
+
+# ---- Clock tree -------------------------------------------------------------
+
+# Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
+# 51 ohm/um average, since the tree is routed on M4 to M6.
+set repair_corners       {SS FF}
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                          BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_max_skew       40
+
+# Hold is met with margin at both corners, since the flat design read hold
+# inside a block 4 to 6 ps worse than the block alone. Each further
+# picosecond costs about 60 buffers here, most of them at the input ports.
+set hold_margin          8
+set cts_setup_margin     10
+
+# ---- Routing ----------------------------------------------------------------
+
+set route_layer_adjustment 0.25
+set route_congestion_iterations 50
+
+# ---- Fill -------------------------------------------------------------------
+
+# Plain fillers alone, in every Vt, since a gap takes the implant of its
+# neighbours. Decap cells placed after routing can break spacing to wires.
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

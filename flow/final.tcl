@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# final.tcl : fillers, supplies and the final database and netlist
+# ----------------------------------------------------------------------------
+
+set load_repair_corners 1
+set clock_tree_built 1
+source flow/load.tcl
+source flow/reports.tcl
+
+# ---- Fill and supplies ------------------------------------------------------
+
+filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_final.rpt
+
+# ---- Outputs ----------------------------------------------------------------
+
+save_stage
+write_verilog -remove_cells $fill_cells $::env(NETLIST_OUT)
+
+# ---- Report -----------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(DESIGN_OUT)].spef
+write_spef $spef
+read_spef $spef
+stage_report final $repair_corners
