@@ -92,7 +92,7 @@ module tmvp_router
   logic                      window_reset;
   logic                      release_valid;
   logic [2:0]                release_slot;
-  logic                      change_wait;
+  logic                      change_wanted;
   logic                      fetch_valid_q;
   logic [SLOTS-1:0]          issue_slots;
   logic [SLOTS-1:0]          second_slots;
@@ -102,17 +102,19 @@ module tmvp_router
   // Picture room
   // ==========================================================================
 
-  // Picture size less the CU size, signed, per log2 size; log2 sizes 0 and 1
-  // are answered empty and read zeros here
+  // Picture size less the CU size, signed, per log2 size, taken at a picture
+  // start; log2 sizes 0 and 1 are answered empty and read zeros here
   logic [6*15-1:0] width_limit;
   logic [6*15-1:0] height_limit;
   logic [8*15-1:0] width_room;
   logic [8*15-1:0] height_room;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      width_limit[k*15 +: 15] <= {1'b0, pic_width} - 15'(4 << k);
-      height_limit[k*15 +: 15] <= {1'b0, pic_height} - 15'(4 << k);
+    if (picture_start) begin
+      for (int k = 0; k < 6; k++) begin
+        width_limit[k*15 +: 15] <= {1'b0, pic_width} - 15'(4 << k);
+        height_limit[k*15 +: 15] <= {1'b0, pic_height} - 15'(4 << k);
+      end
     end
   end
 
@@ -132,10 +134,10 @@ module tmvp_router
   logic [LANES-1:0]            s2_valid;
   logic [LANES-1:0]            s2_null;
   logic [LANES-1:0]            s2_current;
+  logic [LANES-1:0]            s2_held;
   logic [LANES-1:0]            s2_hit;
   logic [LANES-1:0]            s2_miss;
   logic [LANES-1:0]            s2_done;
-  logic [LANES-1:0]            s2_leave;
   logic [LANES*INDEX_BITS-1:0] s2_index;
   logic [LANES*CTU_BITS-1:0]   s2_row;
   logic [LANES*CTU_BITS-1:0]   s2_first_column;
@@ -181,6 +183,7 @@ module tmvp_router
       .window_row       (window_row),
       .row_started      (row_started),
       .window_reset     (window_reset),
+      .change_wanted    (change_wanted),
       .release_valid    (release_valid),
       .release_slot     (release_slot),
       .issue            (first_grant[i]),
@@ -188,10 +191,10 @@ module tmvp_router
       .s2_valid         (s2_valid[i]),
       .s2_null          (s2_null[i]),
       .s2_current       (s2_current[i]),
+      .s2_held          (s2_held[i]),
       .s2_hit           (s2_hit[i]),
       .s2_miss          (s2_miss[i]),
       .s2_done          (s2_done[i]),
-      .s2_leave         (s2_leave[i]),
       .s2_index         (s2_index[i*INDEX_BITS +: INDEX_BITS]),
       .s2_row           (s2_row[i*CTU_BITS +: CTU_BITS]),
       .s2_first_column  (s2_first_column[i*CTU_BITS +: CTU_BITS]),
@@ -213,7 +216,7 @@ module tmvp_router
   end
 
   assign lane_live = s2_valid & ~s2_null;
-  assign first_valid = lane_live & s2_hit & {LANES{!change_wait}};
+  assign first_valid = lane_live & s2_hit & ~s2_held;
 
   // ==========================================================================
   // Window instance
@@ -227,7 +230,7 @@ module tmvp_router
     .pic_width          (pic_width),
     .lane_live          (lane_live),
     .lane_current       (s2_current),
-    .lane_leave         (s2_leave),
+    .lane_held          (s2_held),
     .lane_row           (s2_row),
     .lane_first_column  (s2_first_column),
     .lane_center_column (s2_center_column),
@@ -243,7 +246,7 @@ module tmvp_router
     .window_reset       (window_reset),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
-    .change_wait        (change_wait),
+    .change_wanted      (change_wanted),
     .fetch_valid        (fetch_valid_q),
     .fetch_ready        (fetch_ready),
     .fetch_slot         (fetch_slot),
@@ -260,6 +263,7 @@ module tmvp_router
   // ==========================================================================
 
   logic [LANES-1:0]            second_valid;
+  logic [LANES-1:0]            second_select;
   logic [LANES*INDEX_BITS-1:0] second_index;
   logic [LANES*2-1:0]          second_bank;
   logic [LANES*3-1:0]          second_slot;
@@ -276,6 +280,7 @@ module tmvp_router
     .clk            (clk),
     .rst_n          (rst_n),
     .second_valid   (second_valid),
+    .second_select  (second_select),
     .second_index   (second_index),
     .second_bank    (second_bank),
     .second_slot    (second_slot),
@@ -328,6 +333,8 @@ module tmvp_router
   ) u_return (
     .clk          (clk),
     .rst_n        (rst_n),
+    .issue_valid  (lk_valid),
+    .issue_ticket (lk_ticket),
     .rs_valid     (rs_valid),
     .rs_ticket    (rs_ticket),
     .rs_l0_valid  (rs_l0_valid),
@@ -376,6 +383,7 @@ module tmvp_router
       .resp_index     (resp_index[i*INDEX_BITS +: INDEX_BITS]),
       .resp_lists     (resp_lists[i*2*LIST_WIDTH +: 2*LIST_WIDTH]),
       .second_valid   (second_valid[i]),
+      .second_select  (second_select[i]),
       .second_index   (second_index[i*INDEX_BITS +: INDEX_BITS]),
       .second_bank    (second_bank[i*2 +: 2]),
       .second_slot    (second_slot[i*3 +: 3]),

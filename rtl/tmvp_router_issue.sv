@@ -12,6 +12,7 @@ module tmvp_router_issue
 
   // Second passes, one register per lane
   input  logic [LANES-1:0]             second_valid,
+  input  logic [LANES-1:0]             second_select,
   input  logic [LANES*INDEX_BITS-1:0]  second_index,
   input  logic [LANES*2-1:0]           second_bank,
   input  logic [LANES*3-1:0]           second_slot,
@@ -69,7 +70,9 @@ module tmvp_router_issue
   // Lane requests
   // ==========================================================================
 
-  // The second pass of a lane goes ahead of its next first pass
+  // The second pass of a lane goes ahead of its next first pass. The fields
+  // are chosen by a copy of second_valid, which leaves the original to the
+  // arbitration.
   logic [1:0]                   request_bank     [LANES];
   logic [TICKET_BITS-1:0]       request_ticket   [LANES];
   logic [2:0]                   request_slot     [LANES];
@@ -87,18 +90,18 @@ module tmvp_router_issue
       logic [1:0]            kind;
       logic [INDEX_BITS-1:0] index;
 
-      kind = second_valid[i] ? KIND_SECOND : (split[i] ? KIND_SPLIT : KIND_FINAL);
-      index = second_valid[i] ? second_index[i*INDEX_BITS +: INDEX_BITS] : first_index[i*INDEX_BITS +: INDEX_BITS];
+      kind = second_select[i] ? KIND_SECOND : (split[i] ? KIND_SPLIT : KIND_FINAL);
+      index = second_select[i] ? second_index[i*INDEX_BITS +: INDEX_BITS] : first_index[i*INDEX_BITS +: INDEX_BITS];
 
       request_valid[i] = second_valid[i] || first_valid[i];
       request_bank[i] = second_valid[i] ? second_bank[i*2 +: 2] : first_bank[i*2 +: 2];
       request_ticket[i] = {kind, 2'(i), index};
-      request_slot[i] = second_valid[i] ? second_slot[i*3 +: 3] : first_slot[i*3 +: 3];
-      request_row[i] = second_valid[i] ? second_row[i*4 +: 4] : first_row[i*4 +: 4];
-      request_col[i] = second_valid[i] ? second_col[i*2 +: 2] : first_col[i*2 +: 2];
-      request_center[i] = second_valid[i] || first_center[i];
-      request_pair[i] = !second_valid[i] && pair[i];
-      request_book[i] = !second_valid[i] && pair[i] && same_parity[i];
+      request_slot[i] = second_select[i] ? second_slot[i*3 +: 3] : first_slot[i*3 +: 3];
+      request_row[i] = second_select[i] ? second_row[i*4 +: 4] : first_row[i*4 +: 4];
+      request_col[i] = second_select[i] ? second_col[i*2 +: 2] : first_col[i*2 +: 2];
+      request_center[i] = second_select[i] || first_center[i];
+      request_pair[i] = !second_select[i] && pair[i];
+      request_book[i] = !second_select[i] && pair[i] && same_parity[i];
 
       secondary_request[i] = !second_valid[i] && first_valid[i] && split[i];
       secondary_ticket[i] = {KIND_SECONDARY, 2'(i), first_index[i*INDEX_BITS +: INDEX_BITS]};

@@ -34,6 +34,7 @@ module tmvp_router_lane
   input  logic [CTU_BITS-1:0]       window_row,
   input  logic                      row_started,
   input  logic                      window_reset,
+  input  logic                      change_wanted,
   input  logic                      release_valid,
   input  logic [2:0]                release_slot,
 
@@ -43,10 +44,10 @@ module tmvp_router_lane
   output logic                      s2_valid,
   output logic                      s2_null,
   output logic                      s2_current,
+  output logic                      s2_held,
   output logic                      s2_hit,
   output logic                      s2_miss,
   output logic                      s2_done,
-  output logic                      s2_leave,
   output logic [INDEX_BITS-1:0]     s2_index,
   output logic [CTU_BITS-1:0]       s2_row,
   output logic [CTU_BITS-1:0]       s2_first_column,
@@ -101,9 +102,16 @@ module tmvp_router_lane
     end
   end
 
+  // The slot bits of x (7 to 9) are kept twice, so that the window read
+  // does not share their fanout with the adders
+  localparam int SLOT_LSB = REQ_BITS - POS_BITS + CTU_LOG2;
+
+  logic [2:0] s1_slot;
+
   always_ff @(posedge clk) begin
     if (s1_free) begin
       s1_request <= skid_valid ? skid_request : port_request;
+      s1_slot <= skid_valid ? skid_request[SLOT_LSB +: 3] : req_x[CTU_LOG2 +: 3];
     end
     if (req_accept && !s1_free) begin
       skid_request <= port_request;
@@ -173,49 +181,73 @@ module tmvp_router_lane
   // Window status
   // ==========================================================================
 
-  // Source 0 is the input register, source 1 the held second stage. The
-  // input register checks BR's column whether or not BR is used and lets
-  // br_used in last, to keep the picture compare off the slot compare.
-  logic [CTU_BITS-1:0] check_row    [2];
-  logic [CTU_BITS-1:0] check_first  [2];
-  logic [CTU_BITS-1:0] check_center [2];
-  logic                check_used   [2];
-  logic                status_current [2];
-  logic                status_hit     [2];
-  logic                status_touched [2];
-  logic                held_miss;
+  // Source 0 is the input register, source 1 the second stage
+  logic status_current [2];
+  logic status_hit     [2];
+  logic status_touched [2];
+  logic stay_miss;
 
-  assign check_row[0] = center_y8[9:4];
-  assign check_first[0] = right_x8[9:4];
-  assign check_center[0] = center_x8[9:4];
-  assign check_used[0] = br_used;
-  assign check_row[1] = s2_row;
-  assign check_first[1] = s2_first_column;
-  assign check_center[1] = s2_center_column;
-  assign check_used[1] = 1'b1;
+  // The input register does not wait for its adders. A position lies in
+  // the CTU column or row of the top-left sample or in the next one, so the
+  // window is read for both while the carries out of the CTU are formed,
+  // and the carries choose. BR's column is checked whether or not BR is
+  // used, and br_used comes in last.
+  logic                right_carry;
+  logic                center_carry;
+  logic                row_carry;
+  logic [CTU_BITS-1:0] near_column  [2];
+  logic [CTU_BITS-1:0] near_row     [2];
+  logic                near_valid   [2];
+  logic                near_touched [2];
+  logic                near_current [2];
+
+  assign right_carry = ({1'b0, s1_x[6:0]} + width) >= 8'd128;
+  assign center_carry = ({1'b0, s1_x[6:0]} + {1'b0, width[7:1]}) >= 8'd128;
+  assign row_carry = ({1'b0, s1_y[6:0]} + {1'b0, height[7:1]}) >= 8'd128;
+
+  assign near_column[0] = s1_x[12:7];
+  assign near_column[1] = s1_x[12:7] + 1'b1;
+  assign near_row[0] = s1_y[12:7];
+  assign near_row[1] = s1_y[12:7] + 1'b1;
 
   always_comb begin
-    for (int source = 0; source < 2; source++) begin
-      logic [2:0] first_slot;
-      logic [2:0] center_slot;
-      logic       first_found;
-      logic       center_found;
-      logic       first_valid;
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0] slot;
 
-      first_slot = check_first[source][2:0];
-      center_slot = check_center[source][2:0];
-      first_found = slot_column[first_slot*CTU_BITS +: CTU_BITS] == check_first[source];
-      center_found = slot_column[center_slot*CTU_BITS +: CTU_BITS] == check_center[source];
-      first_valid = slot_valid[first_slot] && first_found;
-
-      status_current[source] = row_started && (check_row[source] == window_row);
-      status_hit[source] = status_current[source]
-                        && slot_valid[center_slot] && center_found
-                        && (first_valid || !check_used[source]);
-      status_touched[source] = release_valid
-                            && ((release_slot == center_slot)
-                             || ((release_slot == first_slot) && check_used[source]));
+      slot = s1_slot + 3'(k);
+      near_valid[k] = slot_valid[slot] && (slot_column[slot*CTU_BITS +: CTU_BITS] == near_column[k]);
+      near_touched[k] = release_valid && (release_slot == slot);
+      near_current[k] = row_started && (near_row[k] == window_row);
     end
+  end
+
+  always_comb begin
+    logic first_valid;
+    logic center_valid;
+
+    first_valid = near_valid[right_carry];
+    center_valid = near_valid[center_carry];
+    status_current[0] = near_current[row_carry];
+    status_hit[0] = status_current[0] && center_valid && (first_valid || !br_used);
+    status_touched[0] = near_touched[center_carry] || (near_touched[right_carry] && br_used);
+  end
+
+  always_comb begin
+    logic [2:0] first_slot;
+    logic [2:0] center_slot;
+    logic       first_valid;
+    logic       center_valid;
+
+    first_slot = s2_first_column[2:0];
+    center_slot = s2_center_column[2:0];
+    first_valid = slot_valid[first_slot]
+               && (slot_column[first_slot*CTU_BITS +: CTU_BITS] == s2_first_column);
+    center_valid = slot_valid[center_slot]
+                && (slot_column[center_slot*CTU_BITS +: CTU_BITS] == s2_center_column);
+
+    status_current[1] = row_started && (s2_row == window_row);
+    status_hit[1] = status_current[1] && center_valid && first_valid;
+    status_touched[1] = release_valid && ((release_slot == center_slot) || (release_slot == first_slot));
   end
 
   // A column below h-1 that its slot no longer holds
@@ -233,12 +265,14 @@ module tmvp_router_lane
     center_missing = (s2_center_column < low_column)
                   && !(slot_held[center_slot]
                     && (slot_column[center_slot*CTU_BITS +: CTU_BITS] == s2_center_column));
-    held_miss = status_current[1] && (first_missing || center_missing);
+    stay_miss = status_current[1] && !s2_held && (first_missing || center_missing);
   end
 
   // ==========================================================================
   // Second stage
   // ==========================================================================
+
+  logic s2_leave;
 
   assign s2_done = s2_valid && (s2_null || s2_miss);
   assign s2_leave = s2_done || issue;
@@ -250,19 +284,22 @@ module tmvp_router_lane
 
   // A status computed against a slot that is being released, or across a
   // row change, is discarded and taken again in the next cycle. A miss is
-  // only found on a held lookup, a cycle later, which keeps it off the
-  // adders' path.
+  // only found on a lookup that stays in this stage, a cycle later, which
+  // keeps it off the adders' path. A lookup that arrives here while another
+  // row is wanted is held until the row changes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_current <= 1'b0;
+      s2_held <= 1'b0;
       s2_hit <= 1'b0;
       s2_miss <= 1'b0;
     end else begin
       s2_valid <= s2_load || (s2_valid && !s2_leave);
+      s2_held <= !window_reset && (s2_load ? change_wanted : s2_held);
       s2_current <= !window_reset && status_current[status_source];
       s2_hit <= !window_reset && !status_touched[status_source] && status_hit[status_source];
-      s2_miss <= !window_reset && !s2_load && !status_touched[1] && held_miss;
+      s2_miss <= !window_reset && !s2_load && !status_touched[1] && stay_miss;
     end
   end
 

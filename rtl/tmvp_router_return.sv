@@ -11,6 +11,10 @@ module tmvp_router_return
   input  logic                          clk,
   input  logic                          rst_n,
 
+  // Issue registers
+  input  logic [BANKS-1:0]              issue_valid,
+  input  logic [BANKS*TICKET_BITS-1:0]  issue_ticket,
+
   // Bank results
   input  logic [BANKS-1:0]              rs_valid,
   input  logic [BANKS*TICKET_BITS-1:0]  rs_ticket,
@@ -124,6 +128,50 @@ module tmvp_router_return
   end
 
   // ==========================================================================
+  // Expected results
+  // ==========================================================================
+
+  // A bank answers exactly BANK_LATENCY cycles after its issue register, so
+  // the data registers of a lane load on a record of its issues. An enable
+  // taken from the bank pins keeps its multiplexer in synthesis and leaves
+  // these registers without a clock gate.
+  logic [LANES-1:0]        lane_issued;
+  logic [BANK_LATENCY-1:0] expected [LANES];
+  logic [LANES-1:0]        lane_load;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_issued[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        logic [1:0] kind;
+        logic [1:0] lane;
+
+        kind = issue_ticket[b*TICKET_BITS + INDEX_BITS + 2 +: 2];
+        lane = issue_ticket[b*TICKET_BITS + INDEX_BITS +: 2];
+        if (issue_valid[b] && (lane == 2'(i)) && (kind != KIND_SECONDARY)) begin
+          lane_issued[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (!rst_n) begin
+        expected[i] <= '0;
+      end else if (lane_issued[i] || (expected[i] != '0)) begin
+        expected[i] <= {expected[i][BANK_LATENCY-2:0], lane_issued[i]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_load[i] = expected[i][BANK_LATENCY-1];
+    end
+  end
+
+  // ==========================================================================
   // Response registers
   // ==========================================================================
 
@@ -139,12 +187,16 @@ module tmvp_router_return
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (lane_valid[i]) begin
+      if (lane_load[i]) begin
         resp_class[i*2 +: 2] <= lane_class[i];
         resp_index[i*INDEX_BITS +: INDEX_BITS] <= lane_index[i];
         resp_lists[i*2*LIST_WIDTH +: 2*LIST_WIDTH] <= {lane_list[i][1], lane_list[i][0]};
       end
     end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_check
+    results_on_time : assert property (@(posedge clk) disable iff (!rst_n) lane_load[i] == lane_valid[i]);
   end
 
   always_comb begin

@@ -37,6 +37,7 @@ module tmvp_rsp_buffer
 
   // Second pass
   output logic                    second_valid,
+  output logic                    second_select,
   output logic [INDEX_BITS-1:0]   second_index,
   output logic [1:0]              second_bank,
   output logic [2:0]              second_slot,
@@ -105,58 +106,111 @@ module tmvp_rsp_buffer
   end
 
   // ==========================================================================
-  // Output register
+  // Output registers
   // ==========================================================================
 
-  logic [INDEX_BITS-1:0] rsp_index;
-  logic [INDEX_BITS-1:0] pointer;
-  logic [DEPTH-1:0]      upper;
-  logic [INDEX_BITS-1:0] pick;
-  logic                  output_free;
-  logic                  from_buffer;
-  logic                  bypass;
-  logic                  handshake;
-  logic                  waiting;
+  // The port shows the head of two output registers. A register is filled
+  // only while it is empty, from registered state, so rsp_ready moves the
+  // head and the full bits and never reaches a load enable.
+  logic [1:0]              out_full;
+  logic                    out_head;
+  logic [INDEX_BITS-1:0]   out_index [2];
+  logic [TAG_BITS-1:0]     out_tag   [2];
+  logic [2*LIST_WIDTH-1:0] out_lists [2];
+  logic [1:0]              out_empty;
 
-  // Round-robin over finished entries, so none waits forever
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      upper[e] = done[e] && (INDEX_BITS'(e) >= pointer);
-    end
-  end
+  logic [DEPTH-1:0]        done_next;
+  logic                    done_change;
+  logic [DEPTH-1:0]        after_last;
+  logic [DEPTH-1:0]        after_next;
+  logic [DEPTH-1:0]        upper_next;
+  logic [INDEX_BITS-1:0]   pick;
+  logic                    waiting;
+  logic                    waiting_copy;
+  logic                    fill_side;
+  logic                    from_buffer;
+  logic                    bypass;
+  logic                    fill;
+  logic                    handshake;
 
-  assign pick = (upper != '0) ? lowest(upper) : lowest(done);
-  assign waiting = done != '0;
+  // The head is filled first, so the pair is empty whenever the head is
+  assign fill_side = out_full[out_head] ? !out_head : out_head;
+  assign from_buffer = (out_full != 2'b11) && waiting;
+  assign bypass = (out_full != 2'b11) && !waiting && resp_valid && (resp_class == CLASS_FINAL);
+  assign fill = from_buffer || bypass;
+
+  assign rsp_valid = out_full[out_head];
+  assign rsp_tag = out_tag[out_head];
+  assign rsp_lists = out_empty[out_head] ? '0 : out_lists[out_head];
   assign handshake = rsp_valid && rsp_ready;
-  assign output_free = !rsp_valid || rsp_ready;
-  assign from_buffer = output_free && waiting;
-  assign bypass = output_free && !waiting && resp_valid && (resp_class == CLASS_FINAL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      pointer <= '0;
+      out_full <= 2'b00;
+      out_head <= 1'b0;
+      after_last <= '1;
     end else begin
-      rsp_valid <= from_buffer || bypass || (rsp_valid && !rsp_ready);
+      for (int side = 0; side < 2; side++) begin
+        if (fill && (fill_side == 1'(side))) begin
+          out_full[side] <= 1'b1;
+        end else if (handshake && (out_head == 1'(side))) begin
+          out_full[side] <= 1'b0;
+        end
+      end
+      if (handshake) begin
+        out_head <= !out_head;
+      end
       if (from_buffer) begin
-        pointer <= pick + 1'b1;
+        after_last <= after_next;
       end
     end
   end
 
-  // The next response is chosen from registered state alone, so that
-  // rsp_ready, which arrives late, only enables the load
+  // Round-robin over finished entries, so none waits forever. The pick and
+  // the flag that some entry waits are made a cycle ahead from the next
+  // flags and the mask of entries after the last one sent, which keeps them
+  // off the path of the wide fill.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      after_next[e] = from_buffer ? (INDEX_BITS'(e) > pick) : after_last[e];
+    end
+  end
+
+  assign upper_next = done_next & after_next;
+
+  // The copy selects the wide fill data, apart from the control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      waiting_copy <= 1'b0;
+    end else if (done_change) begin
+      waiting <= done_next != '0;
+      waiting_copy <= done_next != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_change) begin
+      pick <= (upper_next != '0) ? lowest(upper_next) : lowest(done_next);
+    end
+  end
+
   logic [INDEX_BITS-1:0]   next_index;
   logic [2*LIST_WIDTH-1:0] next_lists;
 
-  assign next_index = waiting ? pick : resp_index;
-  assign next_lists = waiting ? (empty[pick] ? '0 : lists[pick]) : resp_lists;
+  assign next_index = waiting_copy ? pick : resp_index;
+  assign next_lists = waiting_copy ? lists[pick] : resp_lists;
 
+  // An entry answered without a bank access is cleared at the port, off
+  // the path of the fill
   always_ff @(posedge clk) begin
-    if (from_buffer || bypass) begin
-      rsp_index <= next_index;
-      rsp_tag <= tag[next_index];
-      rsp_lists <= next_lists;
+    for (int side = 0; side < 2; side++) begin
+      if (fill && (fill_side == 1'(side))) begin
+        out_index[side] <= next_index;
+        out_tag[side] <= tag[next_index];
+        out_lists[side] <= next_lists;
+        out_empty[side] <= waiting && empty[pick];
+      end
     end
   end
 
@@ -164,18 +218,24 @@ module tmvp_rsp_buffer
   // Second pass
   // ==========================================================================
 
+  // The register loads only while empty, which keeps the arbitration off its
+  // enable; a lane seldom has two second passes in a row
   logic                  second_load;
   logic [INDEX_BITS-1:0] second_pick;
 
-  assign second_load = (!second_valid || second_taken) && (pending != '0);
+  assign second_load = !second_valid && (pending != '0);
   assign second_pick = lowest(pending);
   assign second_busy = second_valid || (pending != '0);
 
+  // The copy selects the second pass's fields at the issue, apart from the
+  // arbitration
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
+      second_select <= 1'b0;
     end else begin
       second_valid <= second_load || (second_valid && !second_taken);
+      second_select <= second_load || (second_valid && !second_taken);
     end
   end
 
@@ -202,39 +262,88 @@ module tmvp_rsp_buffer
   // Entry updates
   // ==========================================================================
 
-  logic resp_store;
-  logic resp_finish;
+  logic             resp_store;
+  logic             resp_finish;
+  logic             resp_partial;
+  logic             empty_change;
+  logic [DEPTH-1:0] empty_next;
+  logic             pending_change;
+  logic [DEPTH-1:0] pending_next;
 
-  // A bypassed response is stored as well, which keeps rsp_ready off the
+  // A bypassed response is stored as well, which keeps the fill off the
   // entries' write enables
   assign resp_store = resp_valid && (resp_class != CLASS_SECOND);
   assign resp_finish = resp_valid && (resp_class != CLASS_PARTIAL) && !bypass;
+  assign resp_partial = resp_valid && (resp_class == CLASS_PARTIAL);
+
+  // The flags change as whole words, so that each word has one enable
+  always_comb begin
+    done_next = done;
+    if (from_buffer) begin
+      done_next[pick] = 1'b0;
+    end
+    if (empty_done) begin
+      done_next[empty_index] = 1'b1;
+    end
+    if (resp_finish) begin
+      done_next[resp_index] = 1'b1;
+    end
+  end
+
+  // An entry answered without a bank access reads as zeros until a bank
+  // result is stored in it
+  always_comb begin
+    empty_next = empty;
+    if (empty_done) begin
+      empty_next[empty_index] = 1'b1;
+    end
+    if (resp_store) begin
+      empty_next[resp_index] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    pending_next = pending;
+    if (second_load) begin
+      pending_next[second_pick] = 1'b0;
+    end
+    if (resp_partial) begin
+      pending_next[resp_index] = 1'b1;
+    end
+  end
+
+  assign done_change = from_buffer || empty_done || resp_finish;
+  assign empty_change = empty_done || resp_store;
+  assign pending_change = second_load || resp_partial;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+      pending <= '0;
+    end else begin
+      if (done_change) begin
+        done <= done_next;
+      end
+      if (pending_change) begin
+        pending <= pending_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (empty_change) begin
+      empty <= empty_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (!rst_n) begin
         free[e] <= 1'b1;
-        done[e] <= 1'b0;
-        pending[e] <= 1'b0;
-      end else begin
-        if (accept && (alloc_index == INDEX_BITS'(e))) begin
-          free[e] <= 1'b0;
-        end else if (handshake && (rsp_index == INDEX_BITS'(e))) begin
-          free[e] <= 1'b1;
-        end
-
-        if (from_buffer && (pick == INDEX_BITS'(e))) begin
-          done[e] <= 1'b0;
-        end else if ((empty_done && (empty_index == INDEX_BITS'(e)))
-                  || (resp_finish && (resp_index == INDEX_BITS'(e)))) begin
-          done[e] <= 1'b1;
-        end
-
-        if (second_load && (second_pick == INDEX_BITS'(e))) begin
-          pending[e] <= 1'b0;
-        end else if (resp_valid && (resp_class == CLASS_PARTIAL) && (resp_index == INDEX_BITS'(e))) begin
-          pending[e] <= 1'b1;
-        end
+      end else if (accept && (alloc_index == INDEX_BITS'(e))) begin
+        free[e] <= 1'b0;
+      end else if (handshake && (out_index[out_head] == INDEX_BITS'(e))) begin
+        free[e] <= 1'b1;
       end
     end
   end
@@ -243,9 +352,6 @@ module tmvp_rsp_buffer
     for (int e = 0; e < DEPTH; e++) begin
       if (accept && (alloc_index == INDEX_BITS'(e))) begin
         tag[e] <= accept_tag;
-        empty[e] <= 1'b0;
-      end else if (empty_done && (empty_index == INDEX_BITS'(e))) begin
-        empty[e] <= 1'b1;
       end
 
       if (position_write && (position_index == INDEX_BITS'(e))) begin

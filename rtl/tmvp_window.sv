@@ -16,7 +16,7 @@ module tmvp_window
   // Lookups in the lanes' second stage
   input  logic [LANES-1:0]          lane_live,
   input  logic [LANES-1:0]          lane_current,
-  input  logic [LANES-1:0]          lane_leave,
+  input  logic [LANES-1:0]          lane_held,
   input  logic [LANES*CTU_BITS-1:0] lane_row,
   input  logic [LANES*CTU_BITS-1:0] lane_first_column,
   input  logic [LANES*CTU_BITS-1:0] lane_center_column,
@@ -36,7 +36,7 @@ module tmvp_window
   output logic                      window_reset,
   output logic                      release_valid,
   output logic [2:0]                release_slot,
-  output logic                      change_wait,
+  output logic                      change_wanted,
 
   // Refill requests to the memory engine
   output logic                      fetch_valid,
@@ -59,8 +59,8 @@ module tmvp_window
   // Slot state
   // ==========================================================================
 
-  // A stale slot is fetching a column that a row change or picture start
-  // dropped; it turns invalid when that fetch ends
+  // A stale slot is fetching a column that a row change dropped; it turns
+  // invalid when that fetch ends
   logic [SLOTS-1:0]    fetching;
   logic [SLOTS-1:0]    ready;
   logic [SLOTS-1:0]    stale;
@@ -69,8 +69,6 @@ module tmvp_window
 
   logic [CTU_BITS-1:0] high_column;
   logic [6:0]          last_column;
-  logic                trigger_done;
-  logic [1:0]          trigger_lane;
   logic                fetch_valid_q;
 
   always_comb begin
@@ -82,30 +80,50 @@ module tmvp_window
   end
 
   always_ff @(posedge clk) begin
-    last_column <= 7'((pic_width - 14'd1) >> CTU_LOG2);
+    if (picture_start) begin
+      last_column <= 7'((pic_width - 14'd1) >> CTU_LOG2);
+    end
   end
 
   // ==========================================================================
   // Row change
   // ==========================================================================
 
+  // A lookup of the current row that reached its lane's window check while
+  // another row was wanted is held there: it keeps no slot and does not
+  // raise h. The active ones, which were waiting before, are served first,
+  // and the row changes once none of them is left in a lane or in the banks.
   logic [LANES-1:0]    lane_other;
+  logic [LANES-1:0]    lane_active;
   logic                change_go;
   logic [1:0]          change_lane;
+  logic [1:0]          change_first;
+  logic                reset_settle;
 
   assign lane_other = lane_live & ~lane_current;
+  assign lane_active = lane_live & lane_current & ~lane_held;
 
-  // A new row waits until the lookup that opened the current row has left
-  // its lane, so two rows cannot keep pushing each other out
-  assign change_wait = (lane_other != '0) && (!row_started || trigger_done);
-  assign change_go = change_wait && !inflight;
+  // The lanes take their row status again in the cycle after a reset of
+  // the window, so nothing is wanted in that cycle
+  assign change_wanted = (lane_other != '0) && !reset_settle;
+  assign change_go = change_wanted && (lane_active == '0) && !inflight;
   assign window_reset = change_go || picture_start;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_settle <= 1'b0;
+    end else begin
+      reset_settle <= window_reset;
+    end
+  end
+
+  // The lane that opens the next row is taken round-robin, so that with
+  // three rows asked for at once none waits behind the other two for ever
   always_comb begin
-    change_lane = 2'd0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (lane_other[i]) begin
-        change_lane = 2'(i);
+    change_lane = change_first;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (lane_other[2'(change_first + 2'(k))]) begin
+        change_lane = change_first + 2'(k);
       end
     end
   end
@@ -119,13 +137,12 @@ module tmvp_window
   logic [CTU_BITS-1:0] lane_need [LANES];
   logic [CTU_BITS-1:0] pair_high [2];
   logic [CTU_BITS-1:0] lanes_high;
-  logic [CTU_BITS-1:0] high_next;
+  logic                high_raise;
+  logic                high_moved;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_need[i] = (lane_live[i] && lane_current[i])
-                   ? lane_first_column[i*CTU_BITS +: CTU_BITS]
-                   : '0;
+      lane_need[i] = lane_active[i] ? lane_first_column[i*CTU_BITS +: CTU_BITS] : '0;
     end
   end
 
@@ -140,21 +157,35 @@ module tmvp_window
   end
 
   assign lanes_high = (pair_high[0] > pair_high[1]) ? pair_high[0] : pair_high[1];
-  assign high_next = (lanes_high > high_column) ? lanes_high : high_column;
+  assign high_raise = lanes_high > high_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_started <= 1'b0;
-      trigger_done <= 1'b0;
-      trigger_lane <= 2'd0;
+      change_first <= 2'd0;
     end else if (picture_start) begin
       row_started <= 1'b0;
     end else if (change_go) begin
       row_started <= 1'b1;
-      trigger_done <= 1'b0;
-      trigger_lane <= change_lane;
-    end else if (lane_leave[trigger_lane]) begin
-      trigger_done <= 1'b1;
+      change_first <= change_lane + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (change_go) begin
+      window_row <= lane_row[change_lane*CTU_BITS +: CTU_BITS];
+      high_column <= lane_first_column[change_lane*CTU_BITS +: CTU_BITS];
+    end else if (high_raise) begin
+      high_column <= lanes_high;
+    end
+  end
+
+  // Values that follow h load a cycle after it moves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_moved <= 1'b1;
+    end else begin
+      high_moved <= change_go || high_raise || picture_start;
     end
   end
 
@@ -164,17 +195,8 @@ module tmvp_window
   always_ff @(posedge clk) begin
     if (change_go) begin
       low_column <= '0;
-    end else begin
+    end else if (high_moved) begin
       low_column <= (high_column == '0) ? '0 : high_column - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (change_go) begin
-      window_row <= lane_row[change_lane*CTU_BITS +: CTU_BITS];
-      high_column <= lane_first_column[change_lane*CTU_BITS +: CTU_BITS];
-    end else begin
-      high_column <= high_next;
     end
   end
 
@@ -182,24 +204,10 @@ module tmvp_window
   // Refill choice
   // ==========================================================================
 
-  // Slot use by waiting lookups, issued reads and second passes
-  logic [SLOTS-1:0] in_use;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      in_use[s] = (use_timer[s] != '0) || issue_slots[s] || second_slots[s];
-      for (int i = 0; i < LANES; i++) begin
-        if (lane_live[i] && lane_current[i]
-            && ((lane_first_column[i*CTU_BITS +: CTU_BITS] == column[s])
-             || (lane_center_column[i*CTU_BITS +: CTU_BITS] == column[s]))) begin
-          in_use[s] = 1'b1;
-        end
-      end
-    end
-  end
-
   // Oldest column of h-1 .. min(h+2, last) that no slot holds, chosen a
-  // cycle ahead; a choice made across any change of slot state is dropped
+  // cycle ahead. A choice made across any change of slot state, or from
+  // candidates that h has left behind, is dropped, and none is fetched in
+  // the cycle after h moves.
   logic [6:0]          candidate [4];
   logic [3:0]          candidate_ok;
   logic [3:0]          missing;
@@ -208,16 +216,19 @@ module tmvp_window
   logic                target_valid;
   logic [CTU_BITS-1:0] target_column;
   logic [2:0]          target_slot;
+  logic [CTU_BITS-1:0] target_present;
+  logic                target_in_use;
   logic                target_free;
   logic                slots_change;
   logic                fetch_start;
 
-  // Candidates follow h a cycle late
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      candidate[k] <= {1'b0, high_column} + 7'(k) - 7'd1;
-      candidate_ok[k] <= ((k != 0) || (high_column != '0))
-                      && (({1'b0, high_column} + 7'(k) - 7'd1) <= last_column);
+    if (high_moved) begin
+      for (int k = 0; k < 4; k++) begin
+        candidate[k] <= {1'b0, high_column} + 7'(k) - 7'd1;
+        candidate_ok[k] <= ((k != 0) || (high_column != '0))
+                        && (({1'b0, high_column} + 7'(k) - 7'd1) <= last_column);
+      end
     end
   end
 
@@ -242,7 +253,7 @@ module tmvp_window
     end
   end
 
-  assign slots_change = fetch_start || fetch_done || fetch_abandon || window_reset;
+  assign slots_change = fetch_start || fetch_done || fetch_abandon || window_reset || high_moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,24 +263,46 @@ module tmvp_window
     end
   end
 
+  // The lanes compare the released slot with their own copy of the choice,
+  // which keeps the fanout of the choice off the hit path
   always_ff @(posedge clk) begin
-    target_column <= oldest_column;
+    if (oldest_found) begin
+      target_column <= oldest_column;
+      target_present <= column[oldest_column[2:0]];
+      release_slot <= oldest_column[2:0];
+    end
   end
 
   assign target_slot = target_column[2:0];
-  assign target_free = !fetching[target_slot] && !(ready[target_slot] && in_use[target_slot]);
 
-  // Prefetch stops during a picture start once no lookup waits
+  // Use of the column now in the target slot, by active lookups, issued
+  // reads and second passes. That column is taken with the choice, which
+  // stands only while no slot changes.
+  always_comb begin
+    target_in_use = (use_timer[target_slot] != '0) || issue_slots[target_slot] || second_slots[target_slot];
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_active[i]
+          && ((lane_first_column[i*CTU_BITS +: CTU_BITS] == target_present)
+           || (lane_center_column[i*CTU_BITS +: CTU_BITS] == target_present))) begin
+        target_in_use = 1'b1;
+      end
+    end
+  end
+
+  assign target_free = !fetching[target_slot] && !(ready[target_slot] && target_in_use);
+
+  // Prefetch stops during a picture start once no lookup waits, and
+  // before a row change once no active lookup is left
   assign fetch_start = target_valid
+                    && !high_moved
                     && !fetch_valid_q
                     && row_started
-                    && !change_wait
+                    && (!change_wanted || (lane_active != '0))
                     && !picture_start
                     && (lookup_enable || (lane_live != '0))
                     && target_free;
 
   assign release_valid = fetch_start;
-  assign release_slot = target_slot;
 
   // ==========================================================================
   // Slot updates
@@ -304,6 +337,13 @@ module tmvp_window
       if (window_reset) begin
         ready_next[s] = 1'b0;
         stale_next[s] = fetching_next[s];
+      end
+
+      // The engine finishes a fetch in flight at a picture start without
+      // reporting it, and takes no new one until its entries are written
+      if (picture_start) begin
+        fetching_next[s] = 1'b0;
+        stale_next[s] = 1'b0;
       end
     end
   end
