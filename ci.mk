@@ -9,8 +9,8 @@ ci-model:
 	python3 -m pytest -q tests
 
 # Bench, design rules and mutants at each level
-ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*
+ci-function-%: $(CELLS_DIR)/.done
+	signoff run signoff/$*.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/$*
 
 # Partition through global placement, then its equivalence with the RTL
 ci-equiv: ci-flow
@@ -18,10 +18,10 @@ ci-equiv: ci-flow
 
 # Constraints and taps before routing, at every level
 ci-early-tmvp_bank: build/tmvp_bank/scan_stitch.def
-	signoff run signoff/tmvp_bank.toml --early $< --out $(CI_OUT)/tmvp_bank.early
+	signoff run signoff/tmvp_bank.toml -j 8 --early $< --out $(CI_OUT)/tmvp_bank.early
 
 ci-early-tmvp: build/tmvp/synth/netlist.v
-	signoff run signoff/tmvp.toml --early $< --out $(CI_OUT)/tmvp.early
+	signoff run signoff/tmvp.toml -j 8 --early $< --out $(CI_OUT)/tmvp.early
 
 ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-equiv ci-early-tmvp_bank ci-early-tmvp
 
