@@ -197,8 +197,15 @@ module tmvp_axi_master
   end
 
   always_ff @(posedge clk_fab) begin
-    if (blank_load || beat_load) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (blank_load || beat_load) begin
       axi_wlast <= (beats_owed[3:0] == 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (blank_load || beat_load) begin
       axi_wstrb <= {(AXI_DATA_BITS/8){beat_load}};
     end
     if (beat_load) begin

@@ -195,8 +195,17 @@ module tmvp_router_return
     end
   end
 
+  // Valid bits are random until the first reset, so the check waits for it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_check
-    results_on_time : assert property (@(posedge clk) disable iff (!rst_n) lane_load[i] == lane_valid[i]);
+    results_on_time : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) lane_load[i] == lane_valid[i]);
   end
 
   always_comb begin
