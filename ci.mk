@@ -8,9 +8,9 @@ CI_OUT := build/signoff/ci
 ci-model:
 	python3 -m pytest -q tests
 
-# Bench, design rules and mutants at each level
+# Bench, design rules, coverage and mutants at each level
 ci-function-%: $(CELLS_DIR)/.done
-	signoff run signoff/$*.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/$*
+	signoff run signoff/$*.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
 # Partition through global placement, then its equivalence with the RTL
 ci-equiv: ci-flow

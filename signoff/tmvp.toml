@@ -45,6 +45,7 @@ model = ["macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "tmvp_bank"
 lef  = "build/tmvp_bank/abstract/tmvp_bank.lef"
+gds  = "build/tmvp_bank/final.gds"
 lib  = { SS = "build/tmvp_bank/abstract/tmvp_bank_SS.lib", TT = "build/tmvp_bank/abstract/tmvp_bank_TT.lib", FF = "build/tmvp_bank/abstract/tmvp_bank_FF.lib" }
 
 # Scan
@@ -90,3 +91,16 @@ scheme = "qualified"
 from   = ["u_regfile.pic_width", "u_regfile.pic_height", "u_regfile.pic_params",
           "u_regfile.col_base", "u_regfile.cur_base"]
 reason = "picture registers, held while BUSY and copied into clk_core only on the synchronized start toggle"
+
+# Structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst",
+          "axi_arid", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst is 16 incrementing beats of 16 bytes with one ID, as the interface specification's AXI section states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid", "axi_rid", "scan_mode"]
+reason = "the master issues one ID and the fabric returns in order, so the IDs carry nothing; scan_mode is held for the chip's test controller, and the clock gates take scan_en alone"
