@@ -61,7 +61,7 @@ FLOW_INPUTS_tmvp      := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl c
 
 BLOCK_ENV_tmvp_bank :=
 BLOCK_ENV_tmvp      := BLOCK_LEF=$(BLOCK_VIEWS)/tmvp_bank.lef BLOCK_LIB_SS=$(BLOCK_VIEWS)/tmvp_bank_SS.lib \
-                       BLOCK_LIB_FF=$(BLOCK_VIEWS)/tmvp_bank_FF.lib
+                       BLOCK_LIB_TT=$(BLOCK_VIEWS)/tmvp_bank_TT.lib BLOCK_LIB_FF=$(BLOCK_VIEWS)/tmvp_bank_FF.lib
 
 # run_stage LEVEL STAGE DESIGN_IN
 define run_stage
@@ -130,36 +130,92 @@ $(foreach level,tmvp_bank tmvp,$(eval $(level)-gds: build/$(level)/final.gds))
 .PHONY: tmvp_bank-gds tmvp-gds
 
 # ============================================================================
-# Partition views for the top
+# Timing and physical views
 # ============================================================================
 
-# Each corner's timing view is written in a session of its own from an SDC
+# The partition's views serve the top; the top's serve the chip. Each
+# corner's timing view is written in a session of its own from an SDC
 # without set_driving_cell, which would otherwise count the clock port's
 # driver into every arc.
-$(BLOCK_VIEWS)/func_undriven.sdc: constraints/tmvp_bank_func.sdc
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ABSTRACT_INPUTS := build/tmvp_bank/final.odb build/tmvp_bank/final.spef flow/abstract.tcl \
-                   $(FLOW_INPUTS_tmvp_bank) $(BLOCK_VIEWS)/func_undriven.sdc
+# view_rules LEVEL
+define view_rules
+build/$(1)/abstract/func_undriven.sdc: constraints/$(1)_func.sdc
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BLOCK_VIEWS)/tmvp_bank.sum: $(ABSTRACT_INPUTS) FORCE
-	$(call write_sum,$@,$(ABSTRACT_INPUTS))
+ABSTRACT_INPUTS_$(1) := build/$(1)/final.odb build/$(1)/final.spef flow/abstract.tcl \
+                        $$(FLOW_INPUTS_$(1)) build/$(1)/abstract/func_undriven.sdc
 
-$(BLOCK_VIEWS)/tmvp_bank.lef: $(BLOCK_VIEWS)/tmvp_bank.sum
-	LEVEL=tmvp_bank DESIGN_IN=build/tmvp_bank/final.odb VIEW=lef VIEW_OUT=$@ \
-	  REPORT_DIR=build/tmvp_bank/reports SDC=$(BLOCK_VIEWS)/func_undriven.sdc \
-	  $(call pnr_run,flow/abstract.tcl,build/tmvp_bank/logs/abstract_lef.log)
+build/$(1)/abstract/$(1).sum: $$(ABSTRACT_INPUTS_$(1)) FORCE
+	$$(call write_sum,$$@,$$(ABSTRACT_INPUTS_$(1)))
 
-$(BLOCK_VIEWS)/tmvp_bank_%.lib: $(BLOCK_VIEWS)/tmvp_bank.sum
-	LEVEL=tmvp_bank DESIGN_IN=build/tmvp_bank/final.odb VIEW=liberty VIEW_OUT=$@ CORNER=$* \
-	  SPEF_IN=build/tmvp_bank/final.spef \
-	  REPORT_DIR=build/tmvp_bank/reports SDC=$(BLOCK_VIEWS)/func_undriven.sdc \
-	  $(call pnr_run,flow/abstract.tcl,build/tmvp_bank/logs/abstract_$*.log)
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).sum
+	LEVEL=$(1) DESIGN_IN=build/$(1)/final.odb VIEW=lef VIEW_OUT=$$@ \
+	  REPORT_DIR=build/$(1)/reports SDC=build/$(1)/abstract/func_undriven.sdc $$(BLOCK_ENV_$(1)) \
+	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract_lef.log)
 
-tmvp_bank-abstract: $(BLOCK_VIEWS)/tmvp_bank.lef $(foreach corner,$(CORNERS),$(BLOCK_VIEWS)/tmvp_bank_$(corner).lib)
-.PHONY: tmvp_bank-abstract
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).sum
+	LEVEL=$(1) DESIGN_IN=build/$(1)/final.odb VIEW=liberty VIEW_OUT=$$@ CORNER=$$* \
+	  SPEF_IN=build/$(1)/final.spef $$(BLOCK_ENV_$(1)) \
+	  REPORT_DIR=build/$(1)/reports SDC=build/$(1)/abstract/func_undriven.sdc \
+	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract_$$*.log)
+
+$(1)-abstract: build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
+.PHONY: $(1)-abstract
+endef
+
+$(foreach level,tmvp_bank tmvp,$(eval $(call view_rules,$(level))))
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# GDS, LEF, Liberty by corner, netlist, parasitics and constraints of each
+# level, gathered under build/handoff/LEVEL.
+HANDOFF_DIR := build/handoff
+
+# handoff_rules LEVEL
+define handoff_rules
+$(1)-handoff: build/$(1)/final.gds $(1)-abstract
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	cp $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+.PHONY: $(1)-handoff
+endef
+
+$(foreach level,tmvp_bank tmvp,$(eval $(call handoff_rules,$(level))))
+
+handoff: tmvp_bank-handoff tmvp-handoff
+.PHONY: handoff
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level is rebuilt to GDS and judged whole, the partition first, since
+# the top's run needs the partition's on the same GDS and RTL. The project's
+# own scripts follow. Each part runs even if an earlier one failed, and the
+# rule fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+
+signoff-tmvp_bank: build/tmvp_bank/final.gds tmvp_bank-abstract
+	signoff run signoff/tmvp_bank.toml -j $(SIGNOFF_JOBS)
+
+signoff-tmvp: build/tmvp/final.gds
+	signoff run signoff/tmvp.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@failed=""; for part in signoff-tmvp_bank signoff-tmvp checks; do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every level and script passed"
+.PHONY: signoff signoff-tmvp_bank signoff-tmvp
 
 # ============================================================================
 # Checks

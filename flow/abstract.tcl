@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl : partition LEF and one corner's timing view
+# abstract.tcl : LEF and one corner's timing view of a level
 # ----------------------------------------------------------------------------
 
 set clock_tree_built 1
@@ -20,7 +20,7 @@ switch $::env(VIEW) {
   }
   liberty {
     read_spef $::env(SPEF_IN)
-    write_timing_model -library_name tmvp_bank_$::env(CORNER) -cell_name tmvp_bank $view_out
+    write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $view_out
   }
   default {
     error "unknown view $::env(VIEW)"

@@ -290,10 +290,13 @@ if {$floorplan_style eq "top"} {
   # width that brings the whole top to the utilization target, but never
   # less than their own minimum and the SRAMs. Each sizes the other, so the
   # sizing runs in a few passes.
+  set columns [expr {2 * $part_width + $vertical_channel}]
   set keepout [expr {4 * ($part_width + 2 * $partition_halo) * ($part_height + 2 * $partition_halo) \
     + $sram_room * ($sram_stack + 2 * $macro_halo)}]
+  if {$middle_channel_free} {
+    set keepout [expr {$keepout + ($columns + 2 * $partition_halo) * $middle}]
+  }
   set needed   [expr {$planned_area / $utilization_target}]
-  set columns  [expr {2 * $part_width + $vertical_channel}]
   set west_logic [dict get $strip_area west]
   set east_logic [dict get $strip_area east]
   set west  [snap_up $strip_minimum [expr {8 * $site_width}]]
@@ -489,7 +492,7 @@ foreach group $pin_groups {
   set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-  -corner_avoidance $core_margin -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance $core_margin -min_distance $pin_min_tracks -min_distance_in_tracks
 
 # ---- Report -----------------------------------------------------------------
 

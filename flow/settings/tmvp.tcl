@@ -19,9 +19,10 @@ set floorplan_style      top
 set partition_master     tmvp_bank
 set utilization_target   0.52
 
-# Timing-driven placement grew the first netlist by 18% (router and engine
-# paths that synthesis left short), and the tree and hold buffers add more.
-set area_allowance       1.20
+# The routed top held 1.29 times the cell area of its scan netlist (run R8
+# of the route record): timing repair on the router and engine paths, the
+# clock tree and the hold buffers.
+set area_allowance       1.29
 set core_margin          2.16
 set macro_halo           2.16
 set tap_distance         25
@@ -88,6 +89,7 @@ set pin_sides {
   {right   {axi_* clk_fab rst_fab_n}}
   {bottom  {cfg_* scan_* clk_core rst_core_n clk_cfg rst_cfg_n}}
 }
+set pin_min_tracks       2
 set pin_hor_layers       {M4 M6}
 set pin_ver_layers       {M5 M7}
 

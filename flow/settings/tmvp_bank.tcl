@@ -26,8 +26,10 @@ set core_margin          1.08
 # The floorplan check holds placement within five points of the target
 set utilization_bounds   {0.48 0.58}
 
-# Area that the scan netlist gains in placement repair, tree and hold fixing
-set area_allowance       1.06
+# Area that the scan netlist gains in placement repair, tree and hold
+# fixing: the final partition held 1.16 times its scan netlist's cell area
+# (run I of the partition's route record)
+set area_allowance       1.16
 
 # SRAMs from the inner edge in this order: one column on the west long edge
 # where the outline is tall enough, else divided between both long edges.
@@ -58,6 +60,12 @@ set pin_sides {
   {top     {rf_* st_* dr_* pic_* clk_core rst_core_n scan_en scan_in scan_out}}
 }
 set pin_side_span        12.0
+
+# Pins at every second M5 track left the top's wires no room beside the
+# partition's own wires at the edge: two spacing faults at pic_tb_l1[2] of
+# both south copies that the router could not clear. Four tracks apart, the
+# 245 outer pins need 47 um of the 53.6 um edge.
+set pin_min_tracks       4
 set pin_hor_layers       {M4 M6}
 set pin_ver_layers       {M5}
 
