@@ -65,9 +65,14 @@ reason = "each reset asserts and releases through a two-flop synchronizer of its
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_engine.*.write_gray", "u_engine.*.read_gray",
-          "u_engine.u_core_handshake.phase", "u_engine.u_fab_handshake.phase"]
-reason = "Gray pointers of the FIFOs between clk_core and clk_fab, and the Gray-coded phases of their reset handshake"
+from   = ["u_engine.*.write_gray", "u_engine.*.read_gray"]
+reason = "Gray pointers of the FIFOs between clk_core and clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_engine.u_handshake.lead_state[1]", "u_engine.u_handshake.follow_request",
+          "u_engine.u_handshake.follow_stopped"]
+reason = "reset handshake of the FIFOs: the core side's request level and the fabric side's request and stopped levels, each held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
