@@ -79,22 +79,7 @@ set_reset_inputs $reset_ports
 
 set_clock_gating -cells $clock_gate
 
-# gatesyn reads a false path through a port as if it covered every path of
-# its launch clock, and then keeps the multiplexer on every enable of that
-# clock (SEQ-011: 33% of the top's flops gated, against 95% without). The
-# top times scan_en against each domain's clock with such exceptions, but
-# at this point scan_en reaches only the instantiated gates' test pins, so
-# the copy read here leaves out those lines and times it on clk_core alone.
-set sdc_copy $out_dir/${level}_func.sdc
-set channel [open constraints/${level}_func.sdc]
-set lines [split [read $channel] "\n"]
-close $channel
-set channel [open $sdc_copy w]
-set lines [lsearch -all -inline -not -regexp $lines {^set_false_path .*-through \[get_ports scan_en\]}]
-set lines [lsearch -all -inline -not -regexp $lines {^set_input_delay .*-add_delay \[get_ports scan_en\]}]
-puts $channel [join $lines "\n"]
-close $channel
-read_sdc -read_dir /opt/signoff $sdc_copy
+read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
