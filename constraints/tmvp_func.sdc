@@ -107,20 +107,9 @@ set_input_delay  {*}$cfg -min 0    [get_ports {rst_cfg_n scan_in[7]}]
 set_output_delay {*}$cfg -max 1500 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg -min 0    [get_ports {scan_out[7]}]
 
-# scan_en also drives the scan enables of the fabric and configuration
-# chains. In test each domain captures on its own clock, so scan_en is timed
-# against each clock at 30% of its period, and the launch against one clock
-# is not timed into the flops of the other two.
-set_input_delay  {*}$fab -max 375  -add_delay [get_ports scan_en]
-set_input_delay  {*}$fab -min 0    -add_delay [get_ports scan_en]
-set_input_delay  {*}$cfg -max 1500 -add_delay [get_ports scan_en]
-set_input_delay  {*}$cfg -min 0    -add_delay [get_ports scan_en]
-
-# scan_en against the other domains' clocks: each domain's own launch above
-# bounds these endpoints instead.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_fab clk_cfg}]
-set_false_path -from [get_clocks clk_fab]  -through [get_ports scan_en] -to [get_clocks {clk_core clk_cfg}]
-set_false_path -from [get_clocks clk_cfg]  -through [get_ports scan_en] -to [get_clocks {clk_core clk_fab}]
+# scan_en also reaches the scan enables and clock gates of clk_fab and
+# clk_cfg. Those paths start from its clk_core delay and fall under the
+# crossing bounds below, which every path between clocks must keep.
 
 # ----------------------------------------------------------------------------
 # Crossings
