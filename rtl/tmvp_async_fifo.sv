@@ -95,7 +95,19 @@ module tmvp_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // The words' fine gates sit behind one gate that opens only on a push, so
+  // that an idle FIFO clocks none of them. Layout ties its test enable to
+  // scan_en.
+  logic storage_clk;
+
+  tmvp_clock_gate u_storage_gate (
+    .clk         (wr_clk),
+    .enable      (push),
+    .test_enable (1'b0),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       storage[write_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end

@@ -46,12 +46,10 @@ module tmvp_fifo_reset_sync (
     .q     ({follow_request_seen, follow_stopped_seen})
   );
 
-  // The local reset acts only in UP, because in every other state the
-  // pointers are already clear or are cleared before the crossing comes up.
-  // Each request level is held until the follower has answered it, so that
-  // an old acknowledge is never taken for a new one. Every branch names its
-  // next state, so that an unknown state at power-up falls into RELEASING
-  // and leaves it through the reset.
+  // The local reset puts the leading side into STOPPING, where it asks the
+  // follower to stop, so that the state is known after a reset in a
+  // four-state simulation too. Each request level is held until the follower
+  // has answered it, so that an old acknowledge is never taken for a new one.
   always_comb begin
     case (lead_state)
       UP: begin
@@ -88,7 +86,11 @@ module tmvp_fifo_reset_sync (
   end
 
   always_ff @(posedge lead_clk) begin
-    lead_state <= lead_next;
+    if (!lead_rst_n) begin
+      lead_state <= STOPPING;
+    end else begin
+      lead_state <= lead_next;
+    end
   end
 
   // Pointers stay clear from the acknowledge until the crossing is up

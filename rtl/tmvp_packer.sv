@@ -122,6 +122,11 @@ module tmvp_packer
 
   assign accept = wb_valid & wb_ready;
 
+  // The data registers and their fine gates sit behind one gate that opens
+  // only while a beat is taken or still in the pipeline, so that an idle
+  // packer clocks none of them (instance below the spare register).
+  logic data_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_ready   <= 1'b0;
@@ -134,7 +139,7 @@ module tmvp_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (accept) begin
       beat_addr  <= {half, wb_row, wb_strip};
       beat_last  <= wb_last;
@@ -197,7 +202,7 @@ module tmvp_packer
     return distance[7:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (round_load) begin
       round_addr    <= beat_addr;
       round_last    <= beat_last;
@@ -230,7 +235,7 @@ module tmvp_packer
 
   for (genvar i = 0; i < 16; i++) begin : g_round
     tmvp_mv_round u_round (
-      .clk      (clk),
+      .clk      (data_clk),
       .load     (round_load),
       .value    (components[i*MV_BITS +: MV_BITS]),
       .mantissa (mantissas[i*6 +: 6]),
@@ -274,6 +279,14 @@ module tmvp_packer
 
   assign packed_write = {round_addr, round_last, round_ctu_x, round_ctu_y, entries};
 
+  // Layout ties the gate's test enable to scan_en
+  tmvp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (accept | beat_valid | round_valid | spare_valid_q),
+    .test_enable (1'b0),
+    .gated_clk   (data_clk)
+  );
+
   assign stall            = staging_block & spare_valid_q & round_valid;
   assign write_next       = ~staging_block & (spare_valid_q | round_valid);
   assign spare_valid_next = spare_valid_q ? (staging_block | round_valid) : (staging_block & round_valid);
@@ -290,13 +303,13 @@ module tmvp_packer
 
   // The spare takes the rounded entry when the write register cannot, or
   // when the spare's own entry leaves for the write register.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (round_valid && (spare_valid_q != staging_block)) begin
       spare <= packed_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (write_next) begin
       {st_addr, st_last, ctu_done_x, ctu_done_y, st_data} <= spare_valid_q ? spare : packed_write;
     end

@@ -348,7 +348,22 @@ module tmvp_rsp_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entries' fine gates, over half of the top's clock gates, sit behind one
+  // gate that opens only in a cycle that writes an entry, so that an idle
+  // lane clocks none of them. Layout ties its test enable to scan_en.
+  logic storage_write;
+  logic storage_clk;
+
+  assign storage_write = accept || position_write || resp_valid;
+
+  tmvp_clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (storage_write),
+    .test_enable (1'b0),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (accept && (alloc_index == INDEX_BITS'(e))) begin
         tag[e] <= accept_tag;
