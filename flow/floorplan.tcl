@@ -399,8 +399,9 @@ if {$floorplan_style eq "top"} {
   }
 
   # Ports by edge. On the south edge the core clock and reset stand where the
-  # vertical channel meets it, scan to the west and the register port with
-  # its clock and reset to the east, beside the configuration domain.
+  # vertical channel meets it, the scan chains' ports to the west and the
+  # register port with its clock and reset to the east, beside the
+  # configuration domain.
   set channel_x [expr {$west_x + $part_width + $vertical_channel / 2}]
   set pin_groups {}
   foreach side $pin_sides {
@@ -413,7 +414,7 @@ if {$floorplan_style eq "top"} {
   }
   lappend pin_groups \
     [list bottom [expr {$channel_x - 3}] [expr {$channel_x + 3}] {clk_core rst_core_n}] \
-    [list bottom $core_llx [expr {$channel_x - 4}] {scan_*}] \
+    [list bottom $core_llx [expr {$channel_x - 4}] {scan_in* scan_out* scan_mode}] \
     [list bottom [expr {$channel_x + 4}] $core_urx {cfg_* clk_cfg rst_cfg_n}]
 
   set utilization [expr {$planned_area / ($width * $height - $keepout)}]

@@ -38,27 +38,24 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # A partition's view leaves its edge band and its empty areas open, and the
-# core straps below the joining layer ran into those openings, where their
-# vias stood beside the block grid's own (V6 spacing). Those layers are
-# closed over each partition and its halo while the grid is built.
+# core's straps on the partition's supply layer ran into those openings,
+# where their vias stood beside the block grid's own (V6 spacing). That
+# layer is closed over each partition and its halo while the grid is built.
+# The layers below keep their straps up to the halo, so that the rails
+# beside a partition keep their vias.
 set strap_blockages {}
 foreach block_grid $pdn_block_grids {
   lassign $block_grid cells lower upper cut_pitch halo
   define_pdn_grid -name block -voltage_domains CORE -macro -cells $cells -halo $halo
   add_pdn_connect -grid block -layers [list $lower $upper] -cut_pitch $cut_pitch
 
-  set upper_level [[[$block getTech] findLayer $upper] getRoutingLevel]
+  set layer [[$block getTech] findLayer $lower]
   foreach inst [masters_matching $cells] {
     set box [$inst getBBox]
     set grow [to_dbu $halo]
-    foreach strap $pdn_straps {
-      set layer [[$block getTech] findLayer [lindex $strap 0]]
-      if {[$layer getRoutingLevel] < $upper_level} {
-        lappend strap_blockages [odb::dbObstruction_create $block $layer \
-          [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-          [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-      }
-    }
+    lappend strap_blockages [odb::dbObstruction_create $block $layer \
+      [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
   }
 }
 

@@ -194,48 +194,67 @@ proc enable_loads_below {net inverted} {
 
 # Partition pins stay on the port's own net, which repair may buffer, since
 # each carries the partition's own tree behind it and a share of the cycle.
+# The other loads are grouped by the clock port of their flop or gate, and
+# each domain gets a tree of its own. scan_en reaches the fabric and
+# configuration domains as a crossing from clk_core, within 1,000 ps
+# including the core clock's insertion delay, and one tree over the whole
+# top took 420 ps to their far loads (run R8 of the route record). Gates
+# that take their clock near the root have a tree of their own too.
 set enable_net [port_net $scan_enable_port]
-set loads {}
+set loads_by_domain [dict create]
 foreach iterm [enable_loads_below $enable_net 0] {
   $iterm disconnect
   $iterm connect $enable_net
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
-  lassign [center_of [$iterm getInst]] x y
-  lappend loads [list $iterm $x $y]
+  set clock_pin [$inst findITerm CLK]
+  set domain [expr {$clock_pin eq "NULL" ? "" : [clock_port $clock_pin]}]
+  foreach pattern $scan_enable_early {
+    if {[string match $pattern [$inst getName]]} {
+      set domain "$domain early"
+    }
+  }
+  lassign [center_of $inst] x y
+  dict lappend loads_by_domain $domain [list $iterm $x $y]
 }
-set enable_loads [llength $loads]
+set enable_loads 0
 set enable_tree {}
 set enable_buffers 0
-set tree_level 0
-while {[llength $loads] > $scan_fanout} {
-  incr tree_level
-  set next_loads {}
-  foreach group [split_loads $loads $scan_fanout] {
-    incr enable_buffers
-    set name scan_enable_buffer_${tree_level}_$enable_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+set tree_levels 0
+dict for {domain loads} $loads_by_domain {
+  incr enable_loads [llength $loads]
+  set tree_level 0
+  while {[llength $loads] > $scan_fanout} {
+    incr tree_level
+    set next_loads {}
+    foreach group [split_loads $loads $scan_fanout] {
+      incr enable_buffers
+      set name scan_enable_buffer_${tree_level}_$enable_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $enable_net
+      lappend enable_tree $buffer
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next_loads [list [$buffer findITerm A] $x $y]
     }
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $enable_net
-    lappend enable_tree $buffer
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend next_loads [list [$buffer findITerm A] $x $y]
+    set loads $next_loads
   }
-  set loads $next_loads
+  set tree_levels [expr {max($tree_levels, $tree_level)}]
 }
 foreach buffer $enable_tree {
   $buffer setDoNotTouch 1
@@ -250,8 +269,8 @@ foreach row $chain_report {
   puts $report [format "%-10s %-10s %-14s %-14s %8d %10.0f" {*}$row]
 }
 puts $report ""
-puts $report [format "scan enable: %d loads, %d buffers in %d levels, fanout at most %d" \
-  $enable_loads $enable_buffers $tree_level $scan_fanout]
+puts $report [format "scan enable: %d loads in %d domains, %d buffers in at most %d levels, fanout at most %d" \
+  $enable_loads [dict size $loads_by_domain] $enable_buffers $tree_levels $scan_fanout]
 close $report
 puts [read [open $report_dir/scan_stitch.rpt]]
 

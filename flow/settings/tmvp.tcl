@@ -83,11 +83,13 @@ set sram_gap             0.48
 
 # On the south edge the floorplan puts the core clock and reset at the
 # vertical channel, scan to the west of it and the register port to the east.
+# scan_en stands on the east edge beside the fabric domain, whose scan
+# enables it reaches as a crossing from clk_core with the least time.
 set pin_sides {
   {left    {lk_*}}
   {top     {wb_*}}
-  {right   {axi_* clk_fab rst_fab_n}}
-  {bottom  {cfg_* scan_* clk_core rst_core_n clk_cfg rst_cfg_n}}
+  {right   {axi_* clk_fab rst_fab_n scan_en}}
+  {bottom  {cfg_* scan_in* scan_out* scan_mode clk_core rst_core_n clk_cfg rst_cfg_n}}
 }
 set pin_min_tracks       2
 set pin_hor_layers       {M4 M6}
@@ -143,6 +145,11 @@ set scan_chains {
 }
 set scan_buffer          BUFx4_ASAP7_75t_R
 set scan_fanout          24
+
+# The instantiated root and coarse gates take the clock 100 to 180 ps
+# before the flops, so their test enables leave scan_en on a tree of their
+# own (scan_en to u_root_gate1 missed by 105 ps on the core tree, run T5).
+set scan_enable_early    {*/u_icg}
 set scan_band            8.64
 
 # ---- Placement --------------------------------------------------------------

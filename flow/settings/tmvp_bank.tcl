@@ -99,6 +99,7 @@ set scan_enable_port     scan_en
 set scan_chains          {{bank clk_core scan_in scan_out}}
 set scan_buffer          BUFx4_ASAP7_75t_R
 set scan_fanout          24
+set scan_enable_early    {}
 set scan_band            8.64
 
 # ---- Placement --------------------------------------------------------------
