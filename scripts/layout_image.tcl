@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# layout_image.tcl : small picture of a placed level
+# layout_image.tcl : small picture of a level's layout
 # ----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -16,8 +16,8 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $::env(DEF_IN)
 
-# Cells, macros and pins; the supply straps would hide them
-save_image -width 320 \
+# Signal wires, cells and macros; the supply straps would hide them
+save_image -width 480 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \
