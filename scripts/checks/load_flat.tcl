@@ -121,6 +121,11 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # Constraints
 # ============================================================================
 
+# Port budgets count from the mean clock arrival once the tree is built.
+# Without this flag the SDC times every port from an ideal edge, which shows
+# the whole insertion delay as setup loss at outputs and hold loss at inputs.
+set ::clock_tree_built [check_env CHECK_CLOCK_TREE 1]
+
 foreach sdc $sdc_files {
   if {![file isfile $sdc]} {
     check_fail "missing constraints $sdc"
@@ -131,12 +136,16 @@ set_propagated_clock [all_clocks]
 
 # A driver whose net has no load has no wire, so only loaded nets count.
 # Tie cells drive constants, which carry no timing.
-proc has_load {driver} {
-  if {[get_property $driver is_port] == 0
-      && [regexp {^TIE} [get_property [get_cells -of_objects $driver] ref_name]]} {
+proc has_load {driver is_port} {
+  if {!$is_port && [regexp {^TIE} [get_property [get_cells -of_objects $driver] ref_name]]} {
     return 0
   }
-  set net [get_nets -quiet -of_objects $driver]
+  # sta finds no net of a port object, so a port goes by its own name
+  if {$is_port} {
+    set net [get_nets -quiet [get_full_name $driver]]
+  } else {
+    set net [get_nets -quiet -of_objects $driver]
+  }
   if {$net eq ""} {
     return 0
   }
@@ -166,14 +175,16 @@ if {$parasitics ne "none"} {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
       continue
     }
+    set is_port 0
     set driver [get_pins -quiet $name]
     if {$driver eq ""} {
+      set is_port 1
       set driver [get_ports -quiet $name]
     }
     if {$driver eq ""} {
       check_fail "unannotated driver $name is not in the design"
     }
-    if {[has_load $driver]} {
+    if {[has_load $driver $is_port]} {
       incr unannotated
       if {$first eq ""} {
         set first $name
