@@ -9,7 +9,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 CELLS_DIR      ?= build/cells
-CHECKS_DIR     := build/checks
+CHECKS_DIR     ?= build/checks
 CHECKS_SCRIPTS := scripts/checks
 CHECKS_THREADS ?= 2
 
@@ -176,11 +176,18 @@ TIMING_CORNERS := SS FF
 SLEW_CORNERS   := SS TT FF
 
 .PHONY: checks-clock-tree checks-flat-timing checks-clock-slew
+
+# The session's own status decides, so a timer that stops early fails the rule
 checks-clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock_tree
+	rm -f $(CHECKS_DIR)/clock_tree/tmvp_func_SS.txt
 	$(call timer_env,tmvp,func,SS,$(CHECKS_DIR)/clock_tree/tmvp_func_SS.txt) \
-	  $(CHECK_TIMER) $(CHECKS_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log \
-	  | grep -v "^\[\|^read \|^Warning"
+	  $(CHECK_TIMER) $(CHECKS_SCRIPTS)/clock_tree.tcl > $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log 2>&1 \
+	  && status=0 || status=$$?; \
+	  grep -v "^\[\|^read \|^Warning" $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log || true; \
+	  if grep -q "^PASS clock_tree" $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log && [ $$status -eq 0 ]; then exit 0; fi; \
+	  grep -q "^FAIL clock_tree" $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log \
+	  || echo "FAIL clock_tree: the session ended with status $$status"; exit 1
 
 checks-flat-timing:
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
@@ -210,19 +217,24 @@ BENCH_TB      = rtl/tmvp_pkg.sv $(filter tb/%,$(BENCH_FILES))
 POWER_WINDOW_idle     := idle_start_ns idle_end_ns
 POWER_WINDOW_workload := window_start_ns window_end_ns
 
+# Both runs start from the same random register state, as silicon does.
+# Registers without a reset then cannot hold the netlist's traffic at
+# unknown; the reset check judges those from an unknown start.
+POWER_START ?= -initreg random:$(CHECK_SEED)
+
 # power_run TEST
 define power_run
 	@mkdir -p $(CHECKS_DIR)/power/$(1)
 	@test -n "$(BENCH_FILES)" || { echo "FAIL idle_power: no testbench list in designs/tmvp.json"; exit 1; }
 	printf '%s\n' $(CHECKS_DIR)/models/cells.v $(macro_models) $(level_netlists_tmvp) $(BENCH_TB) \
 	  > $(CHECKS_DIR)/power/$(1)/netlist.f
-	$(CHECK_SIM) -f $(CHECKS_DIR)/power/$(1)/netlist.f -nospecify --top tmvp_tb +test=$(1) +seed=$(CHECK_SEED) \
-	  > $(CHECKS_DIR)/power/$(1)/bench.log 2>&1 || true
+	$(CHECK_SIM) -f $(CHECKS_DIR)/power/$(1)/netlist.f -nospecify $(POWER_START) --top tmvp_tb +test=$(1) \
+	  +seed=$(CHECK_SEED) > $(CHECKS_DIR)/power/$(1)/bench.log 2>&1 || true
 	grep -q "^BENCH PASS" $(CHECKS_DIR)/power/$(1)/bench.log || { grep -v warning $(CHECKS_DIR)/power/$(1)/bench.log \
 	  | tail -5; echo "FAIL idle_power: the $(1) test does not pass on the netlist"; exit 1; }
 	$(call checks_python,bench_window) $(CHECKS_DIR)/power/$(1)/bench.log --begin $(word 1,$(POWER_WINDOW_$(1))) \
 	  --end $(word 2,$(POWER_WINDOW_$(1))) --output $(CHECKS_DIR)/power/$(1)/window.args
-	$(CHECK_SIM) -f $(CHECKS_DIR)/power/$(1)/netlist.f $(CHECKS_SCRIPTS)/dump_window.sv -nospecify \
+	$(CHECK_SIM) -f $(CHECKS_DIR)/power/$(1)/netlist.f $(CHECKS_SCRIPTS)/dump_window.sv -nospecify $(POWER_START) \
 	  --top tmvp_tb --top dump_window \
 	  -DDUMP_SCOPE=tmvp_tb.dut +test=$(1) +seed=$(CHECK_SEED) -f $(CHECKS_DIR)/power/$(1)/window.args \
 	  +dump_file=$(CHECKS_DIR)/power/$(1)/activity.vcd > $(CHECKS_DIR)/power/$(1)/dump.log 2>&1 \
@@ -309,6 +321,10 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v
 	$(call expect_fail,flat_timing,$(call quiet_timer,flat_timing,$(SELFTEST_DIR)/flat_timing.log, \
 	  $(call timer_env,tmvp_bank,func,FF,$(SELFTEST_DIR)/flat_timing.txt) CHECK_NETLISTS=$(SELFTEST_NETLIST) CHECK_SPEF=))
 
+# A timer that stops before its verdict fails the clock tree rule
+	$(call expect_fail,clock_tree_stopped,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  checks-clock-tree CHECKS_DIR=$(SELFTEST_DIR)/stopped CHECK_TIMER=false > $(SELFTEST_DIR)/clock_tree_stopped.log 2>&1)
+
 # Clock-path slew against a limit that the untimed tree breaks
 	cp constraints/tmvp_bank_func.sdc $(SELFTEST_DIR)/slew_limit.sdc
 	echo "set_max_transition 60 -clock_path [get_clocks clk_core]" >> $(SELFTEST_DIR)/slew_limit.sdc
@@ -341,6 +357,13 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v
 	$(call checks_python,break_netlist) netlist_reset $(SELFTEST_TOP) $(SELFTEST_DIR)/top_reset.v --signal cfg_ack
 	$(call expect_fail,reset_check_netlist,$(call run_reset_quiet,rtl/tmvp_pkg.sv $(CHECKS_DIR)/models/cells.v \
 	  $(macro_models) $(SELFTEST_DIR)/top_reset.v $(SELFTEST_NETLIST),$(SELFTEST_DIR)/reset_netlist))
+
+# Unknowns elsewhere in the netlist also fail the check, so the broken flop
+# must be among those it names
+	@for folder in reset reset_netlist; do \
+	  grep -q "^reset_check: cfg_ack is" $(SELFTEST_DIR)/$$folder/sim.log \
+	  || { echo "selftest $$folder: cfg_ack is not among the unknown outputs"; exit 1; }; \
+	done
 	@echo "checks-selftest: every check refused its faulty input"
 
 define newline
