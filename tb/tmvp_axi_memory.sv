@@ -240,6 +240,7 @@ module tmvp_axi_memory (
       read_beats++;
       read_beat++;
       if (read_beat == 16) begin
+        read_done_address = reads[0].address;
         void'(reads.pop_front());
         read_beat = 0;
         reads_completed++;

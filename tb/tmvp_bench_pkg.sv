@@ -209,6 +209,7 @@ package tmvp_bench_pkg;
   int  reads_accepted = 0;
   int  reads_completed = 0;
   int  read_beats = 0;
+  logic [31:0] read_done_address = '0;
   int  writes_accepted = 0;
   int  write_beats = 0;
   bit  read_active = 1'b0;

@@ -331,6 +331,10 @@ module tmvp_tb;
     bit      conflict_free;
     int      kind;
     longint  accepted;
+    longint  present_at;
+    bit      strict;
+    int      order;
+    int      overtaken;
   } lookup_t;
 
   lookup_t lane_queue[LANES][$];
@@ -346,6 +350,14 @@ module tmvp_tb;
 
   bit      trace = 1'b0;
   bit      gang_mode = 1'b0;
+
+  // Directed cases: response order, answer order and exact latency
+  int      order_bound = 0;
+  int      overtaken_max = 0;
+  int      accept_order[LANES];
+  bit      log_answers = 1'b0;
+  int      answer_lanes[$];
+  int      strict_count = 0;
   int      rsp_ready_permille = 1000;
   bit      rsp_ready_forced_low = 1'b0;
 
@@ -479,6 +491,16 @@ module tmvp_tb;
     lookup = outstanding[lane][tag];
     tag_busy[lane][tag] = 1'b0;
     outstanding_count[lane]--;
+    for (int other = 0; other < TAGS; other++)
+      if (tag_busy[lane][other] && outstanding[lane][other].order < lookup.order)
+        outstanding[lane][other].overtaken++;
+    if (lookup.overtaken > overtaken_max)
+      overtaken_max = lookup.overtaken;
+    if (order_bound > 0 && lookup.overtaken > order_bound)
+      fail($sformatf("%s: %0d later lookups of the lane answered first, more than %0d", lookup_text(lookup),
+                     lookup.overtaken, order_bound));
+    if (log_answers)
+      answer_lanes.push_back(lane);
     answered_total++;
     last_progress_cycle = core_cycle;
     latency = int'(core_cycle - lookup.accepted);
@@ -505,6 +527,12 @@ module tmvp_tb;
     end
     if (lookup.miss)
       misses_answered++;
+    if (lookup.strict) begin
+      strict_count++;
+      if (latency != LATENCY)
+        fail($sformatf("%s: latency %0d cycles with no bank conflict, expected %0d", lookup_text(lookup),
+                       latency, LATENCY));
+    end
     if (lookup.timed) begin
       timed_count++;
       if (latency != LATENCY)
@@ -593,6 +621,10 @@ module tmvp_tb;
       if (presenting[lane] && lk_req_ready[lane]) begin
         lookup = presented[lane];
         lookup.accepted = core_cycle;
+        lookup.order = accept_order[lane]++;
+        if (lookup.present_at != 0 && lookup.present_at != core_cycle)
+          fail($sformatf("bench: lane %0d took a scheduled lookup in cycle %0d instead of %0d", lane,
+                         core_cycle, lookup.present_at));
         if (!start_since_core_reset)
           fail($sformatf("lane %0d accepted a request before a picture start", lane));
         if (lookup.timed && core_cycle - last_accept_cycle < 3)
@@ -689,7 +721,7 @@ module tmvp_tb;
         gang_ready = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!presenting[lane] && rst_core_n && lane_queue[lane].size() > 0
-          && (!gang_mode || gang_ready)) begin
+          && (!gang_mode || gang_ready) && lane_queue[lane][0].present_at <= core_cycle + 1) begin
         tag = free_tag(lane);
         if (tag >= 0) begin
           presented[lane] = lane_queue[lane].pop_front();
@@ -746,6 +778,7 @@ module tmvp_tb;
       rsp_waiting[lane] = 1'b0;
       rsp_held[lane] = '0;
       max_outstanding[lane] = 0;
+      accept_order[lane] = 0;
       for (int tag = 0; tag < TAGS; tag++)
         tag_busy[lane][tag] = 1'b0;
     end
@@ -1183,6 +1216,12 @@ module tmvp_tb;
           if (lane_queue[lane][index].in_picture && !lane_queue[lane][index].miss
               && lane_queue[lane][index].min_column < minimum)
             minimum = lane_queue[lane][index].min_column;
+
+        // Taken lookups may still wait at their lanes for a column
+        for (int tag = 0; tag < TAGS; tag++)
+          if (tag_busy[lane][tag] && outstanding[lane][tag].in_picture && !outstanding[lane][tag].miss
+              && outstanding[lane][tag].row == row_current && outstanding[lane][tag].min_column < minimum)
+            minimum = outstanding[lane][tag].min_column;
       end
       return minimum;
     endfunction
@@ -1190,7 +1229,8 @@ module tmvp_tb;
     // Queues a lookup so that no waiting lookup falls out of the window: a new
     // CTU row waits until the old row is answered (or only accepted, when
     // row_change_in_flight is set), and a lookup that raises the highest column
-    // waits until every queued lookup is within one column of it.
+    // waits until every queued or unanswered lookup of the row is within one
+    // column of it.
     bit row_change_in_flight = 1'b0;
 
     task automatic push_lookup(int lane, lookup_t lookup);
@@ -1787,6 +1827,8 @@ module tmvp_tb;
                int'((accepted_total - start_count) * 1000 / measure_cycles));
       generation_stop = 1'b1;
       final_checks();
+      response_order_lanes();
+      final_checks();
     endtask
 
     // ==========================================================================
@@ -1903,6 +1945,8 @@ module tmvp_tb;
       if (latency_count[KIND_CENTER] < 100)
         fail($sformatf("center: only %0d center fallbacks timed", latency_count[KIND_CENTER]));
       final_checks();
+      refill_cases();
+      final_checks();
     endtask
 
     // ==========================================================================
@@ -1988,6 +2032,8 @@ module tmvp_tb;
       final_checks();
       wait_ns(STATUS_DELAY_NS);
       expect_miss_count(0);
+      row_change_cases();
+      final_checks();
     endtask
 
     // ==========================================================================
@@ -2597,6 +2643,264 @@ module tmvp_tb;
     endtask
 
     // ==========================================================================
+    // Directed cases: response order, row-change turns, held lookups
+    // ==========================================================================
+
+    // A fetch still in flight at a picture start sends its remaining bursts
+    // with the new picture's base, so these cases start their pictures only
+    // after the window's prefetch has ended
+    task automatic begin_quiet_picture(picture_t picture);
+      wait_answered("before a picture start");
+      wait_fabric_quiet(600);
+      begin_picture(picture);
+    endtask
+
+    // One lane alone in one valid column, with C in the bank of the first
+    // position, so that no lookup takes a second pass and they finish in
+    // request order. With lk_rsp_ready mostly low the buffer stays full, and
+    // a finished response may be passed only by the other entries' turns.
+    task automatic response_order(int lane, int row, int count);
+      lookup_t lookup;
+      rsp_ready_permille = 150;
+      order_bound = RESPONSE_SLOTS - 1;
+      for (int item = 0; item < count; item++) begin
+        do
+          lookup = random_cu_inside(0, row);
+        while (lookup.br_used && lookup.first_bank != lookup.center_bank);
+        push_lookup_paced(lane, lookup, 6);
+      end
+      wait_answered("response order");
+      order_bound = 0;
+      rsp_ready_permille = 1000;
+    endtask
+
+    task automatic response_order_lanes();
+      picture_t picture;
+      void'(add_region(32'h5000_0000, 128, 1024, 300, 100));
+      picture = make_picture(128, 1024, 32'h5000_0000, 32'h2000_0000, random_params());
+      begin_quiet_picture(picture);
+      warm_columns(0, 0, 0);
+      overtaken_max = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        response_order(lane, 0, 240);
+      $display("mixed: at most %0d later lookups of a lane answered ahead of one", overtaken_max);
+    endtask
+
+    // Lane first asks for two rows by turns and every other lane for one row
+    // of its own. The lanes take turns to open a row, so each other lane is
+    // answered before the first lane's second lookup.
+    task automatic row_turns(int first, int base_row, int count);
+      int seen_first;
+      int row;
+      warm_columns(0, 0, 0);
+      answer_lanes.delete();
+      log_answers = 1'b1;
+      for (int item = 0; item < count; item++)
+        lane_queue[first].push_back(random_cu_inside(0, base_row + (item & 1)));
+      row = base_row + 2;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != first) begin
+          lane_queue[lane].push_back(random_cu_inside(0, row));
+          row++;
+        end
+      wait_answered("row turns", 40000);
+      log_answers = 1'b0;
+      row_open = 1'b0;
+      seen_first = 0;
+      foreach (answer_lanes[index]) begin
+        if (answer_lanes[index] == first)
+          seen_first++;
+        else if (seen_first > 1)
+          fail($sformatf("row turns: lane %0d answered after %0d row openings of lane %0d", answer_lanes[index],
+                         seen_first, first));
+      end
+    endtask
+
+    // A lookup that arrives while another row is wanted keeps no slot. Lane 2
+    // waits for columns 7 and 8, lane 0 asks for row 1, and lane 1 sends a
+    // lookup of column 0, whose slot column 8 takes over.
+    task automatic held_lookup(int row);
+      lookup_t lookup;
+      warm_columns(row, 0, 0);
+      settle_window();
+      read_latency = 80;
+      push_lookup(2, make_lookup(7 * 128 + 112, row * 128 + 16, 4, 4));
+      wait_core(40);
+      lane_queue[0].push_back(make_lookup(16, (row + 1) * 128 + 8, 3, 3));
+      wait_core(20);
+
+      // Answered from row 0 once it opens again, or as a miss if column 0
+      // was released while it waited
+      lookup = make_lookup(40, row * 128 + 40, 3, 3);
+      lookup.alternative = no_candidate();
+      lookup.has_alternative = 1'b1;
+      lane_queue[1].push_back(lookup);
+      wait_answered("held lookup", 30000);
+      read_latency = 4;
+      row_open = 1'b0;
+    endtask
+
+    task automatic row_change_cases();
+      picture_t picture;
+      void'(add_region(32'h5000_0000, 128, 1024, 300, 100));
+      void'(add_region(32'h6000_0000, 1280, 512, 300, 100));
+      picture = make_picture(128, 1024, 32'h5000_0000, 32'h2000_0000, random_params());
+      begin_quiet_picture(picture);
+      row_turns(0, 1, 6);
+      row_turns(1, 1, 6);
+      $display("window: row turns done at %0.0f ns", $realtime);
+      picture = make_picture(1280, 512, 32'h6000_0000, 32'h2000_0000, random_params());
+      begin_quiet_picture(picture);
+      held_lookup(0);
+      $display("window: held lookup done at %0.0f ns", $realtime);
+    endtask
+
+    // ==========================================================================
+    // Directed cases: refill beside booked center reads
+    // ==========================================================================
+
+    // Bank 0 takes a booked pair whose center is needed, leaves the next
+    // cycle free, then takes six lookups of odd rows. The engine sends a
+    // bank four entries of one row, one every four cycles, and the macro of
+    // odd rows is free in two cycles of eight, so no refill entry waits 8
+    // cycles and every lookup answers in exactly 14 cycles.
+    lookup_t booked_lookups[$];
+    lookup_t odd_lookups[$];
+
+    // Pairs 64 wide with BR and C in even rows of bank 0, and CUs at the
+    // bottom of the CTU row whose only position is in row 15 of bank 0
+    task automatic booked_candidates(int column, int row);
+      lookup_t lookup;
+      booked_lookups.delete();
+      odd_lookups.delete();
+      for (int x = 0; x <= 32; x += 32)
+        for (int y = 0; y <= 80; y += 16)
+          for (int log2h = 5; log2h <= 6; log2h++) begin
+            if (y + (1 << log2h) >= 128)
+              continue;
+            lookup = make_lookup(column * 128 + x, row * 128 + y, 6, log2h);
+            if (lookup.booking && lookup.first_bank == 0 && lookup.center_needed
+                && lookup.max_column == column && (((y + (1 << log2h)) >> 3) & 1) == 0)
+              booked_lookups.push_back(lookup);
+          end
+      for (int k = 0; k < 4; k++) begin
+        odd_lookups.push_back(make_lookup(column * 128 + 32 * k, row * 128 + 120, 3, 3));
+        odd_lookups.push_back(make_lookup(column * 128 + 32 * k + 4, row * 128 + 120, 2, 3));
+        odd_lookups.push_back(make_lookup(column * 128 + 32 * k, row * 128 + 124, 3, 2));
+      end
+      if (booked_lookups.size() == 0)
+        fail($sformatf("bench: no booked pair with a needed center in column %0d", column));
+    endtask
+
+    bit pattern_stop = 1'b0;
+
+    task automatic booked_pattern();
+      lookup_t lookup;
+      longint  cycle;
+      int      lane;
+      cycle = core_cycle + 16;
+      lane = 0;
+      while (!pattern_stop) begin
+        while (cycle > core_cycle + 24)
+          @(posedge clk_core);
+        for (int step = 0; step < 8; step++) begin
+          if (step == 1)
+            continue;
+          if (step == 0)
+            lookup = booked_lookups[random_range(0, booked_lookups.size() - 1)];
+          else
+            lookup = odd_lookups[random_range(0, odd_lookups.size() - 1)];
+          lookup.present_at = cycle + step;
+          lookup.strict = 1'b1;
+          lane_queue[lane].push_back(lookup);
+          lane = (lane + 1) % LANES;
+        end
+        cycle += 8;
+      end
+    endtask
+
+    // One lane sends a same-macro pair and then three lookups with BR in an
+    // even row, so bank 0 reads its even macro in every cycle but the pair's
+    // center cycle, which comes every five cycles. A free cycle that the
+    // router gives on that center cycle would starve the refill.
+    task automatic even_pattern(int column, int row);
+      while (!pattern_stop) begin
+        while (lane_queue[0].size() >= 8)
+          @(posedge clk_core);
+        lane_queue[0].push_back(make_lookup(column * 128, row * 128 + 16 * random_range(0, 3), 6, 6));
+        for (int item = 0; item < 3; item++)
+          lane_queue[0].push_back(make_lookup(column * 128 + 32 * random_range(0, 2) + 24,
+                                              row * 128 + 16 * random_range(0, 6) + 8, 3, 3));
+      end
+    endtask
+
+    // Until the last read burst of a column has returned
+    task automatic wait_column_read(int column, int row, string what);
+      logic [31:0] last;
+      int          waited;
+      last = ctu_address(running.col_base, running.width, column, row) + 32'(7 * 256);
+      waited = 0;
+      while (read_done_address != last) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: refill reads not completed", what));
+          finish_bench();
+        end
+      end
+    endtask
+
+    task automatic refill_cases();
+      picture_t picture;
+      int       waited;
+      void'(add_region(32'h7000_0000, 1920, 1080, 500, 100));
+      picture = make_picture(1920, 1080, 32'h7000_0000, 32'h2000_0000, random_params());
+      begin_quiet_picture(picture);
+      warm_columns(2, 0, 2);
+      wait_column_read(4, 2, "prefetch before the booked pattern");
+      wait_core(800);
+      strict_count = 0;
+      for (int column = 3; column <= 4; column++) begin
+        push_lookup(0, make_lookup(column * 128 + 8, 2 * 128 + 8, 3, 3));
+        wait_answered("column before the booked pattern");
+        booked_candidates(column, 2);
+        pattern_stop = 1'b0;
+        fork
+          booked_pattern();
+        join_none
+        wait_column_read(column + 2, 2, "refill beside booked pairs");
+        wait_core(600);
+        pattern_stop = 1'b1;
+        wait_answered("booked pattern");
+      end
+      $display("center: %0d lookups answered in exactly %0d cycles beside booked pairs and a refill", strict_count,
+               LATENCY);
+
+      // The refill of each column must finish while bank 0's even macro is
+      // read in every cycle but the pairs' center cycles
+      for (int column = 5; column <= 11; column += 3) begin
+        push_lookup(0, make_lookup(column * 128 + 8, 2 * 128 + 8, 3, 3));
+        wait_answered("column before the even pattern");
+        pattern_stop = 1'b0;
+        fork
+          even_pattern(column, 2);
+        join_none
+        wait_column_read(column + 2, 2, "refill beside continuous reads");
+        lane_queue[3].push_back(make_lookup((column + 2) * 128 + 40, 2 * 128 + 40, 3, 3));
+        waited = 0;
+        while ((outstanding_count[3] > 0 || lane_queue[3].size() > 0 || presenting[3]) && waited < 4000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (waited >= 4000)
+          fail($sformatf("center: column %0d not valid beside continuous reads", column + 2));
+        pattern_stop = 1'b1;
+        wait_answered("even pattern");
+      end
+      $display("center: columns refilled beside continuous reads at %0.0f ns", $realtime);
+    endtask
+
+    // ==========================================================================
     // Test: idle
     // ==========================================================================
 
@@ -2636,8 +2940,8 @@ module tmvp_tb;
     cfg_phase_ns = real'(random_range(0, 2400)) / 1000.0;
     case (test_name)
       "workload":  watchdog_ns = 30000.0;
-      "mixed":     watchdog_ns = 20000.0;
-      "center":    watchdog_ns = 30000.0;
+      "mixed":     watchdog_ns = 40000.0;
+      "center":    watchdog_ns = 80000.0;
       "idle":      watchdog_ns = 20000.0;
       "resets":    watchdog_ns = 60000.0;
       "registers": watchdog_ns = 100000.0;
