@@ -14,21 +14,27 @@ module tmvp_engine_address (
 
   logic [5:0]  column;
   logic [5:0]  row;
+  logic [6:0]  row_length;
+  logic [20:0] field_base;
   logic [12:0] row_offset;
   logic [20:0] column_address;
 
-  // The position comes from far away, so it is registered before the product
+  // The position comes from far away, so it is registered before the
+  // product. Base and row length are held from the load too, so that a
+  // picture start during a transfer leaves its bursts in the old field.
   always_ff @(posedge clk) begin
     if (load) begin
-      column <= ctu_x;
-      row    <= ctu_y;
+      column     <= ctu_x;
+      row        <= ctu_y;
+      row_length <= ctus_per_row;
+      field_base <= base;
     end
   end
 
   // Row start beside base plus column, then their sum three cycles after load
   always_ff @(posedge clk) begin
-    row_offset     <= row * ctus_per_row;
-    column_address <= base + 21'(column);
+    row_offset     <= row * row_length;
+    column_address <= field_base + 21'(column);
     address        <= column_address + 21'(row_offset);
   end
 
