@@ -21,14 +21,15 @@ model-bank:    MODEL_FROM  := $(MODEL_SOURCE)/bank.m
 model-bank:    MODEL_EDITS := 0
 
 # The three-lane run is cut down to fit the time limit: one entry per
-# column, and no fabric reset or picture start.
+# column, no fabric reset or picture start, and h raised with the lookup.
 model-window3: MODEL_FROM  := $(MODEL_SOURCE)/window.m
-model-window3: MODEL_EDITS := 4
+model-window3: MODEL_EDITS := 5
 model-window3: MODEL_SED   := \
   -e 's/^\(  LANES: *\)2;/\13;/' \
   -e 's/^\(  ENTRIES: *\)2;/\11;/' \
   -e 's/^\(  FABRIC_RESETS: *\)true;/\1false;/' \
-  -e 's/^\(  PICTURE_STARTS: *\)true;/\1false;/'
+  -e 's/^\(  PICTURE_STARTS: *\)true;/\1false;/' \
+  -e 's/^\(  LATE_H: *\)true;/\1false;/'
 
 # The verifier exits non-zero when it finds an error. A run that reaches
 # the time limit fails too.

@@ -12,26 +12,27 @@ const
   CREDITS:  1;
   MAX_WAIT: 2;
 
--- Events that a cut-down run may leave out
+-- Events and delays that a cut-down run may leave out
 const
   FABRIC_RESETS:  true;
   PICTURE_STARTS: true;
+  LATE_H:         true;
 
 type
-  lane_t:   scalarset(LANES);
-  slot_t:   0..SLOTS-1;
-  column_t: 0..LAST;
-  row_t:    0..ROWS-1;
-  entry_t:  0..ENTRIES-1;
-  count_t:  0..ENTRIES;
-  depth_t:  0..CREDITS;
-  place_t:  0..CREDITS-1;
-  wait_t:   0..MAX_WAIT+1;
+  lane_t:    scalarset(LANES);
+  row_t:     scalarset(ROWS);
+  slot_t:    0..SLOTS-1;
+  column_t:  0..LAST;
+  entry_t:   0..ENTRIES-1;
+  count_t:   0..ENTRIES;
+  depth_t:   0..CREDITS;
+  place_t:   0..CREDITS-1;
+  wait_t:    0..MAX_WAIT+1;
 
-  epoch_t:  0..1;
-
+  -- Entries of a fetch that a picture start left running are old
   data_t: record
-    epoch:  epoch_t;
+    old:    boolean;
+    row:    row_t;
     column: column_t;
   end;
 
@@ -46,7 +47,8 @@ type
     changes: wait_t;
   end;
 
-  state_t: enum { INVALID, FETCHING, VALID };
+  -- A stale slot is still fetching a column of a row that has been left
+  state_t: enum { INVALID, FETCHING, STALE, VALID };
 
   slot_r: record
     state:  state_t;
@@ -54,13 +56,20 @@ type
     data:   array [entry_t] of data_t;
   end;
 
+  request_r: record
+    open:   boolean;
+    slot:   slot_t;
+    column: column_t;
+    row:    row_t;
+  end;
+
   engine_r: record
-    busy:     boolean;
-    slot:     slot_t;
-    column:   column_t;
-    epoch:    epoch_t;
-    sent:     count_t;
-    orphan:   boolean;
+    busy:    boolean;
+    slot:    slot_t;
+    column:  column_t;
+    row:     row_t;
+    sent:    count_t;
+    orphan:  boolean;
   end;
 
   refill_r: record
@@ -75,10 +84,9 @@ var
   row_known:     boolean;
   current_row:   row_t;
   high:          column_t;
-  change_wanted: boolean;
-  epoch:         epoch_t;
   start_pending: boolean;
-  fabric_up:     boolean;
+  served_first:  array [lane_t] of boolean;
+  request:       request_r;
   engine:        engine_r;
   queue:         array [place_t] of refill_r;
   queued:        depth_t;
@@ -102,7 +110,8 @@ end;
 
 function holds(c: column_t): boolean;
 begin
-  return slot[c % SLOTS].state != INVALID & slot[c % SLOTS].column = c;
+  return (slot[c % SLOTS].state = FETCHING | slot[c % SLOTS].state = VALID) &
+         slot[c % SLOTS].column = c;
 end;
 
 function usable(c: column_t): boolean;
@@ -110,10 +119,20 @@ begin
   return slot[c % SLOTS].state = VALID & slot[c % SLOTS].column = c;
 end;
 
--- Held lookups wait behind a row change and pin no slot
+function other_row(l: lane_t): boolean;
+begin
+  return !row_known | lane[l].row != current_row;
+end;
+
+-- Held lookups wait behind a row change, pin no slot and leave h alone
 function active(l: lane_t): boolean;
 begin
   return lane[l].phase = ACCEPTED | (lane[l].phase = WAITING & !lane[l].held);
+end;
+
+function change_wanted(): boolean;
+begin
+  return exists l: lane_t do lane[l].phase = WAITING & other_row(l) end;
 end;
 
 function in_use(c: column_t): boolean;
@@ -153,9 +172,16 @@ begin
   return slot[s].state = INVALID | (slot[s].state = VALID & !in_use(slot[s].column));
 end;
 
-function stale(c: column_t): boolean;
+function dropped(c: column_t): boolean;
 begin
   return c < low_column() & !holds(c);
+end;
+
+procedure raise(l: lane_t);
+begin
+  if active(l) & top_column(l) > high then
+    high := top_column(l);
+  end;
 end;
 
 procedure clear_slot(s: slot_t);
@@ -173,6 +199,26 @@ begin
   undefine lane[l].br_next;
   undefine lane[l].held;
   undefine lane[l].changes;
+  undefine served_first[l];
+end;
+
+-- Lookups active when another row is first wanted, the only ones served
+-- before the row changes
+procedure mark_served_first();
+begin
+  for l: lane_t do
+    if active(l) then
+      served_first[l] := true;
+    end;
+  end;
+end;
+
+procedure clear_request();
+begin
+  request.open := false;
+  undefine request.slot;
+  undefine request.column;
+  undefine request.row;
 end;
 
 procedure clear_engine();
@@ -180,27 +226,23 @@ begin
   engine.busy := false;
   undefine engine.slot;
   undefine engine.column;
-  undefine engine.epoch;
+  undefine engine.row;
   undefine engine.sent;
   undefine engine.orphan;
 end;
 
--- Held lookups of the current row become eligible, the rest wait for the
--- next change
-procedure release_held();
+-- The engine takes an open request as soon as it is free. The step between
+-- is left out because it commutes with every other rule.
+procedure take_request();
 begin
-  change_wanted := false;
-  for l: lane_t do
-    if lane[l].phase = WAITING then
-      if lane[l].row = current_row then
-        lane[l].held := false;
-        if top_column(l) > high then
-          high := top_column(l);
-        end;
-      else
-        change_wanted := true;
-      end;
-    end;
+  if request.open & !engine.busy then
+    engine.busy := true;
+    engine.slot := request.slot;
+    engine.column := request.column;
+    engine.row := request.row;
+    engine.sent := 0;
+    engine.orphan := false;
+    clear_request();
   end;
 end;
 
@@ -219,10 +261,8 @@ begin
   row_known := false;
   undefine current_row;
   undefine high;
-  change_wanted := false;
-  epoch := 0;
   start_pending := false;
-  fabric_up := true;
+  clear_request();
   clear_engine();
   undefine queue;
   queued := 0;
@@ -236,28 +276,35 @@ ruleset l: lane_t; r: row_t; c: column_t; b: boolean do
   rule "request"
     lane[l].phase = IDLE & !start_pending & (!b | c < LAST)
   ==>
+  var
+    wanted: boolean;
   begin
+    wanted := change_wanted();
+    lane[l].held := !row_known | r != current_row | wanted;
     lane[l].phase := WAITING;
     lane[l].row := r;
     lane[l].column := c;
     lane[l].br_next := b;
     lane[l].changes := 0;
-
-    if row_known & r = current_row & !change_wanted then
-      lane[l].held := false;
-      if top_column(l) > high then
-        high := top_column(l);
-      end;
-    else
-      lane[l].held := true;
-      if !row_known | r != current_row then
-        change_wanted := true;
-      end;
+    if !LATE_H then
+      raise(l);
+    end;
+    if !wanted & change_wanted() then
+      mark_served_first();
     end;
   end;
 end;
 
 ruleset l: lane_t do
+  -- The lanes' maximum moves h a few cycles after a lookup arrives, and
+  -- always before its answer
+  rule "raise h"
+    active(l) & top_column(l) > high
+  ==>
+  begin
+    raise(l);
+  end;
+
   rule "accept"
     lane[l].phase = WAITING & !lane[l].held &
     usable(lane[l].column) & (!lane[l].br_next | usable(lane[l].column + 1))
@@ -268,14 +315,14 @@ ruleset l: lane_t do
 
   rule "miss"
     lane[l].phase = WAITING & !lane[l].held &
-    (stale(lane[l].column) | (lane[l].br_next & stale(lane[l].column + 1)))
+    (dropped(lane[l].column) | (lane[l].br_next & dropped(lane[l].column + 1)))
   ==>
   begin
     clear_lane(l);
   end;
 
   rule "respond"
-    lane[l].phase = ACCEPTED
+    lane[l].phase = ACCEPTED & top_column(l) <= high
   ==>
   var
     s: slot_t;
@@ -288,8 +335,10 @@ ruleset l: lane_t do
         for e: entry_t do
           assert !isundefined(slot[s].data[e].column)
             "lookup reads an entry that was never written";
-          assert slot[s].data[e].epoch = epoch & slot[s].data[e].column = c
-            "lookup reads data of another column";
+          assert !slot[s].data[e].old &
+                 slot[s].data[e].row = current_row &
+                 slot[s].data[e].column = c
+            "lookup reads data of another column, row or picture";
         end;
       end;
     end;
@@ -301,27 +350,39 @@ end;
 -- Row change and picture start
 -- ----------------------------------------------------------------------------
 
+-- Any lane of another row may open it, which covers the round-robin choice
 ruleset t: lane_t do
   rule "row change"
-    change_wanted &
-    lane[t].phase = WAITING & (!row_known | lane[t].row != current_row) &
-    !(exists l: lane_t do active(l) end) &
-    !engine.busy
+    lane[t].phase = WAITING & other_row(t) &
+    !(exists l: lane_t do active(l) end)
   ==>
   begin
     for s: slot_t do
-      clear_slot(s);
-    end;
-    epoch := 1 - epoch;
-    row_known := true;
-    current_row := lane[t].row;
-    high := 0;
-    for l: lane_t do
-      if lane[l].phase = WAITING & lane[l].changes < MAX_WAIT + 1 then
-        lane[l].changes := lane[l].changes + 1;
+      if slot[s].state = VALID then
+        clear_slot(s);
+      elsif slot[s].state = FETCHING then
+        slot[s].state := STALE;
+        undefine slot[s].data;
       end;
     end;
-    release_held();
+    row_known := true;
+    current_row := lane[t].row;
+    high := top_column(t);
+    for l: lane_t do
+      if lane[l].phase = WAITING then
+        if lane[l].changes < MAX_WAIT + 1 then
+          lane[l].changes := lane[l].changes + 1;
+        end;
+        lane[l].held := lane[l].row != current_row;
+        if !LATE_H then
+          raise(l);
+        end;
+      end;
+    end;
+    undefine served_first;
+    if change_wanted() then
+      mark_served_first();
+    end;
   end;
 end;
 
@@ -332,24 +393,27 @@ begin
   start_pending := true;
 end;
 
+-- The fetch in flight finishes unreported, and the engine takes no new fetch
+-- until its entries are written, so its slot can be given out at once
 rule "picture start"
-  start_pending &
+  start_pending & !request.open &
   (forall l: lane_t do lane[l].phase = IDLE end)
 ==>
 begin
-  -- The fetch in flight finishes unreported, and the engine takes no new
-  -- fetch until its entries are written
   if engine.busy then
     engine.orphan := true;
   end;
   for s: slot_t do
     clear_slot(s);
   end;
-  epoch := 1 - epoch;
+  for p: place_t do
+    if p < queued then
+      queue[p].data.old := true;
+    end;
+  end;
   row_known := false;
   undefine current_row;
   undefine high;
-  change_wanted := false;
   start_pending := false;
 end;
 
@@ -357,9 +421,14 @@ end;
 -- Fetch
 -- ----------------------------------------------------------------------------
 
+-- Prefetch stops ahead of a row change once no active lookup waits, and
+-- during a picture start once no lookup waits
 rule "fetch"
-  row_known & !engine.busy & fabric_up & missing() >= 0 &
-  releasable(missing() % SLOTS)
+  row_known & !request.open & missing() >= 0 &
+  releasable(missing() % SLOTS) &
+  (!change_wanted() |
+   (exists l: lane_t do lane[l].phase = WAITING & !lane[l].held end)) &
+  (!start_pending | (exists l: lane_t do lane[l].phase = WAITING end))
 ==>
 var
   c: column_t;
@@ -370,21 +439,17 @@ begin
   assert slot[s].state = INVALID | slot[s].column < low_column()
     "fetch displaces a window column";
   assert slot[s].state = INVALID |
-         !(exists l: lane_t do
-             (lane[l].phase = ACCEPTED | (lane[l].phase = WAITING & !lane[l].held)) &
-             needs(l, slot[s].column)
-           end)
+         !(exists l: lane_t do active(l) & needs(l, slot[s].column) end)
     "slot released while a lookup needs its column";
   clear_slot(s);
   slot[s].state := FETCHING;
   slot[s].column := c;
 
-  engine.busy := true;
-  engine.slot := s;
-  engine.column := c;
-  engine.epoch := epoch;
-  engine.sent := 0;
-  engine.orphan := false;
+  request.open := true;
+  request.slot := s;
+  request.column := c;
+  request.row := current_row;
+  take_request();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -393,22 +458,27 @@ end;
 
 -- Each entry is read over AXI and sent to the bank in one step
 rule "refill entry"
-  engine.busy & fabric_up & engine.sent < ENTRIES & queued < CREDITS
+  engine.busy & engine.sent < ENTRIES & queued < CREDITS
 ==>
 begin
   queue[queued].slot := engine.slot;
   queue[queued].entry := engine.sent;
-  queue[queued].data.epoch := engine.epoch;
+  queue[queued].data.old := engine.orphan;
+  queue[queued].data.row := engine.row;
   queue[queued].data.column := engine.column;
   queued := queued + 1;
   engine.sent := engine.sent + 1;
 end;
 
+-- A slot that is invalid or stale turns valid only through a new fetch,
+-- which starts from undefined entries, so writes to it are not kept
 rule "bank write"
   queued > 0
 ==>
 begin
-  slot[queue[0].slot].data[queue[0].entry] := queue[0].data;
+  if slot[queue[0].slot].state = FETCHING | slot[queue[0].slot].state = VALID then
+    slot[queue[0].slot].data[queue[0].entry] := queue[0].data;
+  end;
   for p: place_t do
     if p + 1 < CREDITS then
       queue[p] := queue[p + 1];
@@ -421,35 +491,40 @@ end;
 rule "fetch done"
   engine.busy & engine.sent = ENTRIES & queued = 0
 ==>
+var
+  s: slot_t;
 begin
+  s := engine.slot;
   if !engine.orphan then
-    assert slot[engine.slot].state = FETCHING & slot[engine.slot].column = engine.column
+    assert (slot[s].state = FETCHING | slot[s].state = STALE) &
+           slot[s].column = engine.column
       "fetch_done for a slot that is not fetching that column";
-    slot[engine.slot].state := VALID;
+    if slot[s].state = STALE then
+      clear_slot(s);
+    else
+      slot[s].state := VALID;
+    end;
   end;
   clear_engine();
+  take_request();
 end;
 
+-- The reset and its release are one step. While the fabric is down the
+-- engine only stalls, which any order of the other rules covers.
 rule "fabric reset"
-  FABRIC_RESETS & fabric_up
+  FABRIC_RESETS
 ==>
 begin
-  fabric_up := false;
-  if engine.busy & engine.sent < ENTRIES & engine.orphan then
+  if engine.busy & engine.sent < ENTRIES then
+    if !engine.orphan then
+      assert (slot[engine.slot].state = FETCHING | slot[engine.slot].state = STALE) &
+             slot[engine.slot].column = engine.column
+        "fetch_abandon for a slot that is not fetching that column";
+      clear_slot(engine.slot);
+    end;
     clear_engine();
-  elsif engine.busy & engine.sent < ENTRIES then
-    assert slot[engine.slot].state = FETCHING & slot[engine.slot].column = engine.column
-      "fetch_abandon for a slot that is not fetching that column";
-    clear_slot(engine.slot);
-    clear_engine();
+    take_request();
   end;
-end;
-
-rule "fabric release"
-  !fabric_up
-==>
-begin
-  fabric_up := true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -467,15 +542,33 @@ invariant "no slot is valid while its entries are queued"
     p < queued -> slot[queue[p].slot].state != VALID
   end;
 
-invariant "a fetch belongs to the current row and picture"
-  (engine.busy & !engine.orphan) -> (row_known & engine.epoch = epoch);
+invariant "every fetching slot has exactly one fetch"
+  forall s: slot_t do
+    ((slot[s].state = FETCHING | slot[s].state = STALE) ->
+       ((request.open & request.slot = s & request.column = slot[s].column) !=
+        (engine.busy & !engine.orphan & engine.slot = s & engine.column = slot[s].column))) &
+    ((slot[s].state = INVALID | slot[s].state = VALID) ->
+       !(request.open & request.slot = s) &
+       !(engine.busy & !engine.orphan & engine.slot = s))
+  end;
+
+invariant "a fetching slot belongs to the current row"
+  (request.open & slot[request.slot].state = FETCHING ->
+     row_known & request.row = current_row) &
+  (engine.busy & !engine.orphan & slot[engine.slot].state = FETCHING ->
+     row_known & engine.row = current_row);
+
+invariant "no lookup joins the current row while another row waits"
+  change_wanted() ->
+    forall l: lane_t do
+      active(l) -> !isundefined(served_first[l])
+    end;
 
 invariant "a waiting lookup sees a bounded number of row changes"
   forall l: lane_t do
     lane[l].phase = WAITING -> lane[l].changes <= MAX_WAIT
   end;
 
-ruleset l: lane_t do
-  liveness "every lookup is answered"
-    lane[l].phase = IDLE;
-end;
+-- Reaching a state with every lane idle answers each lookup on the way
+liveness "every lookup is answered"
+  forall l: lane_t do lane[l].phase = IDLE end;
