@@ -398,6 +398,33 @@ if {$floorplan_style eq "top"} {
     }
   }
 
+  # Beside the engine SRAMs, the channel between the east partition column
+  # and the SRAMs' halo is a few microns wide, and the core straps that
+  # fall in it lie inside one halo or the other, so its rails drew their
+  # supply from far away. Its rows are cut back to the partition column.
+  if {$sram_channel_free && [llength $srams] > 0} {
+    set column_east [to_dbu [expr {$east_x + $part_width}]]
+    set bottom [to_dbu [expr {$sram_bottom - $macro_halo}]]
+    set top    [to_dbu [expr {$y + $macro_halo}]]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $column_east} {
+        continue
+      }
+      set step   [$row getSpacing]
+      set sites  [expr {($column_east - [$box xMin]) / $step}]
+      set site   [$row getSite]
+      set orient [$row getOrient]
+      set name   [$row getName]
+      set x      [$box xMin]
+      set row_y  [$box yMin]
+      odb::dbRow_destroy $row
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_cut $site $x $row_y $orient HORIZONTAL $sites $step
+      }
+    }
+  }
+
   # Ports by edge. On the south edge the core clock and reset stand where the
   # vertical channel meets it, the scan chains' ports to the west and the
   # register port with its clock and reset to the east, beside the

@@ -46,6 +46,11 @@ set vertical_channel     1.08
 # The middle channel is kept free of cells, so that all its tracks carry the
 # lookup and response wires of the four banks.
 set middle_channel_free  1
+
+# The narrow channel between the east partition column and the engine SRAMs
+# takes no cells either: its rails had no strap of their own, and the IR drop
+# there reached 2.0% (run T7).
+set sram_channel_free    1
 set partition_halo       0.54
 set row_halo             0.54
 set channel_limit        12.0
