@@ -39,11 +39,15 @@ set macros [lsort -command compare_inst_names [lmap inst [$block getInsts] {
 
 # ---- Utilization ------------------------------------------------------------
 
+# A placed design starts below the target by the repair allowance that the
+# outline leaves for the tree and the repairs, so the band reaches down to
+# five points under the target over that allowance.
 set figures [utilization_figures $block]
 set utilization [dict get $figures utilization]
 lassign $utilization_bounds low high
+set low [expr {min($low, $utilization_target / $area_allowance - 0.05)}]
 if {$utilization < $low || $utilization > $high} {
-  fault [format "utilization %.1f %% outside %.0f to %.0f %%" \
+  fault [format "utilization %.1f %% outside %.1f to %.1f %%" \
     [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 } else {
   note [format "utilization %.1f %% (target %.0f %%)" [expr {100 * $utilization}] \
