@@ -11,14 +11,14 @@ The block plan was reviewed before design work by working concrete cases
 through it, once for normal operation, once for limits, errors and mode
 changes, and once for the budgets. Only faults that could be shown with a
 failing case are listed. The plan was changed wherever a fix is given. A
-second review of the changed plan added findings R11 to R15. Findings C1 and
-C2 are changes of the architecture made during the design, each with the
+second review of the changed plan added findings R11 to R15. Findings C1 to
+C3 are changes of the architecture made during the design, each with the
 case that forced it. The protocol models added findings W1 to W3 and B1.
 
 The last column names the testbench runs (``+test=NAME`` of
 ``tb/tmvp_tb.sv``), the protocol models (``make model``), the project's own
 check scripts (``scripts/checks/``) and the run records (``runs/``) that
-cover each finding. A test or run marked "planned" does not exist yet.
+cover each finding.
 
 1 Severity
 ==========
@@ -154,8 +154,10 @@ the fix or the reason for none, and the test or run that covers it.
        from the synthesis areas and the track count at each cut line.
      - ``runs/tmvp-floorplan.rst`` (track count per cut line by
        ``make tmvp-track-count``, trial global routes of seven floorplans);
-       ``runs/tmvp-route.rst`` (middle channel free of cells, detailed route
-       still open)
+       ``runs/tmvp-route.rst`` (middle channel free of cells);
+       ``runs/rtl-freeze.rst`` run T8 (routed top without a router fault,
+       no gcell of 128,312 over capacity at global route,
+       ``runs/tmvp-congestion.png``)
    * - R8
      - At 0.139 um2 a cell, the top's 14,000 cells are about 1,940 um2. The
        planned outline gave about 23% utilization and the tightest 2 x 2
@@ -167,7 +169,9 @@ the fix or the reason for none, and the test or run that covers it.
        view, and the plan derives the resulting ratio. A miss stays listed
        with its figure.
      - Utilization script in ``make check-tmvp-place`` on every placed top;
-       ``runs/tmvp-floorplan.rst``, section 2 (outline derivation)
+       ``runs/tmvp-floorplan.rst``, section 2 (outline derivation);
+       ``runs/rtl-freeze.rst`` run T8 (outline from 52% with the measured
+       allowance, 52.6% on the routed top)
    * - R9
      - Aligned CUs 32 samples or wider place BR in one bank (64x64, 32x32 and
        64x32 at (0, 0) all read bank 0), so four such lanes take four cycles.
@@ -294,6 +298,18 @@ section 15, lists them with the other changes since the first plan.
        ``runs/tmvp_bank-route.rst`` (routed partition, DRC and LVS pass);
        floorplan check of ``make check-tmvp_bank-place`` (macro orientation
        and keep-outs)
+   * - C3
+     - The idle run (clocks on, no traffic) on the routed netlists. Each of
+       the top's 2,082 fine gates took its clock every cycle, 1,272 of them
+       in the response buffers, and idle standard-cell power was 22.4% of
+       full load against 15%.
+     - medium
+     - The response buffers' entries, the packer's data registers and the
+       FIFO words sit behind one coarse gate each, open only in a cycle
+       that writes them. The root gates of the partitions are unchanged.
+     - Idle power script (``make checks-power``, ``runs/rtl-freeze.rst``,
+       section 4); ``+test=stress`` and ``+test=workload`` (buffers and
+       packer in use); netlist simulation in the sign-off run
 
 4 Protocol model findings
 =========================
@@ -320,12 +336,15 @@ fixes are given in the block plan, section 5.6.
    * - W3
      - A lookup held behind a row change keeps a slot that another lookup
        needs, and the window deadlocks.
-     - Window model with three lanes (``window3``); a bench sequence of its
-       own is planned
+     - Window model with three lanes (``window3``); ``+test=window`` (the
+       held-lookup sequence, which must end without a hang; the same case
+       with the fault put back by hand hangs)
    * - B1
      - The router's free cycle for a refill falls on the gap after a
        same-macro pair, and a refill entry starves.
-     - Bank model; a bench sequence of its own is planned
+     - Bank model; ``+test=center`` (refills while one lane keeps bank 0's
+       even macro busy, and an 8-cycle pattern of booked pairs around a
+       refill, each lookup answered in exactly 14 cycles)
 
 The models check the row-change rules as first written, and the RTL uses
 other rules for W1 and W2 (block plan, section 5.1). Those two rules rest on
@@ -334,12 +353,10 @@ other rules for W1 and W2 (block plan, section 5.1). Those two rules rest on
 5 Status
 ========
 
-The last sign-off run of the partition passed every bench run except
-``+test=window``, which stops with "row change in flight: lookups not
-answered after 20000 cycles". Until that run passes, W1 and W2 are not shown
-on the RTL, and R3 and R12 rest on the models and the other runs. The top has
-no routed layout yet, so the checks that need its final netlist and
-parasitics have not run on it.
+Every bench run passes at both levels in the sign-off runs of RTL freeze
+(``runs/rtl-freeze.rst``, section 4). The window model checks the row-change
+rules as first written; its update to the rules as built is described in
+the block plan, section 5.3.
 
 6 Figures found sound
 =====================

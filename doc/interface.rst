@@ -412,10 +412,12 @@ which the lookup waits, because a fabric reset can abandon the fetch of such
 a column after the lookup arrived. A position outside the picture is never
 fetched.
 
-A lookup of another CTU row opens that row once the lookup that opened the
-current row has left its lane. From then on no lookup is sent to the banks
-until every lookup already sent, second passes included, has left them. The
-unit then invalidates every slot, sets ``h`` to the column of the opening
+A lookup of another CTU row opens that row once no lookup of the current row
+that was waiting when the other row was first asked for is left in a lane.
+Lookups of the current row that arrive while another row waits are held.
+Once the waiting lookups have left, no lookup is sent to the banks until
+every lookup already sent, second passes included, has left them. The unit
+then invalidates every slot, sets ``h`` to the column of the opening
 lookup's first position and starts its fetches, so a row may begin at any
 column. A fetch of the old row that is still in flight runs to its end, and
 its slot takes no new column before that. Lookups of the old row that are
@@ -560,7 +562,7 @@ register write during a picture                        takes effect at the next 
 lookups offered across a picture start                 those taken before acceptance stops see the old picture, the rest the new one (7.3)
 lookup to a column in the window but not yet valid     waits until the column is valid
 lookup to a column older than the window and released  answered with no candidate and counted in ``MISS_COUNT``
-lookups of two CTU rows                                the row changes once the current row's opening lookup has left its lane (5.3)
+lookups of two CTU rows                                the row changes once the current row's lookups that were waiting have left their lanes (5.3)
 responses of one lane                                  may return out of request order
 refill read and write-back to the same memory address  order is free; the two fields must not overlap
 =====================================================  ===============================================================================================================

@@ -208,10 +208,11 @@ leaves a choice.
   valid or fetching. The test is repeated in every cycle in which a lookup
   waits, because a fabric reset can abandon the fetch of an old column after
   the lookup arrived.
-- A lookup of another row opens it once the lookup that opened the current
-  row has left its lane. Issue to the banks then stops until every lookup in
-  the banks, every partial result and every second pass has finished, and
-  the window changes row. The lane that opens the next row is taken
+- A lookup of another row opens it once no lookup of the current row that
+  was waiting when that row was first asked for is left in a lane. Lookups
+  of the current row that arrive while another row waits are held. Issue to
+  the banks then stops until every lookup in the banks, every partial result
+  and every second pass has finished, and the window changes row. The lane that opens the next row is taken
   round-robin, so that with three rows asked for at once none waits behind
   the other two indefinitely.
 - A row change does not wait for the fetch in flight. A fetching slot stays
@@ -222,16 +223,14 @@ leaves a choice.
   fetch until its entries are written and their credits are back.
 - A lookup of another row keeps no slot and does not raise ``h``.
 - ``fetch_abandon`` is given only for a fetch whose read data had not all
-  arrived. Entries already sent to a bank are still written and credited, and
-  the next ``fetch_done`` waits for their credits too.
+  arrived. The engine sends a column's entries to the banks only once the
+  whole column is in its read-return buffer, so an abandoned fetch has sent
+  none.
 
-The window model (section 5.3) checked these rules as they were first
-written, and two of them differ in the RTL. The model changes the row only
-when no lookup of the current row is waiting or accepted and no fetch is in
-flight (the fixes of findings W1 and W2 in section 5.6). The RTL changes it
-once the opening lookup has left its lane and lets the fetch in flight end on
-a stale slot. The model has not been run with the RTL's two rules, so they
-rest on the testbench alone (``+test=window``).
+The window model (section 5.3) checks these rules as the RTL builds them.
+Its first runs checked the rules as first written, in which the row changed
+only with no lookup of the current row waiting and no fetch in flight
+(findings W1 and W2 in section 5.6).
 
 5.2 Bank port sharing
 ---------------------
@@ -269,30 +268,47 @@ Without that rule a refill entry can starve (section 5.6, finding B1).
 ----------------
 
 ``model/murphi/window.m`` checks the protocol between lanes, window, engine
-and bank queue at message level. It covers lookups (waiting, accepted,
-answered), slot states with their columns, the demand refill with ``h``,
-release, row change, a row starting at any column, the last column of the
-picture, picture start, a fabric reset that abandons a fetch, and the
-credit-based completion with its queued entries. A ``fetch_done`` or
-``fetch_abandon`` that the slot does not expect stops the run. The checks are
-the following.
+and bank queue at message level, with the rules of section 5.1 as the RTL
+builds them. A lookup enters the model when it reaches the lanes' second
+stage, where the window sees it, and leaves with its last bank read. The
+model covers waiting, held and accepted lookups and their answers, slot
+states (invalid, fetching, stale and valid) with their columns, the demand
+refill with ``h``, release, the fetch request that waits while the engine is
+busy, a row change with a fetch in flight, a row starting at any column, the
+last column of the picture, a picture start with the fetch that finishes
+unreported, a fabric reset that abandons a fetch, and the credit-based
+completion with its queued entries. ``h`` is raised in a step of its own
+after a lookup arrives, so a fetch choice or a miss test may still see the
+old value, as with the lanes' two-cycle maximum. A lookup is answered only
+after ``h`` has taken it in. A ``fetch_done`` or ``fetch_abandon`` that the
+slot does not expect stops the run. The checks are the following.
 
-- Ownership: no slot is given to another column while an accepted or
-  waiting lookup needs its column, an accepted lookup finds every column it
-  needs valid in its slot, and no fetch displaces a column of the window.
-- Data: a lookup reads only entries written for its own column, row and
-  picture, and never an entry that was not written.
-- Order: no slot is valid while one of its entries is queued, every fetch
-  belongs to the current row and picture, and a waiting lookup sees at most
-  two row changes.
-- Deadlock: from every reachable state each lane can still be answered (a
-  liveness property), and no state is without a move.
+- Ownership: no slot is given to another column while an accepted or active
+  waiting lookup needs its column, every fetching or stale slot has exactly
+  one fetch (the open request or the engine's), an accepted lookup finds
+  every column it needs valid in its slot, and no fetch displaces a column of
+  the window.
+- Data: a lookup reads only entries written for its own column and row in
+  the current picture, and never an entry that was not written.
+- Order: no slot is valid while one of its entries is queued, a fetching
+  slot that is not stale belongs to the current row, no lookup becomes
+  active while another row waits unless it was active when that row was
+  first asked for, and a waiting lookup sees at most two row changes.
+- Deadlock: from every reachable state a state with every lane idle can be
+  reached (a liveness property), and no state is without a move.
+
+The liveness property shows that no lookup can be left without an answer for
+good, but not that it is answered under every schedule. Starvation is
+covered by the order check on active lookups. While another row waits, only
+lookups that were already active are served, so the row changes once they
+have left.
 
 The model is cut to the smallest sizes at which requests collide. It runs
 twice: with two lanes and every event, and with three lanes, which a held
-lookup needs in order to block a slot (finding W3), cut down to one entry per
-column and without fabric resets and picture starts. The table below gives
-the sizes and what the cut leaves out.
+lookup needs in order to block a slot (finding W3). The three-lane run has
+one entry per column and no fabric resets or picture starts, and it raises
+``h`` together with the lookup. The table below gives the sizes and what the
+cut leaves out.
 
 ==========================  ==========  ===========  =============================================
 Parameter                   Design      Model        What the cut leaves out
@@ -301,17 +317,29 @@ lanes                       4           2 and 3      a fourth lookup waiting at 
 slots                       8           4            none for the rules; columns ``c`` and
                                                      ``c + 4`` share a slot, so reuse still collides
 columns in a row            up to 60    5            none; the window wraps and meets the last column
-CTU rows                    up to 34    2            a third row held behind a row change
+CTU rows                    up to 34    2            a third row, and with it the round-robin
+                                                     choice of the lane that opens the next row
 entries per column          256         2 and 1      none; only the last entry decides completion
 refill credits per bank     4           1            queue order, which the bank model covers
-row and picture in data     all         one bit      data from two rows or pictures back
+delay of ``h``              2 cycles    one step     in the three-lane run, fetch choices and miss
+                                        and none     tests made before ``h`` moves
 ==========================  ==========  ===========  =============================================
 
-Each rule of the model is one atomic step, so two events in one clock cycle
-are checked in either order but not together. The RTL must update the window
-as one of these orders does. Bank arbitration, second passes, response
-buffers, ``MISS_COUNT`` and lookups outside the picture change no window
-state and are not modelled.
+Entries carry their row and whether a picture start left their fetch
+running, so data of any earlier row or picture is told apart. Each rule of
+the model is one atomic step, so two events in one clock cycle are checked in
+either order but not together. The RTL must update the window as one of
+these orders does. A fabric reset and its release are one step, because the
+engine only stalls while the fabric is down. The engine takes an open
+request in the step that frees it, since the step between commutes with
+every other rule. Any waiting lane of the other row may open it, which
+covers the round-robin choice. The engine sends each entry as it is read, so
+a fabric reset may abandon a fetch with some entries queued. The RTL reads
+the whole column before it sends an entry, which is one of the orders
+covered. Bank arbitration, the use timer and second passes are folded into
+the accepted state, which keeps the lookup's columns in use until its last
+read. Response buffers, ``MISS_COUNT`` and lookups outside the picture
+change no window state and are not modelled.
 
 5.4 Bank model
 --------------
@@ -363,23 +391,26 @@ one cycle (16 with 2 credits) and every other check still holds.
 2025.02.02), compiles it with ``-O2 -mcx16`` and runs it on two threads from
 the repository root. It fails when a verifier reports an error, when the
 three-lane edits do not apply, or when a run passes five minutes. The table
-below gives the last runs.
+below gives the last runs, which found no error.
 
 =========  ==========  ============  ========
 Run        States      Rules fired   Time
 =========  ==========  ============  ========
-window     4,459,632   15,788,260    142 s
-window3    3,381,106   11,088,468    147 s
+window     4,471,432   17,752,024    185 s
+window3    2,034,214   6,290,214     105 s
 bank       80,325      1,195,265     8 s
 =========  ==========  ============  ========
+
+About half of each window run is the liveness pass that follows the search.
+The times were taken on a shared machine with a load average of about 10.
 
 5.6 Findings
 ------------
 
 Run against the rules as first read, the models found the four faults in the
 table below. Each is fixed by a rule of section 5.1 or 5.2, and each is a case
-for the testbench. The fixes of W1 and W2 are those that the model checks.
-The RTL answers both cases by other rules (section 5.1).
+for the testbench. The window model now checks the fixes as the RTL builds
+them and finds no further fault.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +428,10 @@ The RTL answers both cases by other rules (section 5.1).
        of a fabric reset, or the ``fetch_done``, arrives for a slot that the
        row change has invalidated, and a slot of the new row can turn valid
        with entries of the old one.
-     - Model: a row change waits for the fetch in flight. RTL: the fetching
-       slot stays stale and takes no new column until its fetch ends. A
-       picture start lets the fetch finish unreported.
+     - A fetching slot stays stale and takes no new column until its
+       ``fetch_done`` or ``fetch_abandon``, which turns it invalid. A picture
+       start frees the slot at once, and the engine lets the fetch finish
+       unreported and takes no new fetch before its entries are written.
    * - W2
      - window
      - A row-0 lookup waits for its columns when a row-1 lookup arrives. With
@@ -407,9 +439,9 @@ The RTL answers both cases by other rules (section 5.1).
        once. The row-0 lookup changes it back before the row-1 lookup is
        served, and so on. The row-0 lookup saw three row changes, and each
        discarded the window.
-     - Model: lookups already waiting when another row is asked for are
-       served first. RTL: the row changes again only once its opening lookup
-       has left its lane.
+     - Lookups already active when another row is asked for are served
+       first. Later lookups of the current row are held until the row
+       changes.
    * - W3
      - window3
      - Lane 1 starts row 0 with a lookup of columns 0 and 1. Lane 2 then
@@ -431,21 +463,29 @@ The RTL answers both cases by other rules (section 5.1).
      - The free cycle never falls on the gap after a same-macro pair.
 
 Every check was also seen to fail on a seeded fault, as the table below
-gives. These runs were made on copies of the models and are not part of
-``make model``.
+gives. The window runs were made on copies of the window model as it now
+stands, and the bank runs on copies of the bank model. None of them is part
+of ``make model``.
 
-=====================================================  =======  =============================================
-Seeded fault                                           Run      Check that failed
-=====================================================  =======  =============================================
-``fetch_done`` when the last entry is sent             window   no slot valid while its entries are queued
-only accepted lookups keep a slot                      window   slot released while a lookup needs its column
-an abandoned fetch leaves its slot fetching            window   liveness, lookup never answered
-no miss answer while a lookup waits                    window   liveness, lookup never answered
-window not clipped at the last column                  window   fetch outside the picture (range error)
-slot turns valid when its last entry is sent           bank     read of an entry never written
-booked edge not counted as used by the refill          bank     two accesses to one macro port in one cycle
-no gap after a same-macro pair                         bank     lookup issued into a booked cycle
-=====================================================  =======  =============================================
+============================================================  =======  ==========================================================
+Seeded fault                                                  Run      Check that failed
+============================================================  =======  ==========================================================
+fetching slot turned invalid at a row change                  window   every fetching slot has exactly one fetch
+stale slot given to another column                            window   fetch displaces a window column
+picture start leaves the fetch in flight reported             window   every fetching slot has exactly one fetch
+picture start with a fetch request open                       window   every fetching slot has exactly one fetch
+``fetch_done`` when the last entry is sent                    window   no slot valid while its entries are queued
+only accepted lookups keep a slot                             window   slot released while a lookup needs its column
+an abandoned fetch leaves its slot fetching                   window   every fetching slot has exactly one fetch
+row change while an active lookup waits                       window   a waiting lookup sees a bounded number of row changes
+current-row lookup not held while another row waits           window   no lookup joins the current row while another row waits
+held lookup keeps its slot                                    window3  deadlock, no rule enabled
+no miss answer while a lookup waits                           window   liveness, lookup never answered
+window not clipped at the last column                         window   fetch outside the picture (range error)
+slot turns valid when its last entry is sent                  bank     read of an entry never written
+booked edge not counted as used by the refill                 bank     two accesses to one macro port in one cycle
+no gap after a same-macro pair                                bank     lookup issued into a booked cycle
+============================================================  =======  ==========================================================
 
 5.7 Refill timing
 -----------------
@@ -570,12 +610,19 @@ gates open during reset, so that the reset reaches every register. At least
 92% of the flops at each level sit behind a gate. In shift mode ``scan_en``
 drives the test enable of every gate and holds it open.
 
+Three groups of fine gates sit behind a coarse gate of their own, which opens
+only in a cycle that writes the group: the entries of each response buffer
+(1,272 fine gates of the top's 2,082), the packer's data registers and the
+words of each FIFO between ``clk_core`` and ``clk_fab``. Without them every
+fine gate's clock pin toggled while the unit was idle, and idle power was
+22.4% of full load against the limit of 15% (``runs/rtl-freeze.rst``,
+section 4). Layout ties the coarse gates' test enables to ``scan_en``, as it
+does for the fine gates.
+
 At the first synthesis 96.1% of the partition's flops and 89.1% of the top's
-own sat behind a gate (``runs/synth-first.rst``, section 3). The top misses
-the target because most of its 1,258 free flops load in every cycle: the
-merged lists of the return stage, the picture room per CU size, the flags of
-the response buffers and the drain's fill register. The miss is listed as
-pending.
+own sat behind a gate (``runs/synth-first.rst``, section 3). After the
+router's loads were put behind their valid bits, the top's share was 95.1%
+(the gating script on the synthesized netlist of the CI run).
 
 8.2 Insertion delay and skew
 ----------------------------
@@ -587,24 +634,18 @@ registers and macros. The top's own registers and SRAMs are balanced to the
 partitions' registers, and the skew across the hierarchy is at most 100 ps.
 Both are measured on the flat design by the project's own script.
 
-The table below gives the arrivals at the slow corner after the first clock
-tree of the top, with placement estimates and the partition's views
-(``runs/tmvp-route.rst``, section 3). The views come from the partition's
-database with ideal clocks, so these figures are estimates. The flat figure
-of the routed layout has not been measured.
+The table below gives the measured figures at the slow corner on the final
+layouts of both levels, read flat across the hierarchy by the clock tree
+script (``runs/rtl-freeze.rst``, section 4).
 
 =================================  =====================  ==============
-Point                              Arrival                Budget
+Point                              Figure                 Budget
 =================================  =====================  ==============
-partition clock pins               219.7 to 225.7 ps      300 ps
-inside the partitions (views)      128 to 165 ps          295 ps
-top registers                      346.0 to 375.8 ps      none
-engine SRAMs                       352.6 ps               none
+``clk_core`` to partition pins     227 ps                 300 ps
+partition pin to its registers     134 ps                 295 ps
+core insertion delay, flat         364 ps                 595 ps
+skew over 16,600 clock pins        38 ps                  100 ps
 =================================  =====================  ==============
-
-The top's registers and SRAMs land within about 30 ps of the partitions'
-registers, and the core insertion delay is at most about 390 ps against the
-limit of 595 ps.
 
 9 Crossings
 ===========
@@ -667,6 +708,16 @@ kit's ``SDFHx1`` has only an inverted output, so a chain may invert between
 cells. In shift mode every clock port runs at 100 MHz and ``scan_en`` opens
 every clock gate.
 
+In functional mode ``scan_en`` is timed as a test input against ``clk_core``
+at 30% of its period. Its paths into the fabric and configuration domains are
+crossings, which keep the bound of 1,000 ps from the launch, and the launch
+includes the core clock's insertion delay of about 330 ps. One buffer tree
+from a port on the south edge took 420 ps to the far fabric loads and missed
+by 88 ps (``runs/tmvp-route.rst``, run R8). The port now stands on the east
+edge beside the fabric domain, and each clock domain has a tree of its own,
+as have the instantiated root and coarse gates, which take their clock up to
+180 ps before the flops (``runs/rtl-freeze.rst``, section 2).
+
 12 Floorplan
 ============
 
@@ -677,30 +728,35 @@ The partition's outline follows from its synthesized cell area, the
 utilization target of 53% and the height-to-width ratio of 1.5. With ``A``
 the planned cell area and ``K`` the SRAM footprints grown by their 2.16 um
 halos, the core width is ``W = sqrt((A / 0.53 + K) / 1.5)`` and the height
-``H = 1.5 W``, rounded up to 8 sites in width and 2 rows in height, which costs
-about 2 points of utilization. The table below gives the figures of the first
-floorplan (``runs/tmvp_bank-floorplan.rst``, section 1).
+``H = 1.5 W``, rounded up to 8 sites in width and 2 rows in height. ``A`` is
+the scan netlist's area times the repair allowance, the growth from the scan
+netlist to the final layout. The first floorplan took 1.06, and the final
+partition of that outline held 1.16 times its scan netlist's area at 56.5%
+(``runs/tmvp_bank-route.rst``, run I). The outline at RTL freeze is derived
+with the measured 1.16, as the table below gives (``runs/rtl-freeze.rst``,
+section 2).
 
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
 synthesized cell area               891.9 um2
 growth from the scan swap           98.3 um2
-allowance for repair and tree       1.06
-planned cell area ``A``             1,049.6 um2
-SRAM keep-out ``K``                 2,075.3 um2
-core ``W x H``                      52.272 x 78.840 um
-height over width                   1.508
-planned utilization                 51.3%
+allowance for repair and tree       1.16
+planned cell area ``A``             1,148.6 um2
+SRAM keep-out ``K``                 2,084.4 um2
+core ``W x H``                      53.568 x 80.460 um
+height over width                   1.502
+planned utilization                 51.6%
+die                                 55.728 x 82.752 um
 ==================================  ====================
 
-The die is 54.432 x 81.024 um. Its height is a whole number of 0.192 um
-periods, the common period of the M4 and M6 tracks, so that the tracks of
-copies flipped in y fall on the top's own tracks
+The rounding costs about 1.4 points of utilization. The die's height is a
+whole number of 0.192 um periods, the common period of the M4 and M6 tracks,
+so that the tracks of copies flipped in y fall on the top's own tracks
 (``runs/tmvp_bank-route.rst``, run I).
 
 The three SRAMs stacked make a column of 105.6 um, 107.8 um with the halo,
-which does not fit the derived height of 78.8 um. A single column would need
+which does not fit the derived height of 80.5 um. A single column would need
 a core of 72 x 108 um and leave the partition at about 17% utilization, so
 the SRAMs are divided between both long edges, tallest first
 (``runs/tmvp_bank-floorplan.rst``, section 2). This is a change of the
@@ -722,33 +778,34 @@ keeps clear for the hold buffers at the SRAM inputs.
 
 The ``lk_`` and ``rs_`` pins (115) are spread over the whole inner (south)
 short edge on M5. The ``rf_``, ``st_``, ``dr_`` and ``pic_`` pins (240), the
-clock, the reset and the scan pins are on the outer (north) short edge. No
-pin stands on a long edge, because there the mirrored copies at the top face
-each other across the 1.08 um vertical channel, and copies flipped in y put
-such pins 24 nm off the M4 tracks (``runs/tmvp_bank-route.rst``, run H).
-Signals use M1 to M6, and the power pins are M6 straps.
+clock, the reset and the scan pins are on the outer (north) short edge, at
+least four M5 tracks (192 nm) apart. At two tracks apart the top's wires had
+no room beside the partition's own wires at the edge, and two spacing faults
+at one pin of both south copies stayed after detailed routing
+(``runs/rtl-freeze.rst``, section 3). No pin stands on a long edge, because
+there the mirrored copies at the top face each other across the 1.08 um
+vertical channel, and copies flipped in y put such pins 24 nm off the M4
+tracks (``runs/tmvp_bank-route.rst``, run H). Signals use M1 to M6, and the
+power pins are M6 straps.
 
-The table below gives the final partition (``runs/tmvp_bank-route.rst``,
-section 3, run I) against its targets. Timing at paths that touch the SRAMs,
-and every figure of the partition's views for the top, rest on the SRAMs'
-typical-only model and are estimates.
+The table below gives the final partition (``runs/rtl-freeze.rst``, run K
+and its sign-off run) against its targets. Timing at paths that touch the
+SRAMs, and every figure of the partition's views for the top, rest on the
+SRAMs' typical-only model and are estimates.
 
 ===================================  ==================  ==============
 Figure                               Result              Target
 ===================================  ==================  ==============
-standard cells                       7,574               none
-utilization, final                   56.5%               53%
-setup slack at SS (sign-off)         +44.5 ps            >= 0
-hold slack at FF (sign-off)          +10.9 ps            >= 0
-insertion delay at SS                141.8 to 160.0 ps   295 ps share
-hold buffers                         8.41% of area       < 10%
-SLVT cells                           4.0%                <= 28%
+standard cells                       7,180               none
+utilization, final                   50.1%               53%
+setup slack at SS (sign-off)         +48.2 ps            >= 0
+hold slack at FF (sign-off)          +7.0 ps             >= 0
+insertion delay at SS (sign-off)     132.4 ps            295 ps share
+skew at SS (sign-off)                11.8 ps             100 ps
+hold buffers                         5.61% of area       < 10%
+SLVT cells                           4.3%                <= 28%
 static IR drop                       0.40%               1.0% share
 ===================================  ==================  ==============
-
-The hold and port buffers came on top of the allowance of 1.06, which puts the
-final utilization 3.5 points over the target and inside the floorplan check's
-band of 48% to 58%.
 
 12.2 Top
 --------
@@ -769,8 +826,8 @@ Edge    Contents
 ======  ====================================================================
 west    lookup ports, lane registers and router
 north   write-back ports and packer
-east    AXI ports, fabric domain, memory engine and its two macros
-south   register port and scan ports, configuration domain in the south-east
+east    AXI ports, ``scan_en``, fabric domain, memory engine and its two macros
+south   register port and scan chain ports, configuration domain in the south-east
         corner, ``clk_core`` and ``rst_core_n`` where the vertical channel
         meets the edge
 ======  ====================================================================
@@ -791,38 +848,38 @@ because the router's own logic spills into the strips, which gives
 (``runs/tmvp-floorplan.rst``, section 2.1).
 
 With ``A`` the planned cell area of the top, ``u = 0.52``, ``K`` the
-partitions and SRAMs grown by their halos (0.54 and 2.16 um), ``H`` the sum of
-the band and partition heights and ``C`` the width of the two partition
-columns with the vertical channel, the west and east strips share the width
-``S = (A / u + K) / H - C`` by the logic placed in each, the router on the
-west, and the memory engine, the fabric side and the two engine SRAMs on the
-east. The table below gives the figures (``runs/tmvp-floorplan.rst``,
-section 2.2).
+partitions and SRAMs grown by their halos (0.54 and 2.16 um) and the middle
+channel, which holds no rows, ``H`` the sum of the band and partition heights
+and ``C`` the width of the two partition columns with the vertical channel,
+the west and east strips share the width ``S = (A / u + K) / H - C`` by the
+logic placed in each, the router on the west, and the memory engine, the
+fabric side and the two engine SRAMs on the east. The repair allowance is the
+one measured on the routed top of the first pass, whose final cell area was
+1.29 times its scan netlist's (``runs/tmvp-route.rst``, run R8). The table
+below gives the outline at RTL freeze (``runs/rtl-freeze.rst``, section 2).
 
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
-synthesized cell area               6,041.4 um2
-growth from the scan swap           838.1 um2
-allowance for repair and tree       1.20
-planned cell area ``A``             8,255.4 um2
-keep-out ``K``                      19,893.2 um2
-height ``H``                        205.20 um
-columns ``C``                       109.94 um
-west strip                          40.18 um
+synthesized cell area               6,337.6 um2
+growth from the scan swap           882.8 um2
+allowance for repair and tree       1.29
+planned cell area ``A``             9,314.4 um2
+keep-out ``K``                      22,075.6 um2
+height ``H``                        208.70 um
+columns ``C``                       112.54 um
+west strip                          54.86 um
 east strip                          24.62 um
-core                                174.744 x 205.200 um
-height over width                   1.174
+core                                192.024 x 208.704 um
+height over width                   1.087
 planned utilization                 51.7%
+die                                 196.344 x 213.024 um
 ==================================  ====================
 
-The allowance of 1.20 follows from the first placement, where timing-driven
-placement grew the cell area by 18%. A utilization of 52% and a near-square
-outline hold together here, because the top's own logic is large beside the
-partitions. The ratio of 1.17 is set by the channel limit, which moves lookup
-wires into the north and south strips and makes them taller. With the strips
-at the height that the track count alone gives, the outline was 182.1 x
-194.9 um (ratio 1.07), and its trial global route overflowed.
+A utilization of 52% and a near-square outline hold together here, because
+the top's own logic is large beside the partitions. The ratio of 1.09 is set
+by the channel limit, which moves lookup wires into the north and south
+strips and makes them taller.
 
 The track count on the globally placed top (``make tmvp-track-count``,
 ``runs/tmvp-floorplan.rst``, section 3) leaves three crossings over their
@@ -835,25 +892,32 @@ back to the strips, so that it holds no cells, which took the trial global
 route from 3,145 tracks of overflow to 47 (``runs/tmvp-route.rst``,
 section 2, run K).
 
-At placement (``runs/tmvp-floorplan.rst``, run F) the top holds 46,912
-standard cells (8,008 um2) at 50.4% utilization, and timing at the slow
-corner with ideal clocks meets on every clock (``clk_core`` +11.0 ps). The
-global route of the flow still ends 80 tracks over the adjusted capacity,
-and detailed routing leaves 52 to 55 violations at the outer pins of the two
-north partitions (``runs/tmvp-route.rst``, sections 2 and 4). The top has no
-routed database without violations yet, and none of its figures comes from
-extracted wires.
+The channel between the east partition column and the engine SRAMs is
+about 6 um wide and holds no rows. The core straps that fall in it lie inside
+the partitions' or the SRAMs' halo, so the rails of its rows drew their
+supply from far away, and the static drop there reached 2.0% against 1.5%
+(``runs/rtl-freeze.rst``, section 3, run T7).
+
+The core's M6 straps are kept off the partitions and their halo while
+the grid is built. The partition's view leaves its edge band and its empty
+areas open, and core straps that ran into those openings put V6 vias beside
+the partition grid's own, which broke the cut spacing rule
+(``runs/rtl-freeze.rst``, section 3).
 
 12.3 Utilization
 ----------------
 
 Utilization is the standard-cell area, without fill, taps and decap, divided
 by the placeable area of the level. The placeable area is the core less the
-footprints of SRAMs and partitions with their halos, and channels count as
-placeable. The targets are 53% in the partition and 52% at the top, measured
-by the project's own script on the placed design. The figures so far are
-56.5% in the final partition and 50.4% in the placed top (sections 12.1 and
-12.2).
+footprints of SRAMs and partitions with their halos. The channels between
+strips count as placeable, and the top's middle channel, which holds no rows,
+does not. The targets are 53% in the partition and 52% at the top, measured
+by the project's own script on the final layout. The outlines at RTL freeze
+give 50.1% in the final partition and 52.6% at the final top (runs K and T8
+of ``runs/rtl-freeze.rst``). The partition is under its target by the
+rounding of its outline. At the top the narrow channel beside the engine
+SRAMs, which holds no rows (section 12.2), is not in the derivation's
+keep-out and adds about a point.
 
 12.4 Power grid and IR drop
 ---------------------------
@@ -862,8 +926,8 @@ The static IR drop limit of 2.5% per rail is split between the levels because
 their drops add: 1.0% inside the partition and 1.5% at the top. The partition
 grid ends in M6 straps, which the top reaches from M7. For the IR analysis each
 256x64 macro draws 1.5 mW and each 128x64 macro 1.0 mW. The final partition
-drops 0.40% (``runs/tmvp_bank-route.rst``, section 3). The top's drop has not
-been measured.
+drops 0.40% and the final top 1.28% on VDD, with its supplies fed at the M9
+straps (sign-off runs of ``runs/rtl-freeze.rst``, section 4).
 
 13 Cell list
 ============

@@ -22,3 +22,14 @@ tmvp-J-channel-adjustment,tmvp,place,12.4,0.0,,339,,,,tmvp-route.rst
 tmvp-K-channel-free,tmvp,place,12.4,0.0,,47,,,,tmvp-route.rst
 tmvp-R6-sram-gap,tmvp,route,-187.3,-107200.5,8.2,119,55,8919.4,60.6,tmvp-route.rst
 tmvp-R8-strap-halo,tmvp,final,-89.2,-34481.0,8.8,52,0,8884.2,60.4,tmvp-route.rst
+tmvp-T1-gating-lost,tmvp,final,24.1,0.0,12.8,,0,9925.7,50.0,rtl-freeze.rst
+tmvp-T2-gating-back,tmvp,final,28.6,0.0,12.5,,0,9075.9,50.9,rtl-freeze.rst
+tmvp_bank-J-allowance,tmvp_bank,final,21.1,0.0,11.6,0,0,1144.8,51.6,rtl-freeze.rst
+tmvp-T3-core-straps,tmvp,route,,,,,18,,,rtl-freeze.rst
+tmvp-T3b-straps-off,tmvp,route,,,,,2,,,rtl-freeze.rst
+tmvp_bank-K-pin-spacing,tmvp_bank,final,42.4,0.0,8.7,0,0,1111.7,50.1,rtl-freeze.rst
+tmvp-T4-freeze,tmvp,final,44.6,0.0,12.1,,0,8963.0,50.5,rtl-freeze.rst
+tmvp-T5-coarse-gates,tmvp,final,-104.7,-131.0,9.7,,0,9123.9,50.8,rtl-freeze.rst
+tmvp-T6-early-gate-tree,tmvp,final,7.8,0.0,12.0,,0,9264.2,51.6,rtl-freeze.rst
+tmvp-T7-engine-address,tmvp,final,26.6,0.0,10.4,,0,9253.2,51.3,rtl-freeze.rst
+tmvp-T8-sram-channel,tmvp,final,43.5,0.0,10.4,,0,9242.8,52.6,rtl-freeze.rst

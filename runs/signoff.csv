@@ -1,4 +1,31 @@
 name,figure,value
+tmvp,bench_br_candidate_permille,978
+tmvp,bench_cycles,8060
+tmvp,bench_idle_end_ns,4966
+tmvp,bench_idle_start_ns,1966
+tmvp,bench_latency_center_cycles,14
+tmvp,bench_latency_cycles,14
+tmvp,bench_light_br_latency_cycles,14
+tmvp,bench_light_center_latency_cycles,14
+tmvp,bench_lookups_per_kcycle,3981
+tmvp,bench_mixed_lookups_per_kcycle,1303
+tmvp,bench_scalers_per_bank,2
+tmvp,bench_window_end_ns,7840
+tmvp,bench_window_start_ns,3840
+tmvp,cell_area_um2,9244.46
+tmvp,core_area_um2,40025.5
+tmvp,die_area_um2,41826
+tmvp,excepted_endpoints,3838
+tmvp,exceptions,17
+tmvp,hold_slack_ns,0.009663
+tmvp,lookups_per_kcycle_per_scaler,1990.5
+tmvp,max_delays_ns,1
+tmvp,period_ns,1
+tmvp,power_mw,83.31
+tmvp,setup_slack_ns,0.032242
+tmvp,synth_cells,36383
+tmvp,timed_endpoints,70064
+tmvp,wire_length_um,465463
 tmvp_bank,bench_br_candidate_permille,978
 tmvp_bank,bench_cycles,8060
 tmvp_bank,bench_idle_end_ns,4966
