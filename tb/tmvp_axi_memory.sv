@@ -172,6 +172,32 @@ module tmvp_axi_memory (
     end
   endtask
 
+  // A fetch reads its CTU's eight bursts in order, in one of the allowed
+  // fields, and a fetch begun after the picture start reads the new field
+  task automatic check_fetch_order(logic [31:0] address);
+    int region;
+    bit allowed;
+    region = find_region(address);
+    allowed = 1'b0;
+    foreach (fetch_regions[index])
+      if (fetch_regions[index] == region)
+        allowed = 1'b1;
+    if (!allowed)
+      fail($sformatf("AXI read %08h lies in no field of the pictures under test", address));
+    if (address[10:8] != 3'(fetch_read_index))
+      fail($sformatf("AXI read %08h is burst %0d of its CTU, expected burst %0d", address, address[10:8],
+                     fetch_read_index));
+    if (fetch_read_index == 0) begin
+      fetch_ctu_base = {address[31:11], 11'b0};
+      fetches_started++;
+      if (fetch_new_region >= 0 && fetches_started > fetch_new_after && region != fetch_new_region)
+        fail($sformatf("AXI read %08h begins a fetch after the picture start outside the new field", address));
+    end else if (address[31:11] != fetch_ctu_base[31:11]) begin
+      fail($sformatf("AXI read %08h leaves the CTU at %08h that its fetch began in", address, fetch_ctu_base));
+    end
+    fetch_read_index = (fetch_read_index + 1) % 8;
+  endtask
+
   task automatic read_data(logic [31:0] address, output logic [127:0] data);
     logic [63:0] low;
     logic [63:0] high;
@@ -227,6 +253,8 @@ module tmvp_axi_memory (
                        arsize, arburst));
       if (araddr[7:0] != 0)
         fail($sformatf("AXI read %08h not on a 256-byte burst boundary", araddr));
+      if (fetch_order_check)
+        check_fetch_order(araddr);
       reads.push_back('{araddr, cycle + read_latency});
       if ($test$plusargs("trace"))
         $display("%0.1f ns: AXI read %08h", $realtime, araddr);

@@ -204,6 +204,16 @@ package tmvp_bench_pkg;
   int  read_latency = 4;
   int  write_latency = 2;
   int  bresp_error_next = 0;
+  bit  axi_error_expected = 1'b0;
+
+  // Refill read order, checked while fetch_order_check is set
+  bit          fetch_order_check = 1'b0;
+  int          fetch_regions[$];
+  int          fetch_read_index = 0;
+  int          fetches_started = 0;
+  logic [31:0] fetch_ctu_base = '0;
+  int          fetch_new_region = -1;
+  int          fetch_new_after = 0;
 
   // AXI slave activity
   int  reads_accepted = 0;

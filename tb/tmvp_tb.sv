@@ -1557,6 +1557,8 @@ module tmvp_tb;
       wait_core(200);
       if (misses_answered != misses_expected)
         fail($sformatf("%0d window misses answered, %0d expected", misses_answered, misses_expected));
+      if (!axi_error_expected)
+        expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR with only OKAY responses");
     endtask
 
     // ==========================================================================
@@ -2521,6 +2523,8 @@ module tmvp_tb;
       random_traffic(5, 2, 4, 16);
       writeback_row(0, 0, 3, 15);
       wait_writeback("first picture");
+      wait_ns(STATUS_DELAY_NS);
+      expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR after OKAY write responses");
 
       // Register writes during the picture take effect at the next start
       second = make_picture(1920, 1080, 32'h2000_0000, 32'h3000_0000, random_params());
@@ -2564,15 +2568,21 @@ module tmvp_tb;
 
       lookups_across_start(first);
 
-      // AXI error response
+      // AXI error response, then OKAY ones after the clear
       bresp_error_next = 1;
+      axi_error_expected = 1'b1;
       push_ctu(4, 0);
       wait_writeback("write error");
       wait_ns(STATUS_DELAY_NS);
       expect_status(STATUS_AXI_ERR, 1'b1, "AXI_ERR after SLVERR");
       reg_write(REG_CLEAR, 32'h2);
+      axi_error_expected = 1'b0;
       wait_ns(STATUS_DELAY_NS);
       expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR after CLEAR");
+      push_ctu(5, 0);
+      wait_writeback("write after the clear");
+      wait_ns(STATUS_DELAY_NS);
+      expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR after an OKAY response following CLEAR");
 
       // START while lookups wait for a refill: they finish in the old picture
       random_traffic(0, 9, 9, 12);
@@ -2580,7 +2590,70 @@ module tmvp_tb;
       set_picture(second);
       start_picture(1'b1);
       random_traffic(0, 0, 1, 16);
+
+      fetch_across_start();
       final_checks();
+    endtask
+
+    // START while a prefetch is still reading. Its bursts stay in the old
+    // field, and the new picture's fetches read the new one.
+    task automatic fetch_across_start();
+      picture_t old_picture;
+      picture_t new_picture;
+      int       old_region;
+      int       new_region;
+      int       waited;
+
+      wait_answered("before the fetch across a start");
+      wait_writeback("before the fetch across a start");
+      wait_fabric_quiet(600);
+      old_region = add_region(32'h4000_0000, 1920, 1080, 200, 100);
+      new_region = add_region(32'h5000_0000, 1920, 1080, 200, 100);
+      old_picture = make_picture(1920, 1080, 32'h4000_0000, 32'h2000_0000, random_params());
+      new_picture = make_picture(1920, 1080, 32'h5000_0000, 32'h2000_0000, random_params());
+      begin_picture(old_picture);
+
+      // Slow read addresses, so a fetch spans many register accesses
+      fetch_regions = '{old_region, new_region};
+      fetch_read_index = 0;
+      fetch_order_check = 1'b1;
+      ar_ready_permille = 30;
+      push_lookup(0, make_lookup(3 * 128 + 16, 128 + 8, 3, 3));
+      wait_answered("lookup before the fetch across a start");
+      set_picture(new_picture);
+
+      // START while the prefetches read
+      waited = 0;
+      while (fetch_read_index < 2 || fetch_read_index > 5) begin
+        @(posedge clk_fab);
+        waited++;
+        if (waited > 20000) begin
+          fail("fetch across a start: no prefetch in flight");
+          finish_bench();
+        end
+      end
+      start_picture(1'b1);
+
+      // The case is void unless an old fetch still has bursts to issue
+      if (fetch_read_index < 1 || fetch_read_index > 5 || find_region(fetch_ctu_base) != old_region)
+        fail($sformatf("fetch across a start: no old fetch in flight at the start (burst %0d of %08h)",
+                       fetch_read_index, fetch_ctu_base));
+      $display("registers: picture start at burst %0d of the fetch of %08h", fetch_read_index, fetch_ctu_base);
+      fetch_new_after = fetches_started;
+      fetch_new_region = new_region;
+
+      // New picture, from its own field
+      push_lookup(1, make_lookup(6 * 128 + 16, 128 + 8, 3, 3));
+      push_lookup(2, make_lookup(7 * 128 + 40, 128 + 24, 3, 3));
+      wait_answered("lookups after the fetch across a start");
+      ar_ready_permille = 1000;
+      wait_fabric_quiet(600);
+      if (fetch_read_index != 0)
+        fail($sformatf("fetch across a start: a fetch stopped after burst %0d", fetch_read_index));
+      if (fetches_started <= fetch_new_after)
+        fail("fetch across a start: the new picture fetched nothing");
+      fetch_order_check = 1'b0;
+      fetch_new_region = -1;
     endtask
 
     // ==========================================================================
