@@ -540,6 +540,11 @@ of the picture registers, invalidates the window, clears ``BUSY`` and sets
 ``READY`` stays set while a later start is pending. After a core reset
 nothing is accepted until the first picture start.
 
+A picture start does not wait for a refill fetch in flight. That fetch
+finishes with the field base and row length of the picture that was current
+when it began, so its reads stay in the old collocated field, and no fetch
+of the new picture starts before its entries are written.
+
 8 Contention
 ============
 

@@ -179,22 +179,21 @@ idle against full-load power                3.85 of 32.60 mW standard cells, 11.
 Idle power was 22.4% of full load on the first-pass layouts, before the
 coarse gates (block plan, section 8.1), and 11.2% on T7.
 
-Nine of the top's mutants survive (four of 30 drawn over all modules and
-five of 20 in control logic). The bench misses two behaviours that they show:
+The bench then gained two cases for survivors of the first whole top run:
+``AXI_ERR`` must stay clear after OKAY write responses in every run, which
+catches the write-response FIFO's coarse gate stuck closed (survivor 11), and
+a picture start while the previous picture's prefetch is still reading must
+keep that fetch in the old field, which covers the engine's address fix
+(survivor 94). The whole runs of both levels were then made again on the
+same layouts; the table and verdicts above are those of the second runs.
 
-- survivor 11, the write-response FIFO's coarse gate enable stuck at 0: no
-  run gives an AXI write response with an error, so ``AXI_ERR`` is not seen
-  to follow one;
-- survivor 94, the engine's address load inverted: no run starts a picture
-  while a fetch is in flight with a new field base, so the fix of the
-  engine's address is covered by no bench case.
-
-The others change nothing at the ports under legal inputs: a root gate's
-stretch count (27), the drain's read count (17), a configuration-link flag
-seen only with a one-cycle reset (25), the response buffer's round-robin
-mask (91), a load of the response register while it is empty (93), an
-equivalent refill wait count (96) and a partial result of a lane that a
-picture start waits out (106).
+Seven of the top's mutants survive (three of 30 drawn over all modules and
+four of 20 in control logic). Each changes nothing at the ports under legal
+inputs: a root gate's stretch count (27), the drain's read count (17), a
+configuration-link flag seen only with a one-cycle reset (25), the response
+buffer's round-robin mask (91), a load of the response register while it is
+empty (93), an equivalent refill wait count (96) and a partial result of a
+lane that a picture start waits out (106).
 
 Not run: ``make signoff`` in one piece from a clean checkout (its three
 parts were run as above on the layouts of this commit).
