@@ -149,7 +149,7 @@ static IR drop                      0.40%                  1.28% (VDD)
 placed cells                        7,180                  55,834
 DRC violations (judged rules)       0                      0
 coverage, lines / branches          100% / 100%            99.7% / 98.9%
-mutants, all / control              30 of 30 / 20 of 20    26 of 30 / 15 of 20
+mutants, all / control              30 of 30 / 20 of 20    27 of 30 / 16 of 20
 ==================================  =====================  =====================
 
 The top's worst setup path is ``scan_en`` into the fabric side's read-data
@@ -185,7 +185,11 @@ catches the write-response FIFO's coarse gate stuck closed (survivor 11), and
 a picture start while the previous picture's prefetch is still reading must
 keep that fetch in the old field, which covers the engine's address fix
 (survivor 94). The whole runs of both levels were then made again on the
-same layouts; the table and verdicts above are those of the second runs.
+same layouts. The top's run, started while the partition's was still
+emptying its folder, failed only ``levels`` ("no run of its own has judged
+this GDS") and counted no power for the partitions (IR 0.85%). It was made
+once more after the partition's run had passed. The table and verdicts
+above are those of these last runs.
 
 Seven of the top's mutants survive (three of 30 drawn over all modules and
 four of 20 in control logic). Each changes nothing at the ports under legal

@@ -1,6 +1,6 @@
 name,figure,value
 tmvp,bench_br_candidate_permille,978
-tmvp,bench_cycles,8060
+tmvp,bench_cycles,8080
 tmvp,bench_idle_end_ns,4966
 tmvp,bench_idle_start_ns,1966
 tmvp,bench_latency_center_cycles,14
@@ -21,7 +21,7 @@ tmvp,hold_slack_ns,0.009663
 tmvp,lookups_per_kcycle_per_scaler,1990.5
 tmvp,max_delays_ns,1
 tmvp,period_ns,1
-tmvp,power_mw,83.31
+tmvp,power_mw,83.175
 tmvp,setup_slack_ns,0.032242
 tmvp,synth_cells,36383
 tmvp,timed_endpoints,70064
