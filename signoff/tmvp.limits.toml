@@ -121,3 +121,8 @@ min = 1960
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# Outline at RTL freeze: 52% utilization, with the partitions at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 41650

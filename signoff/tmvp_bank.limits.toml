@@ -46,3 +46,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 53% utilization on the frozen design's cell area
+[[goal]]
+figure = "die_area_um2"
+max = 4500
