@@ -33,7 +33,7 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/check_placement_cts.rpt
 

@@ -78,9 +78,37 @@ if {$floorplan_style eq "partition"} {
       set keepout [expr {$keepout + ($width + $::macro_halo) * ($height + $::macro_halo)}]
       set tallest [expr {max($tallest, $height + $::macro_halo)}]
     }
-    set width [expr {sqrt(($::planned_area / $::utilization_target + $keepout) / $::aspect_ratio)}]
-    set width [snap_up $width [expr {8 * $::site_width}]]
-    set height [snap_up [expr {$::aspect_ratio * $width}] [expr {2 * $::row_height}]]
+    # The exact outline falls between grid points of 8 sites in width and 2
+    # rows in height. Of the points near it whose height-to-width ratio stays
+    # within the tolerance, the one whose utilization lies nearest the target
+    # is taken, not the next one up, which cost 1.4 points when both sides
+    # were rounded up.
+    set exact [expr {sqrt(($::planned_area / $::utilization_target + $keepout) / $::aspect_ratio)}]
+    set width_step  [expr {8 * $::site_width}]
+    set height_step [expr {2 * $::row_height}]
+    set best {}
+    set best_error 0.0
+    set first_width [expr {int(floor($exact / $width_step)) - 3}]
+    for {set i $first_width} {$i <= $first_width + 7} {incr i} {
+      set width [expr {$i * $width_step}]
+      set first_height [expr {int(floor($::aspect_ratio * $width / $height_step)) - 3}]
+      for {set j $first_height} {$j <= $first_height + 7} {incr j} {
+        set height [expr {$j * $height_step}]
+        if {abs($height / $width - $::aspect_ratio) > $::aspect_tolerance || $width * $height <= $keepout} {
+          continue
+        }
+        set error [expr {abs($::planned_area / ($width * $height - $keepout) - $::utilization_target)}]
+        if {$best eq {} || $error < $best_error} {
+          set best [list $width $height]
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq {}} {
+      error [format "no outline near %.3f um wide keeps the height-to-width ratio within %.2f of %.2f" \
+        $exact $::aspect_tolerance $::aspect_ratio]
+    }
+    lassign $best width height
     return [list $width $height $keepout $tallest]
   }
 
@@ -301,13 +329,25 @@ if {$floorplan_style eq "top"} {
   set east_logic [dict get $strip_area east]
   set west  [snap_up $strip_minimum [expr {8 * $site_width}]]
   set east  [snap_up [expr {$sram_room + $strip_minimum}] [expr {8 * $site_width}]]
-  for {set pass 0} {$pass < 4} {incr pass} {
+  # The channel between the east partition column and the engine SRAMs'
+  # halo holds no rows either when sram_channel_free is set, so it joins the
+  # keep-out; its width follows the east strip's.
+  proc sram_channel_area {east} {
+    if {!$::sram_channel_free || $::sram_room == 0} {
+      return 0.0
+    }
+    set channel [expr {max(0.0, $east - $::sram_room - $::partition_halo)}]
+    return [expr {$channel * ($::sram_stack + 2 * $::macro_halo)}]
+  }
+  set part_keepout $keepout
+  for {set pass 0} {$pass < 6} {incr pass} {
     set width  [expr {$west + $columns + $east}]
     set north [snap_rows [expr {max($strip_minimum, $strip_height, \
       [dict get $strip_area north] / $width)}]]
     set south [snap_rows [expr {max($strip_minimum, $strip_height, \
       [dict get $strip_area south] / $width)}]]
     set height [expr {$south + 2 * $part_height + $middle + $north}]
+    set keepout [expr {$part_keepout + [sram_channel_area $east]}]
     set sides  [expr {($needed + $keepout) / $height - $columns}]
     set east_share [expr {$west_logic + $east_logic > 0 ? $east_logic / ($west_logic + $east_logic) : 0.5}]
     set east [snap_up [expr {max($sram_room + $strip_minimum, $east_share * $sides)}] [expr {8 * $site_width}]]
@@ -315,6 +355,7 @@ if {$floorplan_style eq "top"} {
   }
   set width  [expr {$west + $columns + $east}]
   set height [expr {$south + 2 * $part_height + $middle + $north}]
+  set keepout [expr {$part_keepout + [sram_channel_area $east]}]
 
   set core_llx $core_margin
   set core_lly $core_margin
@@ -464,6 +505,7 @@ if {$floorplan_style eq "top"} {
     "logic elsewhere" [format "%.0f um2" [dict get $strip_area elsewhere]] \
     "core" [format "%.3f x %.3f um" $width $height] \
     "aspect, height over width" [format "%.3f" [expr {$height / $width}]] \
+    "SRAM channel without rows" [format "%.1f um2" [sram_channel_area $east]] \
     "keep-out with halo" [format "%.1f um2" $keepout] \
     "planned utilization" [format "%.1f %%" [expr {100 * $utilization}]]]
 }

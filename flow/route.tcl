@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
@@ -51,6 +51,7 @@ if {[info exists routed_repair_rounds]} {
 repair_routed_timing \
   -setup_margin 0 \
   -hold_margin $hold_margin \
+  -hold_args $hold_repair_args \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   {*}$routed_repair_args
 set violations [detailed_route_num_drvs]

@@ -19,10 +19,10 @@ set floorplan_style      top
 set partition_master     tmvp_bank
 set utilization_target   0.52
 
-# The routed top held 1.29 times the cell area of its scan netlist (run R8
-# of the route record): timing repair on the router and engine paths, the
-# clock tree and the hold buffers.
-set area_allowance       1.29
+# The routed top held 1.25 times the cell area of its scan netlist (run T10
+# of the outline closure record, 9,050.3 of 7,220.4 um2): timing repair on
+# the router and engine paths, the clock tree and the hold buffers.
+set area_allowance       1.25
 set core_margin          2.16
 set macro_halo           2.16
 set tap_distance         25
@@ -173,6 +173,11 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_max_skew       40
 set hold_margin          8
+
+# Hold repair pads only the ends under the margin. By default it also padded
+# ends that met the margin narrowly, at each of its three passes, which took
+# the partition from 644 hold buffers after the tree to 1,082 at the end.
+set hold_repair_args     {-hold_missed_only}
 set cts_setup_margin     10
 
 # ---- Routing ----------------------------------------------------------------

@@ -21,15 +21,16 @@ set floorplan_style      partition
 set partition_master     ""
 set utilization_target   0.53
 set aspect_ratio         1.5
+set aspect_tolerance     0.02
 set core_margin          1.08
 
 # The floorplan check holds placement within five points of the target
 set utilization_bounds   {0.48 0.58}
 
 # Area that the scan netlist gains in placement repair, tree and hold
-# fixing: the final partition held 1.16 times its scan netlist's cell area
-# (run I of the partition's route record)
-set area_allowance       1.16
+# fixing: the partition at RTL freeze held 1.12 times its scan netlist's
+# cell area (run K of the RTL freeze record, 1,111.7 of 990.2 um2)
+set area_allowance       1.12
 
 # SRAMs from the inner edge in this order: one column on the west long edge
 # where the outline is tall enough, else divided between both long edges.
@@ -124,6 +125,11 @@ set clock_max_skew       40
 # inside a block 4 to 6 ps worse than the block alone. Each further
 # picosecond costs about 60 buffers here, most of them at the input ports.
 set hold_margin          8
+
+# Hold repair pads only the ends under the margin. By default it also padded
+# ends that met the margin narrowly, at each of its three passes, which took
+# the partition from 644 hold buffers after the tree to 1,082 at the end.
+set hold_repair_args     {-hold_missed_only}
 set cts_setup_margin     10
 
 # ---- Routing ----------------------------------------------------------------
