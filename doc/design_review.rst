@@ -152,12 +152,13 @@ the fix or the reason for none, and the test or run that covers it.
      - Three east-west bands (north strip, middle channel, south strip), with
        partition pins on both short edges by interface. The outline follows
        from the synthesis areas and the track count at each cut line.
-     - ``runs/tmvp-floorplan.rst`` (track count per cut line by
-       ``make tmvp-track-count``, trial global routes of seven floorplans);
-       ``runs/tmvp-route.rst`` (middle channel free of cells);
-       ``runs/rtl-freeze.rst`` run T8 (routed top without a router fault,
-       no gcell of 128,312 over capacity at global route,
-       ``runs/tmvp-congestion.png``)
+     - *tmvp: top outline and track counts*, sections 3 and 4 (track count per
+       cut line by ``make tmvp-track-count``, trial global routes of seven
+       floorplans); *tmvp: middle channel, clock tree, route*, section 2
+       (middle channel free of cells);
+       *RTL freeze: outlines, routes, sign-off*, section 2, run T8 (routed top
+       without a router fault, no gcell of 128,312 over capacity at global
+       route, the top's congestion map)
    * - R8
      - At 0.139 um2 a cell, the top's 14,000 cells are about 1,940 um2. The
        planned outline gave about 23% utilization and the tightest 2 x 2
@@ -169,9 +170,9 @@ the fix or the reason for none, and the test or run that covers it.
        view, and the plan derives the resulting ratio. A miss stays listed
        with its figure.
      - Utilization script in ``make check-tmvp-place`` on every placed top;
-       ``runs/tmvp-floorplan.rst``, section 2 (outline derivation);
-       ``runs/rtl-freeze.rst`` run T8 (outline from 52% with the measured
-       allowance, 52.6% on the routed top)
+       *tmvp: top outline and track counts*, section 2 (outline derivation);
+       *RTL freeze: outlines, routes, sign-off*, section 2, run T8 (outline
+       from 52% with the measured allowance, 52.6% on the routed top)
    * - R9
      - Aligned CUs 32 samples or wider place BR in one bank (64x64, 32x32 and
        64x32 at (0, 0) all read bank 0), so four such lanes take four cycles.
@@ -255,8 +256,8 @@ the fix or the reason for none, and the test or run that covers it.
        square as the channel limit and utilization allow and the ratio is
        derived.
      - Utilization script in ``make check-tmvp-place`` on every placed top;
-       ``runs/tmvp-floorplan.rst``, sections 2 and 3 (outline and track
-       counts)
+       *tmvp: top outline and track counts*, sections 2 and 3 (outline and
+       track counts)
 
 3 Changes of the architecture
 =============================
@@ -294,10 +295,10 @@ section 15, lists them with the other changes since the first plan.
      - The SRAMs stand in two columns, a window macro at the inner end of
        each long edge and the staging macro above the west one, 0.48 um
        apart within a column.
-     - ``runs/tmvp_bank-floorplan.rst``, section 2;
-       ``runs/tmvp_bank-route.rst`` (routed partition, DRC and LVS pass);
-       floorplan check of ``make check-tmvp_bank-place`` (macro orientation
-       and keep-outs)
+     - *tmvp_bank: first floorplan and placement*, section 2;
+       *tmvp_bank: clock tree, routing, GDS and views*, section 3 (routed
+       partition, DRC and LVS pass); floorplan check of
+       ``make check-tmvp_bank-place`` (macro orientation and keep-outs)
    * - C3
      - The idle run (clocks on, no traffic) on the routed netlists. Each of
        the top's 2,082 fine gates took its clock every cycle, 1,272 of them
@@ -307,9 +308,10 @@ section 15, lists them with the other changes since the first plan.
      - The response buffers' entries, the packer's data registers and the
        FIFO words sit behind one coarse gate each, open only in a cycle
        that writes them. The root gates of the partitions are unchanged.
-     - Idle power script (``make checks-power``, ``runs/rtl-freeze.rst``,
-       section 4); ``+test=stress`` and ``+test=workload`` (buffers and
-       packer in use); netlist simulation in the sign-off run
+     - Idle power script (``make checks-power``,
+       *RTL freeze: outlines, routes, sign-off*, section 4); ``+test=stress``
+       and ``+test=workload`` (buffers and packer in use); netlist simulation
+       in the sign-off run
 
 4 Protocol model findings
 =========================
@@ -354,9 +356,9 @@ other rules for W1 and W2 (block plan, section 5.1). Those two rules rest on
 ========
 
 Every bench run passes at both levels in the sign-off runs of RTL freeze
-(``runs/rtl-freeze.rst``, section 4). The window model checks the row-change
-rules as first written; its update to the rules as built is described in
-the block plan, section 5.3.
+(*RTL freeze: outlines, routes, sign-off*, section 4). The window model checks
+the row-change rules as first written; its update to the rules as built is
+described in the block plan, section 5.3.
 
 6 Figures found sound
 =====================

@@ -139,9 +139,9 @@ enable. Sixteen entries keep one request a cycle going on every lane at the
 14-cycle latency, as the workload run shows.
 
 The buffers are the largest unit of the top. At the first synthesis they took
-about 14,700 of the router's 23,670 cells (``runs/synth-first.rst``,
-section 2), and their flags are among the registers that load in every cycle
-and get no clock gate (section 8.1).
+about 14,700 of the router's 23,670 cells (*First synthesis run*, section 2),
+and their flags are among the registers that load in every cycle and get no
+clock gate (section 8.1).
 
 3 Entry format
 ==============
@@ -615,12 +615,12 @@ only in a cycle that writes the group: the entries of each response buffer
 (1,272 fine gates of the top's 2,082), the packer's data registers and the
 words of each FIFO between ``clk_core`` and ``clk_fab``. Without them every
 fine gate's clock pin toggled while the unit was idle, and idle power was
-22.4% of full load against the limit of 15% (``runs/rtl-freeze.rst``,
-section 4). Layout ties the coarse gates' test enables to ``scan_en``, as it
-does for the fine gates.
+22.4% of full load against the limit of 15%
+(*RTL freeze: outlines, routes, sign-off*, section 4). Layout ties the coarse
+gates' test enables to ``scan_en``, as it does for the fine gates.
 
 At the first synthesis 96.1% of the partition's flops and 89.1% of the top's
-own sat behind a gate (``runs/synth-first.rst``, section 3). After the
+own sat behind a gate (*First synthesis run*, section 3). After the
 router's loads were put behind their valid bits, the top's share was 95.1%
 (the gating script on the synthesized netlist of the CI run).
 
@@ -636,7 +636,7 @@ Both are measured on the flat design by the project's own script.
 
 The table below gives the measured figures at the slow corner on the final
 layouts of both levels, read flat across the hierarchy by the clock tree
-script (``runs/rtl-freeze.rst``, section 4).
+script (*RTL freeze: outlines, routes, sign-off*, section 4).
 
 =================================  =====================  ==============
 Point                              Figure                 Budget
@@ -713,10 +713,11 @@ at 30% of its period. Its paths into the fabric and configuration domains are
 crossings, which keep the bound of 1,000 ps from the launch, and the launch
 includes the core clock's insertion delay of about 330 ps. One buffer tree
 from a port on the south edge took 420 ps to the far fabric loads and missed
-by 88 ps (``runs/tmvp-route.rst``, run R8). The port now stands on the east
-edge beside the fabric domain, and each clock domain has a tree of its own,
-as have the instantiated root and coarse gates, which take their clock up to
-180 ps before the flops (``runs/rtl-freeze.rst``, section 2).
+by 88 ps (*tmvp: middle channel, clock tree, route*, section 5, run R8). The
+port now stands on the east edge beside the fabric domain, and each clock
+domain has a tree of its own, as have the instantiated root and coarse gates,
+which take their clock up to 180 ps before the flops
+(*RTL freeze: outlines, routes, sign-off*, section 2).
 
 12 Floorplan
 ============
@@ -732,9 +733,9 @@ halos, the core width is ``W = sqrt((A / 0.53 + K) / 1.5)`` and the height
 the scan netlist's area times the repair allowance, the growth from the scan
 netlist to the final layout. The first floorplan took 1.06, and the final
 partition of that outline held 1.16 times its scan netlist's area at 56.5%
-(``runs/tmvp_bank-route.rst``, run I). The outline at RTL freeze is derived
-with the measured 1.16, as the table below gives (``runs/rtl-freeze.rst``,
-section 2).
+(*tmvp_bank: clock tree, routing, GDS and views*, section 3, run I). The
+outline at RTL freeze is derived with the measured 1.16, as the table below
+gives (*RTL freeze: outlines, routes, sign-off*, section 2).
 
 ==================================  ====================
 Quantity                            Value
@@ -753,14 +754,14 @@ die                                 55.728 x 82.752 um
 The rounding costs about 1.4 points of utilization. The die's height is a
 whole number of 0.192 um periods, the common period of the M4 and M6 tracks,
 so that the tracks of copies flipped in y fall on the top's own tracks
-(``runs/tmvp_bank-route.rst``, run I).
+(*tmvp_bank: clock tree, routing, GDS and views*, section 2, run I).
 
 The three SRAMs stacked make a column of 105.6 um, 107.8 um with the halo,
 which does not fit the derived height of 80.5 um. A single column would need
 a core of 72 x 108 um and leave the partition at about 17% utilization, so
 the SRAMs are divided between both long edges, tallest first
-(``runs/tmvp_bank-floorplan.rst``, section 2). This is a change of the
-architecture (section 15). The arrangement is as follows.
+(*tmvp_bank: first floorplan and placement*, section 2). This is a change of
+the architecture (section 15). The arrangement is as follows.
 
 - The west edge holds the first window macro at the inner (south) end and the
   staging macro above it, 63.6 um in all, with pins facing east.
@@ -772,9 +773,10 @@ nearest the staging and drain pins. The logic fills the 14.5 um between the
 columns over the window macros and the full width above them. The SRAMs of a
 column stand 0.48 um (ten M4 tracks) apart, so that the router can enter the
 pin at the end of one macro clear of its neighbour's obstruction
-(``runs/tmvp_bank-route.rst``, run E). Each SRAM has a hard blockage over its
-halo and a 2.16 um soft blockage along its pin edge, which global placement
-keeps clear for the hold buffers at the SRAM inputs.
+(*tmvp_bank: clock tree, routing, GDS and views*, section 2, run E). Each SRAM
+has a hard blockage over its halo and a 2.16 um soft blockage along its pin
+edge, which global placement keeps clear for the hold buffers at the SRAM
+inputs.
 
 The ``lk_`` and ``rs_`` pins (115) are spread over the whole inner (south)
 short edge on M5. The ``rf_``, ``st_``, ``dr_`` and ``pic_`` pins (240), the
@@ -782,16 +784,17 @@ clock, the reset and the scan pins are on the outer (north) short edge, at
 least four M5 tracks (192 nm) apart. At two tracks apart the top's wires had
 no room beside the partition's own wires at the edge, and two spacing faults
 at one pin of both south copies stayed after detailed routing
-(``runs/rtl-freeze.rst``, section 3). No pin stands on a long edge, because
-there the mirrored copies at the top face each other across the 1.08 um
-vertical channel, and copies flipped in y put such pins 24 nm off the M4
-tracks (``runs/tmvp_bank-route.rst``, run H). Signals use M1 to M6, and the
-power pins are M6 straps.
+(*RTL freeze: outlines, routes, sign-off*, section 3). No pin stands on a long
+edge, because there the mirrored copies at the top face each other across the
+1.08 um vertical channel, and copies flipped in y put such pins 24 nm off the
+M4 tracks (*tmvp_bank: clock tree, routing, GDS and views*, section 2, run H).
+Signals use M1 to M6, and the power pins are M6 straps.
 
-The table below gives the final partition (``runs/rtl-freeze.rst``, run K
-and its sign-off run) against its targets. Timing at paths that touch the
-SRAMs, and every figure of the partition's views for the top, rest on the
-SRAMs' typical-only model and are estimates.
+The table below gives the final partition
+(*RTL freeze: outlines, routes, sign-off*, section 2, run K, and its sign-off
+run in section 4) against its targets. Timing at paths that touch the SRAMs,
+and every figure of the partition's views for the top, rest on the SRAMs'
+typical-only model and are estimates.
 
 ===================================  ==================  ==============
 Figure                               Result              Target
@@ -845,7 +848,7 @@ partitions on M7 from the strips. Each strip carries the 240 refill, staging,
 drain and picture wires of one bank and those 93 wires, at 70% of its tracks
 because the router's own logic spills into the strips, which gives
 ``(240 + 93) / (30.9 x 0.7) = 15.4`` um, rounded to 58 rows of 15.66 um
-(``runs/tmvp-floorplan.rst``, section 2.1).
+(*tmvp: top outline and track counts*, section 2.1).
 
 With ``A`` the planned cell area of the top, ``u = 0.52``, ``K`` the
 partitions and SRAMs grown by their halos (0.54 and 2.16 um) and the middle
@@ -855,8 +858,9 @@ the west and east strips share the width ``S = (A / u + K) / H - C`` by the
 logic placed in each, the router on the west, and the memory engine, the
 fabric side and the two engine SRAMs on the east. The repair allowance is the
 one measured on the routed top of the first pass, whose final cell area was
-1.29 times its scan netlist's (``runs/tmvp-route.rst``, run R8). The table
-below gives the outline at RTL freeze (``runs/rtl-freeze.rst``, section 2).
+1.29 times its scan netlist's (*tmvp: middle channel, clock tree, route*,
+section 4, run R8). The table below gives the outline at RTL freeze
+(*RTL freeze: outlines, routes, sign-off*, section 2).
 
 ==================================  ====================
 Quantity                            Value
@@ -882,27 +886,27 @@ by the channel limit, which moves lookup wires into the north and south
 strips and makes them taller.
 
 The track count on the globally placed top (``make tmvp-track-count``,
-``runs/tmvp-floorplan.rst``, section 3) leaves three crossings over their
-tracks: the middle channel at the west column (133%), where every lookup wire
-passes, and the vertical channel in the south strip (115%) and in the middle
-channel (114%). North-south wires use at most 36% of M3, M5 and M7. The router's
-return stage was first placed in the middle channel beside the bank pins and
-took the tracks that the lookups need. The channel's rows are therefore cut
-back to the strips, so that it holds no cells, which took the trial global
-route from 3,145 tracks of overflow to 47 (``runs/tmvp-route.rst``,
-section 2, run K).
+*tmvp: top outline and track counts*, section 3) leaves three crossings over
+their tracks: the middle channel at the west column (133%), where every lookup
+wire passes, and the vertical channel in the south strip (115%) and in the
+middle channel (114%). North-south wires use at most 36% of M3, M5 and M7. The
+router's return stage was first placed in the middle channel beside the bank
+pins and took the tracks that the lookups need. The channel's rows are
+therefore cut back to the strips, so that it holds no cells, which took the
+trial global route from 3,145 tracks of overflow to 47
+(*tmvp: middle channel, clock tree, route*, section 2, run K).
 
 The channel between the east partition column and the engine SRAMs is
 about 6 um wide and holds no rows. The core straps that fall in it lie inside
 the partitions' or the SRAMs' halo, so the rails of its rows drew their
 supply from far away, and the static drop there reached 2.0% against 1.5%
-(``runs/rtl-freeze.rst``, section 3, run T7).
+(*RTL freeze: outlines, routes, sign-off*, section 3, run T7).
 
 The core's M6 straps are kept off the partitions and their halo while
 the grid is built. The partition's view leaves its edge band and its empty
 areas open, and core straps that ran into those openings put V6 vias beside
 the partition grid's own, which broke the cut spacing rule
-(``runs/rtl-freeze.rst``, section 3).
+(*RTL freeze: outlines, routes, sign-off*, section 3).
 
 12.3 Utilization
 ----------------
@@ -913,11 +917,11 @@ footprints of SRAMs and partitions with their halos. The channels between
 strips count as placeable, and the top's middle channel, which holds no rows,
 does not. The targets are 53% in the partition and 52% at the top, measured
 by the project's own script on the final layout. The outlines at RTL freeze
-give 50.1% in the final partition and 52.6% at the final top (runs K and T8
-of ``runs/rtl-freeze.rst``). The partition is under its target by the
-rounding of its outline. At the top the narrow channel beside the engine
-SRAMs, which holds no rows (section 12.2), is not in the derivation's
-keep-out and adds about a point.
+give 50.1% in the final partition and 52.6% at the final top (runs K and T8 of
+*RTL freeze: outlines, routes, sign-off*, section 2). The partition is under
+its target by the rounding of its outline. At the top the narrow channel
+beside the engine SRAMs, which holds no rows (section 12.2), is not in the
+derivation's keep-out and adds about a point.
 
 12.4 Power grid and IR drop
 ---------------------------
@@ -927,7 +931,7 @@ their drops add: 1.0% inside the partition and 1.5% at the top. The partition
 grid ends in M6 straps, which the top reaches from M7. For the IR analysis each
 256x64 macro draws 1.5 mW and each 128x64 macro 1.0 mW. The final partition
 drops 0.40% and the final top 1.28% on VDD, with its supplies fed at the M9
-straps (sign-off runs of ``runs/rtl-freeze.rst``, section 4).
+straps (sign-off runs of *RTL freeze: outlines, routes, sign-off*, section 4).
 
 13 Cell list
 ============
@@ -939,14 +943,14 @@ counts that it removed. Synthesis, repair, clock tree synthesis, hold fixing
 and ECOs at both levels read only these copies. SLVT cells are at most 28% of
 the cells at each level, and hold buffers less than 10% of the cell area.
 Each flavour loses 61 cells below x1 at each corner, and SLVT loses its 33
-flops, latches and clock gates (``runs/synth-first.rst``, section 1).
+flops, latches and clock gates (*First synthesis run*, section 1).
 
 14 Size
 =======
 
 The plan is 22,000 cells per partition and 14,000 cells of the top's own,
 102,000 in all. The table below compares it with the first synthesis
-(``runs/synth-first.rst``, section 2) and the latest layouts. Macros are not
+(*First synthesis run*, section 2) and the latest layouts. Macros are not
 counted.
 
 =================================  ============  ============  ============
@@ -964,7 +968,7 @@ Most of the top's growth is the response buffers of section 2.1, about
 value whose cell count comes nearest the plan. It stays at 2, because one
 scaler would save only about 1,300 cells a bank, taking the partition further
 from its planned size, and would halve the lookup rate
-(``runs/synth-first.rst``, section 6).
+(*First synthesis run*, section 6).
 
 15 Changes of the architecture
 ==============================

@@ -7,7 +7,8 @@ RTL freeze: outlines, routes, sign-off
 
 The first pass left the top 88 ps short of setup on ``scan_en`` paths, at
 60.4% utilization against 52%, and the partition at 56.5% against 53%
-(``tmvp-route.rst`` run R8, ``tmvp_bank-route.rst`` run I). This pass
+(*tmvp: middle channel, clock tree, route*, sections 4 and 5, run R8, and
+*tmvp_bank: clock tree, routing, GDS and views*, section 3, run I). This pass
 re-derived both outlines from the measured repair allowances, closed the
 ``scan_en`` timing in the constraints, and took both levels through the
 whole sign-off run. The runs below were made with ``make tmvp_bank-gds

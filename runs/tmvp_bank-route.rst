@@ -174,8 +174,8 @@ and reads those GDS files into the layout. DRC and LVS then passed
   fails on the synthesized netlist as well as on the routed one, with the
   assertion ``results_on_time`` of the router's return stage at line 199,
   so neither failure comes from the layout.
-- The record check has no row in ``runs/signoff.csv``; the run was not
-  recorded while the bench fails.
+- The record check has no row in the recorded sign-off figures; the run was
+  not recorded while the bench fails.
 - Paths that touch the SRAMs rest on their typical-only views and are
   estimates.
 - The flow's own timing after routing uses the router's extraction, with one

@@ -7,7 +7,8 @@
 # A logic cell is below x1 when the drive suffix after its last "x" has no
 # integer part (xp33, xp5, xp67 ...). x1, x1p5, x2p67 and larger stay, and
 # so do taps, fillers and decaps, which these files don't hold anyway. The
-# counts go to OUTPUT_DIR/removed_counts.txt, the names to removed_cells.txt.
+# counts go to OUTPUT_DIR/removed_counts.txt, the names to removed_cells.txt
+# and the counts by category and corner to removed_summary.txt.
 
 package require Tcl 8.6
 
@@ -99,9 +100,21 @@ proc physical {cell} {
   regexp {^(TAPCELL|FILLER|FILLERxp5|DECAP)} $cell
 }
 
-proc sequential {body} {
-  expr {[regexp -line {^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(} $body]
-        || [regexp {clock_gating_integrated_cell\s*:} $body]}
+# Kind of a sequential cell (clock_gate, latch, flop, other), or "" for logic
+proc sequential_kind {body} {
+  if {[regexp {clock_gating_integrated_cell\s*:} $body]} {
+    return clock_gate
+  }
+  if {[regexp -line {^\s*(latch|latch_bank)\s*\(} $body]} {
+    return latch
+  }
+  if {[regexp -line {^\s*(ff|ff_bank)\s*\(} $body]} {
+    return flop
+  }
+  if {[regexp -line {^\s*statetable\s*\(} $body]} {
+    return other
+  }
+  return ""
 }
 
 # Kept text, cell count and removed cells of one library
@@ -148,9 +161,13 @@ proc filter_library {source flavour suffix} {
       fail "$source: cell $cell is not of flavour $flavour"
     }
     set drop ""
+    set kind ""
+    if {$flavour eq "SLVT"} {
+      set kind [sequential_kind [join $cell_lines "\n"]]
+    }
     if {[physical $cell]} {
       set drop ""
-    } elseif {$flavour eq "SLVT" && [sequential [join $cell_lines "\n"]]} {
+    } elseif {$kind ne ""} {
       set drop slvt_sequential
     } elseif {[below_x1 $cell]} {
       set drop below_x1
@@ -158,7 +175,7 @@ proc filter_library {source flavour suffix} {
     if {$drop eq ""} {
       lappend kept_lines {*}$cell_lines
     } else {
-      lappend removed [list $cell $drop]
+      lappend removed [list $cell $drop $kind]
     }
     set cell ""
   }
@@ -184,6 +201,7 @@ file mkdir $output_dir
 set report {}
 set removed_names {}
 set totals [dict create]
+set by_corner [dict create]
 
 foreach {family stamp} $families {
   foreach flavour $flavours {
@@ -203,12 +221,14 @@ foreach {family stamp} $families {
       set small 0
       set clocked 0
       foreach row $removed {
-        lassign $row cell class
+        lassign $row cell class kind
         lappend removed_names [list $name $cell $class]
         if {$class eq "below_x1"} {
           incr small
+          dict incr by_corner "below_x1 $flavour $corner"
         } else {
           incr clocked
+          dict incr by_corner "$kind $flavour $corner"
         }
       }
       set kept [expr {$cell_count - $small - $clocked}]
@@ -240,6 +260,44 @@ set channel [open [file join $output_dir removed_counts.txt] w]
 puts $channel [join $lines "\n"]
 close $channel
 
+# ----------------------------------------------------------------------------
+# Summary by category and corner
+# ----------------------------------------------------------------------------
+
+# The summary has a file of its own and leaves removed_counts.txt as it was,
+# because the cell-list stamp hashes that file and any change to it starts
+# synthesis again.
+set categories {}
+foreach flavour $flavours {
+  lappend categories [list "logic below x1, $flavour" below_x1 $flavour]
+}
+lappend categories {"SLVT flops" flop SLVT} {"SLVT latches" latch SLVT} \
+  {"SLVT clock gates" clock_gate SLVT}
+if {[llength [dict filter $by_corner key "other *"]] > 0} {
+  lappend categories {"SLVT other sequential" other SLVT}
+}
+
+set summary {}
+lappend summary [format "%-22s %6s %6s %6s %6s" category {*}$corners total]
+foreach row $categories {
+  lassign $row label key flavour
+  set counts {}
+  set total 0
+  foreach corner $corners {
+    set count 0
+    if {[dict exists $by_corner "$key $flavour $corner"]} {
+      set count [dict get $by_corner "$key $flavour $corner"]
+    }
+    lappend counts $count
+    incr total $count
+  }
+  lappend summary [format "%-22s %6d %6d %6d %6d" $label {*}$counts $total]
+}
+
+set channel [open [file join $output_dir removed_summary.txt] w]
+puts $channel [join $summary "\n"]
+close $channel
+
 set channel [open [file join $output_dir removed_cells.txt] w]
 foreach row $removed_names {
   puts $channel [format "%-44s %-32s %s" {*}$row]
@@ -247,3 +305,5 @@ foreach row $removed_names {
 close $channel
 
 puts [join $lines "\n"]
+puts ""
+puts [join $summary "\n"]
