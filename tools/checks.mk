@@ -258,13 +258,42 @@ checks-power: $(CHECKS_DIR)/models/cells.v
 	  $(CHECKS_DIR)/power/idle.txt $(CHECKS_DIR)/power/workload.txt
 
 # ============================================================================
+# Utilization of the final layout
+# ============================================================================
+
+# The routed database of each level against the target of its flow settings.
+# It is laypnr's own database, so only laypnr reads it.
+CHECK_DB_tmvp_bank ?= build/tmvp_bank/final.odb
+CHECK_DB_tmvp      ?= build/tmvp/final.odb
+UTILIZATION_TIMER  ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
+
+# utilization_env LEVEL
+utilization_env = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_DB_$(1)) CHECK_SETTINGS=flow/settings/$(1).tcl
+
+define utilization_checks
+.PHONY: checks-utilization-$(1)
+checks-utilization-$(1):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@$$(call utilization_env,$(1)) $$(UTILIZATION_TIMER) $(CHECKS_SCRIPTS)/utilization_check.tcl \
+	  > $(CHECKS_DIR)/$(1)/utilization.log 2>&1 && status=0 || status=$$$$?; \
+	  grep -h "^\(PASS\|FAIL\) utilization" $(CHECKS_DIR)/$(1)/utilization.log \
+	  || tail -5 $(CHECKS_DIR)/$(1)/utilization.log; \
+	  if [ $$$$status -eq 0 ] && grep -q "^PASS utilization" $(CHECKS_DIR)/$(1)/utilization.log; then exit 0; fi; \
+	  grep -q "^FAIL utilization" $(CHECKS_DIR)/$(1)/utilization.log \
+	  || echo "FAIL utilization_$(1): the session ended with status $$$$status"; exit 1
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call utilization_checks,$(level))))
+
+# ============================================================================
 # All checks
 # ============================================================================
 
 CHECKS_NETLIST := $(foreach level,$(CHECK_LEVELS),checks-cells-$(level) checks-slvt-$(level) \
                   checks-gating-$(level) checks-hold-$(level) checks-scan-$(level))
 CHECKS_ALL := $(CHECKS_NETLIST) checks-reset checks-reset-netlist checks-clock-tree \
-              checks-flat-timing checks-clock-slew checks-power
+              checks-flat-timing checks-clock-slew checks-power \
+              $(foreach level,$(CHECK_LEVELS),checks-utilization-$(level))
 
 # Every check runs, and the rule fails at the end if any one failed
 .PHONY: checks
@@ -283,6 +312,7 @@ checks:
 SELFTEST_DIR     := $(CHECKS_DIR)/selftest
 SELFTEST_NETLIST ?= build/tmvp_bank/scan_stitch.v
 SELFTEST_TOP     ?= build/tmvp/scan_stitch.v
+SELFTEST_DB      ?= build/tmvp_bank/scan_stitch.odb
 
 # quiet_timer SCRIPT LOG ENVIRONMENT [TIMER]: the session's verdict line alone
 quiet_timer = ( $(3) $(or $(4),$(CHECK_TIMER)) $(CHECKS_SCRIPTS)/$(1).tcl > $(2) 2>&1; status=$$?; \
@@ -346,6 +376,22 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v
 	$(call expect_fail,idle_power,$(call checks_python,summary) power --label idle_power \
 	  $(SELFTEST_DIR)/power_idle.txt $(SELFTEST_DIR)/power_load.txt)
 	rm -f $(SELFTEST_DIR)/power.vcd
+
+# Utilization of the placed partition against a target of 40 %, a database
+# that is not there and a target that is not a number. The first must fail
+# on its figure, not for want of a database.
+	$(call expect_fail,utilization,$(call quiet_timer,utilization_check,$(SELFTEST_DIR)/utilization.log, \
+	  $(call utilization_env,tmvp_bank) CHECK_DB=$(SELFTEST_DB) CHECK_UTILIZATION_TARGET=0.40,$(UTILIZATION_TIMER)))
+	@grep -q "^FAIL utilization_tmvp_bank: .* target 40.0 %" $(SELFTEST_DIR)/utilization.log \
+	  || { echo "selftest utilization: no figure against the target of 40 %"; exit 1; }
+	$(call expect_fail,utilization_database,$(call quiet_timer,utilization_check, \
+	  $(SELFTEST_DIR)/utilization_database.log,$(call utilization_env,tmvp_bank) \
+	  CHECK_DB=$(SELFTEST_DIR)/missing.odb,$(UTILIZATION_TIMER)))
+	sed 's/^set utilization_target .*/set utilization_target   fifty/' flow/settings/tmvp_bank.tcl \
+	  > $(SELFTEST_DIR)/utilization_settings.tcl
+	$(call expect_fail,utilization_setting,$(call quiet_timer,utilization_check, \
+	  $(SELFTEST_DIR)/utilization_setting.log,$(call utilization_env,tmvp_bank) \
+	  CHECK_SETTINGS=$(SELFTEST_DIR)/utilization_settings.tcl,$(UTILIZATION_TIMER)))
 
 # The register file's acknowledge without its reset
 	mkdir -p $(SELFTEST_DIR)/rtl
