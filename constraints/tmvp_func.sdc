@@ -89,6 +89,11 @@ set_output_delay {*}$cfg -min 0    $register_outputs
 
 # Chains 0 to 5 (four banks, two core chains) are on clk_core, chain 6 on
 # clk_fab and chain 7 on clk_cfg.
+
+# scan_en is timed at the core period in this mode, not held by case
+# analysis, because launch-off-shift transition test drops it between the
+# last shift edge and the capture edge one period later (block plan,
+# section 11).
 set core_test_inputs  [get_ports {rst_core_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 

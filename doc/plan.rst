@@ -709,7 +709,11 @@ cells. In shift mode every clock port runs at 100 MHz and ``scan_en`` opens
 every clock gate.
 
 In functional mode ``scan_en`` is timed as a test input against ``clk_core``
-at 30% of its period. Its paths into the fabric and configuration domains are
+at 30% of its period, rather than held by case analysis, because the chains
+also serve transition-delay test by launch-off-shift. There the last shift
+edge launches the transition and ``scan_en`` falls before the capture edge
+one core period later, so it must reach every scan flop and clock gate within
+that period at 1.0 GHz. Its paths into the fabric and configuration domains are
 crossings, which keep the bound of 1,000 ps from the launch, and the launch
 includes the core clock's insertion delay of about 330 ps. One buffer tree
 from a port on the south edge took 420 ps to the far fabric loads and missed
