@@ -172,17 +172,27 @@ $(foreach level,tmvp_bank tmvp,$(eval $(call view_rules,$(level))))
 # Hand-off
 # ============================================================================
 
-# GDS, LEF, Liberty by corner, netlist, parasitics and constraints of each
-# level, gathered under build/handoff/LEVEL.
+# GDS, LEF, Liberty by corner, netlist, parasitics by corner and constraints
+# by mode of each level, gathered under build/handoff/LEVEL.
 HANDOFF_DIR := build/handoff
+
+# The parasitics of each corner come from the sign-off run's own extraction,
+# not from the flow's final.spef, so the hand-off stops until that run has
+# written them.
+handoff_spef_dir = build/signoff/$(1)/parasitics
 
 # handoff_rules LEVEL
 define handoff_rules
 $(1)-handoff: build/$(1)/final.gds $(1)-abstract
+	@for corner in $(CORNERS); do test -f $(call handoff_spef_dir,$(1))/$$$$corner.spef || \
+	  { echo "FAIL $(1)-handoff: missing $(call handoff_spef_dir,$(1))/$$$$corner.spef; run the sign-off of $(1) first"; \
+	  exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)/$(1)
+	rm -f $(HANDOFF_DIR)/$(1)/*.spef
 	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	for corner in $(CORNERS); do \
+	  cp $(call handoff_spef_dir,$(1))/$$$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef; done
 	cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	cp $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
@@ -193,6 +203,105 @@ $(foreach level,tmvp_bank tmvp,$(eval $(call handoff_rules,$(level))))
 
 handoff: tmvp_bank-handoff tmvp-handoff
 .PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Views against flat timing
+# ----------------------------------------------------------------------------
+
+# The top's LEF and Liberty around a one-instance wrapper, against the flat
+# design of both handed-off netlists and their parasitics, port by port:
+# setup at SS and hold at FF, each corner in a session of its own. Any
+# hand-off folder serves, and a single SPEF a level can stand for all
+# corners (HANDOFF_COMPARE_SPEF=LEVEL.spef).
+HANDOFF_COMPARE_DIR    := build/handoff-compare
+HANDOFF_COMPARE_VIEWS  ?= $(HANDOFF_DIR)
+HANDOFF_COMPARE_SPEF   ?= LEVEL_CORNER.spef
+
+# The views of run T8 follow flat timing within 5.4 ps of setup (axi_arready)
+# and 1.3 ps of hold (scan_in[0]) on every path within one clock. A view
+# that counts the clock port's driver into its arcs is 25 ps off, and one
+# written with several corners loaded far more. The bounds sit at about
+# twice the setup gap and below the 8 ps hold margin of the flow.
+HANDOFF_COMPARE_SETUP  ?= 10
+HANDOFF_COMPARE_HOLD   ?= 5
+HANDOFF_COMPARE_GROUPS := lookup_request=lk_req_* lookup_response=lk_rsp_* writeback=wb_* axi=axi_* \
+                          register=cfg_* reset=rst_* test=scan_*
+
+compare_views = $(HANDOFF_COMPARE_VIEWS)/$(1)
+compare_spef  = $(call compare_views,$(1))/$(subst LEVEL,$(1),$(subst CORNER,$(2),$(HANDOFF_COMPARE_SPEF)))
+
+# compare_session SIDE CORNER LIBERTY FOLDER: a session that ends in error
+# keeps only a failing result, which the verdict then reports.
+define compare_session
+	rm -f $(4)/$(1)_$(2).txt
+	CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" CHECK_TOP=tmvp \
+	  CHECK_CORNER=$(2) CHECK_SDC=$(call compare_views,tmvp)/tmvp_func.sdc CHECK_RESULT=$(4)/$(1)_$(2).txt \
+	  COMPARE_SIDE=$(1) COMPARE_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  COMPARE_LEF=$(call compare_views,tmvp)/tmvp.lef COMPARE_LIBERTY=$(3) \
+	  COMPARE_WRAPPER=$(4)/handoff_wrapper.v COMPARE_WRAPPER_MODULE=handoff_wrapper \
+	  CHECK_NETLISTS="$(call compare_views,tmvp)/tmvp.v $(call compare_views,tmvp_bank)/tmvp_bank.v" \
+	  CHECK_PARTITION=tmvp_bank CHECK_SPEF=$(call compare_spef,tmvp,$(2)) \
+	  CHECK_PARTITION_SPEF=$(call compare_spef,tmvp_bank,$(2)) \
+	  $(CHECK_TIMER) scripts/handoff_compare.tcl > $(4)/$(1)_$(2).log 2>&1 \
+	  || { echo "FAIL handoff_compare: the $(1) session at $(2) ended with status $$?"; \
+	  if grep -qs "^verdict DONE" $(4)/$(1)_$(2).txt; then rm $(4)/$(1)_$(2).txt; fi; }
+	grep -h "^\(DONE\|FAIL\) handoff_compare" $(4)/$(1)_$(2).log || tail -5 $(4)/$(1)_$(2).log
+endef
+
+# compare_verdict FOLDER
+compare_verdict = python3 scripts/handoff_compare.py verdict --setup $(1)/view_SS.txt $(1)/flat_SS.txt \
+                  --hold $(1)/view_FF.txt $(1)/flat_FF.txt \
+                  --setup-tolerance $(HANDOFF_COMPARE_SETUP) --hold-tolerance $(HANDOFF_COMPARE_HOLD) \
+                  $(foreach group,$(HANDOFF_COMPARE_GROUPS),--interface $(group)) --report $(1)/report.txt
+
+# compare_run LIBERTY_SS LIBERTY_FF FOLDER
+define compare_run
+	@mkdir -p $(3)
+	python3 scripts/handoff_compare.py wrapper --lef $(call compare_views,tmvp)/tmvp.lef --top tmvp \
+	  --liberty $(1) --liberty $(2) --output $(3)/handoff_wrapper.v
+	$(call compare_session,view,SS,$(1),$(3))
+	$(call compare_session,flat,SS,$(1),$(3))
+	$(call compare_session,view,FF,$(2),$(3))
+	$(call compare_session,flat,FF,$(2),$(3))
+	$(call compare_verdict,$(3))
+endef
+
+HANDOFF_COMPARE_LIBERTY_SS ?= $(call compare_views,tmvp)/tmvp_SS.lib
+HANDOFF_COMPARE_LIBERTY_FF ?= $(call compare_views,tmvp)/tmvp_FF.lib
+
+handoff-compare:
+	$(call compare_run,$(HANDOFF_COMPARE_LIBERTY_SS),$(HANDOFF_COMPARE_LIBERTY_FF),$(HANDOFF_COMPARE_DIR))
+.PHONY: handoff-compare
+
+# Each faulty input must fail the comparison, and for its own reason: an
+# output arc 50 ps late, a view that is missing, a result line that is not
+# understood and a pin that the LEF lacks.
+COMPARE_SELFTEST_DIR := $(HANDOFF_COMPARE_DIR)/selftest
+
+handoff-compare-selftest:
+	@mkdir -p $(COMPARE_SELFTEST_DIR)
+	python3 scripts/handoff_compare.py shift $(HANDOFF_COMPARE_LIBERTY_SS) $(COMPARE_SELFTEST_DIR)/tmvp_SS_late.lib \
+	  --pin 'lk_rsp_valid[0]' --delta 50
+	$(call expect_fail,late_arc,$(MAKE) --no-print-directory handoff-compare \
+	  HANDOFF_COMPARE_DIR=$(COMPARE_SELFTEST_DIR)/late HANDOFF_COMPARE_LIBERTY_SS=$(COMPARE_SELFTEST_DIR)/tmvp_SS_late.lib \
+	  > $(COMPARE_SELFTEST_DIR)/late.log 2>&1)
+	grep "setup at lk_rsp_valid\[0\]: view" $(COMPARE_SELFTEST_DIR)/late.log
+
+	$(call compare_session,view,SS,$(COMPARE_SELFTEST_DIR)/missing.lib,$(COMPARE_SELFTEST_DIR)/late)
+	$(call expect_fail,missing_view,$(call compare_verdict,$(COMPARE_SELFTEST_DIR)/late) > $(COMPARE_SELFTEST_DIR)/missing.log)
+	grep "missing $(COMPARE_SELFTEST_DIR)/missing.lib" $(COMPARE_SELFTEST_DIR)/missing.log
+
+	sed '3a slack lk_req_valid[0] 12.0' $(COMPARE_SELFTEST_DIR)/late/flat_SS.txt > $(COMPARE_SELFTEST_DIR)/late/view_SS.txt
+	$(call expect_fail,unread_line,$(call compare_verdict,$(COMPARE_SELFTEST_DIR)/late) > $(COMPARE_SELFTEST_DIR)/unread.log)
+	grep "line 4 is not understood" $(COMPARE_SELFTEST_DIR)/unread.log
+
+	sed '/^  PIN cfg_ack$$/,/^  END cfg_ack$$/d' $(call compare_views,tmvp)/tmvp.lef > $(COMPARE_SELFTEST_DIR)/tmvp_no_ack.lef
+	$(call expect_fail,missing_pin,python3 scripts/handoff_compare.py wrapper --lef $(COMPARE_SELFTEST_DIR)/tmvp_no_ack.lef \
+	  --top tmvp --liberty $(HANDOFF_COMPARE_LIBERTY_SS) --output $(COMPARE_SELFTEST_DIR)/wrapper.v \
+	  > $(COMPARE_SELFTEST_DIR)/pin.log)
+	grep "disagree on pin cfg_ack" $(COMPARE_SELFTEST_DIR)/pin.log
+	@echo "handoff-compare-selftest: every faulty input was refused"
+.PHONY: handoff-compare-selftest
 
 # ============================================================================
 # Sign-off

@@ -1,0 +1,376 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst : hand-off views and rules for instantiating the unit
+   ----------------------------------------------------------------------------
+
+==============================
+Kirkham-TMVP integration notes
+==============================
+
+The unit ``tmvp`` is delivered hardened, with its four ``tmvp_bank``
+partitions and 14 SRAM macros inside, on ASAP7 with the approved cell list
+and a core clock of 1.0 GHz. It is placed as one block. Its ports, registers
+and transfer rules are given in the Kirkham-TMVP interface specification,
+and its structure in the Kirkham-TMVP block plan. The figures below are
+those of the layouts at RTL freeze, partition run K and top run T8, and of
+their sign-off runs (*RTL freeze: outlines, routes, sign-off*), unless
+another run is named.
+
+1 Views
+=======
+
+``make handoff`` gathers the views of each level under
+``build/handoff/LEVEL``, where ``LEVEL`` is ``tmvp`` or ``tmvp_bank``. The
+table below lists the files of the top. The partition's folder holds the
+same set under its own name.
+
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``tmvp.gds``               layout, with the partitions' layout merged in
+``tmvp.lef``               abstract: size, signal and supply pins, obstructions
+``tmvp_SS.lib``            timing view at SS (0.63 V, 100 C), functional mode
+``tmvp_TT.lib``            timing view at TT (0.70 V, 25 C), functional mode
+``tmvp_FF.lib``            timing view at FF (0.77 V, 0 C), functional mode
+``tmvp.v``                 routed netlist, which instantiates ``tmvp_bank``
+``tmvp_SS.spef``           parasitics of the top's own nets at SS, and likewise
+                           ``_TT`` and ``_FF``
+``tmvp_func.sdc``          constraints of the functional mode
+``tmvp_shift.sdc``         constraints of scan shift
+=========================  ==========================================================
+
+The SRAM macros have no layout in the kit, so they stand in the GDS as empty
+cells. How their layout is supplied for the chip is not specified here.
+
+Each Liberty view was written in a session that held only its own corner,
+from the functional constraints without their ``set_driving_cell`` lines.
+With several corners loaded the fast view takes the slow clock-to-output
+delay, and a clock port's driver would otherwise be counted into every arc.
+
+The parasitics of each corner come from the sign-off run's own extraction.
+The top's SPEF holds the top's nets only. Flat timing reads ``tmvp.v`` with
+``tmvp_bank.v``, the top's SPEF, and the partition's SPEF once for each copy
+with ``read_spef -path u_bank0`` to ``u_bank3``.
+
+Both SDC files source the sign-off installation's ``sdc.tcl`` for
+``at_mean_arrival``, which references each port budget to the clock arrival
+of the unit's registers once the tree is built (section 3). Without that file
+the SDC cannot be read as it stands.
+
+1.1 Views against flat timing
+-----------------------------
+
+``make handoff-compare`` places the top's LEF and Liberty in a one-instance
+wrapper and times every port under the functional constraints, setup at SS
+and hold at FF, each corner in a session of its own. It then times the flat
+design of both netlists and their parasitics under the same constraints, and
+compares the two port by port and clock by clock. Both are read from the
+clock edge at the port, because the view holds no register whose arrival
+the budgets could count from. It fails when a path within
+one clock differs by more than 10 ps of setup or 5 ps of hold, and on any
+missing file or port. ``make handoff-compare-selftest`` shows it failing on a
+view with one output 50 ps late.
+
+On the hand-off of runs K and T8 the worst path of every port within one
+clock followed flat timing within 5.4 ps of setup (``axi_arready``) and
+1.3 ps of hold (``scan_in[0]``). Paths between clocks are reported, not
+judged. The only such paths at a port are those of ``scan_en`` into the
+``clk_fab`` and ``clk_cfg`` domains, which are crossings bounded to 1,000 ps
+without the capture clock's latency. A Liberty arc, taken from the clock pin,
+cannot represent that bound, and the view reads them 105.7 ps (``clk_fab``)
+and 59.6 ps (``clk_cfg``) more optimistic than flat timing. The margin of
+``scan_en`` in functional mode must therefore be taken from flat timing.
+
+2 Outline and pins
+==================
+
+The top's die is 196.344 x 213.024 um, with a core of 192.024 x 208.704 um
+(run T8). The LEF obstructs M1 to M7 over the whole block, with the shapes
+of a 0.5 um band along the edge as drawn, and on M8 and M9 the top's supply
+straps. Whether chip wires may pass over the block between those straps is
+not specified. Signal pins are on M4 and M6 on the west and east edges and on
+M5 and M7 on the north and south edges, at least two tracks apart. The table
+below gives the pin sides.
+
+======  ========================================================================
+Edge    Pins
+======  ========================================================================
+west    lookup requests and responses (``lk_*``)
+north   write-back (``wb_*``)
+east    AXI master (``axi_*``), ``clk_fab``, ``rst_fab_n``, ``scan_en``
+south   register port (``cfg_*``), ``scan_in``, ``scan_out``, ``scan_mode``,
+        ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``
+======  ========================================================================
+
+On the south edge ``clk_core`` and ``rst_core_n`` stand where the vertical
+channel between the partition columns meets the edge, the scan pins to the
+west of them and the register port to the east.
+
+3 Port budgets
+==============
+
+Each budget is the external share of the clock period, given as input and
+output delay in the SDC. Once the tree is built it counts from the clock
+arrival of the register nearest the mean arrival of all registers of that
+clock, so a neighbour whose port registers are clocked at that arrival meets
+exactly these budgets. Every minimum delay is 0. The budgets assume a
+``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx4_ASAP7_75t_R`` driving each
+clock and 5 fF on each output. The table below gives the maximum delays.
+
+======================================  ===========  ========  =========  =========
+Ports                                   Clock        Period    Func in    Func out
+======================================  ===========  ========  =========  =========
+lookup requests and responses (lk)      clk_core     1000 ps   400 ps     450 ps
+write-back (wb)                         clk_core     1000 ps   500 ps     500 ps
+AXI master (axi)                        clk_fab      1250 ps   600 ps     600 ps
+register port (cfg)                     clk_cfg      5000 ps   2000 ps    2000 ps
+rst_core_n, scan_en, scan_mode,         clk_core     1000 ps   300 ps     300 ps
+scan_in[5:0], scan_out[5:0]
+rst_fab_n, scan_in[6], scan_out[6]      clk_fab      1250 ps   375 ps     375 ps
+rst_cfg_n, scan_in[7], scan_out[7]      clk_cfg      5000 ps   1500 ps    1500 ps
+======================================  ===========  ========  =========  =========
+
+In scan shift every clock runs at 10,000 ps, ``scan_en`` is held at 1 by case
+analysis, and every port takes 3,000 ps in and out against the clock of its
+domain. Both modes carry a clock uncertainty of 30 ps for setup and 8 ps for
+hold, and derates of 5% early and late (10% on the SRAMs).
+
+4 Clocks
+========
+
+The three clocks are asynchronous to each other. The table below lists them.
+
+============  ==========  ===========  ===============================================
+Port          Frequency   Shift mode   Logic
+============  ==========  ===========  ===============================================
+``clk_core``  1000 MHz    100 MHz      lookups, write-back, memory engine, all SRAMs
+``clk_fab``   800 MHz     100 MHz      AXI channel registers, fabric side of crossings
+``clk_cfg``   200 MHz     100 MHz      register port and register file
+============  ==========  ===========  ===============================================
+
+The specification limits the insertion delay of ``clk_core`` to 595 ps
+through the hierarchy, so that neighbours can balance against it, and the
+skew to 100 ps. The block plan splits it into 300 ps up to the partition
+clock pins and 295 ps inside the partitions (Kirkham-TMVP block plan,
+section 8.2). The table below gives the latest arrival at any register or
+SRAM clock pin of the flat design and the skew across all of them.
+
+==============================  ================  ================  ================
+Figure                          SS                FF                Limit
+==============================  ================  ================  ================
+insertion delay, flat           364 ps            228 ps            595 ps
+``clk_core`` to partition pins  227 ps            143 ps            300 ps
+partition pin to its registers  134 ps            83 ps             295 ps
+skew over 16,600 clock pins     38 ps             30 ps             100 ps
+==============================  ================  ================  ================
+
+The SS figures are those of the clock tree script on the sign-off netlists
+and parasitics of runs K and T8 (*RTL freeze: outlines, routes, sign-off*,
+section 4). The run record holds no FF figures. Those above were read by the
+same script at FF on the netlists and parasitics handed off from runs K and
+T8. Read in the same way, the registers of ``clk_fab`` were clocked between
+152 and 165 ps at SS and between 90 and 97 ps at FF, and those of ``clk_cfg``
+between 93 and 98 ps at SS and between 54 and 57 ps at FF. No limit is
+specified for these two clocks.
+
+5 Resets
+========
+
+Each reset is active low and is taken through a two-flop synchronizer of its
+own clock, in both directions, before any logic uses it. It may therefore be
+asserted and released at any time, but its clock must run while it is low. A
+change at the port reaches the logic at the third or fourth rising edge of
+the clock. At power-up the three resets must be low together, each for at
+least its minimum length in the table below. The lengths include the
+synchronizers and the reset handshake of every crossing that the domain
+shares (Kirkham-TMVP interface specification, sections 2.2 and 2.3).
+
+==============  ==============  ================================
+Port            Clock           Minimum low time
+==============  ==============  ================================
+``rst_core_n``  ``clk_core``    64 ``clk_core`` cycles (64 ns)
+``rst_fab_n``   ``clk_fab``     64 ``clk_fab`` cycles (80 ns)
+``rst_cfg_n``   ``clk_cfg``     16 ``clk_cfg`` cycles (80 ns)
+==============  ==============  ================================
+
+No order of release is specified. The crossings between ``clk_core`` and
+``clk_fab`` are in use again 7 to 13 ``clk_core`` cycles after the later of
+the two releases. No port takes a transfer while the logic behind it is in
+reset, and the register port acknowledges nothing during a core reset either.
+
+Each domain may also be reset alone. The table below summarizes the outcome,
+which the interface specification, section 2.2, gives in full.
+
+=============  ===========================================================================
+Reset alone    Outcome
+=============  ===========================================================================
+core           lookups in flight, response buffers, window, write-back staging and the
+               memory engine are cleared; the register file keeps its values and
+               ``STATUS.READY`` reads 0; nothing is accepted until the next picture start;
+               the fabric side finishes any AXI burst it has started, with write beats
+               without strobes, and absorbs read data and write responses
+fabric         the refill in flight is abandoned if read data is still due, and fetched
+               again later; a write-back CTU with any command or beat sent and not all
+               responses back is lost and sets ``LOST_WB``; lookups to valid columns go on
+configuration  the register file returns to its reset values; the running picture goes
+               on; a pending picture start either completes or is abandoned, never loaded
+               in part, and ``BUSY`` reads 0 afterwards
+=============  ===========================================================================
+
+6 Picture start
+===============
+
+After a core reset no lookup or write-back beat is accepted until a picture
+has been started. A picture is started through the register port as follows
+(Kirkham-TMVP interface specification, sections 7.1 to 7.3).
+
+1. Write ``PIC_SIZE``, ``COL_BASE``, ``CUR_BASE`` and ``PIC_PARAMS``. Writes to
+   these registers during a picture change only the register file.
+2. Write 1 to ``CTRL.START``. ``STATUS.BUSY`` is set, and the unit stops
+   accepting lookups and write-back beats.
+3. The unit waits until every accepted lookup has left the banks and every
+   staged CTU has been written to memory and acknowledged, then loads its copy
+   of the picture registers and invalidates the window.
+4. ``BUSY`` clears and ``STATUS.READY`` is set in the same status update.
+   Lookups and write-back are accepted from the next cycle.
+
+A register write while ``BUSY`` is set is acknowledged only once ``BUSY``
+clears. A refill fetch that is in flight at the start finishes in the old
+collocated field, and no fetch of the new picture starts before its entries
+are written. Every write-back beat of a CTU inside the picture must be sent,
+because entries that no beat wrote hold unspecified values in memory.
+
+7 AXI master
+============
+
+The unit is an AXI4 master on ``clk_fab`` with 32-bit addresses and 128-bit
+data. The table below gives what it issues.
+
+============================  ==================================================================
+Property                      Value
+============================  ==================================================================
+IDs                           0 on every read and write (``axi_arid``, ``axi_awid``);
+                              ``axi_rid`` and ``axi_bid`` are ignored, so responses must
+                              return in order
+burst type                    INCR (``axi_arburst``, ``axi_awburst`` = 1)
+burst length                  16 beats (``axi_arlen``, ``axi_awlen`` = 15)
+beat size                     16 bytes (``axi_arsize``, ``axi_awsize`` = 4)
+address                       aligned to the 256-byte burst
+write strobes                 all ones, except beats sent after a core reset (section 5)
+bursts of a transfer          8 reads for each refill of a CTU column, 8 writes for each
+                              write-back CTU, in address order
+bursts in flight              at most 15 reads and 15 writes at the port
+write data                    follows its address; at most two bursts of data are owed
+                              to addresses already issued
+error responses               any response but OKAY sets ``STATUS.AXI_ERR``; read data
+                              is stored as received
+============================  ==================================================================
+
+The figures of bursts in flight and of write data owed are those of the
+AXI channel registers in the RTL (``tmvp_axi_master``). The memory engine
+takes one refill at a time, and a write-back CTU may start before the write
+responses of the one before have returned. The interconnect supplies cache
+and protection attributes, which the unit does not drive.
+
+8 Scan
+======
+
+The unit has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which
+follow the clock domains, so that none needs a lockup latch. Shift runs every
+clock at 100 MHz with ``scan_en`` high, which opens every clock gate.
+``scan_mode`` is not read by the unit. Synchronizer flops stay off the chains.
+The table below gives the chains of the netlist of run T8.
+
+=======  =========================  ============  ======
+Chain    Cells                      Clock         Flops
+=======  =========================  ============  ======
+0 to 3   partition ``u_bank0`` to   ``clk_core``  1,348
+         ``u_bank3``, one each
+4        top core logic             ``clk_core``  5,578
+5        top core logic             ``clk_core``  5,578
+6        fabric domain              ``clk_fab``   788
+7        configuration domain       ``clk_cfg``   166
+=======  =========================  ============  ======
+
+The 17,502 flops in all and the 1,348 of a partition chain are those of the
+scan chain script (*RTL freeze: outlines, routes, sign-off*, section 4). The
+lengths of chains 4 to 7 were traced by the same script on the netlists
+handed off from runs K and T8. The kit's ``SDFHx1`` has an inverted output
+only, so a chain may invert between cells. Every chain of that netlist
+carries an even number of inversions, and ``scan_out`` shows the data shifted
+in unchanged.
+
+9 Power
+=======
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are the top's M9 straps,
+1.6 um wide at a pitch of 21.6 um, running the height of the die, with each
+``VSS`` strap 3.2 um west of its ``VDD`` strap. The top's grid holds the
+straps in the table below, and its rails are on M1 and M2 at a pitch of
+0.54 um. The partitions' supply pins are M6 straps, which the top joins from
+M7.
+
+=====  ========  =========  ========
+Layer  Width     Spacing    Pitch
+=====  ========  =========  ========
+M5     0.12 um   0.072 um   5.4 um
+M6     0.288 um  0.096 um   5.4 um
+M7     0.544 um  0.544 um   10.8 um
+M8     1.6 um    1.6 um     21.6 um
+M9     1.6 um    1.6 um     21.6 um
+=====  ========  =========  ========
+
+M8 runs east to west and M9 north to south. How the chip's grid reaches the
+M9 straps is not specified here.
+
+The specification's static IR-drop limit of 2.5% per rail is split between
+the levels, because their drops add: 1.0% inside the partition and 1.5% at
+the top. The partition drops 0.40% (sign-off run of K) and the top 1.28% on
+``VDD`` (sign-off run of T8), with the supply fed at the M9 straps. The drop
+of the chip's own grid up to those straps is not part of this budget.
+
+The analysis assumes 1.5 mW for each ``fakeram_256x64`` (eight in the
+partitions, two in the top) and 1.0 mW for each ``fakeram7_128x64`` (four in
+the partitions). Sign-off gives 83.2 mW for the top under the workload at the
+typical corner, with each partition counted at its own run's 14.8 mW (sign-off
+runs of T8 and K). The standard cells draw 3.85 mW idle with clocks running
+against 32.60 mW under full load (power script on the layouts of runs K and
+T8).
+
+10 Cell list
+============
+
+Every cell in the netlists comes from the approved list, and any ECO or
+repair must keep to it. ``make cells`` writes the list as pruned copies of the
+kit's Liberty files in ``build/cells``, with the counts that it removed, and
+synthesis, repair, clock tree synthesis and hold fixing read only those. The
+table below gives what is removed at each of the three corners.
+
+==============================  ======================  ==========
+Removed                         Vt                      Cells
+==============================  ======================  ==========
+logic cells below x1 drive      LVT, RVT and SLVT       61 each
+flops                           SLVT                    17
+latches                         SLVT                    6
+clock gates                     SLVT                    10
+==============================  ======================  ==========
+
+Fillers and taps stay. The flow also leaves ``DFFHQx4`` unused, because it has
+no scan twin. SLVT cells must stay at most 28% of the cells of each level and
+hold buffers under 10% of its cell area. The final netlists hold no cell off
+the list, 4.3% SLVT in the partition and 5.6% in the top, and 5.61% and 5.06%
+of hold buffers (*RTL freeze: outlines, routes, sign-off*, section 4).
+
+11 Estimates
+============
+
+The SRAM macros have a typical timing view only (read data 218 ps after the
+clock, 50 ps setup), which the constraints derate by 10%. The following
+figures rest on it and are estimates:
+
+- setup and hold of every path that starts or ends at an SRAM, at every
+  corner, and the comparison of section 1.1 wherever such a path is the
+  worst;
+- the partition's Liberty views, whose arcs include those paths, and so the
+  top's arcs that pass through a partition;
+- the SRAM power assumed for the IR drop and the power figures of section 9.
