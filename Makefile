@@ -174,7 +174,16 @@ $(foreach level,tmvp_bank tmvp,$(eval $(call view_rules,$(level))))
 
 # GDS, LEF, Liberty by corner, netlist, parasitics by corner and constraints
 # by mode of each level, gathered under build/handoff/LEVEL.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR   := build/handoff
+HANDOFF_MODES := func shift
+
+# LEVEL_MODE.sdc is the constraint file resolved on the final layout, with
+# the reference register of every port delay written out, so that it reads
+# without the sign-off installation. LEVEL_MODE_unresolved.sdc is the
+# committed file, which sources that installation's helper. The views
+# comparison below reads the unresolved one, because a view holds no
+# register for a port delay to reference.
+HANDOFF_SDC_DIR := build/handoff-sdc
 
 # The parasitics of each corner come from the sign-off run's own extraction,
 # not from the flow's final.spef, so the hand-off stops until that run has
@@ -187,15 +196,17 @@ $(1)-handoff: build/$(1)/final.gds $(1)-abstract
 	@for corner in $(CORNERS); do test -f $(call handoff_spef_dir,$(1))/$$$$corner.spef || \
 	  { echo "FAIL $(1)-handoff: missing $(call handoff_spef_dir,$(1))/$$$$corner.spef; run the sign-off of $(1) first"; \
 	  exit 1; }; done
+	$(MAKE) --no-print-directory handoff-sdc-$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	rm -f $(HANDOFF_DIR)/$(1)/*.spef
+	rm -f $(HANDOFF_DIR)/$(1)/*.spef $(HANDOFF_DIR)/$(1)/*.sdc
 	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for corner in $(CORNERS); do \
 	  cp $(call handoff_spef_dir,$(1))/$$$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.spef; done
 	cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	cp $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_unresolved.sdc;)
 .PHONY: $(1)-handoff
 endef
 
@@ -235,7 +246,7 @@ compare_spef  = $(call compare_views,$(1))/$(subst LEVEL,$(1),$(subst CORNER,$(2
 define compare_session
 	rm -f $(4)/$(1)_$(2).txt
 	CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" CHECK_TOP=tmvp \
-	  CHECK_CORNER=$(2) CHECK_SDC=$(call compare_views,tmvp)/tmvp_func.sdc CHECK_RESULT=$(4)/$(1)_$(2).txt \
+	  CHECK_CORNER=$(2) CHECK_SDC=$(call compare_views,tmvp)/tmvp_func_unresolved.sdc CHECK_RESULT=$(4)/$(1)_$(2).txt \
 	  COMPARE_SIDE=$(1) COMPARE_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  COMPARE_LEF=$(call compare_views,tmvp)/tmvp.lef COMPARE_LIBERTY=$(3) \
 	  COMPARE_WRAPPER=$(4)/handoff_wrapper.v COMPARE_WRAPPER_MODULE=handoff_wrapper \
@@ -302,6 +313,112 @@ handoff-compare-selftest:
 	grep "disagree on pin cfg_ack" $(COMPARE_SELFTEST_DIR)/pin.log
 	@echo "handoff-compare-selftest: every faulty input was refused"
 .PHONY: handoff-compare-selftest
+
+# ----------------------------------------------------------------------------
+# Constraints resolved on the final layout
+# ----------------------------------------------------------------------------
+
+# A first session reads the committed file on the routed database with the
+# tree built, so that at_mean_arrival names its register, and writes the
+# constraints back. A second reads that copy on the final netlist, without
+# the helper, and must find the same clocks, the same constraints and
+# reference registers, and the worst setup of the design and the worst
+# setup and hold at the ports of each clock within 0.5 ps of the first.
+# The registers are chosen at SS in a session of that corner alone, as the
+# timing views are, and serve every corner.
+HANDOFF_SDC_CORNER    := SS
+HANDOFF_SDC_TOLERANCE := 0.5
+HANDOFF_SDC_BLOCK_tmvp_bank :=
+HANDOFF_SDC_BLOCK_tmvp      := $(BLOCK_VIEWS)/tmvp_bank_$(HANDOFF_SDC_CORNER).lib
+
+# The sign-off run's parasitics, which the hand-off carries;
+# HANDOFF_SDC_SPEF=build/LEVEL/final.spef takes the flow's own
+HANDOFF_SDC_SPEF ?= $(call handoff_spef_dir,LEVEL)/$(HANDOFF_SDC_CORNER).spef
+
+# sdc_env LEVEL MODE STEP
+sdc_env = CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" \
+          CHECK_TOP=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SDC_STEP=$(3) \
+          CHECK_SPEF=$(subst LEVEL,$(1),$(HANDOFF_SDC_SPEF)) HANDOFF_SDC_BLOCK_LIBERTY=$(HANDOFF_SDC_BLOCK_$(1)) \
+          HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE)
+
+# sdc_resolve LEVEL MODE FOLDER: a failure is left for the check to report
+sdc_resolve = $(call sdc_env,$(1),$(2),resolve) HANDOFF_SDC_DESIGN=build/$(1)/final.odb \
+              CHECK_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC_OUT=$(3)/$(1)_$(2).sdc CHECK_RESULT=$(3)/$(1)_$(2).txt \
+              $(CHECK_TIMER) scripts/handoff_sdc.tcl > $(3)/$(1)_$(2).log 2>&1 || true; \
+              grep -h "^DONE handoff_sdc" $(3)/$(1)_$(2).log || true
+
+# sdc_check LEVEL MODE SDC FIGURES: the verdict line alone, and a session
+# that stops before its verdict fails. Its files go to a folder named after
+# the SDC file.
+sdc_check = ( mkdir -p $(basename $(3)); $(call sdc_env,$(1),$(2),check) HANDOFF_SDC_DESIGN=build/$(1)/final.v \
+              CHECK_SDC=$(3) HANDOFF_SDC_REFERENCE=$(4) HANDOFF_SDC_OUT=$(basename $(3))/$(1)_$(2).sdc \
+              CHECK_RESULT=$(basename $(3))/$(1)_$(2).txt \
+              $(CHECK_TIMER) scripts/handoff_sdc.tcl > $(basename $(3))/$(1)_$(2).log 2>&1; status=$$?; \
+              if [ $$status -eq 0 ] && grep -h "^PASS handoff_sdc" $(basename $(3))/$(1)_$(2).log; then exit 0; fi; \
+              grep -h "^FAIL handoff_sdc" $(basename $(3))/$(1)_$(2).log \
+              || echo "FAIL handoff_sdc $(1) $(2): the session ended with status $$status"; exit 1 )
+
+HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp
+
+# Both modes are checked, and the rule fails at the end if either did
+$(HANDOFF_SDC_LEVELS): level_dir = $(HANDOFF_SDC_DIR)/$*
+$(HANDOFF_SDC_LEVELS): handoff-sdc-%:
+	@mkdir -p $(level_dir)
+	@$(foreach mode,$(HANDOFF_MODES),$(call sdc_resolve,$*,$(mode),$(level_dir));)
+	@status=0; $(foreach mode,$(HANDOFF_MODES), \
+	  $(call sdc_check,$*,$(mode),$(level_dir)/$*_$(mode).sdc,$(level_dir)/$*_$(mode).txt) || status=1;) exit $$status
+.PHONY: $(HANDOFF_SDC_LEVELS)
+
+handoff-sdc: $(HANDOFF_SDC_LEVELS)
+.PHONY: handoff-sdc
+
+# The partition's functional constraints, resolved afresh, must pass intact
+# and fail on each fault for its own reason: a port delay removed, a source
+# line, a misspelt command, a port that does not exist, a late derate of 6 %
+# that only the slack shows, a file that is not there and a timer that stops
+# before its verdict.
+SDC_SELFTEST_DIR     := $(HANDOFF_SDC_DIR)/selftest
+SDC_SELFTEST_COPY    := $(SDC_SELFTEST_DIR)/tmvp_bank_func.sdc
+SDC_SELFTEST_FIGURES := $(SDC_SELFTEST_DIR)/tmvp_bank_func.txt
+
+# sdc_selftest_case NAME: the check of the copy NAME.sdc, its verdict into NAME.out
+sdc_selftest_case = $(call sdc_check,tmvp_bank,func,$(SDC_SELFTEST_DIR)/$(1).sdc,$(SDC_SELFTEST_FIGURES)) \
+                    > $(SDC_SELFTEST_DIR)/$(1).out
+
+handoff-sdc-selftest:
+	@mkdir -p $(SDC_SELFTEST_DIR)
+	@$(call sdc_resolve,tmvp_bank,func,$(SDC_SELFTEST_DIR))
+	@$(call sdc_check,tmvp_bank,func,$(SDC_SELFTEST_COPY),$(SDC_SELFTEST_FIGURES))
+
+	awk '/^set_input_delay/ && !done { done = 1; next } { print }' $(SDC_SELFTEST_COPY) > $(SDC_SELFTEST_DIR)/dropped.sdc
+	$(call expect_fail,dropped_delay,$(call sdc_selftest_case,dropped))
+	grep "delays input min 410 " $(SDC_SELFTEST_DIR)/dropped.out
+
+	sed '1i source /opt/signoff/sdc.tcl' $(SDC_SELFTEST_COPY) > $(SDC_SELFTEST_DIR)/sourced.sdc
+	$(call expect_fail,source_line,$(call sdc_selftest_case,sourced))
+	grep "sources another file at line 1" $(SDC_SELFTEST_DIR)/sourced.out
+
+	sed '0,/^set_load /s//set_lode /' $(SDC_SELFTEST_COPY) > $(SDC_SELFTEST_DIR)/misspelt.sdc
+	$(call expect_fail,misspelt_command,$(call sdc_selftest_case,misspelt))
+	grep "misspelt.sdc does not read" $(SDC_SELFTEST_DIR)/misspelt.out
+
+	sed 's/get_ports {scan_out}/get_ports {scan_outs}/' $(SDC_SELFTEST_COPY) > $(SDC_SELFTEST_DIR)/unmatched.sdc
+	$(call expect_fail,unmatched_port,$(call sdc_selftest_case,unmatched))
+	grep "scan_outs.*not raised by the committed file" $(SDC_SELFTEST_DIR)/unmatched.out
+
+	sed 's/^set_timing_derate -late 1.050000$$/set_timing_derate -late 1.060000/' $(SDC_SELFTEST_COPY) \
+	  > $(SDC_SELFTEST_DIR)/derate.sdc
+	$(call expect_fail,late_derate,$(call sdc_selftest_case,derate))
+	grep "differences, first: slack setup design all" $(SDC_SELFTEST_DIR)/derate.out
+
+	$(call expect_fail,missing_file,$(call sdc_selftest_case,missing))
+	grep "missing $(SDC_SELFTEST_DIR)/missing.sdc" $(SDC_SELFTEST_DIR)/missing.out
+
+	$(call expect_fail,stopped_timer,$(MAKE) --no-print-directory handoff-sdc-tmvp_bank \
+	  HANDOFF_SDC_DIR=$(SDC_SELFTEST_DIR)/stopped CHECK_TIMER=false > $(SDC_SELFTEST_DIR)/stopped.out 2>&1)
+	grep "FAIL handoff_sdc tmvp_bank func: the session ended with status 1" $(SDC_SELFTEST_DIR)/stopped.out
+	@echo "handoff-sdc-selftest: the intact copy passed and every faulty one was refused"
+.PHONY: handoff-sdc-selftest
 
 # ============================================================================
 # Sign-off

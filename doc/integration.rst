@@ -35,8 +35,9 @@ File                       Content
 ``tmvp.v``                 routed netlist, which instantiates ``tmvp_bank``
 ``tmvp_SS.spef``           parasitics of the top's own nets at SS, and likewise
                            ``_TT`` and ``_FF``
-``tmvp_func.sdc``          constraints of the functional mode
-``tmvp_shift.sdc``         constraints of scan shift
+``tmvp_func.sdc``          constraints of the functional mode, resolved on the layout
+``tmvp_shift.sdc``         constraints of scan shift, resolved on the layout
+``tmvp_*_unresolved.sdc``  both modes' constraints as committed, for section 1.1
 =========================  ==========================================================
 
 The SRAM macros have no layout in the kit, so they stand in the GDS as empty
@@ -52,10 +53,17 @@ The top's SPEF holds the top's nets only. Flat timing reads ``tmvp.v`` with
 ``tmvp_bank.v``, the top's SPEF, and the partition's SPEF once for each copy
 with ``read_spef -path u_bank0`` to ``u_bank3``.
 
-Both SDC files source the sign-off installation's ``sdc.tcl`` for
-``at_mean_arrival``, which references each port budget to the clock arrival
-of the unit's registers once the tree is built (section 3). Without that file
-the SDC cannot be read as it stands.
+The two SDC files are written by the timer on the final layout at SS. Every
+input and output delay names its reference register with ``-reference_pin``,
+the register nearest the mean arrival of its clock at SS (section 3), and
+the same register serves the other corners. The files therefore read
+without the sign-off installation. Before they are handed off, each is read
+again on the routed netlist and the SS parasitics. It must give the same
+clocks, constraints and reference registers as the committed file, and the
+worst setup of the design and the worst setup and hold at the ports of each
+clock within 0.5 ps. The ``_unresolved`` files are the committed ones, which
+source the installation's ``sdc.tcl`` for ``at_mean_arrival`` and cannot be
+read without it.
 
 1.1 Views against flat timing
 -----------------------------
