@@ -24,6 +24,9 @@ include model/murphi/model.mk
 # Own sign-off scripts
 include tools/checks.mk
 
+# Formal proofs on parts of the RTL
+include proofs/proofs.mk
+
 # Continuous integration
 include ci.mk
 

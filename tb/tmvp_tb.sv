@@ -80,6 +80,45 @@ module tmvp_tb;
     forever #(2.5) clk_cfg = ~clk_cfg;
   end
 
+  // Every reset pulse of the bench, power-up included, keeps its port's
+  // minimum low time
+  int core_low_cycles = 0;
+  int fab_low_cycles  = 0;
+  int cfg_low_cycles  = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low_cycles++;
+    end else begin
+      if (core_low_cycles != 0 && core_low_cycles < CORE_RESET_CYCLES)
+        fail($sformatf("bench: rst_core_n low for %0d clk_core cycles, fewer than %0d", core_low_cycles,
+                       CORE_RESET_CYCLES));
+      core_low_cycles = 0;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      fab_low_cycles++;
+    end else begin
+      if (fab_low_cycles != 0 && fab_low_cycles < FAB_RESET_CYCLES)
+        fail($sformatf("bench: rst_fab_n low for %0d clk_fab cycles, fewer than %0d", fab_low_cycles,
+                       FAB_RESET_CYCLES));
+      fab_low_cycles = 0;
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_low_cycles++;
+    end else begin
+      if (cfg_low_cycles != 0 && cfg_low_cycles < CFG_RESET_CYCLES)
+        fail($sformatf("bench: rst_cfg_n low for %0d clk_cfg cycles, fewer than %0d", cfg_low_cycles,
+                       CFG_RESET_CYCLES));
+      cfg_low_cycles = 0;
+    end
+  end
+
   // ==========================================================================
   // Unit under test
   // ==========================================================================
