@@ -732,36 +732,42 @@ which take their clock up to 180 ps before the flops
 The partition's outline follows from its synthesized cell area, the
 utilization target of 53% and the height-to-width ratio of 1.5. With ``A``
 the planned cell area and ``K`` the SRAM footprints grown by their 2.16 um
-halos, the core width is ``W = sqrt((A / 0.53 + K) / 1.5)`` and the height
-``H = 1.5 W``, rounded up to 8 sites in width and 2 rows in height. ``A`` is
-the scan netlist's area times the repair allowance, the growth from the scan
-netlist to the final layout. The first floorplan took 1.06, and the final
-partition of that outline held 1.16 times its scan netlist's area at 56.5%
+halos, the exact core width is ``W = sqrt((A / 0.53 + K) / 1.5)`` and the
+height ``H = 1.5 W``. The core is then set to the grid point of 8 sites in
+width and 2 rows in height, near that outline, whose utilization
+``A / (W H - K)`` lies nearest the target while the height-to-width ratio
+stays within 1.5 +/- 0.02. ``A`` is the scan netlist's area times the repair
+allowance, the growth from the scan netlist to the final layout. The first
+floorplan took 1.06 and the final partition of that outline held 1.16
 (*tmvp_bank: clock tree, routing, GDS and views*, section 3, run I). The
-outline at RTL freeze is derived with the measured 1.16, as the table below
-gives (*RTL freeze: outlines, routes, sign-off*, section 2).
+partition at RTL freeze held 1.12 (*RTL freeze: outlines, routes, sign-off*,
+section 2, run K), and the outline is derived with that figure, as the table
+below gives (*Closure at the frozen outlines*, section 2).
 
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
 synthesized cell area               891.9 um2
 growth from the scan swap           98.3 um2
-allowance for repair and tree       1.16
-planned cell area ``A``             1,148.6 um2
+allowance for repair and tree       1.12
+planned cell area ``A``             1,109.0 um2
 SRAM keep-out ``K``                 2,084.4 um2
-core ``W x H``                      53.568 x 80.460 um
-height over width                   1.502
-planned utilization                 51.6%
-die                                 55.728 x 82.752 um
+core ``W x H``                      52.704 x 79.380 um
+height over width                   1.506
+planned utilization                 52.8%
+die                                 54.864 x 81.600 um
 ==================================  ====================
 
-The rounding costs about 1.4 points of utilization. The die's height is a
-whole number of 0.192 um periods, the common period of the M4 and M6 tracks,
-so that the tracks of copies flipped in y fall on the top's own tracks
-(*tmvp_bank: clock tree, routing, GDS and views*, section 2, run I).
+Both sides rounded up, as at RTL freeze, cost about 1.4 points of
+utilization, and the 1.12 allowance holds only because hold repair pads no
+end that already meets its margin (*Closure at the frozen outlines*,
+section 2). The die's height is a whole number of 0.192 um periods, the
+common period of the M4 and M6 tracks, so that the tracks of copies flipped
+in y fall on the top's own tracks (*tmvp_bank: clock tree, routing, GDS and
+views*, section 2, run I).
 
 The three SRAMs stacked make a column of 105.6 um, 107.8 um with the halo,
-which does not fit the derived height of 80.5 um. A single column would need
+which does not fit the derived height of 79.4 um. A single column would need
 a core of 72 x 108 um and leave the partition at about 17% utilization, so
 the SRAMs are divided between both long edges, tallest first
 (*tmvp_bank: first floorplan and placement*, section 2). This is a change of
@@ -773,7 +779,7 @@ the architecture (section 15). The arrangement is as follows.
   pins facing west.
 
 Both window macros sit beside the lookup pins, and the staging macro is
-nearest the staging and drain pins. The logic fills the 14.5 um between the
+nearest the staging and drain pins. The logic fills the 13.6 um between the
 columns over the window macros and the full width above them. The SRAMs of a
 column stand 0.48 um (ten M4 tracks) apart, so that the router can enter the
 pin at the end of one macro clear of its neighbour's obstruction
@@ -855,37 +861,40 @@ because the router's own logic spills into the strips, which gives
 (*tmvp: top outline and track counts*, section 2.1).
 
 With ``A`` the planned cell area of the top, ``u = 0.52``, ``K`` the
-partitions and SRAMs grown by their halos (0.54 and 2.16 um) and the middle
-channel, which holds no rows, ``H`` the sum of the band and partition heights
-and ``C`` the width of the two partition columns with the vertical channel,
-the west and east strips share the width ``S = (A / u + K) / H - C`` by the
-logic placed in each, the router on the west, and the memory engine, the
-fabric side and the two engine SRAMs on the east. The repair allowance is the
-one measured on the routed top of the first pass, whose final cell area was
-1.29 times its scan netlist's (*tmvp: middle channel, clock tree, route*,
-section 4, run R8). The table below gives the outline at RTL freeze
-(*RTL freeze: outlines, routes, sign-off*, section 2).
+partitions and SRAMs grown by their halos (0.54 and 2.16 um), the middle
+channel and the channel beside the engine SRAMs, neither of which holds rows,
+``H`` the sum of the band and partition heights and ``C`` the width of the
+two partition columns with the vertical channel, the west and east strips
+share the width ``S = (A / u + K) / H - C`` by the logic placed in each, the
+router on the west, and the memory engine, the fabric side and the two engine
+SRAMs on the east. The channel beside the SRAMs is as wide as the east strip
+less the SRAMs with their halo and the partitions' halo, so ``K`` and ``S``
+are solved together in a few passes. The repair allowance is the one measured
+on the routed top on the final partition, whose cell area was 1.25 times its
+scan netlist's (*Closure at the frozen outlines*, section 3, run T10). The
+table below gives the outline.
 
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
 synthesized cell area               6,337.6 um2
 growth from the scan swap           882.8 um2
-allowance for repair and tree       1.29
-planned cell area ``A``             9,314.4 um2
-keep-out ``K``                      22,075.6 um2
-height ``H``                        208.70 um
-columns ``C``                       112.54 um
-west strip                          54.86 um
+allowance for repair and tree       1.25
+planned cell area ``A``             9,025.5 um2
+keep-out ``K``, SRAM channel too    21,969.7 um2
+channel beside the SRAMs            462.1 um2
+height ``H``                        206.40 um
+columns ``C``                       110.81 um
+west strip                          55.30 um
 east strip                          24.62 um
-core                                192.024 x 208.704 um
-height over width                   1.087
-planned utilization                 51.7%
-die                                 196.344 x 213.024 um
+core                                190.728 x 206.400 um
+height over width                   1.082
+planned utilization                 51.9%
+die                                 195.048 x 210.720 um
 ==================================  ====================
 
 A utilization of 52% and a near-square outline hold together here, because
-the top's own logic is large beside the partitions. The ratio of 1.09 is set
+the top's own logic is large beside the partitions. The ratio of 1.08 is set
 by the channel limit, which moves lookup wires into the north and south
 strips and makes them taller.
 
@@ -920,12 +929,11 @@ by the placeable area of the level. The placeable area is the core less the
 footprints of SRAMs and partitions with their halos. The channels between
 strips count as placeable, and the top's middle channel, which holds no rows,
 does not. The targets are 53% in the partition and 52% at the top, measured
-by the project's own script on the final layout. The outlines at RTL freeze
-give 50.1% in the final partition and 52.6% at the final top (runs K and T8 of
-*RTL freeze: outlines, routes, sign-off*, section 2). The partition is under
-its target by the rounding of its outline. At the top the narrow channel
-beside the engine SRAMs, which holds no rows (section 12.2), is not in the
-derivation's keep-out and adds about a point.
+by the project's own script on the final layout, which holds each level
+within half a point of its target. The final layouts give 52.8% in the
+partition and 52.0% at the top (runs P and T11 of *Closure at the frozen
+outlines*, sections 2 and 3). The top's keep-out counts the narrow channel
+beside the engine SRAMs, which holds no rows (section 12.2).
 
 12.4 Power grid and IR drop
 ---------------------------

@@ -33,3 +33,11 @@ tmvp-T5-coarse-gates,tmvp,final,-104.7,-131.0,9.7,,0,9123.9,50.8,rtl-freeze.rst
 tmvp-T6-early-gate-tree,tmvp,final,7.8,0.0,12.0,,0,9264.2,51.6,rtl-freeze.rst
 tmvp-T7-engine-address,tmvp,final,26.6,0.0,10.4,,0,9253.2,51.3,rtl-freeze.rst
 tmvp-T8-sram-channel,tmvp,final,43.5,0.0,10.4,,0,9242.8,52.6,rtl-freeze.rst
+tmvp_bank-L-nearest-point,tmvp_bank,final,41.5,0.0,11.2,0,0,1144.8,54.7,outline-closure.rst
+tmvp_bank-M-hold-margin-6,tmvp_bank,final,42.3,0.0,7.7,0,0,1141.0,54.6,outline-closure.rst
+tmvp_bank-N-no-global-route-hold,tmvp_bank,final,42.3,0.0,8.1,0,0,1126.8,53.9,outline-closure.rst
+tmvp_bank-O-tree-margin-4,tmvp_bank,final,40.7,0.0,8.0,0,0,1128.5,54.0,outline-closure.rst
+tmvp_bank-P-missed-ends-only,tmvp_bank,final,41.4,0.0,8.2,0,0,1103.9,52.8,outline-closure.rst
+tmvp-T9-sram-channel-keepout,tmvp,final,11.1,0.0,11.1,,0,9196.6,51.3,outline-closure.rst
+tmvp-T10-missed-ends-only,tmvp,final,36.8,0.0,8.1,,0,9050.3,50.5,outline-closure.rst
+tmvp-T11-allowance-1.25,tmvp,final,31.0,0.0,7.6,,0,9090.6,52.0,outline-closure.rst

@@ -12,22 +12,22 @@ tmvp,bench_mixed_lookups_per_kcycle,1303
 tmvp,bench_scalers_per_bank,2
 tmvp,bench_window_end_ns,7840
 tmvp,bench_window_start_ns,3840
-tmvp,cell_area_um2,9244.46
-tmvp,core_area_um2,40025.5
-tmvp,die_area_um2,41826
+tmvp,cell_area_um2,9092.31
+tmvp,core_area_um2,39343.4
+tmvp,die_area_um2,41100.5
 tmvp,excepted_endpoints,3838
 tmvp,exceptions,17
-tmvp,hold_slack_ns,0.009663
+tmvp,hold_slack_ns,0.00358
 tmvp,lookups_per_kcycle_per_scaler,1990.5
 tmvp,max_delays_ns,1
 tmvp,period_ns,1
-tmvp,power_mw,83.175
-tmvp,setup_slack_ns,0.032242
+tmvp,power_mw,82.7496
+tmvp,setup_slack_ns,0.0221
 tmvp,synth_cells,36383
 tmvp,timed_endpoints,70064
-tmvp,wire_length_um,465463
+tmvp,wire_length_um,457781
 tmvp_bank,bench_br_candidate_permille,978
-tmvp_bank,bench_cycles,8060
+tmvp_bank,bench_cycles,8080
 tmvp_bank,bench_idle_end_ns,4966
 tmvp_bank,bench_idle_start_ns,1966
 tmvp_bank,bench_latency_center_cycles,14
@@ -39,15 +39,15 @@ tmvp_bank,bench_mixed_lookups_per_kcycle,1303
 tmvp_bank,bench_scalers_per_bank,2
 tmvp_bank,bench_window_end_ns,7840
 tmvp_bank,bench_window_start_ns,3840
-tmvp_bank,cell_area_um2,1111.7
-tmvp_bank,core_area_um2,4310.08
-tmvp_bank,die_area_um2,4611.6
+tmvp_bank,cell_area_um2,1103.98
+tmvp_bank,core_area_um2,4183.64
+tmvp_bank,die_area_um2,4476.9
 tmvp_bank,excepted_endpoints,0
 tmvp_bank,exceptions,1
-tmvp_bank,hold_slack_ns,0.006991
+tmvp_bank,hold_slack_ns,0.006344
 tmvp_bank,period_ns,1
-tmvp_bank,power_mw,14.7772
-tmvp_bank,setup_slack_ns,0.04817
+tmvp_bank,power_mw,14.7319
+tmvp_bank,setup_slack_ns,0.045442
 tmvp_bank,synth_cells,5823
 tmvp_bank,timed_endpoints,8175
-tmvp_bank,wire_length_um,45029.2
+tmvp_bank,wire_length_um,44212.1
