@@ -962,20 +962,21 @@ flops, latches and clock gates (*First synthesis run*, section 1).
 
 The plan is 22,000 cells per partition and 14,000 cells of the top's own,
 102,000 in all. The table below compares it with the first synthesis
-(*First synthesis run*, section 2) and the latest layouts. Macros are not
-counted.
+(*First synthesis run*, section 2) and the routed layouts (runs P and T11 of
+*Closure at the frozen outlines*, section 4). Macros are not counted.
 
 =================================  ============  ============  ============
 Figure                             tmvp_bank     tmvp (own)    four banks and top
 =================================  ============  ============  ============
 plan                               22,000        14,000        102,000
 first synthesis                    5,823         34,723        58,015
-layout (routed bank, placed top)   7,574         46,912        77,208
+routed layouts (P, T11)            7,066         53,797        82,061
 =================================  ============  ============  ============
 
-The partition is about a quarter of its plan, and the top's own cells are
-2.5 times theirs.
-Most of the top's growth is the response buffers of section 2.1, about
+At synthesis the partition is about a quarter of its plan and the top's own
+cells are 2.5 times theirs. Routed, with scan, the tree, repair and hold
+buffers, the partition holds a third of its plan and the top 3.8 times, 80%
+of the planned total. Most of the top's growth is the response buffers of section 2.1, about
 14,700 cells, which the plan did not have. ``SCALERS_PER_BANK`` was to be the
 value whose cell count comes nearest the plan. It stays at 2, because one
 scaler would save only about 1,300 cells a bank, taking the partition further
