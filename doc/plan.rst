@@ -800,23 +800,23 @@ edge, because there the mirrored copies at the top face each other across the
 M4 tracks (*tmvp_bank: clock tree, routing, GDS and views*, section 2, run H).
 Signals use M1 to M6, and the power pins are M6 straps.
 
-The table below gives the final partition
-(*RTL freeze: outlines, routes, sign-off*, section 2, run K, and its sign-off
-run in section 4) against its targets. Timing at paths that touch the SRAMs,
-and every figure of the partition's views for the top, rest on the SRAMs'
-typical-only model and are estimates.
+The table below gives the final partition (run P of *Closure at the frozen
+outlines*, sections 2 and 4, and its sign-off run) against its targets.
+Timing at paths that touch the SRAMs, and every figure of the partition's
+views for the top, rest on the SRAMs' typical-only model and are estimates.
 
 ===================================  ==================  ==============
 Figure                               Result              Target
 ===================================  ==================  ==============
-standard cells                       7,180               none
-utilization, final                   50.1%               53%
-setup slack at SS (sign-off)         +48.2 ps            >= 0
-hold slack at FF (sign-off)          +7.0 ps             >= 0
-insertion delay at SS (sign-off)     132.4 ps            295 ps share
-skew at SS (sign-off)                11.8 ps             100 ps
-hold buffers                         5.61% of area       < 10%
-SLVT cells                           4.3%                <= 28%
+standard cells                       7,066               none
+utilization, final                   52.8%               53%
+die area (sign-off)                  4,476.9 um2         <= 4,500 um2
+setup slack at SS (sign-off)         +45.4 ps            >= 0
+hold slack at FF (sign-off)          +6.3 ps             >= 0
+insertion delay at SS (sign-off)     129.0 ps            295 ps share
+skew at SS (sign-off)                17.9 ps             100 ps
+hold buffers                         4.57% of area       < 10%
+SLVT cells                           3.8%                <= 28%
 static IR drop                       0.40%               1.0% share
 ===================================  ==================  ==============
 
