@@ -156,8 +156,8 @@ the fix or the reason for none, and the test or run that covers it.
        cut line by ``make tmvp-track-count``, trial global routes of seven
        floorplans); *tmvp: middle channel, clock tree, route*, section 2
        (middle channel free of cells);
-       *RTL freeze: outlines, routes, sign-off*, section 2, run T8 (routed top
-       without a router fault, no gcell of 128,312 over capacity at global
+       *Closure at the frozen outlines*, section 3, run T11 (routed top
+       without a router fault, one gcell of 126,198 over capacity at global
        route, the top's congestion map)
    * - R8
      - At 0.139 um2 a cell, the top's 14,000 cells are about 1,940 um2. The
@@ -169,10 +169,11 @@ the fix or the reason for none, and the test or run that covers it.
        strips and routes, the channel widths are chosen with utilization in
        view, and the plan derives the resulting ratio. A miss stays listed
        with its figure.
-     - Utilization script in ``make check-tmvp-place`` on every placed top;
+     - Utilization script in ``make check-tmvp-place`` on every placed top
+       and in ``make checks`` on the routed one;
        *tmvp: top outline and track counts*, section 2 (outline derivation);
-       *RTL freeze: outlines, routes, sign-off*, section 2, run T8 (outline
-       from 52% with the measured allowance, 52.6% on the routed top)
+       *Closure at the frozen outlines*, sections 3 and 4, run T11 (outline
+       from 52% with the measured allowance, 52.0% on the routed top)
    * - R9
      - Aligned CUs 32 samples or wider place BR in one bank (64x64, 32x32 and
        64x32 at (0, 0) all read bank 0), so four such lanes take four cycles.

@@ -942,8 +942,8 @@ The static IR drop limit of 2.5% per rail is split between the levels because
 their drops add: 1.0% inside the partition and 1.5% at the top. The partition
 grid ends in M6 straps, which the top reaches from M7. For the IR analysis each
 256x64 macro draws 1.5 mW and each 128x64 macro 1.0 mW. The final partition
-drops 0.40% and the final top 1.28% on VDD, with its supplies fed at the M9
-straps (sign-off runs of *RTL freeze: outlines, routes, sign-off*, section 4).
+drops 0.40% and the final top 1.32% on VDD, with its supplies fed at the M9
+straps (sign-off runs of *Closure at the frozen outlines*, section 4).
 
 13 Cell list
 ============
