@@ -141,6 +141,15 @@ $(foreach level,tmvp_bank tmvp,$(eval $(level)-gds: build/$(level)/final.gds))
 # without set_driving_cell, which would otherwise count the clock port's
 # driver into every arc.
 
+# The partition's views are written from the flow's own parasitics, since
+# the top is laid out on them. The top's views are handed off beside the
+# sign-off run's parasitics and flat timing reads those, so they are written
+# from the same extraction: on the flow's, the core clock arrived about 5 ps
+# earlier and the views read hold at the write-back inputs up to 7 ps better
+# than flat timing (*Hand-off views against flat timing*, section 4).
+VIEW_SPEF_tmvp_bank := build/tmvp_bank/final.spef
+VIEW_SPEF_tmvp      := build/signoff/tmvp/parasitics/CORNER.spef
+
 # view_rules LEVEL
 define view_rules
 build/$(1)/abstract/func_undriven.sdc: constraints/$(1)_func.sdc
@@ -149,7 +158,8 @@ build/$(1)/abstract/func_undriven.sdc: constraints/$(1)_func.sdc
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 ABSTRACT_INPUTS_$(1) := build/$(1)/final.odb build/$(1)/final.spef flow/abstract.tcl \
-                        $$(FLOW_INPUTS_$(1)) build/$(1)/abstract/func_undriven.sdc
+                        $$(FLOW_INPUTS_$(1)) build/$(1)/abstract/func_undriven.sdc \
+                        $$(wildcard $$(subst CORNER,*,$$(VIEW_SPEF_$(1))))
 
 build/$(1)/abstract/$(1).sum: $$(ABSTRACT_INPUTS_$(1)) FORCE
 	$$(call write_sum,$$@,$$(ABSTRACT_INPUTS_$(1)))
@@ -160,8 +170,10 @@ build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).sum
 	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract_lef.log)
 
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).sum
+	@test -f $$(subst CORNER,$$*,$$(VIEW_SPEF_$(1))) || \
+	  { echo "FAIL $(1) view at $$*: missing $$(subst CORNER,$$*,$$(VIEW_SPEF_$(1)))"; exit 1; }
 	LEVEL=$(1) DESIGN_IN=build/$(1)/final.odb VIEW=liberty VIEW_OUT=$$@ CORNER=$$* \
-	  SPEF_IN=build/$(1)/final.spef $$(BLOCK_ENV_$(1)) \
+	  SPEF_IN=$$(subst CORNER,$$*,$$(VIEW_SPEF_$(1))) $$(BLOCK_ENV_$(1)) \
 	  REPORT_DIR=build/$(1)/reports SDC=build/$(1)/abstract/func_undriven.sdc \
 	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract_$$*.log)
 

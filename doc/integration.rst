@@ -12,9 +12,9 @@ partitions and 14 SRAM macros inside, on ASAP7 with the approved cell list
 and a core clock of 1.0 GHz. It is placed as one block. Its ports, registers
 and transfer rules are given in the Kirkham-TMVP interface specification,
 and its structure in the Kirkham-TMVP block plan. The figures below are
-those of the layouts at RTL freeze, partition run K and top run T8, and of
-their sign-off runs (*RTL freeze: outlines, routes, sign-off*), unless
-another run is named.
+those of the layouts closed at the frozen outlines, partition run P and top
+run T11, and of their sign-off runs (*Closure at the frozen outlines*),
+unless another run or record is named.
 
 1 Views
 =======
@@ -44,26 +44,31 @@ The SRAM macros have no layout in the kit, so they stand in the GDS as empty
 cells. How their layout is supplied for the chip is not specified here.
 
 Each Liberty view was written in a session that held only its own corner,
-from the functional constraints without their ``set_driving_cell`` lines.
+from the functional constraints without their ``set_driving_cell`` lines and
+from the flow's own extraction of the final layout.
 With several corners loaded the fast view takes the slow clock-to-output
 delay, and a clock port's driver would otherwise be counted into every arc.
 
 The parasitics of each corner come from the sign-off run's own extraction.
+The kit has one set of extraction rules, so the three files of a level hold
+the same resistances and capacitances, and only the cells' views differ by
+corner.
 The top's SPEF holds the top's nets only. Flat timing reads ``tmvp.v`` with
 ``tmvp_bank.v``, the top's SPEF, and the partition's SPEF once for each copy
 with ``read_spef -path u_bank0`` to ``u_bank3``.
 
 The two SDC files are written by the timer on the final layout at SS. Every
 input and output delay names its reference register with ``-reference_pin``,
-the register nearest the mean arrival of its clock at SS (section 3), and
-the same register serves the other corners. The files therefore read
-without the sign-off installation. Before they are handed off, each is read
-again on the routed netlist and the SS parasitics. It must give the same
-clocks, constraints and reference registers as the committed file, and the
-worst setup of the design and the worst setup and hold at the ports of each
-clock within 0.5 ps. The ``_unresolved`` files are the committed ones, which
-source the installation's ``sdc.tcl`` for ``at_mean_arrival`` and cannot be
-read without it.
+the register nearest the mean arrival of its clock at SS (section 3), and the
+same register serves the other corners. The files therefore read without the
+sign-off installation. Before they are handed off, each is read again on the
+routed netlist and the SS parasitics. It must give the same clocks,
+constraints and reference registers as the committed file, and the worst setup
+of the design and the worst setup and hold at the ports of each clock within
+0.5 ps. All four files of runs P and T11 passed with no difference in slack
+(*Hand-off views against flat timing*, section 7). The ``_unresolved`` files
+are the committed ones, which source the installation's ``sdc.tcl`` for
+``at_mean_arrival`` and cannot be read without it.
 
 1.1 Views against flat timing
 -----------------------------
@@ -79,26 +84,33 @@ one clock differs by more than 10 ps of setup or 5 ps of hold, and on any
 missing file or port. ``make handoff-compare-selftest`` shows it failing on a
 view with one output 50 ps late.
 
-On the hand-off of runs K and T8 the worst path of every port within one
-clock followed flat timing within 5.4 ps of setup (``axi_arready``) and
-1.3 ps of hold (``scan_in[0]``). Paths between clocks are reported, not
-judged. The only such paths at a port are those of ``scan_en`` into the
-``clk_fab`` and ``clk_cfg`` domains, which are crossings bounded to 1,000 ps
-without the capture clock's latency. A Liberty arc, taken from the clock pin,
-cannot represent that bound, and the view reads them 105.7 ps (``clk_fab``)
-and 59.6 ps (``clk_cfg``) more optimistic than flat timing. The margin of
-``scan_en`` in functional mode must therefore be taken from flat timing.
+The top's Liberty views are written from the sign-off run's parasitics, the
+same that the hand-off carries. On the hand-off of runs P and T11 every port
+within one clock followed flat timing within 5.5 ps of setup and 1.9 ps of
+hold, the largest gaps at ``scan_out[1]`` and ``scan_out[2]``, whose chains
+run through a partition's view (*Hand-off views against flat timing*,
+section 4). Views written from the flow's own extraction, on which the core
+clock arrives about 5 ps earlier, had read hold at the write-back inputs up
+to 7.3 ps better than flat timing.
+
+Paths between clocks are reported, not judged. The only such paths at a port
+are those of ``scan_en`` into the ``clk_fab`` and ``clk_cfg`` domains, which
+are crossings bounded to 1,000 ps without the capture clock's latency. A
+Liberty arc, taken from the clock pin, cannot represent that bound, and the
+view reads them 107.6 ps (``clk_fab``) and 56.3 ps (``clk_cfg``) more
+optimistic than flat timing. The margin of ``scan_en`` in functional mode
+must therefore be taken from flat timing.
 
 2 Outline and pins
 ==================
 
-The top's die is 196.344 x 213.024 um, with a core of 192.024 x 208.704 um
-(run T8). The LEF obstructs M1 to M7 over the whole block, with the shapes
-of a 0.5 um band along the edge as drawn, and on M8 and M9 the top's supply
-straps. Whether chip wires may pass over the block between those straps is
-not specified. Signal pins are on M4 and M6 on the west and east edges and on
-M5 and M7 on the north and south edges, at least two tracks apart. The table
-below gives the pin sides.
+The top's die is 195.048 x 210.72 um, with a core of 190.728 x 206.4 um
+(run T11, *Closure at the frozen outlines*, sections 3 and 4). The LEF
+obstructs M1 to M7 over the whole block, with the shapes of a 0.5 um band
+along the edge as drawn, and on M8 and M9 the top's supply straps. Whether chip wires may pass
+over the block between those straps is not specified. Signal pins are on M4
+and M6 on the west and east edges and on M5 and M7 on the north and south
+edges, at least two tracks apart. The table below gives the pin sides.
 
 ======  ========================================================================
 Edge    Pins
@@ -166,20 +178,21 @@ SRAM clock pin of the flat design and the skew across all of them.
 ==============================  ================  ================  ================
 Figure                          SS                FF                Limit
 ==============================  ================  ================  ================
-insertion delay, flat           364 ps            228 ps            595 ps
-``clk_core`` to partition pins  227 ps            143 ps            300 ps
-partition pin to its registers  134 ps            83 ps             295 ps
+insertion delay, flat           360 ps            234 ps            595 ps
+``clk_core`` to partition pins  215 ps            137 ps            300 ps
+partition pin to its registers  140 ps            87 ps             295 ps
 skew over 16,600 clock pins     38 ps             30 ps             100 ps
 ==============================  ================  ================  ================
 
 The SS figures are those of the clock tree script on the sign-off netlists
-and parasitics of runs K and T8 (*RTL freeze: outlines, routes, sign-off*,
-section 4). The run record holds no FF figures. Those above were read by the
-same script at FF on the netlists and parasitics handed off from runs K and
-T8. Read in the same way, the registers of ``clk_fab`` were clocked between
-152 and 165 ps at SS and between 90 and 97 ps at FF, and those of ``clk_cfg``
-between 93 and 98 ps at SS and between 54 and 57 ps at FF. No limit is
-specified for these two clocks.
+and parasitics of runs P and T11 (*Closure at the frozen outlines*,
+section 4). That record holds no FF figures. Those above were read by the
+same script at FF on the netlists and parasitics handed off from runs P and
+T11 (*Hand-off views against flat timing*, section 8). Read in the same way,
+the registers of ``clk_fab`` were clocked between 150 and 163 ps at SS and
+between 86 and 99 ps at FF, and those of ``clk_cfg`` between 89 and 94 ps at
+SS and between 53 and 56 ps at FF. No limit is specified for these two
+clocks.
 
 5 Resets
 ========
@@ -287,7 +300,7 @@ The unit has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which
 follow the clock domains, so that none needs a lockup latch. Shift runs every
 clock at 100 MHz with ``scan_en`` high, which opens every clock gate.
 ``scan_mode`` is not read by the unit. Synchronizer flops stay off the chains.
-The table below gives the chains of the netlist of run T8.
+The table below gives the chains of the netlists of runs P and T11.
 
 =======  =========================  ============  ======
 Chain    Cells                      Clock         Flops
@@ -301,10 +314,11 @@ Chain    Cells                      Clock         Flops
 =======  =========================  ============  ======
 
 The 17,502 flops in all and the 1,348 of a partition chain are those of the
-scan chain script (*RTL freeze: outlines, routes, sign-off*, section 4). The
-lengths of chains 4 to 7 were traced by the same script on the netlists
-handed off from runs K and T8. The kit's ``SDFHx1`` has an inverted output
-only, so a chain may invert between cells. Every chain of that netlist
+scan chain script on the sign-off netlists of runs P and T11 (*Closure at the
+frozen outlines*, section 4). The lengths of chains 4 to 7 were traced by the
+same script on the netlists handed off from those runs (*Hand-off views
+against flat timing*, section 8). The kit's ``SDFHx1`` has an inverted output
+only, so a chain may invert between cells. Every chain of those netlists
 carries an even number of inversions, and ``scan_out`` shows the data shifted
 in unchanged.
 
@@ -333,17 +347,19 @@ M9 straps is not specified here.
 
 The specification's static IR-drop limit of 2.5% per rail is split between
 the levels, because their drops add: 1.0% inside the partition and 1.5% at
-the top. The partition drops 0.40% (sign-off run of K) and the top 1.28% on
-``VDD`` (sign-off run of T8), with the supply fed at the M9 straps. The drop
-of the chip's own grid up to those straps is not part of this budget.
+the top. The partition drops 0.40% (sign-off run of P) and the top 1.32% on
+``VDD`` (sign-off run of T11, *Closure at the frozen outlines*, section 4),
+with the supply fed at the M9 straps. The drop of the chip's own grid up to
+those straps is not part of this budget.
 
 The analysis assumes 1.5 mW for each ``fakeram_256x64`` (eight in the
 partitions, two in the top) and 1.0 mW for each ``fakeram7_128x64`` (four in
-the partitions). Sign-off gives 83.2 mW for the top under the workload at the
-typical corner, with each partition counted at its own run's 14.8 mW (sign-off
-runs of T8 and K). The standard cells draw 3.85 mW idle with clocks running
-against 32.60 mW under full load (power script on the layouts of runs K and
-T8).
+the partitions), as the sign-off limits of both levels set it. Sign-off gives
+82.7 mW for the top under the workload at the typical corner, with each
+partition counted at its own run's 14.7 mW (sign-off runs of T11 and P). The
+standard cells draw 3.63 mW idle with clocks running against 32.14 mW under
+full load (power script on the layouts of runs P and T11, *Closure at the
+frozen outlines*, section 4).
 
 10 Cell list
 ============
@@ -366,8 +382,8 @@ clock gates                     SLVT                    10
 Fillers and taps stay. The flow also leaves ``DFFHQx4`` unused, because it has
 no scan twin. SLVT cells must stay at most 28% of the cells of each level and
 hold buffers under 10% of its cell area. The final netlists hold no cell off
-the list, 4.3% SLVT in the partition and 5.6% in the top, and 5.61% and 5.06%
-of hold buffers (*RTL freeze: outlines, routes, sign-off*, section 4).
+the list, 3.8% SLVT in the partition and 4.3% in the top, and 4.57% and 3.73%
+of hold buffers (*Closure at the frozen outlines*, section 4).
 
 11 Estimates
 ============
