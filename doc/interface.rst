@@ -427,6 +427,35 @@ open the next row. A lookup of a row other than the current one keeps no slot
 and does not raise ``h``. The first lookup after a picture start opens its
 row in the same way.
 
+From release 1.1 the unit counts the cycles in which lookups wait for the
+window. A lookup stalls in a cycle in which it stands at its lane's window
+check (the second cycle after it is taken, or later while it waits there)
+and a column that its positions need is not valid in the window, including
+every column of a row that is not yet open. A lookup that is answered there
+as outside the picture does not stall, and one that is answered as a miss
+stalls until the cycle in which the miss is found. Cycles lost after the
+window check, to bank conflicts, second passes or a full response buffer,
+and cycles spent behind another lookup of the same lane are not stalls of
+that lookup. ``STALL_COUNT`` (section 7) counts the ``clk_core`` cycles in
+which at least one lookup stalls, so it grows by at most one a cycle however
+many lanes stall together.
+
+The ports show the stalls in two ways. Let a lookup be taken in cycle ``t``
+and have its response valid in cycle ``r``.
+
+- A lookup answered through the banks stalls only in cycles ``t + 2`` to
+  ``r - 13``, and one answered as a miss only in cycles ``t + 2`` to
+  ``r - 3``. Every counted cycle lies in such an interval of some lookup,
+  so over any run ``STALL_COUNT`` grows by no more than the number of cycles
+  covered by these intervals. A run in which every lookup answers in exactly
+  14 cycles leaves it unchanged.
+- A lookup that is not a miss, meets no bank conflict and is alone in the
+  unit (no other lookup is taken from its cycle ``t`` until its response)
+  answers in exactly ``14 + s`` cycles, where ``s`` is the number of cycles
+  it stalled, and ``STALL_COUNT`` grows by exactly ``s``. The second cycle
+  of section 5.4 is the window check, and a lookup leaves it in the first
+  cycle in which every column it needs is valid.
+
 5.4 Ordering, latency and throughput
 ------------------------------------
 
@@ -508,8 +537,9 @@ Offset   Name              Access  Reset       Description
 0x10     ``CUR_BASE``      RW      0           current field base, bits 10:0 ignored
 0x14     ``PIC_PARAMS``    RW      0           bits 7:0 ``TB_L0``, 15:8 ``TB_L1`` (signed), 16 ``LT_L0``, 17 ``LT_L1``, 18 ``NO_BACKWARD_PRED``, 19 ``COLLOCATED_FROM_L0``
 0x18     ``MISS_COUNT``    R       0           lookups answered for a column older than the window, saturating at 2^32-1
-0x1C     ``CLEAR``         W       0           bit 0 clears ``LOST_WB``, bit 1 clears ``AXI_ERR``, bit 2 clears ``MISS_COUNT``
+0x1C     ``CLEAR``         W       0           bit 0 clears ``LOST_WB``, bit 1 clears ``AXI_ERR``, bit 2 clears ``MISS_COUNT``, bit 3 clears ``STALL_COUNT`` (release 1.1)
 0x20     ``ID``            R       0x544D5650  constant
+0x24     ``STALL_COUNT``   R       0           ``clk_core`` cycles in which a lookup stalls at the window check (5.3), saturating at 2^32-1; release 1.1
 =======  ================  ======  ==========  ==================================================
 
 7.2 Register writes during a picture
@@ -520,12 +550,30 @@ The core uses a copy of ``PIC_SIZE``, ``COL_BASE``, ``CUR_BASE`` and
 registers during a picture changes only the register file; the running
 picture is unaffected, and the new value takes effect at the next picture
 start. A write while ``BUSY`` is set is acknowledged only when ``BUSY`` clears.
-A status event in the core (a miss, a lost CTU, an error response, or the
-end of a picture start) is seen in ``STATUS`` or ``MISS_COUNT`` within 50 ns.
-``LOST_WB``, ``AXI_ERR`` and ``MISS_COUNT`` are kept in the register file, so
-a core reset leaves them and a configuration reset clears them. A ``CLEAR``
-write takes precedence over a status event that reaches the register file in
-the same cycle.
+A status event in the core (a miss, a stall cycle, a lost CTU, an error
+response, or the end of a picture start) is seen in ``STATUS``,
+``MISS_COUNT`` or ``STALL_COUNT`` within 50 ns. ``LOST_WB``, ``AXI_ERR``,
+``MISS_COUNT`` and ``STALL_COUNT`` are kept in the register file, so a core
+reset leaves them and a configuration reset clears them. A ``CLEAR`` write
+takes precedence over a status event that reaches the register file in the
+same cycle.
+
+The core collects misses and stall cycles between two status transfers in
+counts of its own, of at most 1,023 each, and a transfer adds them to the
+counters. A transfer leaves at most every 30 ns, so in normal operation no
+event is lost. While the configuration crossing is in reset no transfer
+leaves, and the core keeps collecting: the first transfer after the
+handshake adds at most 1,023 of each kind, counted from the last transfer
+before the reset. A core reset clears the core's counts. The counters
+saturate at 2^32-1 and then hold until cleared.
+
+Where a read, a clear and an increment meet, the outcome is the following.
+A read returns the counter as it stood before the cycle of its access, so
+events that reach the register file in that cycle appear in the next read.
+A ``CLEAR`` write clears the counters that its bits name, and the events
+that reach the register file in the same cycle are lost for those
+counters and added to the others. Bits 2 and 3 of one write clear both
+counters in the same cycle.
 
 7.3 Picture start
 -----------------
@@ -567,6 +615,8 @@ register write during a picture                        takes effect at the next 
 lookups offered across a picture start                 those taken before acceptance stops see the old picture, the rest the new one (7.3)
 lookup to a column in the window but not yet valid     waits until the column is valid
 lookup to a column older than the window and released  answered with no candidate and counted in ``MISS_COUNT``
+``CLEAR`` write and a status event in one cycle        the clear wins for the counters and bits that it names (7.2)
+register read and a status event in one cycle          the read returns the value before the event (7.2)
 lookups of two CTU rows                                the row changes once the current row's lookups that were waiting have left their lanes (5.3)
 responses of one lane                                  may return out of request order
 refill read and write-back to the same memory address  order is free; the two fields must not overlap

@@ -1018,3 +1018,119 @@ last is a change of the top floorplan.
      - The router's return stage was placed in the channel and took its
        tracks, and the trial global route overflowed by 3,145 tracks.
      - 12.2
+
+16 Release 1.1: stall counter
+=============================
+
+Release 1.1 adds the read-only register ``STALL_COUNT`` (interface
+specification, sections 5.3 and 7) to the released top by a functional ECO.
+The partitions, their layout and their views stay those of release 1.0, and
+the released RTL, constraints, flow scripts and settings are unchanged, so
+that ``make`` still rebuilds release 1.0. The RTL and bench changes are
+patches in ``eco/``, which make applies to copies in the build folder.
+
+16.1 Logic
+----------
+
+The stall condition is formed in the router from the lanes' second-stage
+registers, which the lanes already keep: a lane stalls when its second stage
+holds a lookup that is not outside the picture, has no window hit and is not
+a miss. The OR of the four lanes is registered in the router, one cycle
+ahead of the event that reaches the control unit. The path through the
+crossing then matches the misses':
+
+=================  ==================  ===========================================  ==============
+Unit               Clock               Registers added or changed                   Flops
+=================  ==================  ===========================================  ==============
+router             ``clk_core``        ``stall_any``, OR of the four lanes          1
+control            ``clk_core``        ``status_stall_delta``, stall cycles since   10
+                                       the last status transfer, saturating at
+                                       1,023
+crossing           ``clk_core``        ``snapshot_stall_delta``, held with the      10
+                                       other snapshot fields
+register file      ``clk_cfg``         ``stall_count``, saturating sum, cleared     32
+                                       by ``CLEAR`` bit 3
+register file      ``clk_cfg``         ``cfg_rdata``, read multiplexer with         (32 changed)
+                                       address 0x24
+=================  ==================  ===========================================  ==============
+
+The snapshot fields are a qualified crossing, already listed in the top's
+sign-off configuration by the pattern ``u_cfg_cross.snapshot_*``, so the new
+field needs no entry of its own. Its data is held by the core from the
+transfer until the configuration side echoes the toggle, as for the miss
+count. The event bound of 50 ns holds unchanged, since the stall register
+adds one ``clk_core`` cycle ahead of a path of at most 3 ``clk_cfg`` and
+4 ``clk_core`` cycles.
+
+About 53 flops and 300 to 400 logic cells are added. The estimate is
+replaced by the synthesized size of the patched RTL in section 16.3 before
+the first ECO run.
+
+16.2 ECO steps
+--------------
+
+The ECO is one flow stage on the release's final top database, as make
+rebuilds it:
+
+1. The patched RTL is synthesized with the release settings.
+2. The registers whose fan-in differs between the release's netlist and the
+   patched one, and the new registers, are found by comparing each
+   register's input cone structurally. Register names are kept by
+   synthesis, so both netlists and the database name them alike.
+3. The cones of those registers are copied into the database with new gate
+   and net names, their leaves joined to the database's nets of the same
+   registers, ports and macro pins, and the old cones' gates that no longer
+   drive anything are removed.
+4. Fill is removed, every start cell is locked, and the new cells are
+   placed at the centre of their connections and legalized, so that only new
+   cells move.
+5. New flops join the existing tree of their domain: each takes the leaf
+   clock net of a neighbouring flop of the same clock gate or, where
+   synthesis gave them a gate of their own, a new gate on that net. No
+   clock tree is built again.
+6. New flops are swapped to scan flops and stitched into the nearest chain
+   of their clock domain, between two flops of that chain.
+7. Timing is repaired on the new logic alone, then the changed nets are
+   routed by an incremental global route and a detailed route of the
+   touched nets, and fill, GDS and the views follow.
+
+16.3 Frozen figures
+-------------------
+
+The sign-off configuration of the ECO (``signoff/tmvp_eco1.toml``) compares
+the final layout with the release's. Ports, pins, pin order, outline and
+placement stay. The only exceptions are the gates of the released read
+multiplexer that the copied one leaves without loads, which the stage
+removes and lists by name. Fill is not compared.
+
+Synthesis of the patched RTL with the release settings gives 36,625 cells
+against 36,389, and 12,237 registers against 12,184. The comparison of the
+two netlists (``scripts/eco_cones.py``) finds the figures below.
+
+==================================================  ========
+Figure of the synthesized patch                     Count
+==================================================  ========
+registers added                                     53
+registers whose input changes (``cfg_rdata``)       32
+clock gates added, copies of the patched netlist's  9
+logic cells in the copied cones                     361
+nets inside the copied cones                        421
+released nets read at the edge of the cones         223
+logic cells of the released cones of ``cfg_rdata``  116
+==================================================  ========
+
+The goals of the ECO follow from these counts. Repair may add buffers on the
+new nets, for which a quarter is allowed on top of the copied cells.
+
+=================  ======  ===================================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================================
+cells added        530     1.25 x (361 + 53 + 9)
+cells removed      145     1.25 x 116, since only gates of the released cones can lose their loads
+cells resized      0       start cells are held during repair
+cells moved        0       start cells are locked during legalization and repair
+nets rerouted      1,030   1.25 x 822: the nets inside and at the edge of the cones (421 + 223),
+                           the clock nets of 9 gates and 11 ungated flops (29), the scan-enable
+                           leaves (at most 62) and chain links (55) of the added flops and gates,
+                           and the 32 released inputs of ``cfg_rdata``
+=================  ======  ===================================================================
