@@ -63,14 +63,16 @@ SYNTH_MACROS := $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_128x64
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                 $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl
 
+# synth_level DESIGN TOP: the RTL of designs/DESIGN.json with the
+# constraints of TOP; an ECO design keeps its level's top and constraints
 define synth_level
-build/$(1)/synth/.inputs: tools-always $(CELLS_DIR)/.done
-	$$(call tools_stamp,$$@,tools/synth.tcl designs/$(1).json constraints/$(1)_func.sdc $(SIGNOFF_SDC) \
+build/$(1)/synth/.inputs: tools-always $(CELLS_DIR)/.done $$(SYNTH_PREREQUISITES_$(1))
+	$$(call tools_stamp,$$@,tools/synth.tcl designs/$(1).json constraints/$(2)_func.sdc $(SIGNOFF_SDC) \
 	  $(CELLS_DIR)/.done $(SYNTH_MACROS) $$(call design_files,$(1)),$$(shell $(GATESYN) --version) $(TOOLS_THREADS))
 
 build/$(1)/synth/netlist.v: build/$(1)/synth/.inputs
 	rm -rf build/$(1)/synth/stages build/$(1)/synth/hints
-	$(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl $(1) build/$(1)/synth $(CELLS_DIR) \
+	$(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl $(2) build/$(1)/synth $(CELLS_DIR) \
 	  $(PLATFORM_DIR) $(TOOLS_THREADS) $$(call design_files,$(1)) 2> build/$(1)/synth/synth.log \
 	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011\|PROOF-001" build/$(1)/synth/synth.log
@@ -79,7 +81,8 @@ build/$(1)/synth/netlist.v: build/$(1)/synth/.inputs
 synth-$(1): build/$(1)/synth/netlist.v
 endef
 
-$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level),$(level))))
+$(foreach design,$(ECO_DESIGNS),$(eval $(call synth_level,$(design),$(ECO_TOP_$(design)))))
 
 .PHONY: synth
 synth: $(foreach level,$(SYNTH_LEVELS),build/$(level)/synth/netlist.v)
