@@ -14,6 +14,9 @@ failing case are listed. The plan was changed wherever a fix is given. A
 second review of the changed plan added findings R11 to R15. Findings C1 to
 C3 are changes of the architecture made during the design, each with the
 case that forced it. The protocol models added findings W1 to W3 and B1.
+The plan of release 1.1's ECO (block plan, section 16, and the
+specification's ``STALL_COUNT``) was reviewed in the same way before its
+patch was written, and gave findings E1 to E8.
 
 The last column names the testbench runs (``+test=NAME`` of
 ``tb/tmvp_tb.sv``), the protocol models (``make model``), the project's own
@@ -353,7 +356,96 @@ The models check the row-change rules as first written, and the RTL uses
 other rules for W1 and W2 (block plan, section 5.1). Those two rules rest on
 ``+test=window`` alone.
 
-5 Status
+5 Review of the release 1.1 ECO
+===============================
+
+The table below gives the findings on the ECO plan, its specification text
+and its first trial layout. Each case was worked by cycle or taken from the
+trial's timing reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The exact rule for a lookup alone in the unit allowed earlier lookups
+       still in flight. Lookup A waits for a refill from cycle 100, lookup B
+       of another lane is taken at 110 with its columns valid and answers at
+       124 with no stall, yet ``STALL_COUNT`` grows by 15 through A.
+     - high
+     - Alone now means that every earlier lookup has been answered and no
+       other is taken until the response, with the reads of the counter
+       50 ns away (interface specification, section 5.3).
+     - ``+test=window`` (isolated stalling lookups, exact growth)
+   * - E2
+     - A lone lookup outside the picture or of an illegal size answers at
+       ``t + 4`` with no stall, not at ``t + 14``.
+     - high
+     - The exact rule is limited to lookups answered through the banks, and
+       the 4-cycle answer of the others is stated.
+     - ``+test=window``
+   * - E3
+     - A core reset clears a lookup that has waited 400 cycles. Its stall
+       cycles have reached the register file, which the reset keeps, but the
+       lookup has no response, so the stated bound was zero.
+     - high
+     - The interval of a lookup cleared by a core reset ends where the reset
+       reaches the logic.
+     - ``+test=resets`` (core reset with a lookup waiting for a refill)
+   * - E4
+     - With ``lk_rsp_ready`` low for a few cycles, a miss answers in exactly
+       14 cycles after stalling one cycle, so a run of 14-cycle answers moved
+       the counter.
+     - medium
+     - The rule of no growth is stated for runs without misses and resets.
+     - ``+test=workload`` (no growth where no lookup stalls)
+   * - E5
+     - Section 2.2 said that a configuration reset returns every register to
+       its reset value, but the first status after it adds the events that
+       the core collected, so a read after a reset in mid-traffic returns up
+       to 1,023.
+     - medium
+     - Section 2.2 gives the carried events for both counters, as section 7.2
+       does.
+     - ``+test=resets`` (configuration reset with lookups stalling)
+   * - E6
+     - The trial hung all ten ungated delta flops on the nearest leaf net
+       (18 to 28 sinks) and three new gates on one net. The 18 released sinks
+       took their clock 9 ps later at FF, and the hold slack of the released
+       scan path into ``u_engine/u_writeback/pending[0]`` fell from 10.95 to
+       2.74 ps, which repair of the new logic alone cannot mend.
+     - medium
+     - No released clock or scan-enable net takes more than two added loads,
+       each added cell taking the nearest lender with room.
+     - ECO sign-off, hold at FF in both modes; flat timing script on the ECO
+       layout
+   * - E7
+     - The ECO had no goals of its own, so its size was unbounded.
+     - medium
+     - Goals on cells added, removed, resized and moved and nets rerouted,
+       derived from the synthesized patch (block plan, section 16.3).
+     - ECO sign-off, ``frozen`` and ``goals``
+   * - E8
+     - The trial routed the touched nets by a plain global route, not by the
+       incremental route of the plan.
+     - medium
+     - The edits stand in one incremental session of the global router, and
+       the detailed router completes only the nets without wires.
+     - ECO sign-off, ``frozen`` (nets rerouted)
+
+The review also recomputed the event bound (at most 35 ns, 46 ns with every
+synchronizer missing an edge), the time between status transfers (at most
+18 ns), saturation of both counts, the outcome where a read, a clear and an
+increment meet, the two stall intervals, the 95.0% of flops behind gates
+and the 63 ps of slack of the new crossing into ``STALL_COUNT``, and found
+them sound.
+
+6 Status
 ========
 
 Every bench run passes at both levels in the sign-off runs of RTL freeze
@@ -361,7 +453,7 @@ Every bench run passes at both levels in the sign-off runs of RTL freeze
 the row-change rules as first written; its update to the rules as built is
 described in the block plan, section 5.3.
 
-6 Figures found sound
+7 Figures found sound
 =====================
 
 The review recomputed the figures in the table below and found them sound.

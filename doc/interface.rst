@@ -85,7 +85,10 @@ sent anything toward the fabric, waits and is written once the crossing is
 back in use. Lookups continue for columns that are already valid.
 
 A configuration reset alone returns the register file to its reset values.
-The core keeps its copy of the picture registers, and the running picture
+The counters ``MISS_COUNT`` and ``STALL_COUNT`` then take, with the first
+status after the reset, the events that the core collected since its last
+status transfer before the reset, at most 1,023 of each (section 7.2). The
+core keeps its copy of the picture registers, and the running picture
 continues unchanged. A picture start that was pending either completes or is
 abandoned, but the core's copy is never loaded in part. It completes, with
 the new picture running, when the core had already loaded its copy before
@@ -445,16 +448,23 @@ and have its response valid in cycle ``r``.
 
 - A lookup answered through the banks stalls only in cycles ``t + 2`` to
   ``r - 13``, and one answered as a miss only in cycles ``t + 2`` to
-  ``r - 3``. Every counted cycle lies in such an interval of some lookup,
-  so over any run ``STALL_COUNT`` grows by no more than the number of cycles
-  covered by these intervals. A run in which every lookup answers in exactly
-  14 cycles leaves it unchanged.
-- A lookup that is not a miss, meets no bank conflict and is alone in the
-  unit (no other lookup is taken from its cycle ``t`` until its response)
-  answers in exactly ``14 + s`` cycles, where ``s`` is the number of cycles
-  it stalled, and ``STALL_COUNT`` grows by exactly ``s``. The second cycle
-  of section 5.4 is the window check, and a lookup leaves it in the first
-  cycle in which every column it needs is valid.
+  ``r - 3``. A lookup that a core reset clears stalls only from ``t + 2``
+  until the cycle before the reset reaches the logic (section 2.2). Every
+  counted cycle lies in such an interval of some lookup, so over any run
+  ``STALL_COUNT`` grows by no more than the number of cycles covered by
+  these intervals. A run without misses and resets in which every lookup
+  answers in exactly 14 cycles leaves it unchanged.
+- A lookup that is answered through the banks, meets no bank conflict and
+  is alone in the unit answers in exactly ``14 + s`` cycles, where ``s`` is
+  the number of cycles it stalled, and ``STALL_COUNT`` grows by exactly
+  ``s``. Alone means that every earlier lookup has been answered by cycle
+  ``t`` and that no other lookup is taken from ``t`` until ``r``, and the
+  two reads of ``STALL_COUNT`` that measure the growth must lie at least
+  50 ns before ``t`` and after ``r`` (section 7.2). The second cycle of
+  section 5.4 is the window check, and a lookup leaves it in the first cycle
+  in which every column it needs is valid. A lookup outside the picture, or
+  whose ``log2w`` or ``log2h`` is outside 2 to 7, is answered at the window
+  check and never stalls. Alone, it answers in exactly 4 cycles.
 
 5.4 Ordering, latency and throughput
 ------------------------------------

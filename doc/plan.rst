@@ -1058,9 +1058,14 @@ The snapshot fields are a qualified crossing, already listed in the top's
 sign-off configuration by the pattern ``u_cfg_cross.snapshot_*``, so the new
 field needs no entry of its own. Its data is held by the core from the
 transfer until the configuration side echoes the toggle, as for the miss
-count. The event bound of 50 ns holds unchanged, since the stall register
-adds one ``clk_core`` cycle ahead of a path of at most 3 ``clk_cfg`` and
-4 ``clk_core`` cycles.
+count. The event bound of 50 ns still holds. An event passes the stall
+register and the core's count (2 ``clk_core`` cycles), waits for the echo
+of the transfer before (one round trip of 3 ``clk_cfg`` and 3 ``clk_core``
+cycles, at most 18 ns) and is loaded 3 ``clk_cfg`` cycles after its own
+transfer, which makes at most 35 ns, or 46 ns if every synchronizer misses
+an edge. The same round trip bounds the time between transfers, so the core
+collects at most 24 events of a kind between two transfers against its
+limit of 1,023.
 
 About 53 flops and 300 to 400 logic cells are added. The estimate is
 replaced by the synthesized size of the patched RTL in section 16.3 before
