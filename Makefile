@@ -12,6 +12,11 @@ export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export CELLS_DIR    := build/cells
 
+# Designs changed by ECO on a released level, and the level's top
+ECO_DESIGNS      := tmvp_eco1
+ECO_TOP_tmvp_eco1 := tmvp
+SYNTH_PREREQUISITES_tmvp_eco1 := build/tmvp_eco1/src/.done
+
 # Synthesis, cell list and equivalence
 include tools/tools.mk
 
@@ -48,6 +53,9 @@ endef
 
 STAGE_LIBRARIES := $(CELLS_DIR)/*_SS_*.lib $(CELLS_DIR)/*_FF_*.lib
 
+# The module, settings and constraints of a level, also for its ECO designs
+level_top = $(or $(ECO_TOP_$(1)),$(1))
+
 # ============================================================================
 # Levels
 # ============================================================================
@@ -65,6 +73,9 @@ FLOW_INPUTS_tmvp      := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl c
 BLOCK_ENV_tmvp_bank :=
 BLOCK_ENV_tmvp      := BLOCK_LEF=$(BLOCK_VIEWS)/tmvp_bank.lef BLOCK_LIB_SS=$(BLOCK_VIEWS)/tmvp_bank_SS.lib \
                        BLOCK_LIB_TT=$(BLOCK_VIEWS)/tmvp_bank_TT.lib BLOCK_LIB_FF=$(BLOCK_VIEWS)/tmvp_bank_FF.lib
+
+FLOW_INPUTS_tmvp_eco1 := $(FLOW_INPUTS_tmvp)
+BLOCK_ENV_tmvp_eco1   := $(BLOCK_ENV_tmvp)
 
 # run_stage LEVEL STAGE DESIGN_IN
 define run_stage
@@ -149,10 +160,11 @@ $(foreach level,tmvp_bank tmvp,$(eval $(level)-gds: build/$(level)/final.gds))
 # than flat timing (*Hand-off views against flat timing*, section 4).
 VIEW_SPEF_tmvp_bank := build/tmvp_bank/final.spef
 VIEW_SPEF_tmvp      := build/signoff/tmvp/parasitics/CORNER.spef
+VIEW_SPEF_tmvp_eco1 := build/signoff/tmvp_eco1/parasitics/CORNER.spef
 
 # view_rules LEVEL
 define view_rules
-build/$(1)/abstract/func_undriven.sdc: constraints/$(1)_func.sdc
+build/$(1)/abstract/func_undriven.sdc: constraints/$(call level_top,$(1))_func.sdc
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -165,14 +177,14 @@ build/$(1)/abstract/$(1).sum: $$(ABSTRACT_INPUTS_$(1)) FORCE
 	$$(call write_sum,$$@,$$(ABSTRACT_INPUTS_$(1)))
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).sum
-	LEVEL=$(1) DESIGN_IN=build/$(1)/final.odb VIEW=lef VIEW_OUT=$$@ \
+	LEVEL=$(call level_top,$(1)) DESIGN_IN=build/$(1)/final.odb VIEW=lef VIEW_OUT=$$@ \
 	  REPORT_DIR=build/$(1)/reports SDC=build/$(1)/abstract/func_undriven.sdc $$(BLOCK_ENV_$(1)) \
 	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract_lef.log)
 
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).sum
 	@test -f $$(subst CORNER,$$*,$$(VIEW_SPEF_$(1))) || \
 	  { echo "FAIL $(1) view at $$*: missing $$(subst CORNER,$$*,$$(VIEW_SPEF_$(1)))"; exit 1; }
-	LEVEL=$(1) DESIGN_IN=build/$(1)/final.odb VIEW=liberty VIEW_OUT=$$@ CORNER=$$* \
+	LEVEL=$(call level_top,$(1)) DESIGN_IN=build/$(1)/final.odb VIEW=liberty VIEW_OUT=$$@ CORNER=$$* \
 	  SPEF_IN=$$(subst CORNER,$$*,$$(VIEW_SPEF_$(1))) $$(BLOCK_ENV_$(1)) \
 	  REPORT_DIR=build/$(1)/reports SDC=build/$(1)/abstract/func_undriven.sdc \
 	  $$(call pnr_run,flow/abstract.tcl,build/$(1)/logs/abstract_$$*.log)
@@ -181,7 +193,7 @@ $(1)-abstract: build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(
 .PHONY: $(1)-abstract
 endef
 
-$(foreach level,tmvp_bank tmvp,$(eval $(call view_rules,$(level))))
+$(foreach level,tmvp_bank tmvp $(ECO_DESIGNS),$(eval $(call view_rules,$(level))))
 
 # ============================================================================
 # Hand-off
@@ -221,13 +233,13 @@ $(1)-handoff: build/$(1)/final.gds $(1)-abstract
 	cp build/$(1)/abstract/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	cp $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1)/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_unresolved.sdc;)
+	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(call level_top,$(1))_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_unresolved.sdc;)
 .PHONY: $(1)-handoff
 endef
 
-$(foreach level,tmvp_bank tmvp,$(eval $(call handoff_rules,$(level))))
+$(foreach level,tmvp_bank tmvp $(ECO_DESIGNS),$(eval $(call handoff_rules,$(level))))
 
-handoff: tmvp_bank-handoff tmvp-handoff
+handoff: tmvp_bank-handoff tmvp-handoff $(foreach design,$(ECO_DESIGNS),$(design)-handoff)
 .PHONY: handoff
 
 # ----------------------------------------------------------------------------
@@ -242,6 +254,10 @@ handoff: tmvp_bank-handoff tmvp-handoff
 HANDOFF_COMPARE_DIR    := build/handoff-compare
 HANDOFF_COMPARE_VIEWS  ?= $(HANDOFF_DIR)
 HANDOFF_COMPARE_SPEF   ?= LEVEL_CORNER.spef
+
+# The top's hand-off folder and file names: tmvp for release 1.0, the ECO
+# design's name for a later release
+HANDOFF_COMPARE_TOP    ?= tmvp
 
 # The views of run T8 follow flat timing within 5.4 ps of setup (axi_arready)
 # and 1.3 ps of hold (scan_in[0]) on every path within one clock. A view
@@ -261,12 +277,12 @@ compare_spef  = $(call compare_views,$(1))/$(subst LEVEL,$(1),$(subst CORNER,$(2
 define compare_session
 	rm -f $(4)/$(1)_$(2).txt
 	CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" CHECK_TOP=tmvp \
-	  CHECK_CORNER=$(2) CHECK_SDC=$(call compare_views,tmvp)/tmvp_func_unresolved.sdc CHECK_RESULT=$(4)/$(1)_$(2).txt \
+	  CHECK_CORNER=$(2) CHECK_SDC=$(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP)_func_unresolved.sdc CHECK_RESULT=$(4)/$(1)_$(2).txt \
 	  COMPARE_SIDE=$(1) COMPARE_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  COMPARE_LEF=$(call compare_views,tmvp)/tmvp.lef COMPARE_LIBERTY=$(3) \
+	  COMPARE_LEF=$(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP).lef COMPARE_LIBERTY=$(3) \
 	  COMPARE_WRAPPER=$(4)/handoff_wrapper.v COMPARE_WRAPPER_MODULE=handoff_wrapper \
-	  CHECK_NETLISTS="$(call compare_views,tmvp)/tmvp.v $(call compare_views,tmvp_bank)/tmvp_bank.v" \
-	  CHECK_PARTITION=tmvp_bank CHECK_SPEF=$(call compare_spef,tmvp,$(2)) \
+	  CHECK_NETLISTS="$(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP).v $(call compare_views,tmvp_bank)/tmvp_bank.v" \
+	  CHECK_PARTITION=tmvp_bank CHECK_SPEF=$(call compare_spef,$(HANDOFF_COMPARE_TOP),$(2)) \
 	  CHECK_PARTITION_SPEF=$(call compare_spef,tmvp_bank,$(2)) \
 	  $(CHECK_TIMER) scripts/handoff_compare.tcl > $(4)/$(1)_$(2).log 2>&1 \
 	  || { echo "FAIL handoff_compare: the $(1) session at $(2) ended with status $$?"; \
@@ -283,7 +299,7 @@ compare_verdict = python3 scripts/handoff_compare.py verdict --setup $(1)/view_S
 # compare_run LIBERTY_SS LIBERTY_FF FOLDER
 define compare_run
 	@mkdir -p $(3)
-	python3 scripts/handoff_compare.py wrapper --lef $(call compare_views,tmvp)/tmvp.lef --top tmvp \
+	python3 scripts/handoff_compare.py wrapper --lef $(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP).lef --top tmvp \
 	  --liberty $(1) --liberty $(2) --output $(3)/handoff_wrapper.v
 	$(call compare_session,view,SS,$(1),$(3))
 	$(call compare_session,flat,SS,$(1),$(3))
@@ -292,8 +308,8 @@ define compare_run
 	$(call compare_verdict,$(3))
 endef
 
-HANDOFF_COMPARE_LIBERTY_SS ?= $(call compare_views,tmvp)/tmvp_SS.lib
-HANDOFF_COMPARE_LIBERTY_FF ?= $(call compare_views,tmvp)/tmvp_FF.lib
+HANDOFF_COMPARE_LIBERTY_SS ?= $(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP)_SS.lib
+HANDOFF_COMPARE_LIBERTY_FF ?= $(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP)_FF.lib
 
 handoff-compare:
 	$(call compare_run,$(HANDOFF_COMPARE_LIBERTY_SS),$(HANDOFF_COMPARE_LIBERTY_FF),$(HANDOFF_COMPARE_DIR))
@@ -345,6 +361,7 @@ HANDOFF_SDC_CORNER    := SS
 HANDOFF_SDC_TOLERANCE := 0.5
 HANDOFF_SDC_BLOCK_tmvp_bank :=
 HANDOFF_SDC_BLOCK_tmvp      := $(BLOCK_VIEWS)/tmvp_bank_$(HANDOFF_SDC_CORNER).lib
+HANDOFF_SDC_BLOCK_tmvp_eco1 := $(HANDOFF_SDC_BLOCK_tmvp)
 
 # The sign-off run's parasitics, which the hand-off carries;
 # HANDOFF_SDC_SPEF=build/LEVEL/final.spef takes the flow's own
@@ -352,13 +369,13 @@ HANDOFF_SDC_SPEF ?= $(call handoff_spef_dir,LEVEL)/$(HANDOFF_SDC_CORNER).spef
 
 # sdc_env LEVEL MODE STEP
 sdc_env = CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" \
-          CHECK_TOP=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SDC_STEP=$(3) \
+          CHECK_TOP=$(call level_top,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SDC_STEP=$(3) \
           CHECK_SPEF=$(subst LEVEL,$(1),$(HANDOFF_SDC_SPEF)) HANDOFF_SDC_BLOCK_LIBERTY=$(HANDOFF_SDC_BLOCK_$(1)) \
           HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE)
 
 # sdc_resolve LEVEL MODE FOLDER: a failure is left for the check to report
 sdc_resolve = $(call sdc_env,$(1),$(2),resolve) HANDOFF_SDC_DESIGN=build/$(1)/final.odb \
-              CHECK_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC_OUT=$(3)/$(1)_$(2).sdc CHECK_RESULT=$(3)/$(1)_$(2).txt \
+              CHECK_SDC=constraints/$(call level_top,$(1))_$(2).sdc HANDOFF_SDC_OUT=$(3)/$(1)_$(2).sdc CHECK_RESULT=$(3)/$(1)_$(2).txt \
               $(CHECK_TIMER) scripts/handoff_sdc.tcl > $(3)/$(1)_$(2).log 2>&1 || true; \
               grep -h "^DONE handoff_sdc" $(3)/$(1)_$(2).log || true
 
@@ -373,7 +390,7 @@ sdc_check = ( mkdir -p $(basename $(3)); $(call sdc_env,$(1),$(2),check) HANDOFF
               grep -h "^FAIL handoff_sdc" $(basename $(3))/$(1)_$(2).log \
               || echo "FAIL handoff_sdc $(1) $(2): the session ended with status $$status"; exit 1 )
 
-HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp
+HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp $(foreach design,$(ECO_DESIGNS),handoff-sdc-$(design))
 
 # Both modes are checked, and the rule fails at the end if either did
 $(HANDOFF_SDC_LEVELS): level_dir = $(HANDOFF_SDC_DIR)/$*
@@ -440,10 +457,12 @@ handoff-sdc-selftest:
 # ============================================================================
 
 # Every level is rebuilt to GDS and judged whole, the partition first, since
-# the top's run needs the partition's on the same GDS and RTL. The project's
-# own scripts follow. Each part runs even if an earlier one failed, and the
-# rule fails at the end if any did.
-SIGNOFF_JOBS ?= 8
+# the top's run needs the partition's on the same GDS and RTL. The ECO's top
+# follows on the released partition. The project's own scripts then run on
+# the released levels and on the ECO's top. Each part runs even if an
+# earlier one failed, and the rule fails at the end if any did.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_PARTS := signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 checks checks-eco1
 
 signoff-tmvp_bank: build/tmvp_bank/final.gds tmvp_bank-abstract
 	signoff run signoff/tmvp_bank.toml -j $(SIGNOFF_JOBS)
@@ -451,12 +470,15 @@ signoff-tmvp_bank: build/tmvp_bank/final.gds tmvp_bank-abstract
 signoff-tmvp: build/tmvp/final.gds
 	signoff run signoff/tmvp.toml -j $(SIGNOFF_JOBS)
 
+signoff-tmvp_eco1: build/tmvp_eco1/final.gds
+	signoff run signoff/tmvp_eco1.toml -j $(SIGNOFF_JOBS)
+
 signoff:
-	@failed=""; for part in signoff-tmvp_bank signoff-tmvp checks; do \
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every level and script passed"
-.PHONY: signoff signoff-tmvp_bank signoff-tmvp
+.PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1
 
 # ============================================================================
 # Checks
@@ -509,3 +531,93 @@ runs/%-congestion.png: build/%/congestion.map scripts/congestion_png.py
 
 layout-image: runs/tmvp_bank.png runs/tmvp.png runs/tmvp_bank-congestion.png runs/tmvp-congestion.png
 .PHONY: layout-image
+
+# ============================================================================
+# ECO 1: stall counter on the released top
+# ============================================================================
+
+# The released RTL and bench stay as they are. The ECO's changes are patches
+# applied to a copy, which designs/tmvp_eco1.json names.
+ECO1_DIR     := build/tmvp_eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/stall_count_rtl.patch
+ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+$(ECO1_SRC)/.sum: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
+	$(call write_sum,$@,$(ECO1_PATCHES) $(ECO1_SOURCES))
+
+$(ECO1_SRC)/.done: $(ECO1_SRC)/.sum
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	cp $< $@
+
+eco1-src: $(ECO1_SRC)/.done
+.PHONY: eco1-src
+
+# ---- Changed cones ----------------------------------------------------------
+
+# The registers that the patch adds, those whose fan-in reads them, and the
+# logic between, taken from the two synthesized netlists
+ECO1_CONES_INPUTS := scripts/eco_cones.py scripts/checks/netlist.py build/tmvp/synth/netlist.v \
+                     build/tmvp_eco1/synth/netlist.v $(BLOCK_VIEWS)/tmvp_bank.lef
+
+$(ECO1_DIR)/eco_cones.sum: $(ECO1_CONES_INPUTS) FORCE
+	$(call write_sum,$@,$(ECO1_CONES_INPUTS))
+
+$(ECO1_DIR)/eco_cones.tcl: $(ECO1_DIR)/eco_cones.sum
+	python3 scripts/eco_cones.py --released build/tmvp/synth/netlist.v --patched build/tmvp_eco1/synth/netlist.v \
+	  --top tmvp --box $(BLOCK_VIEWS)/tmvp_bank.lef --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) \
+	  $(foreach macro,$(GDS_BLACK_BOXES),--macro $(macro)) --prefix eco1_ \
+	  --output $@ --report $(ECO1_DIR)/eco_cones.txt
+
+# ---- Layout stages ----------------------------------------------------------
+
+# The ECO starts from the released top's final database, as make rebuilds
+# it, and keeps the top's settings and constraints.
+ECO1_STAGES        := eco_place eco_route eco_final
+ECO1_INPUTS        := $(FLOW_INPUTS_tmvp) flow/settings/tmvp_eco1.tcl $(ECO1_DIR)/eco_cones.tcl
+PREVIOUS_eco_place := build/tmvp/final.odb
+PREVIOUS_eco_route := $(ECO1_DIR)/eco_place.odb
+PREVIOUS_eco_final := $(ECO1_DIR)/eco_route.odb
+
+# eco1_stage_rules STAGE
+define eco1_stage_rules
+$(ECO1_DIR)/$(1).sum: $(PREVIOUS_$(1)) flow/$(1).tcl $(ECO1_INPUTS) FORCE
+	$$(call write_sum,$$@,$(PREVIOUS_$(1)) flow/$(1).tcl $(ECO1_INPUTS) $(STAGE_LIBRARIES))
+
+$(ECO1_DIR)/$(1).odb: $(ECO1_DIR)/$(1).sum
+	@mkdir -p $(ECO1_DIR)/logs
+	LEVEL=tmvp DESIGN_IN=$(PREVIOUS_$(1)) DESIGN_OUT=$$@ DEF_OUT=$(ECO1_DIR)/$(1).def \
+	  NETLIST_OUT=$(ECO1_DIR)/$(1).v REPORT_DIR=$(ECO1_DIR)/reports SDC=constraints/tmvp_func.sdc \
+	  ECO_CONES=$(ECO1_DIR)/eco_cones.tcl ECO_PREFIX=eco1_ $(BLOCK_ENV_tmvp) \
+	  $$(call pnr_run,flow/$(1).tcl,$(ECO1_DIR)/logs/$(1).log)
+
+eco1-$(1): $(ECO1_DIR)/$(1).odb
+.PHONY: eco1-$(1)
+endef
+
+$(foreach stage,$(ECO1_STAGES),$(eval $(call eco1_stage_rules,$(stage))))
+
+# The final stage writes the layout under the names that sign-off reads
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/eco_final.odb
+	cp $(ECO1_DIR)/eco_final.odb $@
+	cp $(ECO1_DIR)/eco_final.def $(ECO1_DIR)/final.def
+	cp $(ECO1_DIR)/eco_final.v $(ECO1_DIR)/final.v
+	cp $(ECO1_DIR)/eco_final.spef $(ECO1_DIR)/final.spef
+
+$(ECO1_DIR)/final.def $(ECO1_DIR)/final.v $(ECO1_DIR)/final.spef: $(ECO1_DIR)/final.odb ;
+
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb flow/gds.py build/tmvp_bank/final.gds
+	klayout -zz -rd def_in=$(ECO1_DIR)/final.def -rd gds_out=$@ -rd top=tmvp -rd platform=$(PLATFORM_DIR) \
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$(GDS_BLOCKS_tmvp)" \
+	  -rd block_lefs="$(GDS_BLOCK_LEFS_tmvp)" -r flow/gds.py \
+	  > $(ECO1_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO1_DIR)/logs/gds.log; exit 1; }
+	tail -1 $(ECO1_DIR)/logs/gds.log
+
+eco1-gds: $(ECO1_DIR)/final.gds
+.PHONY: eco1-gds
+
+# The counter's proof reads the patched register file
+proof-stall_count: $(ECO1_SRC)/.done

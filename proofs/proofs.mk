@@ -7,7 +7,7 @@
 # task marked "expect fail" with a counterexample.
 PROOF_BUILD   ?= build/proofs
 PROOF_LIMIT_S := 300
-PROOF_JOBS    := cfg_link_reset
+PROOF_JOBS    := cfg_link_reset stall_count
 PROOF_TARGETS := $(addprefix proof-,$(PROOF_JOBS))
 
 .PHONY: proofs $(PROOF_TARGETS)
