@@ -430,6 +430,20 @@ open the next row. A lookup of a row other than the current one keeps no slot
 and does not raise ``h``. The first lookup after a picture start opens its
 row in the same way.
 
+The order of a row change can be seen at the ports. Take the lookups of the
+old row that were sent to the banks before the row change, second passes
+included, and of their responses those that are valid in a cycle after one in
+which their lane showed no response, with ``lk_rsp_ready`` high. The first
+read address of the new row's refill is accepted on the AXI AR channel no
+earlier than 5 ``clk_core`` cycles plus 3 ``clk_fab`` cycles after any such
+response (8.75 ns at the clocks of section 2.1). A response of this kind
+leaves its lane's buffer at most 3 cycles after its lookup left the banks,
+while any other may have waited there behind earlier responses of the lane.
+The row changes at the earliest in the cycle after the last lookup leaves the
+banks, the new row's first fetch command is written into the crossing 7
+cycles after the row change, and the AR channel can accept it 3 ``clk_fab``
+cycles after that.
+
 From release 1.1 the unit counts the cycles in which lookups wait for the
 window. A lookup stalls in a cycle in which it stands at its lane's window
 check (the second cycle after it is taken, or later while it waits there)

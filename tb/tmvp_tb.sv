@@ -22,6 +22,11 @@ module tmvp_tb;
   localparam int CFG_RESET_CYCLES  = 16;
   localparam int RESET_GRACE       = 5;
   localparam int STATUS_DELAY_NS   = 50;
+  localparam real FAB_PERIOD_NS    = 1.25;
+
+  // Least delay from an old row's last response to the new row's first read
+  localparam int ROW_READ_CORE_CYCLES = 5;
+  localparam int ROW_READ_FAB_CYCLES  = 3;
 
   localparam logic [7:0] REG_CTRL       = 8'h00;
   localparam logic [7:0] REG_STATUS     = 8'h04;
@@ -71,7 +76,7 @@ module tmvp_tb;
   initial begin
     #(0.05);
     #(fab_phase_ns);
-    forever #(0.625) clk_fab = ~clk_fab;
+    forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
   end
 
   initial begin
@@ -405,6 +410,17 @@ module tmvp_tb;
   int      row_current = 0;
   int      row_max_column = 0;
 
+  // Row change order at the ports
+  bit      rsp_valid_before[LANES];
+  bit      row_reads_on = 1'b0;
+  int      read_row = -1;
+  real     row_answer_ns[64];
+  string   row_answer_text[64];
+  real     row_left_ns[64];
+  int      row_next[64];
+  int      row_reads_checked = 0;
+  real     row_read_gap_ns = 1.0e9;
+
   // Statistics
   longint  core_cycle = 0;
   longint  accepted_total = 0;
@@ -482,6 +498,7 @@ module tmvp_tb;
     release_expected_bursts();
     core_reset_since_start = 1'b1;
     row_open = 1'b0;
+    forget_row_reads();
     start_since_core_reset = 1'b0;
     gang_streak = 0;
   endfunction
@@ -627,6 +644,77 @@ module tmvp_tb;
     ctus_closed++;
   endfunction
 
+  // ==========================================================================
+  // Row change order
+  // ==========================================================================
+
+  // The first read of a new CTU row is compared with the responses of the
+  // old row's lookups answered through the banks. Only a response that
+  // follows a cycle without one on its lane is taken, because any other may
+  // have waited in the buffer behind responses of its lane.
+  function automatic real row_read_bound_ns();
+    return ROW_READ_CORE_CYCLES * core_period_ns + ROW_READ_FAB_CYCLES * FAB_PERIOD_NS;
+  endfunction
+
+  function automatic void forget_row_reads();
+    read_row = -1;
+    for (int row = 0; row < 64; row++) begin
+      row_answer_ns[row] = -1.0;
+      row_left_ns[row] = -1.0;
+    end
+  endfunction
+
+  function automatic void check_row_gap(int row, real answer_ns, string answer_text);
+    real gap_ns;
+    gap_ns = row_left_ns[row] - answer_ns;
+    if (gap_ns < row_read_gap_ns)
+      row_read_gap_ns = gap_ns;
+    if (gap_ns < row_read_bound_ns() - 0.001)
+      fail($sformatf("first read of row %0d at %0.3f ns comes %0.3f ns after the response at %0.3f ns to %s, less than %0.3f ns",
+                     row_next[row], row_left_ns[row], gap_ns, answer_ns, answer_text, row_read_bound_ns()));
+  endfunction
+
+  function automatic void note_row_answer(lookup_t lookup, result_t seen);
+    int row;
+    if (!row_reads_on || !(seen.l0.valid || seen.l0.center || seen.l1.valid || seen.l1.center))
+      return;
+    row = (lookup.y + (1 << lookup.log2h) / 2) >> 7;
+    if (row >= 64)
+      return;
+    row_answer_ns[row] = $realtime;
+    row_answer_text[row] = lookup_text(lookup);
+    if (row_left_ns[row] >= 0.0)
+      check_row_gap(row, row_answer_ns[row], row_answer_text[row]);
+  endfunction
+
+  // Refill reads begin at burst 0 of a CTU of the running picture
+  function automatic void note_row_read(logic [31:0] address);
+    longint offset;
+    int     columns;
+    int     row;
+    columns = ctus_per_row(running.width);
+    offset = longint'(address) - longint'({running.col_base[31:11], 11'b0});
+    if (!row_reads_on || address[10:8] != 3'd0 || columns == 0 || offset < 0)
+      return;
+    row = int'(offset >> 11) / columns;
+    if (row >= ((running.height + 127) >> 7))
+      return;
+    if (read_row >= 0 && row != read_row) begin
+      row_left_ns[read_row] = $realtime;
+      row_next[read_row] = row;
+      if (row_answer_ns[read_row] >= 0.0) begin
+        row_reads_checked++;
+        check_row_gap(read_row, row_answer_ns[read_row], row_answer_text[read_row]);
+      end
+    end
+    row_left_ns[row] = -1.0;
+    read_row = row;
+  endfunction
+
+  always @(posedge clk_fab)
+    if (core_checking && rst_fab_n && axi_arvalid && axi_arready)
+      note_row_read(axi_araddr);
+
   task automatic core_sample();
     bit      accepted_now[LANES];
     bit      all_accepted;
@@ -722,8 +810,13 @@ module tmvp_tb;
       seen = lane_result(lane);
       if (rsp_waiting[lane] && (!lk_rsp_valid[lane] || rsp_held[lane] != {lk_rsp_tag[lane * 6 +: 6], seen}))
         fail($sformatf("lane %0d: response dropped or changed while lk_rsp_ready was low", lane));
-      if (lk_rsp_valid[lane] && rsp_ready_drive[lane])
-        check_response(lane, lk_rsp_tag[lane * 6 +: 6], seen);
+      if (lk_rsp_valid[lane] && rsp_ready_drive[lane]) begin
+        tag = lk_rsp_tag[lane * 6 +: 6];
+        if (!rsp_valid_before[lane] && tag_busy[lane][tag])
+          note_row_answer(outstanding[lane][tag], seen);
+        check_response(lane, tag, seen);
+      end
+      rsp_valid_before[lane] = lk_rsp_valid[lane];
       rsp_waiting[lane] = lk_rsp_valid[lane] && !rsp_ready_drive[lane];
       rsp_held[lane] = {lk_rsp_tag[lane * 6 +: 6], seen};
     end
@@ -816,6 +909,7 @@ module tmvp_tb;
       rsp_ready_drive[lane] = 1'b0;
       rsp_waiting[lane] = 1'b0;
       rsp_held[lane] = '0;
+      rsp_valid_before[lane] = 1'b0;
       max_outstanding[lane] = 0;
       accept_order[lane] = 0;
       for (int tag = 0; tag < TAGS; tag++)
@@ -926,6 +1020,9 @@ module tmvp_tb;
              accepted_total, answered_total, misses_answered, ctus_closed, bursts_written, bursts_skipped,
              ctus_lost);
     $display("AXI: %0d reads, %0d writes; core cycles %0d", reads_accepted, writes_accepted, core_cycle);
+    if (row_reads_checked > 0)
+      $display("row changes: %0d checked, first read of the new row %0.3f ns or more after the old row's last response, at least %0.3f ns expected",
+               row_reads_checked, row_read_gap_ns, row_read_bound_ns());
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1332,6 +1429,7 @@ module tmvp_tb;
       end
       snapshot = registers_view;
       start_since_core_reset = 1'b1;
+      row_reads_on = 1'b0;
       reg_write(REG_CTRL, 32'h1);
       polls = 0;
       forever begin
@@ -1350,6 +1448,8 @@ module tmvp_tb;
                        required_bursts(), write_responses_waiting));
       running = snapshot;
       row_open = 1'b0;
+      forget_row_reads();
+      row_reads_on = 1'b1;
       core_reset_since_start = 1'b0;
     endtask
 
@@ -2852,6 +2952,51 @@ module tmvp_tb;
       row_open = 1'b0;
     endtask
 
+    // Lane pass_lane's lookup needs C in another bank, and the next lane's
+    // first position takes that bank in the same cycle. The secondary read is
+    // dropped, so the lookup takes a second pass, while a lookup of another
+    // row waits on a third lane. The picture is one column wide, so the
+    // window fetches nothing beyond the column that each row opens with.
+    task automatic second_pass_row_change(int pass_lane, int row, int next_row);
+      lookup_t pass_lookup;
+      lookup_t blocker;
+      lookup_t opener;
+      longint  cycle;
+      bit      found;
+
+      found = 1'b0;
+      for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+        pass_lookup = cu_in_ctu(0, row, random_range(2, 6), random_range(2, 6));
+        found = pass_lookup.in_picture && pass_lookup.br_used && pass_lookup.center_needed
+                && pass_lookup.center_bank != pass_lookup.first_bank;
+      end
+      if (!found) begin
+        fail($sformatf("bench: no lookup with a second pass in row %0d", row));
+        return;
+      end
+      found = 1'b0;
+      for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+        blocker = cu_in_ctu(0, row, random_range(2, 6), random_range(2, 6));
+        found = blocker.in_picture && blocker.first_bank == pass_lookup.center_bank
+                && (!blocker.center_needed || blocker.center_bank == blocker.first_bank);
+      end
+      if (!found) begin
+        fail($sformatf("bench: no lookup for bank %0d in row %0d", pass_lookup.center_bank, row));
+        return;
+      end
+      opener = random_cu_inside(0, next_row);
+
+      cycle = core_cycle + random_range(4, 8);
+      pass_lookup.present_at = cycle;
+      blocker.present_at = cycle;
+      opener.present_at = cycle + random_range(0, 3);
+      lane_queue[pass_lane].push_back(pass_lookup);
+      lane_queue[(pass_lane + 1) % LANES].push_back(blocker);
+      lane_queue[(pass_lane + 2) % LANES].push_back(opener);
+      wait_answered("second pass before a row change");
+      row_open = 1'b0;
+    endtask
+
     task automatic row_change_cases();
       picture_t picture;
       void'(add_region(32'h5000_0000, 128, 1024, 300, 100));
@@ -2861,6 +3006,10 @@ module tmvp_tb;
       row_turns(0, 1, 6);
       row_turns(1, 1, 6);
       $display("window: row turns done at %0.0f ns", $realtime);
+      warm_columns(0, 0, 0);
+      for (int item = 0; item < 12; item++)
+        second_pass_row_change(item % LANES, item % 8, (item + 1) % 8);
+      $display("window: second passes before row changes done at %0.0f ns", $realtime);
       picture = make_picture(1280, 512, 32'h6000_0000, 32'h2000_0000, random_params());
       begin_quiet_picture(picture);
       held_lookup(0);
