@@ -28,6 +28,25 @@ CHECK_MACROS := fakeram_256x64 fakeram7_128x64
 PARTITION    := tmvp_bank
 CHECK_LEVELS := tmvp_bank tmvp
 
+# Tops changed by ECO after a release are checked beside it, never in place
+# of it, so that the released results stay as they were.
+CHECK_ECO_LEVELS := tmvp_eco1
+
+# Module, design description and partition of each checked level
+CHECK_MODULE_tmvp_bank    := tmvp_bank
+CHECK_MODULE_tmvp         := tmvp
+CHECK_MODULE_tmvp_eco1    := tmvp
+CHECK_DESIGN_tmvp         := tmvp
+CHECK_DESIGN_tmvp_eco1    := tmvp_eco1
+CHECK_PARTITION_tmvp_bank := none
+CHECK_PARTITION_tmvp      := $(PARTITION)
+CHECK_PARTITION_tmvp_eco1 := $(PARTITION)
+
+# The ECO's RTL and testbench are patched copies, which the stamp brings up
+# to date when make runs from the Makefile.
+CHECK_SOURCE_DIR_tmvp_eco1 ?= build/tmvp_eco1/src
+CHECK_SOURCES_tmvp_eco1    ?= $(CHECK_SOURCE_DIR_tmvp_eco1)/.done
+
 checks_python = PYTHONDONTWRITEBYTECODE=1 python3 $(CHECKS_SCRIPTS)/$(1).py
 checks_kit    = --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) --cache $(CHECKS_DIR)/cache \
                 $(foreach macro,$(CHECK_MACROS),--macro $(macro)) --partition $(PARTITION)
@@ -44,16 +63,26 @@ need_files    = for file in $(2); do test -f $$file || { echo "FAIL $(1): missin
 # The sign-off run writes each level's final netlist and its parasitics by
 # corner. Any of these can be pointed elsewhere, for example at a placed
 # netlist, to try a check early.
-FINAL_DIR_tmvp_bank     ?= build/signoff/tmvp_bank
-FINAL_DIR_tmvp          ?= build/signoff/tmvp
-CHECK_NETLIST_tmvp_bank ?= $(FINAL_DIR_tmvp_bank)/layout/final.v
-CHECK_NETLIST_tmvp      ?= $(FINAL_DIR_tmvp)/layout/final.v
+FINAL_DIR_tmvp_bank      ?= build/signoff/tmvp_bank
+FINAL_DIR_tmvp           ?= build/signoff/tmvp
+FINAL_DIR_tmvp_eco1      ?= build/signoff/tmvp_eco1
+CHECK_NETLIST_tmvp_bank  ?= $(FINAL_DIR_tmvp_bank)/layout/final.v
+CHECK_NETLIST_tmvp       ?= $(FINAL_DIR_tmvp)/layout/final.v
+CHECK_NETLIST_tmvp_eco1  ?= $(FINAL_DIR_tmvp_eco1)/layout/final.v
 CHECK_SPEF_DIR_tmvp_bank ?= $(FINAL_DIR_tmvp_bank)/parasitics
 CHECK_SPEF_DIR_tmvp      ?= $(FINAL_DIR_tmvp)/parasitics
+CHECK_SPEF_DIR_tmvp_eco1 ?= $(FINAL_DIR_tmvp_eco1)/parasitics
 
-# Netlists that make up each level down to its leaf cells
+# Netlists that make up each level down to its leaf cells. The ECO keeps the
+# released partition.
 level_netlists_tmvp_bank = $(CHECK_NETLIST_tmvp_bank)
 level_netlists_tmvp      = $(CHECK_NETLIST_tmvp) $(CHECK_NETLIST_tmvp_bank)
+level_netlists_tmvp_eco1 = $(CHECK_NETLIST_tmvp_eco1) $(CHECK_NETLIST_tmvp_bank)
+
+# RTL and testbench files of a level's design description, and its package
+design_rtl     = $(call checks_json,$(CHECK_DESIGN_$(1)),["files"])
+design_bench   = $(call checks_json,$(CHECK_DESIGN_$(1)),["bench"]["files"])
+design_package = $(filter %/tmvp_pkg.sv,$(call design_rtl,$(1)))
 
 # ============================================================================
 # Netlist checks, at each level
@@ -65,22 +94,22 @@ define netlist_checks
 .PHONY: checks-cells-$(1) checks-slvt-$(1) checks-gating-$(1) checks-hold-$(1)
 
 checks-cells-$(1):
-	$$(call checks_python,approved_cells) $$(CHECK_NETLIST_$(1)) --top $(1) $$(checks_kit) \
+	$$(call checks_python,approved_cells) $$(CHECK_NETLIST_$(1)) --top $(CHECK_MODULE_$(1)) $$(checks_kit) \
 	  --label approved_cells_$(1)
 
 checks-slvt-$(1):
-	$$(call checks_python,slvt_share) $$(CHECK_NETLIST_$(1)) --top $(1) $$(checks_kit) --label slvt_share_$(1)
+	$$(call checks_python,slvt_share) $$(CHECK_NETLIST_$(1)) --top $(CHECK_MODULE_$(1)) $$(checks_kit) --label slvt_share_$(1)
 
 checks-gating-$(1):
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	$$(call checks_python,clock_gating) $$(CHECK_NETLIST_$(1)) --top $(1) $$(checks_kit) \
+	$$(call checks_python,clock_gating) $$(CHECK_NETLIST_$(1)) --top $(CHECK_MODULE_$(1)) $$(checks_kit) \
 	  --list $(CHECKS_DIR)/$(1)/ungated_flops.txt --label clock_gating_$(1)
 
 checks-hold-$(1):
-	$$(call checks_python,hold_buffers) $$(CHECK_NETLIST_$(1)) --top $(1) $$(checks_kit) --label hold_buffers_$(1)
+	$$(call checks_python,hold_buffers) $$(CHECK_NETLIST_$(1)) --top $(CHECK_MODULE_$(1)) $$(checks_kit) --label hold_buffers_$(1)
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS) $(CHECK_ECO_LEVELS),$(eval $(call netlist_checks,$(level))))
 
 # ============================================================================
 # Scan shift
@@ -88,6 +117,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call netlist_checks,$(level))))
 
 SCAN_BENCH_tmvp_bank := $(CHECKS_SCRIPTS)/tmvp_bank_scan_shift.sv
 SCAN_BENCH_tmvp      := $(CHECKS_SCRIPTS)/tmvp_scan_shift.sv
+SCAN_BENCH_tmvp_eco1 := $(SCAN_BENCH_tmvp)
 
 $(CHECKS_DIR)/models/cells.v: $(CHECKS_SCRIPTS)/cell_models.py
 	$(call checks_python,cell_models) $@ --platform $(PLATFORM_DIR)
@@ -95,11 +125,11 @@ $(CHECKS_DIR)/models/cells.v: $(CHECKS_SCRIPTS)/cell_models.py
 # run_scan LEVEL NETLISTS FOLDER
 define run_scan
 	@mkdir -p $(3)
-	$(call checks_python,scan_chains) $(2) --top $(1) $(checks_kit) --plusargs $(3)/chains.args \
+	$(call checks_python,scan_chains) $(2) --top $(CHECK_MODULE_$(1)) $(checks_kit) --plusargs $(3)/chains.args \
 	  --label scan_chains_$(1)
 	printf '%s\n' $(CHECKS_DIR)/models/cells.v $(macro_models) $(2) \
 	  $(CHECKS_SCRIPTS)/scan_shift_player.sv $(SCAN_BENCH_$(1)) > $(3)/files.f
-	if $(CHECK_SIM) -f $(3)/files.f -nospecify --top $(1)_scan_shift -f $(3)/chains.args \
+	if $(CHECK_SIM) -f $(3)/files.f -nospecify --top $(CHECK_MODULE_$(1))_scan_shift -f $(3)/chains.args \
 	  +seed=$(CHECK_SEED) > $(3)/sim.log 2>&1; then echo 0 > $(3)/status; else echo $$? > $(3)/status; fi
 	$(call checks_python,sim_result) $(3)/sim.log --status $(3)/status --summary SCAN_SHIFT \
 	  --label scan_shift_$(1)
@@ -111,14 +141,38 @@ checks-scan-$(1): $(CHECKS_DIR)/models/cells.v
 	$$(call run_scan,$(1),$$(level_netlists_$(1)),$(CHECKS_DIR)/$(1)/scan)
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS) $(CHECK_ECO_LEVELS),$(eval $(call scan_checks,$(level))))
+
+# ============================================================================
+# Checks of each top
+# ============================================================================
+
+# The release's top keeps its rule names and folders. A top changed by ECO
+# gets its name after each rule, a folder of its own and its name after
+# each label. Each rule reads its top from the target's own variables.
+CHECK_TOPS   := tmvp $(CHECK_ECO_LEVELS)
+TOP_CHECKS   := reset reset-netlist clock-tree flat-timing clock-slew power
+check_suffix  = $(if $(filter $(1),$(CHECK_ECO_LEVELS)),-$(1))
+top_checks    = $(foreach top,$(CHECK_TOPS),checks-$(1)$(call check_suffix,$(top)))
+
+# top_settings LEVEL
+define top_settings
+$(foreach check,$(TOP_CHECKS),checks-$(check)$(call check_suffix,$(1))): top := $(1)
+$(foreach check,$(TOP_CHECKS),checks-$(check)$(call check_suffix,$(1))): \
+  top_dir := $(CHECKS_DIR)$(if $(filter $(1),$(CHECK_ECO_LEVELS)),/$(1))
+$(foreach check,$(TOP_CHECKS),checks-$(check)$(call check_suffix,$(1))): \
+  top_label := $(if $(filter $(1),$(CHECK_ECO_LEVELS)),_$(1))
+$(foreach check,reset reset-netlist power,checks-$(check)$(call check_suffix,$(1))): $(CHECK_SOURCES_$(1))
+endef
+
+$(foreach top,$(CHECK_TOPS),$(eval $(call top_settings,$(top))))
 
 # ============================================================================
 # Four-state reset check
 # ============================================================================
 
 RESET_BENCH := $(CHECKS_SCRIPTS)/tmvp_reset_check.sv
-RESET_RTL    = $(call checks_json,tmvp,["files"])
+RESET_RTL    = $(call design_rtl,tmvp)
 
 # run_reset FILES FOLDER LABEL
 define run_reset
@@ -135,17 +189,18 @@ run_reset_quiet = ( mkdir -p $(2) && printf '%s\n' $(1) $(RESET_BENCH) > $(2)/fi
                     echo $$? > $(2)/status; $(call checks_python,sim_result) $(2)/sim.log --status $(2)/status \
                     --summary RESET_CHECK --label reset_check )
 
-.PHONY: checks-reset checks-reset-netlist
+.PHONY: $(call top_checks,reset) $(call top_checks,reset-netlist)
+
 # The clock gate wrapper holds the kit's ICG cell, so the RTL runs with the
 # cell models too.
-checks-reset: $(CHECKS_DIR)/models/cells.v
-	@test -n "$(RESET_RTL)" || { echo "FAIL reset_check_rtl: no RTL list in designs/tmvp.json"; exit 1; }
-	$(call run_reset,$(CHECKS_DIR)/models/cells.v $(RESET_RTL) $(macro_models),$(CHECKS_DIR)/reset/rtl,reset_check_rtl)
+$(call top_checks,reset): $(CHECKS_DIR)/models/cells.v
+	@test -n "$(call design_rtl,$(top))" || { echo "FAIL reset_check_rtl$(top_label): no RTL list in designs/$(CHECK_DESIGN_$(top)).json"; exit 1; }
+	$(call run_reset,$(CHECKS_DIR)/models/cells.v $(call design_rtl,$(top)) $(macro_models),$(top_dir)/reset/rtl,reset_check_rtl$(top_label))
 
-checks-reset-netlist: $(CHECKS_DIR)/models/cells.v
-	@$(call need_files,reset_check_netlist,$(level_netlists_tmvp))
-	$(call run_reset,rtl/tmvp_pkg.sv $(CHECKS_DIR)/models/cells.v $(macro_models) $(level_netlists_tmvp), \
-	  $(CHECKS_DIR)/reset/netlist,reset_check_netlist)
+$(call top_checks,reset-netlist): $(CHECKS_DIR)/models/cells.v
+	@$(call need_files,reset_check_netlist$(top_label),$(level_netlists_$(top)))
+	$(call run_reset,$(call design_package,$(top)) $(CHECKS_DIR)/models/cells.v $(macro_models) $(level_netlists_$(top)), \
+	  $(top_dir)/reset/netlist,reset_check_netlist$(top_label))
 
 # ============================================================================
 # Flat timing across the levels
@@ -154,10 +209,10 @@ checks-reset-netlist: $(CHECKS_DIR)/models/cells.v
 # timer_env LEVEL MODE CORNER RESULT
 define timer_env
 	CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" \
-	CHECK_TOP=$(1) CHECK_NETLISTS="$(level_netlists_$(1))" \
-	CHECK_PARTITION=$(if $(filter tmvp,$(1)),$(PARTITION),none) \
+	CHECK_TOP=$(CHECK_MODULE_$(1)) CHECK_NETLISTS="$(level_netlists_$(1))" \
+	CHECK_PARTITION=$(CHECK_PARTITION_$(1)) \
 	CHECK_SPEF=$(CHECK_SPEF_DIR_$(1))/$(3).spef CHECK_PARTITION_SPEF=$(CHECK_SPEF_DIR_tmvp_bank)/$(3).spef \
-	CHECK_SDC=constraints/$(1)_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULT=$(4)
+	CHECK_SDC=constraints/$(CHECK_MODULE_$(1))_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULT=$(4)
 endef
 
 # timer_session SCRIPT LEVEL MODE CORNER FOLDER: a failing session still
@@ -175,33 +230,38 @@ TIMING_MODES   := func shift
 TIMING_CORNERS := SS FF
 SLEW_CORNERS   := SS TT FF
 
-.PHONY: checks-clock-tree checks-flat-timing checks-clock-slew
+# The partition alone under its own constraints, and the flat top under the
+# top's. A top changed by ECO keeps the released partition, so only its flat
+# top is timed again.
+slew_levels_tmvp      := $(CHECK_LEVELS)
+slew_levels_tmvp_eco1 := tmvp_eco1
+
+.PHONY: $(call top_checks,clock-tree) $(call top_checks,flat-timing) $(call top_checks,clock-slew)
 
 # The session's own status decides, so a timer that stops early fails the rule
-checks-clock-tree:
-	@mkdir -p $(CHECKS_DIR)/clock_tree
-	rm -f $(CHECKS_DIR)/clock_tree/tmvp_func_SS.txt
-	$(call timer_env,tmvp,func,SS,$(CHECKS_DIR)/clock_tree/tmvp_func_SS.txt) \
-	  $(CHECK_TIMER) $(CHECKS_SCRIPTS)/clock_tree.tcl > $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log 2>&1 \
+$(call top_checks,clock-tree):
+	@mkdir -p $(top_dir)/clock_tree
+	rm -f $(top_dir)/clock_tree/$(top)_func_SS.txt
+	$(call timer_env,$(top),func,SS,$(top_dir)/clock_tree/$(top)_func_SS.txt) \
+	  $(CHECK_TIMER) $(CHECKS_SCRIPTS)/clock_tree.tcl > $(top_dir)/clock_tree/$(top)_func_SS.log 2>&1 \
 	  && status=0 || status=$$?; \
-	  grep -v "^\[\|^read \|^Warning" $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log || true; \
-	  if grep -q "^PASS clock_tree" $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log && [ $$status -eq 0 ]; then exit 0; fi; \
-	  grep -q "^FAIL clock_tree" $(CHECKS_DIR)/clock_tree/tmvp_func_SS.log \
-	  || echo "FAIL clock_tree: the session ended with status $$status"; exit 1
+	  grep -v "^\[\|^read \|^Warning" $(top_dir)/clock_tree/$(top)_func_SS.log || true; \
+	  if grep -q "^PASS clock_tree" $(top_dir)/clock_tree/$(top)_func_SS.log && [ $$status -eq 0 ]; then exit 0; fi; \
+	  grep -q "^FAIL clock_tree" $(top_dir)/clock_tree/$(top)_func_SS.log \
+	  || echo "FAIL clock_tree$(top_label): the session ended with status $$status"; exit 1
 
-checks-flat-timing:
+$(call top_checks,flat-timing):
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
-	  $(call timer_session,flat_timing,tmvp,$(mode),$(corner),$(CHECKS_DIR)/flat_timing)))
-	$(call checks_python,summary) timing --label flat_timing \
-	  $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(CHECKS_DIR)/flat_timing/tmvp_$(mode)_$(corner).txt))
+	  $(call timer_session,flat_timing,$(top),$(mode),$(corner),$(top_dir)/flat_timing)))
+	$(call checks_python,summary) timing --label flat_timing$(top_label) \
+	  $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(top_dir)/flat_timing/$(top)_$(mode)_$(corner).txt))
 
-# The partition alone under its own constraints, and the flat top under the top's
-checks-clock-slew:
-	$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS), \
-	  $(call timer_session,clock_slew,$(level),$(mode),$(corner),$(CHECKS_DIR)/clock_slew))))
-	$(call checks_python,summary) slew --label clock_slew \
-	  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS), \
-	  $(CHECKS_DIR)/clock_slew/$(level)_$(mode)_$(corner).txt)))
+$(call top_checks,clock-slew):
+	$(foreach level,$(slew_levels_$(top)),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS), \
+	  $(call timer_session,clock_slew,$(level),$(mode),$(corner),$(top_dir)/clock_slew))))
+	$(call checks_python,summary) slew --label clock_slew$(top_label) \
+	  $(foreach level,$(slew_levels_$(top)),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SLEW_CORNERS), \
+	  $(top_dir)/clock_slew/$(level)_$(mode)_$(corner).txt)))
 
 # ============================================================================
 # Idle power
@@ -212,63 +272,69 @@ checks-clock-slew:
 # again up to the end of that window with its activity dumped. Power is read
 # at the typical corner, as sign-off reads it.
 POWER_CORNER := TT
-BENCH_FILES   = $(call checks_json,tmvp,["bench"]["files"])
-BENCH_TB      = rtl/tmvp_pkg.sv $(filter tb/%,$(BENCH_FILES))
 POWER_WINDOW_idle     := idle_start_ns idle_end_ns
 POWER_WINDOW_workload := window_start_ns window_end_ns
+
+# The testbench of a level's design description, after the RTL package
+bench_tb = $(call design_package,$(1)) $(filter %.sv,$(call design_bench,$(1)))
 
 # Both runs start from the same random register state, as silicon does.
 # Registers without a reset then cannot hold the netlist's traffic at
 # unknown; the reset check judges those from an unknown start.
 POWER_START ?= -initreg random:$(CHECK_SEED)
 
-# power_run TEST
+# power_run TEST LEVEL FOLDER LABEL
 define power_run
-	@mkdir -p $(CHECKS_DIR)/power/$(1)
-	@test -n "$(BENCH_FILES)" || { echo "FAIL idle_power: no testbench list in designs/tmvp.json"; exit 1; }
-	printf '%s\n' $(CHECKS_DIR)/models/cells.v $(macro_models) $(level_netlists_tmvp) $(BENCH_TB) \
-	  > $(CHECKS_DIR)/power/$(1)/netlist.f
-	$(CHECK_SIM) -f $(CHECKS_DIR)/power/$(1)/netlist.f -nospecify $(POWER_START) --top tmvp_tb +test=$(1) \
-	  +seed=$(CHECK_SEED) > $(CHECKS_DIR)/power/$(1)/bench.log 2>&1 || true
-	grep -q "^BENCH PASS" $(CHECKS_DIR)/power/$(1)/bench.log || { grep -v warning $(CHECKS_DIR)/power/$(1)/bench.log \
-	  | tail -5; echo "FAIL idle_power: the $(1) test does not pass on the netlist"; exit 1; }
-	$(call checks_python,bench_window) $(CHECKS_DIR)/power/$(1)/bench.log --begin $(word 1,$(POWER_WINDOW_$(1))) \
-	  --end $(word 2,$(POWER_WINDOW_$(1))) --output $(CHECKS_DIR)/power/$(1)/window.args
-	$(CHECK_SIM) -f $(CHECKS_DIR)/power/$(1)/netlist.f $(CHECKS_SCRIPTS)/dump_window.sv -nospecify $(POWER_START) \
+	@mkdir -p $(3)/power/$(1)
+	@test -n "$(call design_bench,$(2))" || { echo "FAIL idle_power$(4): no testbench list in designs/$(CHECK_DESIGN_$(2)).json"; exit 1; }
+	printf '%s\n' $(CHECKS_DIR)/models/cells.v $(macro_models) $(level_netlists_$(2)) $(call bench_tb,$(2)) \
+	  > $(3)/power/$(1)/netlist.f
+	$(CHECK_SIM) -f $(3)/power/$(1)/netlist.f -nospecify $(POWER_START) --top tmvp_tb +test=$(1) \
+	  +seed=$(CHECK_SEED) > $(3)/power/$(1)/bench.log 2>&1 || true
+	grep -q "^BENCH PASS" $(3)/power/$(1)/bench.log || { grep -v warning $(3)/power/$(1)/bench.log \
+	  | tail -5; echo "FAIL idle_power$(4): the $(1) test does not pass on the netlist"; exit 1; }
+	$(call checks_python,bench_window) $(3)/power/$(1)/bench.log --begin $(word 1,$(POWER_WINDOW_$(1))) \
+	  --end $(word 2,$(POWER_WINDOW_$(1))) --output $(3)/power/$(1)/window.args
+	$(CHECK_SIM) -f $(3)/power/$(1)/netlist.f $(CHECKS_SCRIPTS)/dump_window.sv -nospecify $(POWER_START) \
 	  --top tmvp_tb --top dump_window \
-	  -DDUMP_SCOPE=tmvp_tb.dut +test=$(1) +seed=$(CHECK_SEED) -f $(CHECKS_DIR)/power/$(1)/window.args \
-	  +dump_file=$(CHECKS_DIR)/power/$(1)/activity.vcd > $(CHECKS_DIR)/power/$(1)/dump.log 2>&1 \
-	  || { tail -5 $(CHECKS_DIR)/power/$(1)/dump.log; echo "FAIL idle_power: no activity dump of the $(1) test"; exit 1; }
-	grep -q "^DUMP_WINDOW PASS" $(CHECKS_DIR)/power/$(1)/dump.log
-	rm -f $(CHECKS_DIR)/power/$(1).txt
-	$(call timer_env,tmvp,func,$(POWER_CORNER),$(CHECKS_DIR)/power/$(1).txt) \
-	  CHECK_VCD=$(CHECKS_DIR)/power/$(1)/activity.vcd CHECK_VCD_SCOPE=tmvp_tb/dut \
-	  $(CHECK_POWER_TIMER) $(CHECKS_SCRIPTS)/power.tcl > $(CHECKS_DIR)/power/$(1)/power.log 2>&1 || true
-	grep -h "^\(PASS\|FAIL\) power" $(CHECKS_DIR)/power/$(1)/power.log || tail -5 $(CHECKS_DIR)/power/$(1)/power.log
-	rm -f $(CHECKS_DIR)/power/$(1)/activity.vcd
+	  -DDUMP_SCOPE=tmvp_tb.dut +test=$(1) +seed=$(CHECK_SEED) -f $(3)/power/$(1)/window.args \
+	  +dump_file=$(3)/power/$(1)/activity.vcd > $(3)/power/$(1)/dump.log 2>&1 \
+	  || { tail -5 $(3)/power/$(1)/dump.log; echo "FAIL idle_power$(4): no activity dump of the $(1) test"; exit 1; }
+	grep -q "^DUMP_WINDOW PASS" $(3)/power/$(1)/dump.log
+	rm -f $(3)/power/$(1).txt
+	$(call timer_env,$(2),func,$(POWER_CORNER),$(3)/power/$(1).txt) \
+	  CHECK_VCD=$(3)/power/$(1)/activity.vcd CHECK_VCD_SCOPE=tmvp_tb/dut \
+	  $(CHECK_POWER_TIMER) $(CHECKS_SCRIPTS)/power.tcl > $(3)/power/$(1)/power.log 2>&1 || true
+	grep -h "^\(PASS\|FAIL\) power" $(3)/power/$(1)/power.log || tail -5 $(3)/power/$(1)/power.log
+	rm -f $(3)/power/$(1)/activity.vcd
 endef
 
-.PHONY: checks-power
-checks-power: $(CHECKS_DIR)/models/cells.v
-	@$(call need_files,idle_power,$(level_netlists_tmvp) $(foreach level,$(CHECK_LEVELS), \
+.PHONY: $(call top_checks,power)
+$(call top_checks,power): $(CHECKS_DIR)/models/cells.v
+	@$(call need_files,idle_power$(top_label),$(level_netlists_$(top)) $(foreach level,$(PARTITION) $(top), \
 	  $(CHECK_SPEF_DIR_$(level))/$(POWER_CORNER).spef))
-	$(call power_run,idle)
-	$(call power_run,workload)
-	$(call checks_python,summary) power --label idle_power --limit 15 \
-	  $(CHECKS_DIR)/power/idle.txt $(CHECKS_DIR)/power/workload.txt
+	$(call power_run,idle,$(top),$(top_dir),$(top_label))
+	$(call power_run,workload,$(top),$(top_dir),$(top_label))
+	$(call checks_python,summary) power --label idle_power$(top_label) --limit 15 \
+	  $(top_dir)/power/idle.txt $(top_dir)/power/workload.txt
 
 # ============================================================================
 # Utilization of the final layout
 # ============================================================================
 
 # The routed database of each level against the target of its flow settings.
-# It is laypnr's own database, so only laypnr reads it.
-CHECK_DB_tmvp_bank ?= build/tmvp_bank/final.odb
-CHECK_DB_tmvp      ?= build/tmvp/final.odb
-UTILIZATION_TIMER  ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
+# It is laypnr's own database, so only laypnr reads it. The ECO keeps the
+# released top's settings and target.
+CHECK_DB_tmvp_bank       ?= build/tmvp_bank/final.odb
+CHECK_DB_tmvp            ?= build/tmvp/final.odb
+CHECK_DB_tmvp_eco1       ?= build/tmvp_eco1/final.odb
+CHECK_SETTINGS_tmvp_bank ?= flow/settings/tmvp_bank.tcl
+CHECK_SETTINGS_tmvp      ?= flow/settings/tmvp.tcl
+CHECK_SETTINGS_tmvp_eco1 ?= flow/settings/tmvp.tcl
+UTILIZATION_TIMER        ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
 
 # utilization_env LEVEL
-utilization_env = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_DB_$(1)) CHECK_SETTINGS=flow/settings/$(1).tcl
+utilization_env = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_DB_$(1)) CHECK_SETTINGS=$(CHECK_SETTINGS_$(1))
 
 define utilization_checks
 .PHONY: checks-utilization-$(1)
@@ -283,7 +349,7 @@ checks-utilization-$(1):
 	  || echo "FAIL utilization_$(1): the session ended with status $$$$status"; exit 1
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call utilization_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS) $(CHECK_ECO_LEVELS),$(eval $(call utilization_checks,$(level))))
 
 # ============================================================================
 # All checks
@@ -295,13 +361,23 @@ CHECKS_ALL := $(CHECKS_NETLIST) checks-reset checks-reset-netlist checks-clock-t
               checks-flat-timing checks-clock-slew checks-power \
               $(foreach level,$(CHECK_LEVELS),checks-utilization-$(level))
 
+# eco_checks LEVEL: the top's own cells, and every check of the flat top
+eco_checks = $(foreach check,cells slvt gating hold scan reset reset-netlist clock-tree flat-timing \
+               clock-slew power utilization,checks-$(check)-$(1))
+
 # Every check runs, and the rule fails at the end if any one failed
-.PHONY: checks
+.PHONY: checks checks-eco1
 checks:
 	@failed=""; for check in $(CHECKS_ALL); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: all passed"
+
+checks-eco1:
+	@failed=""; for check in $(call eco_checks,tmvp_eco1); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-eco1 failed:$$failed"; exit 1; fi; echo "checks-eco1: all passed"
 
 # ============================================================================
 # Each check on a known bad input
@@ -325,7 +401,7 @@ define expect_fail
 endef
 
 .PHONY: checks-selftest
-checks-selftest: $(CHECKS_DIR)/models/cells.v
+checks-selftest: $(CHECKS_DIR)/models/cells.v $(CHECK_SOURCES_tmvp_eco1)
 	@mkdir -p $(SELFTEST_DIR)
 	$(foreach fault,unapproved slvt ungated hold chain, \
 	  $(call checks_python,break_netlist) $(fault) $(SELFTEST_NETLIST) $(SELFTEST_DIR)/$(fault).v$(newline))
@@ -404,9 +480,18 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v
 	$(call expect_fail,reset_check_netlist,$(call run_reset_quiet,rtl/tmvp_pkg.sv $(CHECKS_DIR)/models/cells.v \
 	  $(macro_models) $(SELFTEST_DIR)/top_reset.v $(SELFTEST_NETLIST),$(SELFTEST_DIR)/reset_netlist))
 
+# The same fault in the ECO's copy of the register file. Its RTL must come
+# from the ECO's own design description, or the intact copy would pass.
+	mkdir -p $(SELFTEST_DIR)/eco_rtl
+	$(call checks_python,break_netlist) reset $(CHECK_SOURCE_DIR_tmvp_eco1)/rtl/tmvp_regfile.sv \
+	  $(SELFTEST_DIR)/eco_rtl/tmvp_regfile.sv --signal cfg_ack
+	$(call expect_fail,reset_check_eco,$(call run_reset_quiet,$(CHECKS_DIR)/models/cells.v \
+	  $(patsubst $(CHECK_SOURCE_DIR_tmvp_eco1)/rtl/tmvp_regfile.sv,$(SELFTEST_DIR)/eco_rtl/tmvp_regfile.sv, \
+	  $(call design_rtl,tmvp_eco1)) $(macro_models),$(SELFTEST_DIR)/reset_eco))
+
 # Unknowns elsewhere in the netlist also fail the check, so the broken flop
 # must be among those it names
-	@for folder in reset reset_netlist; do \
+	@for folder in reset reset_netlist reset_eco; do \
 	  grep -q "^reset_check: cfg_ack is" $(SELFTEST_DIR)/$$folder/sim.log \
 	  || { echo "selftest $$folder: cfg_ack is not among the unknown outputs"; exit 1; }; \
 	done
