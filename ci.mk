@@ -12,6 +12,10 @@ ci-model:
 ci-function-%: $(CELLS_DIR)/.done
 	signoff run signoff/$*.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
+# The ECO's patched copies of the RTL and testbench come first
+ci-function-tmvp_eco1: $(CELLS_DIR)/.done eco1-src
+	signoff run signoff/tmvp_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmvp_eco1
+
 # Partition through global placement, then its equivalence with the RTL
 ci-equiv: ci-flow
 	$(MAKE) equiv-tmvp_bank EQUIV_NETLIST_tmvp_bank=build/tmvp_bank/scan_stitch.v
@@ -23,6 +27,6 @@ ci-early-tmvp_bank: build/tmvp_bank/scan_stitch.def
 ci-early-tmvp: build/tmvp/synth/netlist.v
 	signoff run signoff/tmvp.toml -j 8 --early $< --out $(CI_OUT)/tmvp.early
 
-ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-equiv ci-early-tmvp_bank ci-early-tmvp
+ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 ci-equiv ci-early-tmvp_bank ci-early-tmvp
 
-.PHONY: ci ci-model ci-equiv ci-early-tmvp_bank ci-early-tmvp
+.PHONY: ci ci-model ci-function-tmvp_eco1 ci-equiv ci-early-tmvp_bank ci-early-tmvp

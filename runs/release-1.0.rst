@@ -183,14 +183,18 @@ why no bench case with legal inputs can tell it from the RTL.
    * - 106
      - Lane 1's partial result left out of the in-flight flag
        (``tmvp_router_return``)
-     - Survives. The window's row change goes ahead in the partial result's
-       own cycle instead of 13 cycles later, once the second pass has left
-       the banks, which breaks the order of section 5.3 of the interface
-       specification. Results are unchanged, since the refill of the new row
-       arrives more than 20 cycles later. The only effect at the ports is an
-       earlier first read of the new row (3,486.1 ns against 3,498.6 ns in
-       one case), and the specification gives no bound on that read to check
-       against.
+     - Survived in this run. The window's row change goes ahead in the
+       partial result's own cycle instead of 13 cycles later, once the second
+       pass has left the banks, which breaks the order of section 5.3 of the
+       interface specification. Results are unchanged, since the refill of
+       the new row arrives more than 20 cycles later. The only effect at the
+       ports is an earlier first read of the new row (3,486.1 ns against
+       3,498.6 ns in one case). After this release the specification bounds
+       that read (5 ``clk_core`` and 3 ``clk_fab`` cycles after the old row's
+       responses, section 5.3) and ``+test=window`` checks it with twelve
+       directed row changes behind a second pass. Applied by hand, the mutant
+       then fails that run by 3.4 to 3.7 ns in both simulators
+       (*Release 1.1*).
 
 The earlier record of these survivors (*RTL freeze: outlines, routes,
 sign-off*, section 4) put 106 on the picture start. The picture start waits
