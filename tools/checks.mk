@@ -383,10 +383,11 @@ checks-eco1:
 # Each check on a known bad input
 # ============================================================================
 
-# The selftest passes when every check fails on its faulty copy. It runs on
-# the partition's stitched netlist, which exists from the flow's placement.
+# The selftest passes when every check fails on its faulty copy. Its
+# netlist faults run on the partition's routed netlist, since the stitched
+# one has no BUFx2 yet for the approved-cell fault to swap.
 SELFTEST_DIR     := $(CHECKS_DIR)/selftest
-SELFTEST_NETLIST ?= build/tmvp_bank/scan_stitch.v
+SELFTEST_NETLIST ?= build/tmvp_bank/final.v
 SELFTEST_TOP     ?= build/tmvp/scan_stitch.v
 SELFTEST_DB      ?= build/tmvp_bank/scan_stitch.odb
 
