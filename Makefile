@@ -540,7 +540,7 @@ layout-image: runs/tmvp_bank.png runs/tmvp.png runs/tmvp_bank-congestion.png run
 # applied to a copy, which designs/tmvp_eco1.json names.
 ECO1_DIR     := build/tmvp_eco1
 ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/stall_count_rtl.patch
+ECO1_PATCHES := eco/stall_count_rtl.patch eco/stall_count_bench.patch
 ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
 
 $(ECO1_SRC)/.sum: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
