@@ -154,7 +154,7 @@ foreach cell $eco_logic {
 set added_gates {}
 foreach gate $eco_gates {
   lassign $gate name master enable domain
-  set inst [odb::dbInst_create $block [find_master $master] $name]
+  set inst [odb::dbInst_create $block [find_master $eco_gate_master] $name]
   [$inst findITerm ENA] connect [eco_net $enable]
   set gated [odb::dbNet_create $block ${name}_gclk]
   $gated setSigType CLOCK
