@@ -101,6 +101,31 @@ view reads them 107.6 ps (``clk_fab``) and 56.3 ps (``clk_cfg``) more
 optimistic than flat timing. The margin of ``scan_en`` in functional mode
 must therefore be taken from flat timing.
 
+1.2 Release 1.1
+---------------
+
+Release 1.1 changes the top by a functional ECO that adds the read-only
+register ``STALL_COUNT`` at 0x24 (interface specification, sections 5.3 and
+7). Its views are in ``build/handoff/tmvp_eco1``, named ``tmvp_eco1.*`` in
+place of ``tmvp.*``. The macro, module and library cell in them are still
+named ``tmvp``. The ECO keeps the ports, pins, pin order, outline and the
+place of every released cell, and release 1.1's LEF is identical to release
+1.0's. The partitions and their views are release 1.0's. ``make
+handoff-compare HANDOFF_COMPARE_TOP=tmvp_eco1`` compares release 1.1's top
+views with flat timing. On the main build of the ECO's layout (ECO-E of
+*ECO 1: stall counter on the top*) every port within one clock followed flat
+timing within 5.5 ps of setup and 2.0 ps of hold, the largest gaps again at
+``scan_out[2]``.
+
+The table below gives the register that release 1.1 adds.
+
+=======  ================  ======  ======  =============================================================
+Offset   Name              Access  Reset   Description
+=======  ================  ======  ======  =============================================================
+0x24     ``STALL_COUNT``   R       0       ``clk_core`` cycles in which a lookup waits for the window,
+                                           saturating; ``CLEAR`` bit 3 clears it
+=======  ================  ======  ======  =============================================================
+
 2 Outline and pins
 ==================
 

@@ -1089,9 +1089,12 @@ rebuilds it:
 4. Fill is removed, every start cell is locked, and the new cells are
    placed at the centre of their connections and legalized, so that only new
    cells move.
-5. New flops join the existing tree of their domain: each takes the leaf
-   clock net of a neighbouring flop of the same clock gate or, where
-   synthesis gave them a gate of their own, a new gate on that net. No
+5. New flops join the existing tree of their domain. A flop that no gate
+   drives takes the leaf net of a near ungated flop, and a gate copied from
+   the patched netlist takes the clock of a near released gate, at the same
+   depth of the tree, in the x2 size that the release's tree step gave most
+   of its gates. No released clock or scan-enable net takes more than two
+   added loads, so that the arrivals at its released sinks barely move. No
    clock tree is built again.
 6. New flops are swapped to scan flops and stitched into the nearest chain
    of their clock domain, between two flops of that chain.
@@ -1110,7 +1113,8 @@ removes and lists by name. Fill is not compared.
 
 Synthesis of the patched RTL with the release settings gives 36,625 cells
 against 36,389, and 12,237 registers against 12,184. The comparison of the
-two netlists (``scripts/eco_cones.py``) finds the figures below.
+two netlists (``scripts/eco_cones.py``) finds the figures below
+(*ECO 1: stall counter on the top*, section 2).
 
 ==================================================  ========
 Figure of the synthesized patch                     Count

@@ -41,3 +41,8 @@ tmvp_bank-P-missed-ends-only,tmvp_bank,final,41.4,0.0,8.2,0,0,1103.9,52.8,outlin
 tmvp-T9-sram-channel-keepout,tmvp,final,11.1,0.0,11.1,,0,9196.6,51.3,outline-closure.rst
 tmvp-T10-missed-ends-only,tmvp,final,36.8,0.0,8.1,,0,9050.3,50.5,outline-closure.rst
 tmvp-T11-allowance-1.25,tmvp,final,31.0,0.0,7.6,,0,9090.6,52.0,outline-closure.rst
+tmvp_eco1-A-first-trial,tmvp_eco1,final,28.8,0.0,3.0,,0,,,eco-stall-count.rst
+tmvp_eco1-B-locked-repair,tmvp_eco1,final,28.7,0.0,1.9,,0,,,eco-stall-count.rst
+tmvp_eco1-C-spread-loads,tmvp_eco1,final,15.3,0.0,6.5,,0,,,eco-stall-count.rst
+tmvp_eco1-D-setup-margin,tmvp_eco1,final,17.7,0.0,5.4,,0,,,eco-stall-count.rst
+tmvp_eco1-E-gates-x2,tmvp_eco1,final,28.4,0.0,5.3,,0,9137.6,52.3,eco-stall-count.rst
