@@ -51,3 +51,31 @@ tmvp_bank,setup_slack_ns,0.045442
 tmvp_bank,synth_cells,5823
 tmvp_bank,timed_endpoints,8175
 tmvp_bank,wire_length_um,44212.1
+tmvp_eco1,bench_br_candidate_permille,978
+tmvp_eco1,bench_cycles,8150
+tmvp_eco1,bench_idle_end_ns,4986
+tmvp_eco1,bench_idle_start_ns,1986
+tmvp_eco1,bench_latency_center_cycles,14
+tmvp_eco1,bench_latency_cycles,14
+tmvp_eco1,bench_light_br_latency_cycles,14
+tmvp_eco1,bench_light_center_latency_cycles,14
+tmvp_eco1,bench_lookups_per_kcycle,3981
+tmvp_eco1,bench_mixed_lookups_per_kcycle,1303
+tmvp_eco1,bench_scalers_per_bank,2
+tmvp_eco1,bench_stall_cycles,1074
+tmvp_eco1,bench_window_end_ns,7840
+tmvp_eco1,bench_window_start_ns,3840
+tmvp_eco1,cell_area_um2,9137.59
+tmvp_eco1,core_area_um2,39343.4
+tmvp_eco1,die_area_um2,41100.5
+tmvp_eco1,excepted_endpoints,4042
+tmvp_eco1,exceptions,17
+tmvp_eco1,hold_slack_ns,0.00358
+tmvp_eco1,lookups_per_kcycle_per_scaler,1990.5
+tmvp_eco1,max_delays_ns,1
+tmvp_eco1,period_ns,1
+tmvp_eco1,power_mw,82.6853
+tmvp_eco1,setup_slack_ns,0.020452
+tmvp_eco1,synth_cells,36619
+tmvp_eco1,timed_endpoints,70356
+tmvp_eco1,wire_length_um,461195
