@@ -442,8 +442,8 @@ The review also recomputed the event bound (at most 35 ns, 46 ns with every
 synchronizer missing an edge), the time between status transfers (at most
 18 ns), saturation of both counts, the outcome where a read, a clear and an
 increment meet, the two stall intervals, the 95.0% of flops behind gates
-and the 63 ps of slack of the new crossing into ``STALL_COUNT``, and found
-them sound.
+and the new crossing into ``STALL_COUNT`` within its bound of 1,000 ps,
+and found them sound.
 
 6 Status
 ========
