@@ -78,6 +78,14 @@ if {$floorplan_style eq "partition"} {
       set keepout [expr {$keepout + ($width + $::macro_halo) * ($height + $::macro_halo)}]
       set tallest [expr {max($tallest, $height + $::macro_halo)}]
     }
+
+    # A variant of a released level, such as a speed grade, keeps the
+    # release's outline, so that it drops into the same chip floorplan.
+    if {[info exists ::kept_core]} {
+      lassign $::kept_core width height
+      return [list $width $height $keepout $tallest]
+    }
+
     # The exact outline falls between grid points of 8 sites in width and 2
     # rows in height. Of the points near it whose height-to-width ratio stays
     # within the tolerance, the one whose utilization lies nearest the target
@@ -352,6 +360,11 @@ if {$floorplan_style eq "top"} {
     set east_share [expr {$west_logic + $east_logic > 0 ? $east_logic / ($west_logic + $east_logic) : 0.5}]
     set east [snap_up [expr {max($sram_room + $strip_minimum, $east_share * $sides)}] [expr {8 * $site_width}]]
     set west [snap_up [expr {max($strip_minimum, $sides - $east)}] [expr {8 * $site_width}]]
+  }
+
+  # A variant of a released level keeps the release's strips
+  if {[info exists kept_strips]} {
+    lassign $kept_strips west east north south
   }
   set width  [expr {$west + $columns + $east}]
   set height [expr {$south + 2 * $part_height + $middle + $north}]

@@ -79,7 +79,12 @@ set_reset_inputs $reset_ports
 
 set_clock_gating -cells $clock_gate
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# A speed grade of a level names its own constraints in SYNTH_SDC
+set constraints constraints/${level}_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -64,15 +64,18 @@ SYNTH_MACROS := $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_128x64
                 $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/setRC.tcl
 
 # synth_level DESIGN TOP: the RTL of designs/DESIGN.json with the
-# constraints of TOP; an ECO design keeps its level's top and constraints
+# constraints of TOP; an ECO design keeps its level's top and constraints,
+# and a speed grade names its own in SYNTH_SDC_DESIGN
+synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(2)_func.sdc)
+
 define synth_level
 build/$(1)/synth/.inputs: tools-always $(CELLS_DIR)/.done $$(SYNTH_PREREQUISITES_$(1))
-	$$(call tools_stamp,$$@,tools/synth.tcl designs/$(1).json constraints/$(2)_func.sdc $(SIGNOFF_SDC) \
+	$$(call tools_stamp,$$@,tools/synth.tcl designs/$(1).json $(call synth_sdc,$(1),$(2)) $(SIGNOFF_SDC) \
 	  $(CELLS_DIR)/.done $(SYNTH_MACROS) $$(call design_files,$(1)),$$(shell $(GATESYN) --version) $(TOOLS_THREADS))
 
 build/$(1)/synth/netlist.v: build/$(1)/synth/.inputs
 	rm -rf build/$(1)/synth/stages build/$(1)/synth/hints
-	$(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl $(2) build/$(1)/synth $(CELLS_DIR) \
+	$(if $(SYNTH_SDC_$(1)),SYNTH_SDC=$(SYNTH_SDC_$(1))) $(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl $(2) build/$(1)/synth $(CELLS_DIR) \
 	  $(PLATFORM_DIR) $(TOOLS_THREADS) $$(call design_files,$(1)) 2> build/$(1)/synth/synth.log \
 	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011\|PROOF-001" build/$(1)/synth/synth.log
@@ -83,6 +86,7 @@ endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level),$(level))))
 $(foreach design,$(ECO_DESIGNS),$(eval $(call synth_level,$(design),$(ECO_TOP_$(design)))))
+$(foreach design,$(GRADE_DESIGNS),$(eval $(call synth_level,$(design),$(GRADE_TOP_$(design)))))
 
 .PHONY: synth
 synth: $(foreach level,$(SYNTH_LEVELS),build/$(level)/synth/netlist.v)
