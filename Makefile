@@ -17,6 +17,14 @@ ECO_DESIGNS      := tmvp_eco1
 ECO_TOP_tmvp_eco1 := tmvp
 SYNTH_PREREQUISITES_tmvp_eco1 := build/tmvp_eco1/src/.done
 
+# Speed grades of a released level, each with its module and constraints
+GRADE_DESIGNS             := tmvp_bank_1100 tmvp_1100
+GRADE_TOP_tmvp_bank_1100  := tmvp_bank
+GRADE_TOP_tmvp_1100       := tmvp
+SYNTH_SDC_tmvp_bank_1100  := constraints/tmvp_bank_1100_func.sdc
+SYNTH_SDC_tmvp_1100       := constraints/tmvp_1100_func.sdc
+SYNTH_PREREQUISITES_tmvp_1100 := build/tmvp_eco1/src/.done
+
 # Synthesis, cell list and equivalence
 include tools/tools.mk
 
@@ -621,3 +629,72 @@ eco1-gds: $(ECO1_DIR)/final.gds
 
 # The counter's proof reads the patched register file
 proof-stall_count: $(ECO1_SRC)/.done
+
+# ============================================================================
+# 1.1 GHz grade of release 1.1
+# ============================================================================
+
+# The grade is release 1.1's design at a core period of 0.909 ns, laid out
+# anew on the release's outlines and pins by the release's stages, under its
+# own settings and constraints. A closing stage on the routed database comes
+# before fill. The grade's top reads the grade partition's views.
+GRADE_VIEWS := build/tmvp_bank_1100/abstract
+
+FLOW_INPUTS_tmvp_bank_1100 := flow/load.tcl flow/reports.tcl flow/settings/tmvp_bank.tcl \
+                              flow/settings/tmvp_bank_1100.tcl constraints/tmvp_bank_1100_func.sdc
+FLOW_INPUTS_tmvp_1100      := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl \
+                              flow/settings/tmvp_1100.tcl constraints/tmvp_1100_func.sdc \
+                              $(GRADE_VIEWS)/tmvp_bank_1100.lef $(GRADE_VIEWS)/tmvp_bank_1100_SS.lib \
+                              $(GRADE_VIEWS)/tmvp_bank_1100_FF.lib
+
+BLOCK_ENV_tmvp_bank_1100 :=
+BLOCK_ENV_tmvp_1100      := BLOCK_LEF=$(GRADE_VIEWS)/tmvp_bank_1100.lef \
+                            BLOCK_LIB_SS=$(GRADE_VIEWS)/tmvp_bank_1100_SS.lib \
+                            BLOCK_LIB_TT=$(GRADE_VIEWS)/tmvp_bank_1100_TT.lib \
+                            BLOCK_LIB_FF=$(GRADE_VIEWS)/tmvp_bank_1100_FF.lib
+
+$(foreach level,$(GRADE_DESIGNS), \
+  $(eval $(call stage_rules,$(level),floorplan,build/$(level)/synth/netlist.v)) \
+  $(foreach stage,$(filter-out floorplan final,$(STAGES)), \
+    $(eval $(call stage_rules,$(level),$(stage),build/$(level)/$(PREVIOUS_$(stage)).odb))) \
+  $(eval $(call stage_rules,$(level),closure,build/$(level)/route.odb)) \
+  $(eval $(call stage_rules,$(level),final,build/$(level)/closure.odb)))
+
+$(foreach level,$(GRADE_DESIGNS),build/$(level)/scan_stitch.v build/$(level)/final.v): %.v: %.odb ;
+$(foreach level,$(GRADE_DESIGNS),build/$(level)/final.spef): %.spef: %.odb ;
+
+# ---- GDS --------------------------------------------------------------------
+
+GDS_BLOCKS_tmvp_bank_1100      :=
+GDS_BLOCKS_tmvp_1100           := build/tmvp_bank_1100/final.gds
+GDS_BLOCK_LEFS_tmvp_bank_1100  :=
+GDS_BLOCK_LEFS_tmvp_1100       := $(GRADE_VIEWS)/tmvp_bank_1100.lef
+
+$(foreach level,$(GRADE_DESIGNS),build/$(level)/final.gds): build/%/final.gds: build/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
+	klayout -zz -rd def_in=build/$*/final.def -rd gds_out=$@ -rd top=$(GRADE_TOP_$*) -rd platform=$(PLATFORM_DIR) \
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$(GDS_BLOCKS_$*)" \
+	  -rd block_lefs="$(GDS_BLOCK_LEFS_$*)" -r flow/gds.py \
+	  > build/$*/logs/gds.log 2>&1 || { tail -5 build/$*/logs/gds.log; exit 1; }
+	tail -1 build/$*/logs/gds.log
+
+$(foreach level,$(GRADE_DESIGNS),$(eval $(level)-gds: build/$(level)/final.gds))
+.PHONY: $(foreach level,$(GRADE_DESIGNS),$(level)-gds)
+
+# ---- Views ------------------------------------------------------------------
+
+# The partition's views come from the flow's parasitics, as the release's do,
+# and the top's from its sign-off run's.
+VIEW_SPEF_tmvp_bank_1100 := build/tmvp_bank_1100/final.spef
+VIEW_SPEF_tmvp_1100      := build/signoff/tmvp_1100/parasitics/CORNER.spef
+
+$(foreach level,$(GRADE_DESIGNS),$(eval $(call view_rules,$(level))))
+
+# ---- Sign-off ---------------------------------------------------------------
+
+signoff-tmvp_bank_1100: build/tmvp_bank_1100/final.gds tmvp_bank_1100-abstract
+	signoff run signoff/tmvp_bank_1100.toml -j $(SIGNOFF_JOBS)
+
+signoff-tmvp_1100: build/tmvp_1100/final.gds
+	signoff run signoff/tmvp_1100.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff-tmvp_bank_1100 signoff-tmvp_1100
