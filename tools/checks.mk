@@ -28,24 +28,51 @@ CHECK_MACROS := fakeram_256x64 fakeram7_128x64
 PARTITION    := tmvp_bank
 CHECK_LEVELS := tmvp_bank tmvp
 
-# Tops changed by ECO after a release are checked beside it, never in place
-# of it, so that the released results stay as they were.
-CHECK_ECO_LEVELS := tmvp_eco1
+# Tops changed by ECO after a release, and speed grades of a release, are
+# checked beside it, never in place of it, so that the released results stay
+# as they were.
+CHECK_ECO_LEVELS    := tmvp_eco1
+CHECK_GRADE_LEVELS  := tmvp_bank_1100 tmvp_1100
+CHECK_GRADE_TOPS    := tmvp_1100
+CHECK_BESIDE_LEVELS := $(CHECK_ECO_LEVELS) $(CHECK_GRADE_LEVELS)
 
-# Module, design description and partition of each checked level
-CHECK_MODULE_tmvp_bank    := tmvp_bank
-CHECK_MODULE_tmvp         := tmvp
-CHECK_MODULE_tmvp_eco1    := tmvp
-CHECK_DESIGN_tmvp         := tmvp
-CHECK_DESIGN_tmvp_eco1    := tmvp_eco1
-CHECK_PARTITION_tmvp_bank := none
-CHECK_PARTITION_tmvp      := $(PARTITION)
-CHECK_PARTITION_tmvp_eco1 := $(PARTITION)
+# Module, design description and partition module of each checked level
+CHECK_MODULE_tmvp_bank         := tmvp_bank
+CHECK_MODULE_tmvp              := tmvp
+CHECK_MODULE_tmvp_eco1         := tmvp
+CHECK_MODULE_tmvp_bank_1100    := tmvp_bank
+CHECK_MODULE_tmvp_1100         := tmvp
+CHECK_DESIGN_tmvp              := tmvp
+CHECK_DESIGN_tmvp_eco1         := tmvp_eco1
+CHECK_DESIGN_tmvp_bank_1100    := tmvp_bank_1100
+CHECK_DESIGN_tmvp_1100         := tmvp_1100
+CHECK_PARTITION_tmvp_bank      := none
+CHECK_PARTITION_tmvp           := $(PARTITION)
+CHECK_PARTITION_tmvp_eco1      := $(PARTITION)
+CHECK_PARTITION_tmvp_bank_1100 := none
+CHECK_PARTITION_tmvp_1100      := $(PARTITION)
+
+# Level whose netlist and parasitics stand for the partition module. A
+# partition level names itself. A grade implements the released module under
+# a level of its own.
+PARTITION_LEVEL_tmvp_bank      := tmvp_bank
+PARTITION_LEVEL_tmvp           := tmvp_bank
+PARTITION_LEVEL_tmvp_eco1      := tmvp_bank
+PARTITION_LEVEL_tmvp_bank_1100 := tmvp_bank_1100
+PARTITION_LEVEL_tmvp_1100      := tmvp_bank_1100
+
+# Constraints by mode, constraints/NAME_MODE.sdc
+CHECK_SDC_NAME_tmvp_bank       := tmvp_bank
+CHECK_SDC_NAME_tmvp            := tmvp
+CHECK_SDC_NAME_tmvp_eco1       := tmvp
+CHECK_SDC_NAME_tmvp_bank_1100  := tmvp_bank_1100
+CHECK_SDC_NAME_tmvp_1100       := tmvp_1100
 
 # The ECO's RTL and testbench are patched copies, which the stamp brings up
-# to date when make runs from the Makefile.
+# to date when make runs from the Makefile. The grade's top reads the same.
 CHECK_SOURCE_DIR_tmvp_eco1 ?= build/tmvp_eco1/src
 CHECK_SOURCES_tmvp_eco1    ?= $(CHECK_SOURCE_DIR_tmvp_eco1)/.done
+CHECK_SOURCES_tmvp_1100    ?= $(CHECK_SOURCES_tmvp_eco1)
 
 checks_python = PYTHONDONTWRITEBYTECODE=1 python3 $(CHECKS_SCRIPTS)/$(1).py
 checks_kit    = --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) --cache $(CHECKS_DIR)/cache \
@@ -63,21 +90,29 @@ need_files    = for file in $(2); do test -f $$file || { echo "FAIL $(1): missin
 # The sign-off run writes each level's final netlist and its parasitics by
 # corner. Any of these can be pointed elsewhere, for example at a placed
 # netlist, to try a check early.
-FINAL_DIR_tmvp_bank      ?= build/signoff/tmvp_bank
-FINAL_DIR_tmvp           ?= build/signoff/tmvp
-FINAL_DIR_tmvp_eco1      ?= build/signoff/tmvp_eco1
-CHECK_NETLIST_tmvp_bank  ?= $(FINAL_DIR_tmvp_bank)/layout/final.v
-CHECK_NETLIST_tmvp       ?= $(FINAL_DIR_tmvp)/layout/final.v
-CHECK_NETLIST_tmvp_eco1  ?= $(FINAL_DIR_tmvp_eco1)/layout/final.v
-CHECK_SPEF_DIR_tmvp_bank ?= $(FINAL_DIR_tmvp_bank)/parasitics
-CHECK_SPEF_DIR_tmvp      ?= $(FINAL_DIR_tmvp)/parasitics
-CHECK_SPEF_DIR_tmvp_eco1 ?= $(FINAL_DIR_tmvp_eco1)/parasitics
+FINAL_DIR_tmvp_bank           ?= build/signoff/tmvp_bank
+FINAL_DIR_tmvp                ?= build/signoff/tmvp
+FINAL_DIR_tmvp_eco1           ?= build/signoff/tmvp_eco1
+FINAL_DIR_tmvp_bank_1100      ?= build/signoff/tmvp_bank_1100
+FINAL_DIR_tmvp_1100           ?= build/signoff/tmvp_1100
+CHECK_NETLIST_tmvp_bank       ?= $(FINAL_DIR_tmvp_bank)/layout/final.v
+CHECK_NETLIST_tmvp            ?= $(FINAL_DIR_tmvp)/layout/final.v
+CHECK_NETLIST_tmvp_eco1       ?= $(FINAL_DIR_tmvp_eco1)/layout/final.v
+CHECK_NETLIST_tmvp_bank_1100  ?= $(FINAL_DIR_tmvp_bank_1100)/layout/final.v
+CHECK_NETLIST_tmvp_1100       ?= $(FINAL_DIR_tmvp_1100)/layout/final.v
+CHECK_SPEF_DIR_tmvp_bank      ?= $(FINAL_DIR_tmvp_bank)/parasitics
+CHECK_SPEF_DIR_tmvp           ?= $(FINAL_DIR_tmvp)/parasitics
+CHECK_SPEF_DIR_tmvp_eco1      ?= $(FINAL_DIR_tmvp_eco1)/parasitics
+CHECK_SPEF_DIR_tmvp_bank_1100 ?= $(FINAL_DIR_tmvp_bank_1100)/parasitics
+CHECK_SPEF_DIR_tmvp_1100      ?= $(FINAL_DIR_tmvp_1100)/parasitics
 
 # Netlists that make up each level down to its leaf cells. The ECO keeps the
-# released partition.
-level_netlists_tmvp_bank = $(CHECK_NETLIST_tmvp_bank)
-level_netlists_tmvp      = $(CHECK_NETLIST_tmvp) $(CHECK_NETLIST_tmvp_bank)
-level_netlists_tmvp_eco1 = $(CHECK_NETLIST_tmvp_eco1) $(CHECK_NETLIST_tmvp_bank)
+# released partition, and the grade's top holds the grade's partition.
+level_netlists_tmvp_bank      = $(CHECK_NETLIST_tmvp_bank)
+level_netlists_tmvp           = $(CHECK_NETLIST_tmvp) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp))
+level_netlists_tmvp_eco1      = $(CHECK_NETLIST_tmvp_eco1) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_eco1))
+level_netlists_tmvp_bank_1100 = $(CHECK_NETLIST_tmvp_bank_1100)
+level_netlists_tmvp_1100      = $(CHECK_NETLIST_tmvp_1100) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_1100))
 
 # RTL and testbench files of a level's design description, and its package
 design_rtl     = $(call checks_json,$(CHECK_DESIGN_$(1)),["files"])
@@ -109,15 +144,17 @@ checks-hold-$(1):
 	$$(call checks_python,hold_buffers) $$(CHECK_NETLIST_$(1)) --top $(CHECK_MODULE_$(1)) $$(checks_kit) --label hold_buffers_$(1)
 endef
 
-$(foreach level,$(CHECK_LEVELS) $(CHECK_ECO_LEVELS),$(eval $(call netlist_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS) $(CHECK_BESIDE_LEVELS),$(eval $(call netlist_checks,$(level))))
 
 # ============================================================================
 # Scan shift
 # ============================================================================
 
-SCAN_BENCH_tmvp_bank := $(CHECKS_SCRIPTS)/tmvp_bank_scan_shift.sv
-SCAN_BENCH_tmvp      := $(CHECKS_SCRIPTS)/tmvp_scan_shift.sv
-SCAN_BENCH_tmvp_eco1 := $(SCAN_BENCH_tmvp)
+SCAN_BENCH_tmvp_bank      := $(CHECKS_SCRIPTS)/tmvp_bank_scan_shift.sv
+SCAN_BENCH_tmvp           := $(CHECKS_SCRIPTS)/tmvp_scan_shift.sv
+SCAN_BENCH_tmvp_eco1      := $(SCAN_BENCH_tmvp)
+SCAN_BENCH_tmvp_bank_1100 := $(SCAN_BENCH_tmvp_bank)
+SCAN_BENCH_tmvp_1100      := $(SCAN_BENCH_tmvp)
 
 $(CHECKS_DIR)/models/cells.v: $(CHECKS_SCRIPTS)/cell_models.py
 	$(call checks_python,cell_models) $@ --platform $(PLATFORM_DIR)
@@ -141,27 +178,28 @@ checks-scan-$(1): $(CHECKS_DIR)/models/cells.v
 	$$(call run_scan,$(1),$$(level_netlists_$(1)),$(CHECKS_DIR)/$(1)/scan)
 endef
 
-$(foreach level,$(CHECK_LEVELS) $(CHECK_ECO_LEVELS),$(eval $(call scan_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS) $(CHECK_BESIDE_LEVELS),$(eval $(call scan_checks,$(level))))
 
 # ============================================================================
 # Checks of each top
 # ============================================================================
 
-# The release's top keeps its rule names and folders. A top changed by ECO
-# gets its name after each rule, a folder of its own and its name after
-# each label. Each rule reads its top from the target's own variables.
-CHECK_TOPS   := tmvp $(CHECK_ECO_LEVELS)
+# The release's top keeps its rule names and folders. A top changed by ECO,
+# or a grade's top, gets its name after each rule, a folder of its own and
+# its name after each label. Each rule reads its top from the target's own
+# variables.
+CHECK_TOPS   := tmvp $(CHECK_ECO_LEVELS) $(CHECK_GRADE_TOPS)
 TOP_CHECKS   := reset reset-netlist clock-tree flat-timing clock-slew power
-check_suffix  = $(if $(filter $(1),$(CHECK_ECO_LEVELS)),-$(1))
+check_suffix  = $(if $(filter $(1),$(CHECK_BESIDE_LEVELS)),-$(1))
 top_checks    = $(foreach top,$(CHECK_TOPS),checks-$(1)$(call check_suffix,$(top)))
 
 # top_settings LEVEL
 define top_settings
 $(foreach check,$(TOP_CHECKS),checks-$(check)$(call check_suffix,$(1))): top := $(1)
 $(foreach check,$(TOP_CHECKS),checks-$(check)$(call check_suffix,$(1))): \
-  top_dir := $(CHECKS_DIR)$(if $(filter $(1),$(CHECK_ECO_LEVELS)),/$(1))
+  top_dir := $(CHECKS_DIR)$(if $(filter $(1),$(CHECK_BESIDE_LEVELS)),/$(1))
 $(foreach check,$(TOP_CHECKS),checks-$(check)$(call check_suffix,$(1))): \
-  top_label := $(if $(filter $(1),$(CHECK_ECO_LEVELS)),_$(1))
+  top_label := $(if $(filter $(1),$(CHECK_BESIDE_LEVELS)),_$(1))
 $(foreach check,reset reset-netlist power,checks-$(check)$(call check_suffix,$(1))): $(CHECK_SOURCES_$(1))
 endef
 
@@ -211,8 +249,8 @@ define timer_env
 	CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" \
 	CHECK_TOP=$(CHECK_MODULE_$(1)) CHECK_NETLISTS="$(level_netlists_$(1))" \
 	CHECK_PARTITION=$(CHECK_PARTITION_$(1)) \
-	CHECK_SPEF=$(CHECK_SPEF_DIR_$(1))/$(3).spef CHECK_PARTITION_SPEF=$(CHECK_SPEF_DIR_tmvp_bank)/$(3).spef \
-	CHECK_SDC=constraints/$(CHECK_MODULE_$(1))_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULT=$(4)
+	CHECK_SPEF=$(CHECK_SPEF_DIR_$(1))/$(3).spef CHECK_PARTITION_SPEF=$(CHECK_SPEF_DIR_$(PARTITION_LEVEL_$(1)))/$(3).spef \
+	CHECK_SDC=constraints/$(CHECK_SDC_NAME_$(1))_$(2).sdc CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULT=$(4)
 endef
 
 # timer_session SCRIPT LEVEL MODE CORNER FOLDER: a failing session still
@@ -232,9 +270,11 @@ SLEW_CORNERS   := SS TT FF
 
 # The partition alone under its own constraints, and the flat top under the
 # top's. A top changed by ECO keeps the released partition, so only its flat
-# top is timed again.
+# top is timed again. The grade times its own partition under the grade's
+# constraints.
 slew_levels_tmvp      := $(CHECK_LEVELS)
 slew_levels_tmvp_eco1 := tmvp_eco1
+slew_levels_tmvp_1100 := tmvp_bank_1100 tmvp_1100
 
 .PHONY: $(call top_checks,clock-tree) $(call top_checks,flat-timing) $(call top_checks,clock-slew)
 
@@ -283,21 +323,40 @@ bench_tb = $(call design_package,$(1)) $(filter %.sv,$(call design_bench,$(1)))
 # unknown; the reset check judges those from an unknown start.
 POWER_START ?= -initreg random:$(CHECK_SEED)
 
+# bench_plusargs LEVEL TEST: plusargs of the test in the level's design
+# description, less the test and seed that the power runs set themselves
+bench_plusargs = $(filter-out +test=% +seed=%,$(shell python3 -c 'import json, sys; \
+                   print(" ".join(" ".join(entry.split()[1:]) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+                   if entry.split()[0] == "+test=" + sys.argv[2]))' designs/$(CHECK_DESIGN_$(1)).json $(2) 2>/dev/null))
+
+# core_period LEVEL: period of clk_core in the level's design description, as the bench prints it
+core_period = $(shell python3 -c 'import json, sys; \
+                print(" ".join("%.3f" % clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] \
+                if clock["port"] == "clk_core"))' designs/$(CHECK_DESIGN_$(1)).json 2>/dev/null)
+
+# The bench runs at 1 ns unless told otherwise, so a grade's runs take the
+# period from its design description, and its log must show that period.
+POWER_PLUSARGS_tmvp_1100 = $(call bench_plusargs,tmvp_1100,$(1))
+power_test               = $(strip +test=$(1) $(call POWER_PLUSARGS_$(2),$(1)))
+
 # power_run TEST LEVEL FOLDER LABEL
 define power_run
 	@mkdir -p $(3)/power/$(1)
 	@test -n "$(call design_bench,$(2))" || { echo "FAIL idle_power$(4): no testbench list in designs/$(CHECK_DESIGN_$(2)).json"; exit 1; }
 	printf '%s\n' $(CHECKS_DIR)/models/cells.v $(macro_models) $(level_netlists_$(2)) $(call bench_tb,$(2)) \
 	  > $(3)/power/$(1)/netlist.f
-	$(CHECK_SIM) -f $(3)/power/$(1)/netlist.f -nospecify $(POWER_START) --top tmvp_tb +test=$(1) \
+	$(CHECK_SIM) -f $(3)/power/$(1)/netlist.f -nospecify $(POWER_START) --top tmvp_tb $(call power_test,$(1),$(2)) \
 	  +seed=$(CHECK_SEED) > $(3)/power/$(1)/bench.log 2>&1 || true
 	grep -q "^BENCH PASS" $(3)/power/$(1)/bench.log || { grep -v warning $(3)/power/$(1)/bench.log \
 	  | tail -5; echo "FAIL idle_power$(4): the $(1) test does not pass on the netlist"; exit 1; }
+	$(if $(filter $(2),$(CHECK_GRADE_LEVELS)),grep -q "core period $(call core_period,$(2)) ns$$" \
+	  $(3)/power/$(1)/bench.log || { echo "FAIL idle_power$(4): the $(1) test did not run at the core period \
+	  '$(call core_period,$(2))' ns of designs/$(CHECK_DESIGN_$(2)).json"; exit 1; })
 	$(call checks_python,bench_window) $(3)/power/$(1)/bench.log --begin $(word 1,$(POWER_WINDOW_$(1))) \
 	  --end $(word 2,$(POWER_WINDOW_$(1))) --output $(3)/power/$(1)/window.args
 	$(CHECK_SIM) -f $(3)/power/$(1)/netlist.f $(CHECKS_SCRIPTS)/dump_window.sv -nospecify $(POWER_START) \
 	  --top tmvp_tb --top dump_window \
-	  -DDUMP_SCOPE=tmvp_tb.dut +test=$(1) +seed=$(CHECK_SEED) -f $(3)/power/$(1)/window.args \
+	  -DDUMP_SCOPE=tmvp_tb.dut $(call power_test,$(1),$(2)) +seed=$(CHECK_SEED) -f $(3)/power/$(1)/window.args \
 	  +dump_file=$(3)/power/$(1)/activity.vcd > $(3)/power/$(1)/dump.log 2>&1 \
 	  || { tail -5 $(3)/power/$(1)/dump.log; echo "FAIL idle_power$(4): no activity dump of the $(1) test"; exit 1; }
 	grep -q "^DUMP_WINDOW PASS" $(3)/power/$(1)/dump.log
@@ -311,7 +370,7 @@ endef
 
 .PHONY: $(call top_checks,power)
 $(call top_checks,power): $(CHECKS_DIR)/models/cells.v
-	@$(call need_files,idle_power$(top_label),$(level_netlists_$(top)) $(foreach level,$(PARTITION) $(top), \
+	@$(call need_files,idle_power$(top_label),$(level_netlists_$(top)) $(foreach level,$(PARTITION_LEVEL_$(top)) $(top), \
 	  $(CHECK_SPEF_DIR_$(level))/$(POWER_CORNER).spef))
 	$(call power_run,idle,$(top),$(top_dir),$(top_label))
 	$(call power_run,workload,$(top),$(top_dir),$(top_label))
@@ -324,14 +383,19 @@ $(call top_checks,power): $(CHECKS_DIR)/models/cells.v
 
 # The routed database of each level against the target of its flow settings.
 # It is laypnr's own database, so only laypnr reads it. The ECO keeps the
-# released top's settings and target.
-CHECK_DB_tmvp_bank       ?= build/tmvp_bank/final.odb
-CHECK_DB_tmvp            ?= build/tmvp/final.odb
-CHECK_DB_tmvp_eco1       ?= build/tmvp_eco1/final.odb
-CHECK_SETTINGS_tmvp_bank ?= flow/settings/tmvp_bank.tcl
-CHECK_SETTINGS_tmvp      ?= flow/settings/tmvp.tcl
-CHECK_SETTINGS_tmvp_eco1 ?= flow/settings/tmvp.tcl
-UTILIZATION_TIMER        ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
+# released top's settings and target. A grade's settings source the
+# release's, from the project folder, as the flow reads them.
+CHECK_DB_tmvp_bank            ?= build/tmvp_bank/final.odb
+CHECK_DB_tmvp                 ?= build/tmvp/final.odb
+CHECK_DB_tmvp_eco1            ?= build/tmvp_eco1/final.odb
+CHECK_DB_tmvp_bank_1100       ?= build/tmvp_bank_1100/final.odb
+CHECK_DB_tmvp_1100            ?= build/tmvp_1100/final.odb
+CHECK_SETTINGS_tmvp_bank      ?= flow/settings/tmvp_bank.tcl
+CHECK_SETTINGS_tmvp           ?= flow/settings/tmvp.tcl
+CHECK_SETTINGS_tmvp_eco1      ?= flow/settings/tmvp.tcl
+CHECK_SETTINGS_tmvp_bank_1100 ?= flow/settings/tmvp_bank_1100.tcl
+CHECK_SETTINGS_tmvp_1100      ?= flow/settings/tmvp_1100.tcl
+UTILIZATION_TIMER             ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
 
 # utilization_env LEVEL
 utilization_env = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_DB_$(1)) CHECK_SETTINGS=$(CHECK_SETTINGS_$(1))
@@ -349,7 +413,7 @@ checks-utilization-$(1):
 	  || echo "FAIL utilization_$(1): the session ended with status $$$$status"; exit 1
 endef
 
-$(foreach level,$(CHECK_LEVELS) $(CHECK_ECO_LEVELS),$(eval $(call utilization_checks,$(level))))
+$(foreach level,$(CHECK_LEVELS) $(CHECK_BESIDE_LEVELS),$(eval $(call utilization_checks,$(level))))
 
 # ============================================================================
 # All checks
@@ -365,8 +429,11 @@ CHECKS_ALL := $(CHECKS_NETLIST) checks-reset checks-reset-netlist checks-clock-t
 eco_checks = $(foreach check,cells slvt gating hold scan reset reset-netlist clock-tree flat-timing \
                clock-slew power utilization,checks-$(check)-$(1))
 
+# grade_checks PARTITION TOP: the grade's partition alone, then its top as an ECO's
+grade_checks = $(foreach check,cells slvt gating hold scan utilization,checks-$(check)-$(1)) $(call eco_checks,$(2))
+
 # Every check runs, and the rule fails at the end if any one failed
-.PHONY: checks checks-eco1
+.PHONY: checks checks-eco1 checks-1100
 checks:
 	@failed=""; for check in $(CHECKS_ALL); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
@@ -378,6 +445,12 @@ checks-eco1:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-eco1 failed:$$failed"; exit 1; fi; echo "checks-eco1: all passed"
+
+checks-1100:
+	@failed=""; for check in $(call grade_checks,tmvp_bank_1100,tmvp_1100); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-1100 failed:$$failed"; exit 1; fi; echo "checks-1100: all passed"
 
 # ============================================================================
 # Each check on a known bad input
@@ -469,6 +542,20 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v $(CHECK_SOURCES_tmvp_eco1)
 	$(call expect_fail,utilization_setting,$(call quiet_timer,utilization_check, \
 	  $(SELFTEST_DIR)/utilization_setting.log,$(call utilization_env,tmvp_bank) \
 	  CHECK_SETTINGS=$(SELFTEST_DIR)/utilization_settings.tcl,$(UTILIZATION_TIMER)))
+
+# The grade's own rule, on settings that source a copy of the release's with
+# a target of 40 %. It must fail on its figure under the grade's label, so
+# the target is read through the sourced file and the rule is the grade's.
+	sed 's/^set utilization_target .*/set utilization_target   0.40/' flow/settings/tmvp_bank.tcl \
+	  > $(SELFTEST_DIR)/grade_release_settings.tcl
+	sed 's|^source flow/settings/tmvp_bank.tcl$$|source $(SELFTEST_DIR)/grade_release_settings.tcl|' \
+	  flow/settings/tmvp_bank_1100.tcl > $(SELFTEST_DIR)/grade_settings.tcl
+	$(call expect_fail,utilization_grade,( $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  checks-utilization-tmvp_bank_1100 CHECKS_DIR=$(SELFTEST_DIR)/grade CHECK_DB_tmvp_bank_1100=$(SELFTEST_DB) \
+	  CHECK_SETTINGS_tmvp_bank_1100=$(SELFTEST_DIR)/grade_settings.tcl > $(SELFTEST_DIR)/utilization_grade.log 2>&1; \
+	  status=$$?; grep -h "^\(PASS\|FAIL\) " $(SELFTEST_DIR)/utilization_grade.log; exit $$status ))
+	@grep -q "^FAIL utilization_tmvp_bank_1100: .* target 40.0 %" $(SELFTEST_DIR)/utilization_grade.log \
+	  || { echo "selftest utilization_grade: no figure against the target of 40 % under the grade's label"; exit 1; }
 
 # The register file's acknowledge without its reset
 	mkdir -p $(SELFTEST_DIR)/rtl
