@@ -14,8 +14,14 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 
 # LVT and RVT from the approved copies. SLVT stays out of synthesis so that
-# its share is left to timing repair, which the 28% limit bounds.
+# its share is left to timing repair, which the 28% limit bounds. A design
+# may name its flavours in SYNTH_VT, as the partition's speed grade does: its
+# kept outline leaves no room for the area that LVT and RVT alone take at
+# the shorter period.
 set vt_flavours {LVT RVT}
+if {[info exists ::env(SYNTH_VT)]} {
+  set vt_flavours $::env(SYNTH_VT)
+}
 set libraries {}
 foreach flavour $vt_flavours {
   foreach family {INVBUF SIMPLE AO OA SEQ} {

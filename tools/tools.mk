@@ -65,17 +65,18 @@ SYNTH_MACROS := $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_128x64
 
 # synth_level DESIGN TOP: the RTL of designs/DESIGN.json with the
 # constraints of TOP; an ECO design keeps its level's top and constraints,
-# and a speed grade names its own in SYNTH_SDC_DESIGN
+# and a speed grade names its own in SYNTH_SDC_DESIGN, and its threshold
+# flavours in SYNTH_VT_DESIGN
 synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(2)_func.sdc)
 
 define synth_level
 build/$(1)/synth/.inputs: tools-always $(CELLS_DIR)/.done $$(SYNTH_PREREQUISITES_$(1))
 	$$(call tools_stamp,$$@,tools/synth.tcl designs/$(1).json $(call synth_sdc,$(1),$(2)) $(SIGNOFF_SDC) \
-	  $(CELLS_DIR)/.done $(SYNTH_MACROS) $$(call design_files,$(1)),$$(shell $(GATESYN) --version) $(TOOLS_THREADS))
+	  $(CELLS_DIR)/.done $(SYNTH_MACROS) $$(call design_files,$(1)),$$(shell $(GATESYN) --version) $(TOOLS_THREADS) $(SYNTH_VT_$(1)))
 
 build/$(1)/synth/netlist.v: build/$(1)/synth/.inputs
 	rm -rf build/$(1)/synth/stages build/$(1)/synth/hints
-	$(if $(SYNTH_SDC_$(1)),SYNTH_SDC=$(SYNTH_SDC_$(1))) $(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl $(2) build/$(1)/synth $(CELLS_DIR) \
+	$(if $(SYNTH_SDC_$(1)),SYNTH_SDC=$(SYNTH_SDC_$(1))) $(if $(SYNTH_VT_$(1)),SYNTH_VT='$(SYNTH_VT_$(1))') $(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl $(2) build/$(1)/synth $(CELLS_DIR) \
 	  $(PLATFORM_DIR) $(TOOLS_THREADS) $$(call design_files,$(1)) 2> build/$(1)/synth/synth.log \
 	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011\|PROOF-001" build/$(1)/synth/synth.log
