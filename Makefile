@@ -23,6 +23,7 @@ GRADE_TOP_tmvp_bank_1100  := tmvp_bank
 GRADE_TOP_tmvp_1100       := tmvp
 SYNTH_SDC_tmvp_bank_1100  := constraints/tmvp_bank_1100_func.sdc
 SYNTH_SDC_tmvp_1100       := constraints/tmvp_1100_func.sdc
+SYNTH_VT_tmvp_bank_1100   := LVT RVT SLVT
 SYNTH_PREREQUISITES_tmvp_1100 := build/tmvp_eco1/src/.done
 
 # Synthesis, cell list and equivalence
@@ -641,10 +642,11 @@ proof-stall_count: $(ECO1_SRC)/.done
 GRADE_VIEWS := build/tmvp_bank_1100/abstract
 
 FLOW_INPUTS_tmvp_bank_1100 := flow/load.tcl flow/reports.tcl flow/settings/tmvp_bank.tcl \
-                              flow/settings/tmvp_bank_1100.tcl constraints/tmvp_bank_1100_func.sdc
+                              flow/settings/tmvp_bank_1100.tcl constraints/tmvp_bank_1100_func.sdc \
+                              build/tmvp_bank/final.def
 FLOW_INPUTS_tmvp_1100      := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl \
                               flow/settings/tmvp_1100.tcl constraints/tmvp_1100_func.sdc \
-                              $(GRADE_VIEWS)/tmvp_bank_1100.lef $(GRADE_VIEWS)/tmvp_bank_1100_SS.lib \
+                              build/tmvp_eco1/final.def $(GRADE_VIEWS)/tmvp_bank_1100.lef $(GRADE_VIEWS)/tmvp_bank_1100_SS.lib \
                               $(GRADE_VIEWS)/tmvp_bank_1100_FF.lib
 
 BLOCK_ENV_tmvp_bank_1100 :=
@@ -653,10 +655,15 @@ BLOCK_ENV_tmvp_1100      := BLOCK_LEF=$(GRADE_VIEWS)/tmvp_bank_1100.lef \
                             BLOCK_LIB_TT=$(GRADE_VIEWS)/tmvp_bank_1100_TT.lib \
                             BLOCK_LIB_FF=$(GRADE_VIEWS)/tmvp_bank_1100_FF.lib
 
+# After the clock tree, clock gates that the tree builder moved far take a
+# near buffer of the scan enable tree, and the routed database gets a closing
+# stage before fill.
 $(foreach level,$(GRADE_DESIGNS), \
   $(eval $(call stage_rules,$(level),floorplan,build/$(level)/synth/netlist.v)) \
-  $(foreach stage,$(filter-out floorplan final,$(STAGES)), \
+  $(foreach stage,$(filter-out floorplan route final,$(STAGES)), \
     $(eval $(call stage_rules,$(level),$(stage),build/$(level)/$(PREVIOUS_$(stage)).odb))) \
+  $(eval $(call stage_rules,$(level),scan_reattach,build/$(level)/cts.odb)) \
+  $(eval $(call stage_rules,$(level),route,build/$(level)/scan_reattach.odb)) \
   $(eval $(call stage_rules,$(level),closure,build/$(level)/route.odb)) \
   $(eval $(call stage_rules,$(level),final,build/$(level)/closure.odb)))
 

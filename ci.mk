@@ -16,6 +16,13 @@ ci-function-%: $(CELLS_DIR)/.done
 ci-function-tmvp_eco1: $(CELLS_DIR)/.done eco1-src
 	signoff run signoff/tmvp_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmvp_eco1
 
+# The 1.1 GHz grade: its configurations and its bench at the grade's period,
+# on release 1.1's patched copies
+GRADE_CI := ci-function-tmvp_bank_1100 ci-function-tmvp_1100
+
+$(GRADE_CI): ci-function-%: $(CELLS_DIR)/.done eco1-src
+	signoff run signoff/$*.toml -j 8 --only lock,design,bench --out $(CI_OUT)/$*
+
 # Partition through global placement, then its equivalence with the RTL
 ci-equiv: ci-flow
 	$(MAKE) equiv-tmvp_bank EQUIV_NETLIST_tmvp_bank=build/tmvp_bank/scan_stitch.v
@@ -27,6 +34,7 @@ ci-early-tmvp_bank: build/tmvp_bank/scan_stitch.def
 ci-early-tmvp: build/tmvp/synth/netlist.v
 	signoff run signoff/tmvp.toml -j 8 --early $< --out $(CI_OUT)/tmvp.early
 
-ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 ci-equiv ci-early-tmvp_bank ci-early-tmvp
+ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 $(GRADE_CI) ci-equiv ci-early-tmvp_bank \
+    ci-early-tmvp
 
-.PHONY: ci ci-model ci-function-tmvp_eco1 ci-equiv ci-early-tmvp_bank ci-early-tmvp
+.PHONY: ci ci-model ci-function-tmvp_eco1 $(GRADE_CI) ci-equiv ci-early-tmvp_bank ci-early-tmvp

@@ -16,6 +16,12 @@ create_clock -name clk_cfg  -period 5000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock pins may see at most 60 ps at the typical corner. On the release's
+# trees the slow corner's slews were 1.20 to 1.26 times the typical ones, so
+# every pin of the clock paths is held to 70 ps at every corner, and the tree
+# is built to meet that at the slow corner.
+set_max_transition 70 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------

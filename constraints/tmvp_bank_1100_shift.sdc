@@ -12,6 +12,12 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
+# Clock pins may see at most 60 ps at the typical corner. On the release's
+# trees the slow corner's slews were 1.20 to 1.26 times the typical ones, so
+# every pin of the clock paths is held to 70 ps at every corner, and the tree
+# is built to meet that at the slow corner.
+set_max_transition 70 -clock_path [all_clocks]
+
 # Shift holds scan_en high, which opens every clock gate and selects the scan
 # inputs of the flops.
 set_case_analysis 1 [get_ports scan_en]

@@ -12,8 +12,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # The route stage's extraction, from the same database
 read_spef [file rootname $::env(DESIGN_IN)].spef
-stage_report closure_start $repair_corners
-file rename -force $report_dir/closure_start.rpt $report_dir/closure_before.rpt
+stage_report closure_before $repair_corners
 
 # ---- Threshold swaps --------------------------------------------------------
 
@@ -23,21 +22,25 @@ file rename -force $report_dir/closure_start.rpt $report_dir/closure_before.rpt
 # that no hold end at the fast corner is given up for it.
 repair_timing -setup -setup_margin $closure_setup_margin -sequence vt_swap -match_cell_footprint
 
-# ---- Remaining misses -------------------------------------------------------
+# ---- Remaining misses and area ----------------------------------------------
 
-# What swaps cannot close is repaired with sizing and buffering, and the
-# touched nets are routed again on extracted wires.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  repair_routed_timing \
-    -rounds $closure_rounds \
-    -setup_margin 0 \
-    -hold_margin $hold_margin \
-    -hold_args $hold_repair_args \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    error "$violations router violations are left after the closing repair"
-  }
+# What swaps cannot close is repaired with sizing and buffering on extracted
+# wires, and the touched nets are routed again. Where setup has slack to
+# spare, the first round gives it back as area, which the kept outline needs.
+set recover_args {}
+if {$closure_recover} {
+  set recover_args -recover
+}
+repair_routed_timing \
+  -rounds $closure_rounds \
+  -setup_margin $closure_setup_margin \
+  -hold_margin $hold_margin \
+  -hold_args $hold_repair_args \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  {*}$recover_args
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "$violations router violations are left after the closing repair"
 }
 save_stage
 

@@ -566,16 +566,50 @@ foreach blockage $soft_blockages {
 
 # ---- Pins -------------------------------------------------------------------
 
-foreach group $pin_groups {
-  lassign $group edge begin end patterns
-  set ports [get_ports $patterns]
-  if {[llength $ports] == 0} {
-    error "pin group $patterns matches no port"
+# A variant of a released level takes the release's signal pins as they
+# stand in its DEF, shape for shape, since the pin placer's choice follows
+# the netlist and would move them.
+proc copy_pins {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "no PINS section in $def_file"
   }
-  set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
+  set entry {\n    - (\S+) \+ NET [^\n]*\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {- name layer x1 y1 x2 y2 x y} [regexp -all -inline $entry $pins] {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $def_file is not a port of this design"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[$::block getTech] findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports [llength [lmap bterm [$::block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]]
+  if {$copied != $signal_ports} {
+    error "$def_file places $copied pins of $signal_ports ports"
+  }
 }
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-  -corner_avoidance $core_margin -min_distance $pin_min_tracks -min_distance_in_tracks
+
+if {[info exists kept_pins]} {
+  copy_pins $kept_pins
+} else {
+  foreach group $pin_groups {
+    lassign $group edge begin end patterns
+    set ports [get_ports $patterns]
+    if {[llength $ports] == 0} {
+      error "pin group $patterns matches no port"
+    }
+    set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
+  }
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+    -corner_avoidance $core_margin -min_distance $pin_min_tracks -min_distance_in_tracks
+}
 
 # ---- Report -----------------------------------------------------------------
 

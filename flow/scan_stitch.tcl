@@ -221,6 +221,7 @@ foreach iterm [enable_loads_below $enable_net 0] {
 }
 set enable_loads 0
 set enable_tree {}
+set tree_tops [dict create]
 set enable_buffers 0
 set tree_levels 0
 dict for {domain loads} $loads_by_domain {
@@ -255,6 +256,44 @@ dict for {domain loads} $loads_by_domain {
     set loads $next_loads
   }
   set tree_levels [expr {max($tree_levels, $tree_level)}]
+  dict set tree_tops $domain $loads
+}
+
+# With a root buffer set, every domain's tree and the partition pins hang on
+# a buffer of their own beside the port, so that the port's net stays short.
+# Otherwise repair buffers that net towards the far partitions, and every
+# domain's enable waits behind those buffers.
+if {[info exists scan_enable_root_buffer]} {
+  set port_box [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  set root_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [to_dbu 2])}]
+  set root_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+  set partition_pins {}
+  foreach iterm [$enable_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins [list $iterm 0 0]
+    }
+  }
+  dict set tree_tops partitions $partition_pins
+  dict for {domain tops} $tree_tops {
+    if {[llength $tops] == 0} {
+      continue
+    }
+    incr enable_buffers
+    set name scan_enable_root_$enable_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_root_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach load $tops {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $enable_net
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    lappend enable_tree $buffer
+  }
 }
 foreach buffer $enable_tree {
   $buffer setDoNotTouch 1

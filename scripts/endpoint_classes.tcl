@@ -29,6 +29,9 @@ proc path_class {path} {
   if {$start_clock ne $end_clock} {
     return crossing
   }
+  if {[regexp {u_reset_sync} $start]} {
+    return reset
+  }
   if {[regexp {root_gate|u_root} $end]} {
     return root_gate_enable
   }

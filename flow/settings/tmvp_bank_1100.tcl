@@ -15,15 +15,25 @@ set level                tmvp_bank
 # so that outline, macros, pins and grid are the release's
 set kept_core            [list [expr {122 * (8 * 0.054)}] [expr {147 * (2 * 0.27)}]]
 
+# Signal pins as the release places them, copied from its final layout
+set kept_pins            build/tmvp_bank/final.def
+
+# ---- Scan enable after the tree --------------------------------------------
+
+# Clock gates that the tree builder moved further than this from their scan
+# enable buffer take the nearest leaf buffer of their domain
+set scan_reattach_distance 20.0
+
 # ---- Placement --------------------------------------------------------------
 
-set setup_margin         15
+set setup_margin         0
 
 # ---- Clock tree -------------------------------------------------------------
 
-set cts_setup_margin     15
+set cts_setup_margin     0
 
 # ---- Closing stage ----------------------------------------------------------
 
-set closure_setup_margin 5
+set closure_setup_margin 0
 set closure_rounds       2
+set closure_recover      1
