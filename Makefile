@@ -65,6 +65,9 @@ STAGE_LIBRARIES := $(CELLS_DIR)/*_SS_*.lib $(CELLS_DIR)/*_FF_*.lib
 # The module, settings and constraints of a level, also for its ECO designs
 level_top = $(or $(ECO_TOP_$(1)),$(1))
 
+# The module of a level, also for its speed grades
+level_module = $(or $(GRADE_TOP_$(1)),$(call level_top,$(1)))
+
 # ============================================================================
 # Levels
 # ============================================================================
@@ -268,6 +271,10 @@ HANDOFF_COMPARE_SPEF   ?= LEVEL_CORNER.spef
 # design's name for a later release
 HANDOFF_COMPARE_TOP    ?= tmvp
 
+# The partition's hand-off folder and file names: tmvp_bank_1100 for the
+# 1.1 GHz grade
+HANDOFF_COMPARE_PARTITION ?= tmvp_bank
+
 # The views of run T8 follow flat timing within 5.4 ps of setup (axi_arready)
 # and 1.3 ps of hold (scan_in[0]) on every path within one clock. A view
 # that counts the clock port's driver into its arcs is 25 ps off, and one
@@ -290,9 +297,9 @@ define compare_session
 	  COMPARE_SIDE=$(1) COMPARE_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  COMPARE_LEF=$(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP).lef COMPARE_LIBERTY=$(3) \
 	  COMPARE_WRAPPER=$(4)/handoff_wrapper.v COMPARE_WRAPPER_MODULE=handoff_wrapper \
-	  CHECK_NETLISTS="$(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP).v $(call compare_views,tmvp_bank)/tmvp_bank.v" \
+	  CHECK_NETLISTS="$(call compare_views,$(HANDOFF_COMPARE_TOP))/$(HANDOFF_COMPARE_TOP).v $(call compare_views,$(HANDOFF_COMPARE_PARTITION))/$(HANDOFF_COMPARE_PARTITION).v" \
 	  CHECK_PARTITION=tmvp_bank CHECK_SPEF=$(call compare_spef,$(HANDOFF_COMPARE_TOP),$(2)) \
-	  CHECK_PARTITION_SPEF=$(call compare_spef,tmvp_bank,$(2)) \
+	  CHECK_PARTITION_SPEF=$(call compare_spef,$(HANDOFF_COMPARE_PARTITION),$(2)) \
 	  $(CHECK_TIMER) scripts/handoff_compare.tcl > $(4)/$(1)_$(2).log 2>&1 \
 	  || { echo "FAIL handoff_compare: the $(1) session at $(2) ended with status $$?"; \
 	  if grep -qs "^verdict DONE" $(4)/$(1)_$(2).txt; then rm $(4)/$(1)_$(2).txt; fi; }
@@ -371,6 +378,8 @@ HANDOFF_SDC_TOLERANCE := 0.5
 HANDOFF_SDC_BLOCK_tmvp_bank :=
 HANDOFF_SDC_BLOCK_tmvp      := $(BLOCK_VIEWS)/tmvp_bank_$(HANDOFF_SDC_CORNER).lib
 HANDOFF_SDC_BLOCK_tmvp_eco1 := $(HANDOFF_SDC_BLOCK_tmvp)
+HANDOFF_SDC_BLOCK_tmvp_bank_1100 :=
+HANDOFF_SDC_BLOCK_tmvp_1100 := build/tmvp_bank_1100/abstract/tmvp_bank_1100_$(HANDOFF_SDC_CORNER).lib
 
 # The sign-off run's parasitics, which the hand-off carries;
 # HANDOFF_SDC_SPEF=build/LEVEL/final.spef takes the flow's own
@@ -378,7 +387,7 @@ HANDOFF_SDC_SPEF ?= $(call handoff_spef_dir,LEVEL)/$(HANDOFF_SDC_CORNER).spef
 
 # sdc_env LEVEL MODE STEP
 sdc_env = CELLS_DIR=$(CELLS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_MACROS="$(CHECK_MACROS)" \
-          CHECK_TOP=$(call level_top,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SDC_STEP=$(3) \
+          CHECK_TOP=$(call level_module,$(1)) CHECK_MODE=$(2) CHECK_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SDC_STEP=$(3) \
           CHECK_SPEF=$(subst LEVEL,$(1),$(HANDOFF_SDC_SPEF)) HANDOFF_SDC_BLOCK_LIBERTY=$(HANDOFF_SDC_BLOCK_$(1)) \
           HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE)
 
@@ -399,7 +408,7 @@ sdc_check = ( mkdir -p $(basename $(3)); $(call sdc_env,$(1),$(2),check) HANDOFF
               grep -h "^FAIL handoff_sdc" $(basename $(3))/$(1)_$(2).log \
               || echo "FAIL handoff_sdc $(1) $(2): the session ended with status $$status"; exit 1 )
 
-HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp $(foreach design,$(ECO_DESIGNS),handoff-sdc-$(design))
+HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp $(foreach design,$(ECO_DESIGNS) $(GRADE_DESIGNS),handoff-sdc-$(design))
 
 # Both modes are checked, and the rule fails at the end if either did
 $(HANDOFF_SDC_LEVELS): level_dir = $(HANDOFF_SDC_DIR)/$*
@@ -467,11 +476,18 @@ handoff-sdc-selftest:
 
 # Every level is rebuilt to GDS and judged whole, the partition first, since
 # the top's run needs the partition's on the same GDS and RTL. The ECO's top
-# follows on the released partition. The project's own scripts then run on
-# the released levels and on the ECO's top. Each part runs even if an
-# earlier one failed, and the rule fails at the end if any did.
-SIGNOFF_JOBS  ?= 8
-SIGNOFF_PARTS := signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 checks checks-eco1
+# follows on the released partition, and the 1.1 GHz grade's partition and
+# top on the release's layouts, whose outlines and pins they keep. All
+# layouts are built first, in one make, and the releases' chain of sign-off
+# runs and own scripts then goes beside the grade's. Each part runs even if
+# an earlier one failed, each chain prints the time of each part, and the
+# rule fails at the end if any part did.
+SIGNOFF_JOBS          ?= 7
+SIGNOFF_LAYOUTS       := build/tmvp_bank/final.gds tmvp_bank-abstract build/tmvp/final.gds \
+                         build/tmvp_eco1/final.gds build/tmvp_bank_1100/final.gds tmvp_bank_1100-abstract \
+                         build/tmvp_1100/final.gds
+SIGNOFF_CHAIN_release := signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 checks checks-eco1
+SIGNOFF_CHAIN_grade   := signoff-tmvp_bank_1100 signoff-tmvp_1100 checks-1100
 
 signoff-tmvp_bank: build/tmvp_bank/final.gds tmvp_bank-abstract
 	signoff run signoff/tmvp_bank.toml -j $(SIGNOFF_JOBS)
@@ -482,12 +498,19 @@ signoff-tmvp: build/tmvp/final.gds
 signoff-tmvp_eco1: build/tmvp_eco1/final.gds
 	signoff run signoff/tmvp_eco1.toml -j $(SIGNOFF_JOBS)
 
-signoff:
-	@failed=""; for part in $(SIGNOFF_PARTS); do \
+signoff-chain-release signoff-chain-grade: signoff-chain-%:
+	@failed=""; for part in $(SIGNOFF_CHAIN_$*); do \
+	  begin=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  echo "signoff-chain-$*: $$part ended after $$(( $$(date +%s) - begin )) s"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every level and script passed"
-.PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1
+	if [ -n "$$failed" ]; then echo "signoff-chain-$* failed:$$failed"; exit 1; fi
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	@$(MAKE) --no-print-directory -k -j 2 signoff-chain-release signoff-chain-grade \
+	  && echo "signoff: every level and script passed" || { echo "signoff failed"; exit 1; }
+.PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 signoff-chain-release signoff-chain-grade
 
 # ============================================================================
 # Checks
@@ -695,6 +718,12 @@ VIEW_SPEF_tmvp_bank_1100 := build/tmvp_bank_1100/final.spef
 VIEW_SPEF_tmvp_1100      := build/signoff/tmvp_1100/parasitics/CORNER.spef
 
 $(foreach level,$(GRADE_DESIGNS),$(eval $(call view_rules,$(level))))
+
+# ---- Hand-off ---------------------------------------------------------------
+
+$(foreach level,$(GRADE_DESIGNS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(GRADE_DESIGNS),$(level)-handoff)
 
 # ---- Sign-off ---------------------------------------------------------------
 

@@ -16,7 +16,9 @@ C3 are changes of the architecture made during the design, each with the
 case that forced it. The protocol models added findings W1 to W3 and B1.
 The plan of release 1.1's ECO (block plan, section 16, and the
 specification's ``STALL_COUNT``) was reviewed in the same way before its
-patch was written, and gave findings E1 to E8.
+patch was written, and gave findings E1 to E8. The plan of the 1.1 GHz
+grade (block plan, section 17) was reviewed in the same way before its
+layouts, and gave findings G1 to G7.
 
 The last column names the testbench runs (``+test=NAME`` of
 ``tb/tmvp_tb.sv``), the protocol models (``make model``), the project's own
@@ -33,6 +35,7 @@ Severity   Meaning
 =========  ================================================================
 high       wrong results, a hang or a missed limit
 medium     lost throughput or a target at risk, with results still correct
+low        a figure of the plan stated unclearly, with no result changed
 rejected   the finding did not hold when checked
 =========  ================================================================
 
@@ -445,7 +448,100 @@ increment meet, the two stall intervals, the 95.0% of flops behind gates
 and the new crossing into ``STALL_COUNT`` within its bound of 1,000 ps,
 and found them sound.
 
-6 Status
+6 Review of the 1.1 GHz grade
+=============================
+
+The table below gives the findings on the grade's plan and constraints. Each
+case was worked with the plan's own figures and the release's layouts timed
+at 0.909 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - Three classes that failed on the release's layout at 0.909 ns had no
+       measure in the plan: the core reset synchronizer's fan-out
+       (-59.5 ps), the engine's address arithmetic (-54.2 ps) and the top
+       ports (-43.7 ps). The ports keep their budgets in ns, so a port path
+       loses the whole 91 ps.
+     - high
+     - Each class has its measure and its figures before and after: the
+       reset fan-out and the arithmetic are synthesized at the grade's
+       period and repaired with SLVT, the port registers are held against
+       their pins by the release's floorplan, and the clock gates whose
+       enables come from ports are named as a class of their own (block
+       plan, section 17.8).
+     - *1.1 GHz grade*, sections 2 and 3 (classes on every grade layout)
+   * - G2
+     - The ``scan_en`` budget into ``clk_fab`` used a mean arrival of
+       370 ps and a release budget of 290 ps, while section 11 and run R8
+       imply about 330 ps, so the tree's target was unknown within about
+       90 ps.
+     - medium
+     - The budget is taken from the timing report of the worst ``clk_fab``
+       enable: launch at 273 ps plus the measured mean arrival, and the
+       enable's own setup time at its slew (block plan, section 17.4).
+       Timing ``scan_en`` against each domain's own clock stays out, since
+       sign-off refused it in the release when the paths between clocks
+       kept no bound (*RTL freeze: outlines, routes, sign-off*, section 2).
+     - *1.1 GHz grade*, section 3 (``scan_en`` class on each top)
+   * - G3
+     - The clock-path slew limit of 75 ps at the slow corner allows
+       75 / 1.197 = 62.7 ps at the typical corner on the top's tree, over
+       the sign-off bar of 60 ps.
+     - medium
+     - The grade's constraints set 70 ps, under 60 x 1.197 = 71.8 ps, and
+       the tree builder aims its leaves at the limit.
+     - clock-slew script, ``make checks-1100``
+   * - G4
+     - Threshold swaps on setup paths of the routed database are not
+       followed by hold repair, while the release's partition kept only
+       +6.3 ps of hold at the fast corner.
+     - medium
+     - The closing stage repairs hold at both corners with the 8 ps margin
+       after its swaps, and flat hold across both levels is judged by the
+       flat timing script.
+     - flat timing script, ``make checks-1100``; sign-off ``slack``
+   * - G5
+     - The kept outlines leave the partition 14.7 um2 and the top about
+       35 um2 of cell area above the utilization band, less than the
+       release's own spread of repair allowances, so synthesis at 0.909 ns
+       alone can break the band.
+     - high
+     - The grade partition is synthesized with SLVT among its flavours,
+       which takes 10 of the 13 um2 that LVT and RVT alone add at 0.909 ns,
+       and its repair keeps no placement margin. Every grade layout's
+       utilization is recorded.
+     - utilization script; *1.1 GHz grade*, section 2
+   * - G6
+     - The top's IR margin is thin (1.32% x 1.1 = 1.452% against 1.5%),
+       SLVT has no numeric cap in the plan, and only VDD was stated.
+     - medium
+     - SLVT is held under 12% of the cells at each level, the sign-off run
+       judges the drop on each rail at the grade's power, and the grade's
+       grid is the release's.
+     - sign-off ``ir`` at both levels; SLVT script
+   * - G7
+     - The cycle budget gave clock to output and setup as one figure of
+       75 ps, while the ``scan_en`` budget charged a separate setup.
+     - low
+     - The budget states both figures apart (block plan, section 17.2).
+     - block plan, section 17.2
+
+The review also worked the partition's port budget against a flat path
+(545 ps outside and 294 ps to the input register), the root-gate enable
+(about 209 ps of slack), the partition's IR drop (about 0.44%), the hold
+buffers' share, the insertion delay and skew, the grade's port and test
+budgets, the derated SRAM read, the figures of the class table, latency and
+throughput in cycles and the idle share, and found them sound.
+
+7 Status
 ========
 
 Every bench run passes at both levels in the sign-off runs of RTL freeze
@@ -453,7 +549,7 @@ Every bench run passes at both levels in the sign-off runs of RTL freeze
 the row-change rules as first written; its update to the rules as built is
 described in the block plan, section 5.3.
 
-7 Figures found sound
+8 Figures found sound
 =====================
 
 The review recomputed the figures in the table below and found them sound.

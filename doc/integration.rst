@@ -126,6 +126,45 @@ Offset   Name              Access  Reset   Description
                                            saturating; ``CLEAR`` bit 3 clears it
 =======  ================  ======  ======  =============================================================
 
+1.3 Release 1.2: 1.1 GHz grade
+------------------------------
+
+The grade runs release 1.1's function with ``clk_core`` at 1.1 GHz
+(0.909 ns) for cores that need the faster clock. ``clk_fab``, ``clk_cfg``
+and scan shift keep their clocks, and the ports, registers, pins, pin order
+and outline are release 1.1's, so the grade drops into the same place of the
+chip floorplan. Its views are in ``build/handoff/tmvp_1100`` and
+``build/handoff/tmvp_bank_1100``, named after the grade, with the macro,
+module and library cells still named ``tmvp`` and ``tmvp_bank``. Its
+constraints by mode are ``constraints/tmvp_1100_func.sdc`` and
+``constraints/tmvp_1100_shift.sdc``.
+
+The table below gives what changes for the team that instantiates the grade.
+
+=================================  ==========================  ==========================
+Item                               Release 1.1                 1.1 GHz grade
+=================================  ==========================  ==========================
+``clk_core`` period                1.000 ns                    0.909 ns
+port budgets                       section 3                   the same in ns: ``lk_`` in
+                                                               0.40, out 0.45, ``wb_``
+                                                               0.50, ``axi_`` 0.60,
+                                                               ``cfg_`` 2.0
+test and reset ports, func mode    30% of the clock            30% of the clock, 273 ps on
+                                                               ``clk_core``
+crossing bounds                    1,000 ps                    909 ps
+clock-path slew                    no limit in the SDC         70 ps at every corner
+core insertion delay, SS           360 ps                      see *1.1 GHz grade*,
+                                                               section 5
+top power, workload, TT            82.7 mW with partitions     26.4 mW of the top's own
+                                                               logic and SRAMs, with
+                                                               16.0 mW for each partition
+static IR drop, top / partition    1.32% / 0.40%               0.98% / 0.44%
+=================================  ==========================  ==========================
+
+The top's LEF keeps release 1.1's pins and outline. Its obstructions within
+half a micron of the edge follow the grade's own wiring, so the file is not
+identical to release 1.1's.
+
 2 Outline and pins
 ==================
 

@@ -1143,3 +1143,211 @@ nets rerouted      1,030   1.25 x 822: the nets inside and at the edge of the co
                            leaves (at most 62) and chain links (55) of the added flops and gates,
                            and the 32 released inputs of ``cfg_rdata``
 =================  ======  ===================================================================
+
+17 1.1 GHz grade
+================
+
+The grade runs release 1.1 with ``clk_core`` at 1.1 GHz (0.909 ns) for cores
+that need the faster clock. Its function, ports, registers and throughput in
+cycles are release 1.1's: release 1.0's RTL with the stall counter's patch,
+on release 1.1's bench at ``+period_ns=0.909``. ``clk_fab``, ``clk_cfg`` and
+scan shift keep their clocks. Both levels are laid out anew as
+``tmvp_bank_1100`` and ``tmvp_1100`` on the release's outlines, pins and pin
+order, so that the grade drops into the same chip floorplan. The release's
+floorplan, grid and scan scripts place the macros where they were, and take
+the outline and the signal pins from the release's final layouts
+(``kept_core``, ``kept_strips`` and ``kept_pins`` in the grade's settings).
+
+17.1 Release 1.1 at the grade's period
+--------------------------------------
+
+Before any change, release 1.1's routed layouts (partition P, top ECO-E)
+were timed at 0.909 ns with the grade's constraints and the flow's
+parasitics, the partition alone and the top flat with all four partitions
+(``scripts/endpoint_classes.tcl``). The table below gives each class of
+failing endpoint with its count and worst slack at the slow corner. Hold at
+the fast corner and shift mode failed nowhere, and no lane crossing between
+the levels, root-gate enable or crossing between clocks other than through
+``scan_en`` failed.
+
+=====================================  ===========  =========  ===========  ==========
+Class                                  Partition    worst ps   Flat top     worst ps
+=====================================  ===========  =========  ===========  ==========
+``scan_en`` to scan and gate enables   0                       1,336        -38.1
+core reset synchronizer fan-out        0                       18           -59.5
+top ports (``wb_``, ``lk_``)           0                       64           -43.7
+engine address arithmetic, other       0                       23           -54.2
+scalers                                26           -49.6      104          -49.6
+SRAM read data to the booked address   14           -30.3      56           -30.3
+all                                    40           -49.6      1,601        -59.5
+=====================================  ===========  =========  ===========  ==========
+
+17.2 Cycle budget
+-----------------
+
+The table below gives the budget of a register-to-register path in one core
+cycle at the slow corner. The late derate of 5% on cells and wires comes out
+of the logic's share, and the SRAMs' 10% out of their access time.
+
+=================================  ===========  ===========
+Item                               1.0 GHz      1.1 GHz
+=================================  ===========  ===========
+period                             1,000 ps     909 ps
+setup uncertainty                  30 ps        30 ps
+flop clock to output               about 45 ps  about 45 ps
+flop setup                         about 30 ps  about 30 ps
+logic and wire, derated            895 ps       804 ps
+SRAM read, derated (stage 5)       240 ps       240 ps
+=================================  ===========  ===========
+
+The scalers and the booked center read lose 91 ps of logic time each. Both
+are met at the grade by synthesis at 0.909 ns, with SLVT taken by repair
+where a path needs it.
+
+17.3 Partition edge
+-------------------
+
+Every partition port is registered beside its pin, so a path between the
+levels is register to register at the top. The partition's constraints give
+the top the same share of the cycle as in the release, 60%: 545 ps of
+external delay on every partition input and output in functional mode,
+which leaves the partition 364 ps for pin, buffer and flop, uncertainty
+included. None of those paths came within 100 ps of failing at the grade's
+period on the release's layout, and flat timing across both levels confirms
+the split on each grade layout.
+
+17.4 Crossings and ``scan_en``
+------------------------------
+
+Every crossing keeps its bound of one core period, now 909 ps, with
+``-ignore_clock_latency`` and no hold check. ``scan_en`` is timed at speed
+in functional mode for launch-off-shift test (section 11) with 30% of the
+period as its input delay, 273 ps, counted from the mean register arrival of
+``clk_core``. Into the scan flops and gates of ``clk_fab`` and ``clk_cfg``
+it is a crossing, so their clock latency earns nothing. On the grade's first
+top the launch stood at 639 ps (273 ps and a mean arrival of 366 ps) and a
+far ``clk_fab`` enable needed 60 ps of setup at its slew of 30 ps, which
+left 210 ps from the pin, while the tree took 356 ps. The release's tree
+for each domain hung on the pin's own net together with the four
+partitions' pins, so that repair put the whole die's buffering between the
+pin and every domain. The grade gives each domain's tree, and the partition
+pins, a root buffer of their own beside the pin, builds the trees of SLVT
+buffers, and builds the clock tree of SLVT buffers, which takes about 30 ps
+off the mean arrival that the launch counts from. The tree to the far
+enables then took 236 ps.
+
+The tree builder moves some clock gates after the scan enable tree has been
+built, by up to 150 um at the top, and their test enables then run back
+across the die from the buffer they were given (``scan_en`` to a packer gate
+through 30 repeaters, -13.4 ps). A stage after the clock tree gives each
+gate that stands more than 20 um from its tree buffer the nearest leaf
+buffer of its domain.
+
+The root gates of the partitions take their enables one cycle ahead from a
+register beside the gate (section 8.1). At 1.0 GHz that path kept about
+300 ps, so it keeps about 210 ps at the grade.
+
+17.5 Threshold flavours, hold and area
+--------------------------------------
+
+Synthesis maps the top to LVT and RVT, and repair may use SLVT. The
+partition is synthesized with SLVT as well, since at 0.909 ns LVT and RVT
+alone add 13 um2 of logic to its 892 um2, more than the kept outline leaves
+(see the end of this section), while with SLVT they add 3 um2. SLVT is held
+far below its limit of 28%, under 12% at each level, because each SLVT cell
+leaks several times as much as its RVT twin and idle power is bounded at
+15% of full load.
+
+The grade's closing stage on the routed database mends the last setup misses
+by threshold swaps first, since a cell and its other flavours share one
+footprint, so that neither area nor wiring changes. A clock gate whose
+enable still misses takes its clock one delay buffer later: its enable comes
+from a port or a far register while its clock arrives a tree's depth before
+the registers behind it, which absorb the delay. Repair on extracted wires
+then takes up the rest, hold at both corners included, and gives spare setup
+slack back as area.
+
+Faster cells on short paths cost hold. Hold is repaired at both corners with
+a margin of 8 ps at each level, as in the release, against the 4 to 6 ps
+by which flat timing reads hold inside a partition worse than the partition
+alone. Hold buffers were 4.6% of the partition's cell area and 3.7% of the
+top's in release 1.1, against the limit of 10%.
+
+The outlines are kept, so utilization follows from the cell area alone: at
+most 53.5% in the partition and 52.5% at the top, within the half point of
+the own check. Release 1.1 stood at 52.8% and 52.3%, which leaves the grade
+about 1.3% of the partition's cell area and 0.4% of the top's. Vt swaps cost
+none of it, and sizing and buffering must be given back where slack allows.
+
+17.6 Clock tree
+---------------
+
+The grade's constraints hold every pin of the clock paths to 75 ps at every
+corner (``set_max_transition -clock_path``). The sign-off bar is 60 ps at
+the clock pins at the typical corner, and on the release's final trees the
+slow corner's slews were 1.20 to 1.26 times the typical ones (partition
+69.0 ps against 54.9 ps, flat top 81.0 ps against 67.7 ps), so 75 ps at the
+slow corner keeps the typical one within 60 ps. The clock-slew script reads
+every pin of the trees on the final layouts in both modes at each corner,
+and ``make signoff`` fails where one is over. The insertion delay limit of
+595 ps and the skew limit of 100 ps are the release's, and so is their
+split of 300 ps to the partition pins and 295 ps inside.
+
+17.7 IR drop and idle power
+---------------------------
+
+Dynamic power scales with the clock. The locked limits scale the SRAMs'
+power for IR by 1.1 (1.65 mW for each 256x64, 1.1 mW for each 128x64), and
+the logic draws about 1.1 times the release's current, so the drops of
+release 1.1, 0.40% in the partition and 1.32% at the top, grow to about
+0.44% and 1.45% against their shares of 1.0% and 1.5%. The top's margin is
+small and is judged by the sign-off run on the grade's layout.
+
+Idle power, with the clocks running and no traffic, is mostly the clock
+tree up to the gates and leakage. The tree's part scales with the clock like
+the full load, and leakage does not, so the idle share changes little from
+release 1.1's 11.4% unless SLVT raises the leakage.
+
+17.8 Implementation and results
+-------------------------------
+
+Both levels are laid out by the release's stages under their own settings
+(``flow/settings/tmvp_bank_1100.tcl`` and ``flow/settings/tmvp_1100.tcl``),
+with two stages of the grade's own: after the clock tree, clock gates that
+the tree builder moved far take a near leaf of the scan enable tree
+(``flow/scan_reattach.tcl``), and before fill a closing stage takes the last
+misses on the routed database (``flow/closure.tcl``). Each class of section
+17.1 was closed at its cause, as the table below summarizes (*1.1 GHz
+grade*, sections 3 and 4).
+
+=====================================  ==================================================
+Class                                  Measure
+=====================================  ==================================================
+scalers, booked SRAM read              synthesis at 0.909 ns; repair with SLVT
+core reset fan-out, engine arithmetic  synthesis at 0.909 ns; repair with SLVT
+top ports                              port registers held by the release's floorplan
+``scan_en`` into ``clk_fab``           a root per domain beside the pin, SLVT trees, SLVT
+                                       clock buffers, moved gates reattached
+clock gates with late enables          one delay buffer ahead of the gate, in the closing
+                                       stage
+=====================================  ==================================================
+
+The table below gives the grade's main figures from the sign-off runs of
+both levels and the project's own scripts on the same layouts.
+
+==================================  =====================  =====================
+Figure                              Partition              Top
+==================================  =====================  =====================
+setup, SS / hold, FF (sign-off)     +22.1 ps / +7.1 ps     +15.5 ps / +5.3 ps
+flat setup / hold, both modes                              +9.5 ps / +5.0 ps
+core insertion delay / skew, flat                          371 ps / 58 ps
+SLVT share                          5.7%                   7.4%
+hold buffers, share of cell area    4.76%                  2.92%
+static IR drop                      0.44%                  1.44%
+utilization                         53.41%                 51.10%
+idle power, share of full load                             11.8%
+==================================  =====================  =====================
+
+The top's utilization stands under its band, since the grade's top holds
+209 um2 less cell area than release 1.1's on the same outline. It is listed
+as open with its cause (*1.1 GHz grade*, section 6).

@@ -22,6 +22,33 @@ stage_report closure_before $repair_corners
 # that no hold end at the fast corner is given up for it.
 repair_timing -setup -setup_margin $closure_setup_margin -sequence vt_swap -match_cell_footprint
 
+# ---- Clock gates that miss their enable ------------------------------------
+
+# A clock gate takes its clock a tree's depth before its registers, so an
+# enable that comes late from a port can miss at the gate while every path
+# into the registers behind it meets. Such a gate takes its clock one delay
+# buffer later, and the repair below takes up what that costs behind it.
+global_route -start_incremental -allow_congestion
+set gate_delays 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1 -scenes [lindex $repair_corners 0]] {
+  set pin [get_property $path endpoint]
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]] || [get_property $pin name] ni {ENA SE}} {
+    continue
+  }
+  set gate [$block findInst [get_full_name $cell]]
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $closure_gate_delay_cell -load_pins [get_pins [get_full_name $cell]/CLK] \
+    -buffer_name gate_delay -net_name gate_delay -location [list [microns $x] [microns $y]]
+  incr gate_delays
+}
+puts "closure: $gate_delays clock gates take their clock one buffer later"
+if {$gate_delays > 0} {
+  detailed_placement
+}
+global_route -end_incremental
+
 # ---- Remaining misses and area ----------------------------------------------
 
 # What swaps cannot close is repaired with sizing and buffering on extracted

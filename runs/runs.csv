@@ -46,3 +46,21 @@ tmvp_eco1-B-locked-repair,tmvp_eco1,final,28.7,0.0,1.9,,0,,,eco-stall-count.rst
 tmvp_eco1-C-spread-loads,tmvp_eco1,final,15.3,0.0,6.5,,0,,,eco-stall-count.rst
 tmvp_eco1-D-setup-margin,tmvp_eco1,final,17.7,0.0,5.4,,0,,,eco-stall-count.rst
 tmvp_eco1-E-gates-x2,tmvp_eco1,final,28.4,0.0,5.3,,0,9137.6,52.3,eco-stall-count.rst
+tmvp_bank_1100-P1-first,tmvp_bank_1100,final,15.8,0.0,8.0,,0,1135.5,54.3,grade-1100.rst
+tmvp_bank_1100-P2-release-pins,tmvp_bank_1100,final,14.5,0.0,8.2,,0,1130.6,54.1,grade-1100.rst
+tmvp_bank_1100-P3-no-margin,tmvp_bank_1100,final,16.8,0.0,8.3,,0,1132.2,54.1,grade-1100.rst
+tmvp_bank_1100-P4-hold-margin-6,tmvp_bank_1100,final,14.3,0.0,6.2,,0,1132.0,54.1,grade-1100.rst
+tmvp_bank_1100-P5-slvt-synthesis,tmvp_bank_1100,final,6.6,0.0,8.2,,0,1118.2,53.5,grade-1100.rst
+tmvp_bank_1100-P6-slvt-clock-tree,tmvp_bank_1100,final,21.4,0.0,8.1,,0,1119.5,53.5,grade-1100.rst
+tmvp_bank_1100-P8-final,tmvp_bank_1100,final,16.2,0.0,8.1,,0,1117.0,53.4,grade-1100.rst
+tmvp_1100-T1-first,tmvp_1100,cts,-135.8,-11027.1,7.4,,,8760.4,50.1,grade-1100.rst
+tmvp_1100-T2-scan-roots,tmvp_1100,final,-75.1,-1628.5,8.0,,0,8961.0,51.3,grade-1100.rst
+tmvp_1100-T3-gate-copies,tmvp_1100,route,-59.0,-2616.8,8.0,,2,9213.9,52.7,grade-1100.rst
+tmvp_1100-T4-slvt-trees,tmvp_1100,route,-52.5,-119.4,8.0,,2,9102.2,52.1,grade-1100.rst
+tmvp_1100-T6-release-partition-view,tmvp_1100,final,-30.4,-40.7,7.9,,0,9337.3,53.4,grade-1100.rst
+tmvp_1100-T7-new-partition-view,tmvp_1100,final,-38.2,-62.6,8.3,,0,9046.4,51.8,grade-1100.rst
+tmvp_1100-T8-no-gate-copies,tmvp_1100,final,-13.4,-24.1,8.0,,0,9143.0,52.3,grade-1100.rst
+tmvp_1100-T9-early-gate-tree,tmvp_1100,final,-70.8,-10552.9,8.1,,0,9209.1,52.7,grade-1100.rst
+tmvp_1100-T11-scan-reattach,tmvp_1100,final,-13.4,-13.4,8.1,,0,9141.2,52.3,grade-1100.rst
+tmvp_1100-T13-grade-settings,tmvp_1100,final,-5.1,-5.1,8.1,,0,8917.4,51.0,grade-1100.rst
+tmvp_1100-T14-gate-delay,tmvp_1100,final,6.0,0.0,6.8,,0,8926.6,51.1,grade-1100.rst

@@ -26,6 +26,34 @@ tmvp,setup_slack_ns,0.0221
 tmvp,synth_cells,36383
 tmvp,timed_endpoints,70064
 tmvp,wire_length_um,457781
+tmvp_1100,bench_br_candidate_permille,978
+tmvp_1100,bench_cycles,8242
+tmvp_1100,bench_idle_end_ns,4639
+tmvp_1100,bench_idle_start_ns,1909
+tmvp_1100,bench_latency_center_cycles,14
+tmvp_1100,bench_latency_cycles,14
+tmvp_1100,bench_light_br_latency_cycles,0
+tmvp_1100,bench_light_center_latency_cycles,14
+tmvp_1100,bench_lookups_per_kcycle,3994
+tmvp_1100,bench_mixed_lookups_per_kcycle,1346
+tmvp_1100,bench_scalers_per_bank,2
+tmvp_1100,bench_stall_cycles,1124
+tmvp_1100,bench_window_end_ns,7211
+tmvp_1100,bench_window_start_ns,3571
+tmvp_1100,cell_area_um2,8928.25
+tmvp_1100,core_area_um2,39343.4
+tmvp_1100,die_area_um2,41100.5
+tmvp_1100,excepted_endpoints,4042
+tmvp_1100,exceptions,17
+tmvp_1100,hold_slack_ns,0.005324
+tmvp_1100,lookups_per_kcycle_per_scaler,1997
+tmvp_1100,max_delays_ns,0.909
+tmvp_1100,period_ns,0.909
+tmvp_1100,power_mw,90.4517
+tmvp_1100,setup_slack_ns,0.015539
+tmvp_1100,synth_cells,36916
+tmvp_1100,timed_endpoints,70350
+tmvp_1100,wire_length_um,447645
 tmvp_bank,bench_br_candidate_permille,978
 tmvp_bank,bench_cycles,8080
 tmvp_bank,bench_idle_end_ns,4966
@@ -51,6 +79,32 @@ tmvp_bank,setup_slack_ns,0.045442
 tmvp_bank,synth_cells,5823
 tmvp_bank,timed_endpoints,8175
 tmvp_bank,wire_length_um,44212.1
+tmvp_bank_1100,bench_br_candidate_permille,978
+tmvp_bank_1100,bench_cycles,8242
+tmvp_bank_1100,bench_idle_end_ns,4639
+tmvp_bank_1100,bench_idle_start_ns,1909
+tmvp_bank_1100,bench_latency_center_cycles,14
+tmvp_bank_1100,bench_latency_cycles,14
+tmvp_bank_1100,bench_light_br_latency_cycles,0
+tmvp_bank_1100,bench_light_center_latency_cycles,14
+tmvp_bank_1100,bench_lookups_per_kcycle,3994
+tmvp_bank_1100,bench_mixed_lookups_per_kcycle,1346
+tmvp_bank_1100,bench_scalers_per_bank,2
+tmvp_bank_1100,bench_stall_cycles,1124
+tmvp_bank_1100,bench_window_end_ns,7211
+tmvp_bank_1100,bench_window_start_ns,3571
+tmvp_bank_1100,cell_area_um2,1117.09
+tmvp_bank_1100,core_area_um2,4183.64
+tmvp_bank_1100,die_area_um2,4476.9
+tmvp_bank_1100,excepted_endpoints,0
+tmvp_bank_1100,exceptions,1
+tmvp_bank_1100,hold_slack_ns,0.0071
+tmvp_bank_1100,period_ns,0.909
+tmvp_bank_1100,power_mw,16.0185
+tmvp_bank_1100,setup_slack_ns,0.022111
+tmvp_bank_1100,synth_cells,5890
+tmvp_bank_1100,timed_endpoints,8175
+tmvp_bank_1100,wire_length_um,44363.4
 tmvp_eco1,bench_br_candidate_permille,978
 tmvp_eco1,bench_cycles,8150
 tmvp_eco1,bench_idle_end_ns,4986

@@ -53,3 +53,4 @@ set cts_setup_margin     15
 set closure_setup_margin 5
 set closure_rounds       2
 set closure_recover      1
+set closure_gate_delay_cell BUFx2_ASAP7_75t_SL
