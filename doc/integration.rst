@@ -153,17 +153,19 @@ test and reset ports, func mode    30% of the clock            30% of the clock,
                                                                ``clk_core``
 crossing bounds                    1,000 ps                    909 ps
 clock-path slew                    no limit in the SDC         70 ps at every corner
-core insertion delay, SS           360 ps                      see *1.1 GHz grade*,
-                                                               section 5
-top power, workload, TT            82.7 mW with partitions     26.4 mW of the top's own
-                                                               logic and SRAMs, with
-                                                               16.0 mW for each partition
-static IR drop, top / partition    1.32% / 0.40%               0.98% / 0.44%
+core insertion delay, SS           360 ps                      371 ps
+skew through the hierarchy         37 ps                       58 ps
+top power, workload, TT            82.7 mW, partitions in      90.5 mW, partitions in,
+                                                               16.0 mW each
+static IR drop, top / partition    1.32% / 0.40%               1.44% / 0.44%
 =================================  ==========================  ==========================
 
 The top's LEF keeps release 1.1's pins and outline. Its obstructions within
 half a micron of the edge follow the grade's own wiring, so the file is not
-identical to release 1.1's.
+identical to release 1.1's. ``make handoff-compare HANDOFF_COMPARE_TOP=tmvp_1100
+HANDOFF_COMPARE_PARTITION=tmvp_bank_1100`` compares the grade top's views
+with flat timing: every port within one clock followed it within 3.1 ps of
+setup and 1.0 ps of hold (*1.1 GHz grade*, section 6.1).
 
 2 Outline and pins
 ==================

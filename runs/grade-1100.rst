@@ -230,6 +230,43 @@ typical corner is 61.2 ps, at the input of a tree buffer
 (``clkbuf_3_1__f_clk_core/A``); sign-off's clock check, which reads the
 clock pins of the registers, passed.
 
+6.1 Hand-off views
+------------------
+
+``make handoff`` wrote both grade levels' views under
+``build/handoff/tmvp_bank_1100`` and ``build/handoff/tmvp_1100``, and the
+constraints resolved on each layout read back with the same slack (within
+0.000 ps, both modes, both levels). The grade top's LEF and Liberty, timed
+around a one-instance wrapper, followed flat timing of both hand-off
+netlists port by port (``make handoff-compare HANDOFF_COMPARE_TOP=tmvp_1100
+HANDOFF_COMPARE_PARTITION=tmvp_bank_1100``). The tables give setup at SS,
+then hold at FF, as view less flat::
+
+    interface         ports  judged  min diff  max diff  worst at
+    lookup_request      160     160      -0.9      +0.3  lk_req_ready[3]
+    lookup_response     336     336      -1.2      +0.3  lk_rsp_l0_mvy[64]
+    writeback           457     457      -1.0      +0.3  wb_ready
+    axi                 394     352      -0.4      +3.1  axi_wready
+    register             75      75      -0.4      +0.0  cfg_rdata[30]
+    reset                 3       3      +0.0      +0.3  rst_core_n
+    test                 18      17      -2.7      +0.3  scan_out[1]
+
+    interface         ports  judged  min diff  max diff  worst at
+    lookup_request      160     160      -0.5      +0.2  lk_req_valid[2]
+    lookup_response     336     336      -0.5      +0.3  lk_rsp_ready[2]
+    writeback           457     457      -0.5      +0.3  wb_l0_mvy[35]
+    axi                 394     352      -0.1      +0.1  axi_araddr[28]
+    register             75      75      -0.1      +0.1  cfg_rdata[10]
+    reset                 3       3      -0.5      -0.1  rst_core_n
+    test                 18      17      -0.5      +1.0  scan_out[1]
+
+    PASS handoff_compare: setup SS within 3.1 ps, hold FF within 1.0 ps
+
+As in the release, the views read ``scan_en``'s crossings into ``clk_fab``
+and ``clk_cfg`` optimistic (471.5 against 356.2 ps and 443.0 against
+397.1 ps of slack), since an arc cannot hold their bound; these are
+reported, not judged, and flat timing signs them.
+
 7 Open and not run
 ==================
 
@@ -243,8 +280,9 @@ clock pins of the registers, passed.
 - The top's LEF keeps release 1.1's pins and outline, but its obstructions
   within half a micron of the edge follow the grade's own wiring and differ
   from release 1.1's.
-- The hand-off views of the grade, their comparison with flat timing and the
-  release run of release 1.2 (``make signoff`` from a clean checkout and
-  ``signoff run --release``) were not run with this record.
+- The release run of release 1.2 (``make signoff`` from a clean checkout
+  and ``signoff run --release`` on every configuration) was not made with
+  this record, so ``make signoff``'s two chains side by side have not been
+  timed yet.
 - All timing and power figures rest on the SRAMs' typical-only views with a
   10% derate, and are estimates.
