@@ -1273,25 +1273,31 @@ by which flat timing reads hold inside a partition worse than the partition
 alone. Hold buffers were 4.6% of the partition's cell area and 3.7% of the
 top's in release 1.1, against the limit of 10%.
 
-The outlines are kept, so utilization follows from the cell area alone: at
-most 53.5% in the partition and 52.5% at the top, within the half point of
-the own check. Release 1.1 stood at 52.8% and 52.3%, which leaves the grade
-about 1.3% of the partition's cell area and 0.4% of the top's. Vt swaps cost
-none of it, and sizing and buffering must be given back where slack allows.
+The outlines are kept, so utilization follows from the cell area alone:
+52.5 to 53.5% in the partition and 51.5 to 52.5% at the top, within the half
+point of the own check. Release 1.1 stood at 52.8% and 52.3%, which leaves
+the grade about 1.3% of the partition's cell area and 0.4% of the top's
+above, and 0.6% and 1.5% below. Vt swaps cost none of it, and sizing and
+buffering must be given back where slack allows.
 
 17.6 Clock tree
 ---------------
 
-The grade's constraints hold every pin of the clock paths to 75 ps at every
-corner (``set_max_transition -clock_path``). The sign-off bar is 60 ps at
-the clock pins at the typical corner, and on the release's final trees the
-slow corner's slews were 1.20 to 1.26 times the typical ones (partition
-69.0 ps against 54.9 ps, flat top 81.0 ps against 67.7 ps), so 75 ps at the
-slow corner keeps the typical one within 60 ps. The clock-slew script reads
-every pin of the trees on the final layouts in both modes at each corner,
-and ``make signoff`` fails where one is over. The insertion delay limit of
-595 ps and the skew limit of 100 ps are the release's, and so is their
-split of 300 ps to the partition pins and 295 ps inside.
+The grade's constraints hold every pin of the clock paths to 70 ps at every
+corner (``set_max_transition -clock_path``), and the tree builder aims its
+leaves at that limit. The sign-off bar is 60 ps at the clock pins of the
+registers at the typical corner. On the release's final trees the slow
+corner's slews were 1.20 to 1.26 times the typical ones (partition 69.0 ps
+against 54.9 ps, flat top 81.0 ps against 67.7 ps), so 70 ps at the slow
+corner keeps the typical one under 70 / 1.197 = 58.5 ps where that ratio
+holds. On the grade's top the worst pin read 64.2 ps at the slow corner and
+61.2 ps at the typical one, at the input of a tree buffer where the ratio is
+only 1.05, while the registers' clock pins stayed within sign-off's bar.
+The clock-slew script reads every pin of the trees on the final layouts in
+both modes at each corner, and ``make signoff`` fails where one is over.
+The insertion delay limit of 595 ps and the skew limit of 100 ps are the
+release's, and so is their split of 300 ps to the partition pins and 295 ps
+inside.
 
 17.7 IR drop and idle power
 ---------------------------
