@@ -18,8 +18,8 @@ stage_report closure_before $repair_corners
 
 # A cell and its other threshold flavours share one footprint, so a swap
 # changes neither placement nor wiring. Setup misses at the slow corner are
-# taken first by swaps alone, and each swap is timed at both corners, so
-# that no hold end at the fast corner is given up for it.
+# taken first by swaps alone. The hold that a swap costs at the fast corner
+# is repaired with the rest below.
 repair_timing -setup -setup_margin $closure_setup_margin -sequence vt_swap -match_cell_footprint
 
 # ---- Clock gates that miss their enable ------------------------------------
