@@ -280,9 +280,6 @@ reported, not judged, and flat timing signs them.
 - The top's LEF keeps release 1.1's pins and outline, but its obstructions
   within half a micron of the edge follow the grade's own wiring and differ
   from release 1.1's.
-- The release run of release 1.2 (``make signoff`` from a clean checkout
-  and ``signoff run --release`` on every configuration) was not made with
-  this record, so ``make signoff``'s two chains side by side have not been
-  timed yet.
+- The release run of release 1.2 is recorded in *Release 1.2*.
 - All timing and power figures rest on the SRAMs' typical-only views with a
   10% derate, and are estimates.
