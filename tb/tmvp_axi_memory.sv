@@ -196,6 +196,10 @@ module tmvp_axi_memory (
       fail($sformatf("AXI read %08h leaves the CTU at %08h that its fetch began in", address, fetch_ctu_base));
     end
     fetch_read_index = (fetch_read_index + 1) % 8;
+    if (fetch_hold_burst > 0 && fetch_read_index == fetch_hold_burst && fetch_ctu_base == fetch_hold_base) begin
+      ar_held = 1'b1;
+      fetch_hold_burst = 0;
+    end
   endtask
 
   task automatic read_data(logic [31:0] address, output logic [127:0] data);
@@ -315,7 +319,7 @@ module tmvp_axi_memory (
   endtask
 
   task automatic prepare();
-    next_arready = rst_n && chance(ar_ready_permille);
+    next_arready = rst_n && chance(ar_ready_permille) && !ar_held;
     next_awready = rst_n && chance(aw_ready_permille);
     next_wready = rst_n && chance(w_ready_permille);
     if (!rst_n) begin

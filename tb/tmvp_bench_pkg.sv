@@ -22,6 +22,37 @@ package tmvp_bench_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+
+  // A test claims each directed case that it stands for, and the case is
+  // counted where its precondition is seen. A claimed case that is reached
+  // fewer times than claimed fails the run, whatever the seed.
+  int case_count[string];
+  int case_least[string];
+
+  function automatic void case_claim(string name, int least = 1);
+    case_least[name] = least;
+    if (!case_count.exists(name))
+      case_count[name] = 0;
+  endfunction
+
+  function automatic void case_seen(string name);
+    if (!case_count.exists(name))
+      case_count[name] = 0;
+    case_count[name]++;
+  endfunction
+
+  function automatic void case_report();
+    foreach (case_least[name]) begin
+      $display("CASE %s %0d", name, case_count[name]);
+      if (case_count[name] < case_least[name])
+        fail($sformatf("case %s reached %0d times, fewer than the %0d claimed", name, case_count[name],
+                       case_least[name]));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Random numbers
   // --------------------------------------------------------------------------
 
@@ -214,6 +245,12 @@ package tmvp_bench_pkg;
   logic [31:0] fetch_ctu_base = '0;
   int          fetch_new_region = -1;
   int          fetch_new_after = 0;
+
+  // Read addresses held once the fetch of the CTU at fetch_hold_base has
+  // issued fetch_hold_burst bursts
+  int          fetch_hold_burst = 0;
+  logic [31:0] fetch_hold_base = '0;
+  bit          ar_held = 1'b0;
 
   // AXI slave activity
   int  reads_accepted = 0;

@@ -1016,6 +1016,7 @@ module tmvp_tb;
     if (finishing)
       return;
     finishing = 1'b1;
+    case_report();
     $display("lookups: %0d accepted, %0d answered, %0d misses; CTUs: %0d closed, %0d bursts written, %0d skipped, %0d lost",
              accepted_total, answered_total, misses_answered, ctus_closed, bursts_written, bursts_skipped,
              ctus_lost);
@@ -2609,6 +2610,8 @@ module tmvp_tb;
       params_t     held_params;
       real         start_ns;
 
+      case_claim("registers: start during a held fetch of the last prefetch");
+
       // Reset values, ID and unmapped addresses
       for (int item = 0; item <= 8; item++)
         reg_check(8'(item * 4));
@@ -2730,18 +2733,37 @@ module tmvp_tb;
       start_picture(1'b1);
       random_traffic(0, 0, 1, 16);
 
-      fetch_across_start();
+      fetch_across_start(1'b0);
+      final_checks();
+    endtask
+
+    // A picture start with a refill fetch held in flight and the window's
+    // next fetch waiting behind it
+    task automatic test_queued_fetch();
+      case_claim("registers: start during a held fetch with the next fetch queued");
+      fetch_across_start(1'b1);
       final_checks();
     endtask
 
     // START while a prefetch is still reading. Its bursts stay in the old
-    // field, and the new picture's fetches read the new one.
-    task automatic fetch_across_start();
+    // field, and the new picture's fetches read the new one. Read addresses
+    // are held from the chosen burst of one prefetch until the start has
+    // completed, so that fetch is in flight at the start on every seed. A
+    // lookup in column 3 of CTU row 1 makes the window prefetch columns 4 and
+    // 5. Holding column 5, the last, leaves no fetch waiting behind it;
+    // holding column 4 leaves column 5's fetch waiting (queued).
+    localparam real START_HELD_LIMIT_NS = 1000.0;
+
+    task automatic fetch_across_start(bit queued);
       picture_t old_picture;
       picture_t new_picture;
       int       old_region;
       int       new_region;
+      int       hold_burst;
+      int       hold_column;
       int       waited;
+      string    name;
+      bit       started;
 
       wait_answered("before the fetch across a start");
       wait_writeback("before the fetch across a start");
@@ -2751,35 +2773,64 @@ module tmvp_tb;
       old_picture = make_picture(1920, 1080, 32'h4000_0000, 32'h2000_0000, random_params());
       new_picture = make_picture(1920, 1080, 32'h5000_0000, 32'h2000_0000, random_params());
       begin_picture(old_picture);
+      name = queued ? "start during a held fetch with the next fetch queued"
+                    : "start during a held fetch of the last prefetch";
 
       // Slow read addresses, so a fetch spans many register accesses
       fetch_regions = '{old_region, new_region};
       fetch_read_index = 0;
       fetch_order_check = 1'b1;
       ar_ready_permille = 30;
+      hold_burst = random_range(1, 7);
+      hold_column = queued ? 4 : 5;
+      fetch_hold_base = ctu_address(32'h4000_0000, 1920, hold_column, 1);
+      fetch_hold_burst = hold_burst;
       push_lookup(0, make_lookup(3 * 128 + 16, 128 + 8, 3, 3));
       wait_answered("lookup before the fetch across a start");
       set_picture(new_picture);
 
-      // START while the prefetches read
+      // Hold the prefetch at its chosen burst
       waited = 0;
-      while (fetch_read_index < 2 || fetch_read_index > 5) begin
+      while (!ar_held) begin
         @(posedge clk_fab);
         waited++;
         if (waited > 20000) begin
-          fail("fetch across a start: no prefetch in flight");
+          fail($sformatf("fetch across a start: the fetch of column %0d never reached burst %0d", hold_column,
+                         hold_burst));
           finish_bench();
         end
       end
-      start_picture(1'b1);
+      if (queued && fetches_started != 3)
+        fail($sformatf("fetch across a start: %0d fetches begun at the hold, expected columns 2, 3 and 4",
+                       fetches_started));
 
-      // The case is void unless an old fetch still has bursts to issue
-      if (fetch_read_index < 1 || fetch_read_index > 5 || find_region(fetch_ctu_base) != old_region)
-        fail($sformatf("fetch across a start: no old fetch in flight at the start (burst %0d of %08h)",
-                       fetch_read_index, fetch_ctu_base));
-      $display("registers: picture start at burst %0d of the fetch of %08h", fetch_read_index, fetch_ctu_base);
+      // START with the read addresses held: the start does not wait for the
+      // fetch (interface specification, section 7.3)
+      started = 1'b0;
+      fork
+        begin
+          start_picture(1'b1);
+          started = 1'b1;
+        end
+        begin
+          wait_ns(START_HELD_LIMIT_NS);
+          if (!started) begin
+            fail($sformatf("fetch across a start: START not completed %0.0f ns after it was written, with the fetch of column %0d held at burst %0d",
+                           START_HELD_LIMIT_NS, hold_column, hold_burst));
+            ar_held = 1'b0;
+          end
+        end
+      join
+      if (ar_held && fetch_read_index == hold_burst && fetch_ctu_base == fetch_hold_base)
+        case_seen($sformatf("registers: %s", name));
+      else
+        fail($sformatf("fetch across a start: the fetch of column %0d was not held at burst %0d at the start (burst %0d of %08h)",
+                       hold_column, hold_burst, fetch_read_index, fetch_ctu_base));
+      $display("registers: picture start at burst %0d of the fetch of %08h%s", fetch_read_index, fetch_ctu_base,
+               queued ? ", the next fetch queued" : "");
       fetch_new_after = fetches_started;
-      fetch_new_region = new_region;
+      fetch_new_region = queued ? -1 : new_region;
+      ar_held = 1'b0;
 
       // New picture, from its own field
       push_lookup(1, make_lookup(6 * 128 + 16, 128 + 8, 3, 3));
@@ -3206,6 +3257,7 @@ module tmvp_tb;
       "idle":      watchdog_ns = 20000.0;
       "resets":    watchdog_ns = 60000.0;
       "registers": watchdog_ns = 100000.0;
+      "queued_fetch": watchdog_ns = 40000.0;
       "sweep":     watchdog_ns = 250000.0;
       "window":    watchdog_ns = 200000.0;
       default:     watchdog_ns = 150000.0;
@@ -3225,6 +3277,7 @@ module tmvp_tb;
       "sweep":     bench.test_sweep();
       "registers": bench.test_registers();
       "stress":    bench.test_stress();
+      "queued_fetch": bench.test_queued_fetch();
       "idle":      bench.test_idle();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
