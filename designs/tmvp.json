@@ -86,6 +86,8 @@
       "+test=resets",
       "+test=sweep",
       "+test=registers",
+      "+test=registers +seed=2",
+      "+test=registers +seed=5",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=idle"

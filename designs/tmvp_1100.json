@@ -86,6 +86,8 @@
       "+test=resets +period_ns=0.909",
       "+test=sweep +period_ns=0.909",
       "+test=registers +period_ns=0.909",
+      "+test=registers +seed=2 +period_ns=0.909",
+      "+test=registers +seed=5 +period_ns=0.909",
       "+test=stress +seed=1 +period_ns=0.909",
       "+test=stress +seed=2 +period_ns=0.909",
       "+test=idle +period_ns=0.909"
