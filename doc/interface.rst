@@ -612,10 +612,25 @@ of the picture registers, invalidates the window, clears ``BUSY`` and sets
 ``READY`` stays set while a later start is pending. After a core reset
 nothing is accepted until the first picture start.
 
-A picture start does not wait for a refill fetch in flight. That fetch
-finishes with the field base and row length of the picture that was current
-when it began, so its reads stay in the old collocated field, and no fetch
-of the new picture starts before its entries are written.
+A picture start does not wait for a refill fetch in flight, and a fetch
+that the window has asked for behind it does not hold the start either. The
+fetch in flight finishes with the field base and row length of the picture
+that was current when it began, so its reads stay in the old collocated
+field, and no fetch of the new picture starts before its entries are
+written. A fetch that the window asked for but the memory engine has not
+begun when the start completes is not made, because the start invalidates
+the window. At the ports, a start therefore completes while the fabric holds
+``axi_arready`` low, and after the fetch in flight has read its last burst,
+every fetch reads the new picture's field.
+
+Releases 1.0 to 1.2 do not meet the previous paragraph when the window has
+a fetch waiting behind the one in flight. The start then waits until the
+memory engine takes the waiting fetch, which it does only after the fetch in
+flight has returned its last beat, and the waiting fetch then reads the old
+field after the start. The start is late by up to one fetch of the fabric's
+time, and it does not complete while the fabric holds the read addresses of
+the fetch in flight. The testbench's ``queued_fetch`` test shows it, and the
+item is open until the logic is changed by ECO.
 
 8 Contention
 ============

@@ -2740,7 +2740,7 @@ module tmvp_tb;
     // A picture start with a refill fetch held in flight and the window's
     // next fetch waiting behind it
     task automatic test_queued_fetch();
-      case_claim("registers: start during a held fetch with the next fetch queued");
+      case_claim("queued_fetch: start during a held fetch with the next fetch queued");
       fetch_across_start(1'b1);
       final_checks();
     endtask
@@ -2773,8 +2773,8 @@ module tmvp_tb;
       old_picture = make_picture(1920, 1080, 32'h4000_0000, 32'h2000_0000, random_params());
       new_picture = make_picture(1920, 1080, 32'h5000_0000, 32'h2000_0000, random_params());
       begin_picture(old_picture);
-      name = queued ? "start during a held fetch with the next fetch queued"
-                    : "start during a held fetch of the last prefetch";
+      name = queued ? "queued_fetch: start during a held fetch with the next fetch queued"
+                    : "registers: start during a held fetch of the last prefetch";
 
       // Slow read addresses, so a fetch spans many register accesses
       fetch_regions = '{old_region, new_region};
@@ -2822,14 +2822,14 @@ module tmvp_tb;
         end
       join
       if (ar_held && fetch_read_index == hold_burst && fetch_ctu_base == fetch_hold_base)
-        case_seen($sformatf("registers: %s", name));
+        case_seen(name);
       else
         fail($sformatf("fetch across a start: the fetch of column %0d was not held at burst %0d at the start (burst %0d of %08h)",
                        hold_column, hold_burst, fetch_read_index, fetch_ctu_base));
       $display("registers: picture start at burst %0d of the fetch of %08h%s", fetch_read_index, fetch_ctu_base,
                queued ? ", the next fetch queued" : "");
       fetch_new_after = fetches_started;
-      fetch_new_region = queued ? -1 : new_region;
+      fetch_new_region = new_region;
       ar_held = 1'b0;
 
       // New picture, from its own field
