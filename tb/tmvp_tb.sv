@@ -1859,6 +1859,54 @@ module tmvp_tb;
       end
     endtask
 
+    // Workload cases, sampled at the falling edge ahead of the rising edge
+    // that takes them, once the bench has driven its side
+    task automatic workload_cases();
+      bit bank_taken[BANKS];
+      bit all_taken;
+      int tag;
+      fork
+        forever begin
+          @(negedge clk_core);
+          if (!gang_mode)
+            continue;
+
+          // Requests
+          all_taken = 1'b1;
+          for (int bank = 0; bank < BANKS; bank++)
+            bank_taken[bank] = 1'b0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (!(lk_req_valid[lane] && lk_req_ready[lane]) || bank_taken[presented[lane].first_bank])
+              all_taken = 1'b0;
+            else
+              bank_taken[presented[lane].first_bank] = 1'b1;
+          end
+          if (all_taken)
+            case_seen("workload: four lookups taken in one cycle, one per bank");
+          if ((lk_req_valid & lk_req_ready) != '0 && read_active)
+            case_seen("workload: lookup taken while a refill read is outstanding");
+          if (all_taken && wb_valid && wb_ready)
+            case_seen("workload: write-back beat taken beside four lookups");
+
+          // Responses
+          for (int lane = 0; lane < LANES; lane++) begin
+            tag = lk_rsp_tag[lane * 6 +: 6];
+            if (!(lk_rsp_valid[lane] && lk_rsp_ready[lane]) || !tag_busy[lane][tag])
+              continue;
+            if (outstanding[lane][tag].conflict_free && outstanding[lane][tag].kind == KIND_CENTER)
+              case_seen("workload: conflict-free lookup answered through the center fallback");
+            else if (outstanding[lane][tag].conflict_free)
+              case_seen("workload: conflict-free lookup answered from BR");
+          end
+        end
+        forever begin
+          @(negedge clk_fab);
+          if (gang_mode && axi_awvalid && axi_awready)
+            case_seen("workload: CTU burst written during the lookup stream");
+        end
+      join
+    endtask
+
     task automatic test_workload();
       picture_t picture;
       params_t  params;
@@ -1878,6 +1926,17 @@ module tmvp_tb;
       params.col_from_l0 = 1'b1;
       picture = make_picture(3840, 2160, 32'h1000_0000, 32'h2000_0000, params);
       begin_picture(picture);
+
+      // Directed cases, counted only: the stream and its draws are those of the figures
+      case_claim("workload: four lookups taken in one cycle, one per bank");
+      case_claim("workload: conflict-free lookup answered from BR", 1000);
+      case_claim("workload: conflict-free lookup answered through the center fallback", 20);
+      case_claim("workload: lookup taken while a refill read is outstanding");
+      case_claim("workload: write-back beat taken beside four lookups");
+      case_claim("workload: CTU burst written during the lookup stream");
+      fork
+        workload_cases();
+      join_none
 
       // Pre-warm: row start at column 2, then the lock-step stream
       warm_columns(3, 2, 2);
@@ -1949,15 +2008,66 @@ module tmvp_tb;
       end
     endtask
 
+    // Mixed cases, sampled at the falling edge ahead of the rising edge that
+    // takes them. A response is out of order when an earlier lookup of its
+    // lane is still unanswered.
+    bit mixed_counting = 1'b0;
+
+    task automatic mixed_cases();
+      lookup_t lookup;
+      result_t seen;
+      int      tag;
+      forever begin
+        @(negedge clk_core);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (mixed_counting && lk_req_valid[lane] && lk_req_ready[lane] && presented[lane].in_picture
+              && presented[lane].max_column > presented[lane].min_column)
+            case_seen("mixed: lookup whose BR lies in the next column");
+          tag = lk_rsp_tag[lane * 6 +: 6];
+          if (!(lk_rsp_valid[lane] && lk_rsp_ready[lane]) || !tag_busy[lane][tag])
+            continue;
+          lookup = outstanding[lane][tag];
+          seen = lane_result(lane);
+          if (order_bound > 0 && lookup.overtaken > 0)
+            case_seen($sformatf("mixed: finished response of lane %0d passed by later lookups", lane));
+          if (!mixed_counting)
+            continue;
+          if ((seen.l0.valid && seen.l0.center) || (seen.l1.valid && seen.l1.center))
+            case_seen("mixed: response with a center candidate");
+          if (lookup.in_picture && !seen.l0.valid && !seen.l1.valid)
+            case_seen("mixed: response with no candidate for either list");
+          for (int other = 0; other < TAGS; other++)
+            if (tag_busy[lane][other] && outstanding[lane][other].order < lookup.order) begin
+              case_seen("mixed: response ahead of an earlier lookup of its lane");
+              break;
+            end
+        end
+      end
+    endtask
+
     task automatic test_mixed();
       picture_t picture;
       longint   start_count;
       int       measure_cycles;
+
+      // Directed cases
+      case_claim("mixed: lookup whose BR lies in the next column");
+      case_claim("mixed: response with a center candidate");
+      case_claim("mixed: response with no candidate for either list");
+      case_claim("mixed: response ahead of an earlier lookup of its lane");
+      case_claim("mixed: lane with all 16 response entries reserved", LANES);
+      for (int lane = 0; lane < LANES; lane++)
+        case_claim($sformatf("mixed: finished response of lane %0d passed by later lookups", lane));
+      fork
+        mixed_cases();
+      join_none
+
       void'(add_region(32'h1000_0000, 1920, 1080, 300, 100));
       picture = make_picture(1920, 1080, 32'h1000_0000, 32'h2000_0000, random_params());
       begin_picture(picture);
       warm_columns(4, 1, 2);
       generation_stop = 1'b0;
+      mixed_counting = 1'b1;
       fork
         mixed_generator(4, 2, 1600, 14);
       join_none
@@ -1969,6 +2079,7 @@ module tmvp_tb;
                int'((accepted_total - start_count) * 1000 / measure_cycles));
       generation_stop = 1'b1;
       final_checks();
+      mixed_counting = 1'b0;
       response_order_lanes();
       final_checks();
     endtask
@@ -2850,10 +2961,87 @@ module tmvp_tb;
     // Test: back-pressure on every port, chained pictures
     // ==========================================================================
 
+    // Stress cases, sampled at the falling edges ahead of the rising edges
+    // that take them. A hold is counted in its first cycle.
+    bit slots_full_seen[LANES];
+
+    task automatic stress_cases();
+      bit rsp_held_before[LANES];
+      bit wb_held_before;
+      bit ar_held_before;
+      bit aw_held_before;
+      bit w_held_before;
+      bit r_paused_before;
+      bit both_before;
+      bit read_burst_open;
+      int reads_open;
+      int writes_open;
+      for (int lane = 0; lane < LANES; lane++)
+        rsp_held_before[lane] = 1'b0;
+      wb_held_before = 1'b0;
+      ar_held_before = 1'b0;
+      aw_held_before = 1'b0;
+      w_held_before = 1'b0;
+      r_paused_before = 1'b0;
+      both_before = 1'b0;
+      read_burst_open = 1'b0;
+      reads_open = 0;
+      writes_open = 0;
+      fork
+        forever begin
+          @(negedge clk_core);
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lk_rsp_valid[lane] && !lk_rsp_ready[lane] && !rsp_held_before[lane])
+              case_seen("stress: response held by lk_rsp_ready low");
+            rsp_held_before[lane] = lk_rsp_valid[lane] && !lk_rsp_ready[lane];
+            if (rsp_ready_forced_low && outstanding_count[lane] == RESPONSE_SLOTS && lk_req_valid[lane]
+                && !lk_req_ready[lane])
+              slots_full_seen[lane] = 1'b1;
+          end
+          if (wb_valid && !wb_ready && !wb_held_before)
+            case_seen("stress: write-back beat held by wb_ready low");
+          wb_held_before = wb_valid && !wb_ready;
+        end
+        forever begin
+          @(negedge clk_fab);
+          if (axi_arvalid && !axi_arready && !ar_held_before)
+            case_seen("stress: read address held by arready low");
+          ar_held_before = axi_arvalid && !axi_arready;
+          if (axi_awvalid && !axi_awready && !aw_held_before)
+            case_seen("stress: write address held by awready low");
+          aw_held_before = axi_awvalid && !axi_awready;
+          if (axi_wvalid && !axi_wready && !w_held_before)
+            case_seen("stress: write data held by wready low");
+          w_held_before = axi_wvalid && !axi_wready;
+          if (read_burst_open && !axi_rvalid && !r_paused_before)
+            case_seen("stress: read burst paused between beats");
+          r_paused_before = read_burst_open && !axi_rvalid;
+          if (reads_open > 0 && writes_open > 0 && !both_before)
+            case_seen("stress: refill read and write burst outstanding together");
+          both_before = reads_open > 0 && writes_open > 0;
+
+          // Bursts open after this edge
+          if (axi_arvalid && axi_arready)
+            reads_open++;
+          if (axi_rvalid && axi_rready) begin
+            read_burst_open = !axi_rlast;
+            if (axi_rlast)
+              reads_open--;
+          end
+          if (axi_awvalid && axi_awready)
+            writes_open++;
+          if (axi_bvalid && axi_bready)
+            writes_open--;
+        end
+      join
+    endtask
+
     // With lk_rsp_ready low, each lane takes requests until its 16 slots are reserved
     task automatic fill_response_slots(int row, int column);
       push_lookup(0, make_lookup(column * 128, row * 128, 3, 3));
       wait_answered("column valid before filling response slots");
+      for (int lane = 0; lane < LANES; lane++)
+        slots_full_seen[lane] = 1'b0;
       rsp_ready_forced_low = 1'b1;
       for (int item = 0; item < RESPONSE_SLOTS + 4; item++)
         for (int lane = 0; lane < LANES; lane++)
@@ -2864,6 +3052,9 @@ module tmvp_tb;
         if (outstanding_count[lane] != RESPONSE_SLOTS || !presenting[lane])
           fail($sformatf("lane %0d holds %0d lookups with lk_rsp_ready low, expected %0d", lane,
                          outstanding_count[lane], RESPONSE_SLOTS));
+      for (int lane = 0; lane < LANES; lane++)
+        if (slots_full_seen[lane])
+          case_seen("stress: request held with 16 lookups of the lane outstanding");
       rsp_ready_forced_low = 1'b0;
     endtask
 
@@ -2887,6 +3078,20 @@ module tmvp_tb;
     endtask
 
     task automatic test_stress();
+
+      // Directed cases
+      case_claim("stress: request held with 16 lookups of the lane outstanding", 9 * LANES);
+      case_claim("stress: response held by lk_rsp_ready low");
+      case_claim("stress: write-back beat held by wb_ready low");
+      case_claim("stress: read address held by arready low");
+      case_claim("stress: write address held by awready low");
+      case_claim("stress: write data held by wready low");
+      case_claim("stress: read burst paused between beats");
+      case_claim("stress: refill read and write burst outstanding together");
+      fork
+        stress_cases();
+      join_none
+
       ar_ready_permille = random_range(300, 700);
       aw_ready_permille = random_range(300, 700);
       w_ready_permille = random_range(400, 800);
@@ -2918,20 +3123,54 @@ module tmvp_tb;
       begin_picture(picture);
     endtask
 
+    // C in the bank of the first position, so no second pass
+    function automatic lookup_t order_lookup(int row);
+      lookup_t lookup;
+      do
+        lookup = random_cu_inside(0, row);
+      while (lookup.br_used && lookup.first_bank != lookup.center_bank);
+      return lookup;
+    endfunction
+
+    // A lane's buffer sends finished responses in turn over its entries,
+    // starting after the entry it last sent from the buffer, and gives a new
+    // request its lowest free entry. Ten lookups held with lk_rsp_ready low
+    // and then drained leave that turn between entries 2 and 9. Sixteen more
+    // held the same way take entries 0 to 15 in request order, so the turn
+    // sends at least entries 10 to 15 ahead of the earlier entry 2.
+    task automatic overtake_setup(int lane, int row);
+      rsp_ready_forced_low = 1'b1;
+      for (int item = 0; item < 10; item++)
+        push_lookup(lane, order_lookup(row));
+      wait_accepted("response order, first batch");
+      wait_core(2 * LATENCY);
+      rsp_ready_permille = 1000;
+      rsp_ready_forced_low = 1'b0;
+      wait_answered("response order, first batch");
+
+      rsp_ready_forced_low = 1'b1;
+      for (int item = 0; item < RESPONSE_SLOTS; item++)
+        push_lookup(lane, order_lookup(row));
+      wait_accepted("response order, full buffer");
+      wait_core(2 * LATENCY);
+      if (outstanding_count[lane] == RESPONSE_SLOTS)
+        case_seen("mixed: lane with all 16 response entries reserved");
+      else
+        fail($sformatf("response order: lane %0d holds %0d lookups with lk_rsp_ready low, expected %0d", lane,
+                       outstanding_count[lane], RESPONSE_SLOTS));
+      rsp_ready_forced_low = 1'b0;
+    endtask
+
     // One lane alone in one valid column, with C in the bank of the first
     // position, so that no lookup takes a second pass and they finish in
     // request order. With lk_rsp_ready mostly low the buffer stays full, and
     // a finished response may be passed only by the other entries' turns.
     task automatic response_order(int lane, int row, int count);
-      lookup_t lookup;
-      rsp_ready_permille = 150;
       order_bound = RESPONSE_SLOTS - 1;
-      for (int item = 0; item < count; item++) begin
-        do
-          lookup = random_cu_inside(0, row);
-        while (lookup.br_used && lookup.first_bank != lookup.center_bank);
-        push_lookup_paced(lane, lookup, 6);
-      end
+      overtake_setup(lane, row);
+      rsp_ready_permille = 150;
+      for (int item = 0; item < count; item++)
+        push_lookup_paced(lane, order_lookup(row), 6);
       wait_answered("response order");
       order_bound = 0;
       rsp_ready_permille = 1000;
@@ -3216,6 +3455,30 @@ module tmvp_tb;
     // Test: idle
     // ==========================================================================
 
+    // Idle cases, sampled at the falling edge ahead of the rising edge that
+    // takes them. AXI valids last a clk_fab cycle, longer than clk_core's.
+    // The window's last prefetch can still be reading when the idle window
+    // opens, because settle_window may find its quiet fabric cycles in the
+    // gap before that fetch. Those cycles are reported, not claimed.
+    bit idle_watch = 1'b0;
+    bit idle_over = 1'b0;
+    int idle_active_cycles = 0;
+    int idle_axi_cycles = 0;
+
+    task automatic idle_cases();
+      forever begin
+        @(negedge clk_core);
+        if (idle_watch && (lk_req_valid != '0 || lk_rsp_valid != '0 || wb_valid || cfg_req))
+          idle_active_cycles++;
+        if (idle_watch && (axi_arvalid || axi_rvalid || axi_awvalid || axi_wvalid || axi_bvalid))
+          idle_axi_cycles++;
+        if (idle_over)
+          for (int lane = 0; lane < LANES; lane++)
+            if (lk_rsp_valid[lane] && lk_rsp_ready[lane])
+              case_seen("idle: lookup answered after the idle window");
+      end
+    endtask
+
     task automatic test_idle();
       picture_t picture;
       real      start_ns;
@@ -3224,9 +3487,22 @@ module tmvp_tb;
       begin_picture(picture);
       warm_columns(1, 0, 1);
       settle_window();
+
+      // Directed cases, counted only
+      case_claim("idle: no lookup, write-back beat or register access through the idle window");
+      case_claim("idle: lookup answered after the idle window", 8);
+      fork
+        idle_cases();
+      join_none
       wait_core(200);
       start_ns = $realtime;
+      idle_watch = 1'b1;
       wait_core(3000);
+      idle_watch = 1'b0;
+      idle_over = 1'b1;
+      if (idle_active_cycles == 0)
+        case_seen("idle: no lookup, write-back beat or register access through the idle window");
+      $display("idle: AXI valid in %0d clk_core cycles of the idle window", idle_axi_cycles);
       $display("FIGURE idle_start_ns %0.0f", start_ns);
       $display("FIGURE idle_end_ns %0.0f", $realtime);
       traffic_burst(1, 1, 8);
