@@ -319,17 +319,18 @@ module tmvp_axi_memory (
   endtask
 
   task automatic prepare();
-    next_arready = rst_n && chance(ar_ready_permille) && !ar_held;
-    next_awready = rst_n && chance(aw_ready_permille);
-    next_wready = rst_n && chance(w_ready_permille);
+    next_arready = rst_n && chance(ar_ready_permille) && !ar_held && !axi_held;
+    next_awready = rst_n && chance(aw_ready_permille) && !axi_held;
+    next_wready = rst_n && chance(w_ready_permille) && !axi_held;
     if (!rst_n) begin
       next_rvalid = 1'b0;
       next_bvalid = 1'b0;
     end else begin
       if (!(rvalid && !rready))
-        next_rvalid = reads.size() > 0 && reads[0].due <= cycle && chance(r_valid_permille);
+        next_rvalid = reads.size() > 0 && reads[0].due <= cycle && chance(r_valid_permille) && !axi_held;
       if (!(bvalid && !bready))
-        next_bvalid = responses.size() > 0 && responses[0].due <= cycle && chance(b_valid_permille);
+        next_bvalid = responses.size() > 0 && responses[0].due <= cycle && chance(b_valid_permille)
+                      && !axi_held;
     end
     read_active = reads.size() > 0;
     write_active = write_addresses.size() > 0 || write_data.size() > 0 || responses.size() > 0;

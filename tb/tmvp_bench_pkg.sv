@@ -252,6 +252,9 @@ package tmvp_bench_pkg;
   logic [31:0] fetch_hold_base = '0;
   bit          ar_held = 1'b0;
 
+  // Every ready and every new valid of the AXI slave held low
+  bit          axi_held = 1'b0;
+
   // AXI slave activity
   int  reads_accepted = 0;
   int  reads_completed = 0;

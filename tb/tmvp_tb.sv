@@ -1017,6 +1017,7 @@ module tmvp_tb;
       return;
     finishing = 1'b1;
     case_report();
+    reset_position_report();
     $display("lookups: %0d accepted, %0d answered, %0d misses; CTUs: %0d closed, %0d bursts written, %0d skipped, %0d lost",
              accepted_total, answered_total, misses_answered, ctus_closed, bursts_written, bursts_skipped,
              ctus_lost);
@@ -1050,6 +1051,174 @@ module tmvp_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Reset positions
+  // ==========================================================================
+
+  // Records where each reset pulse after power-up falls against the
+  // transfers between clocks that the ports show: a read burst from AR to
+  // its last R beat, a write burst from AW to B, a picture start from the
+  // START request to a STATUS read with BUSY clear, and a status transfer
+  // for 50 ns after a miss response.
+  localparam int POSITION_CAP = 63;
+
+  longint position_fab_cycle = 0;
+  longint read_open_since[$];
+  int     read_open_beats = 0;
+  longint write_open_since[$];
+  int     start_open_cycles = -1;
+  int     status_open_cycles = -1;
+  real    miss_response_ns = 0.0;
+  bit     powered_up = 1'b0;
+  bit     resets_together = 1'b0;
+  bit     together_noted = 1'b0;
+  int     reset_positions[string];
+  event   reset_asserted;
+
+  // Transfers at the last assertion, -1 where none was in flight
+  int     reset_read_cycle = -1;
+  int     reset_read_beats = 0;
+  int     reset_write_cycle = -1;
+  int     reset_start_cycle = -1;
+  int     reset_status_cycle = -1;
+  int     reset_lookups = 0;
+
+  // Bursts at the AXI ports
+  always @(posedge clk_fab) begin
+    position_fab_cycle++;
+    if (!rst_fab_n) begin
+      read_open_since.delete();
+      write_open_since.delete();
+      read_open_beats = 0;
+    end else begin
+      if (axi_rvalid && axi_rready && read_open_since.size() > 0) begin
+        read_open_beats++;
+        if (axi_rlast) begin
+          void'(read_open_since.pop_front());
+          read_open_beats = 0;
+        end
+      end
+      if (axi_arvalid && axi_arready)
+        read_open_since.push_back(position_fab_cycle);
+      if (axi_bvalid && axi_bready && write_open_since.size() > 0)
+        void'(write_open_since.pop_front());
+      if (axi_awvalid && axi_awready)
+        write_open_since.push_back(position_fab_cycle);
+    end
+  end
+
+  // Picture start and status at the register port
+  always @(posedge cfg_req)
+    if (cfg_we && cfg_addr == REG_CTRL && cfg_wdata[0])
+      start_open_cycles = 0;
+
+  always @(misses_answered) begin
+    miss_response_ns = $realtime;
+    status_open_cycles = 0;
+  end
+
+  // Register accesses acknowledged, and SLVERR write responses
+  int          register_writes = 0;
+  logic [7:0]  last_write_address = '0;
+  logic [7:0]  last_read_address = '0;
+  int          error_responses = 0;
+
+  always @(posedge clk_cfg)
+    if (cfg_ack && rst_cfg_n) begin
+      if (cfg_we) begin
+        register_writes++;
+        last_write_address = cfg_addr;
+      end else begin
+        last_read_address = cfg_addr;
+      end
+    end
+
+  always @(posedge clk_fab)
+    if (rst_fab_n && axi_bvalid && axi_bready && axi_bresp == 2'b10)
+      error_responses++;
+
+  always @(posedge clk_cfg) begin
+    if (start_open_cycles >= 0)
+      start_open_cycles++;
+    if (cfg_ack && !cfg_we && cfg_addr == REG_STATUS && !cfg_rdata[STATUS_BUSY])
+      start_open_cycles = -1;
+    if (status_open_cycles >= 0)
+      status_open_cycles++;
+    if ($realtime - miss_response_ns > STATUS_DELAY_NS)
+      status_open_cycles = -1;
+  end
+
+  function automatic int position_cycle(longint cycles);
+    return (cycles > POSITION_CAP) ? POSITION_CAP : int'(cycles);
+  endfunction
+
+  function automatic void note_position(string resets, string transfer, int cycle);
+    string key;
+    key = $sformatf("%s %s %0d", resets, transfer, cycle);
+    if (!reset_positions.exists(key))
+      reset_positions[key] = 0;
+    reset_positions[key]++;
+  endfunction
+
+  // A pulse_all_resets counts once, at the first of its three assertions
+  function automatic void note_reset(string resets);
+    if (!powered_up)
+      return;
+    if (resets_together) begin
+      if (together_noted)
+        return;
+      together_noted = 1'b1;
+      resets = "all";
+    end
+    reset_read_cycle = -1;
+    reset_read_beats = 0;
+    reset_write_cycle = -1;
+    reset_start_cycle = -1;
+    reset_status_cycle = -1;
+    reset_lookups = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      reset_lookups += outstanding_count[lane];
+    if (read_open_since.size() > 0) begin
+      reset_read_cycle = position_cycle(position_fab_cycle - read_open_since[0]);
+      reset_read_beats = read_open_beats;
+      note_position(resets, "read", reset_read_cycle);
+    end
+    if (write_open_since.size() > 0) begin
+      reset_write_cycle = position_cycle(position_fab_cycle - write_open_since[0]);
+      note_position(resets, "write", reset_write_cycle);
+    end
+    if (start_open_cycles >= 0) begin
+      reset_start_cycle = position_cycle(start_open_cycles);
+      note_position(resets, "start", reset_start_cycle);
+    end
+    if (status_open_cycles >= 0 && $realtime - miss_response_ns <= STATUS_DELAY_NS) begin
+      reset_status_cycle = position_cycle(status_open_cycles);
+      note_position(resets, "status", reset_status_cycle);
+    end
+    if (reset_read_cycle < 0 && reset_write_cycle < 0 && reset_start_cycle < 0 && reset_status_cycle < 0)
+      note_position(resets, "none", 0);
+    -> reset_asserted;
+  endfunction
+
+  initial begin
+    wait (rst_core_n && rst_fab_n && rst_cfg_n);
+    powered_up = 1'b1;
+  end
+
+  always @(negedge rst_core_n)
+    note_reset("core");
+  always @(negedge rst_fab_n)
+    note_reset("fab");
+  always @(negedge rst_cfg_n)
+    note_reset("cfg");
+  always @(negedge resets_together)
+    together_noted = 1'b0;
+
+  function automatic void reset_position_report();
+    foreach (reset_positions[key])
+      $display("RESET_POSITION %s %0d", key, reset_positions[key]);
+  endfunction
 
   // ==========================================================================
   // Test sequences
@@ -1576,6 +1745,7 @@ module tmvp_tb;
 
     // All three at their minimum lengths, each from its own random offset
     task automatic pulse_all_resets();
+      resets_together = 1'b1;
       fork
         begin
           wait_ns(real'(random_range(0, 20)));
@@ -1590,6 +1760,7 @@ module tmvp_tb;
           pulse_cfg_reset();
         end
       join
+      resets_together = 1'b0;
     endtask
 
     // Power-up: the resets are low from time zero and rise at random moments
@@ -2184,10 +2355,48 @@ module tmvp_tb;
 
     picture_t reset_picture;
     bit       traffic_stop = 1'b0;
+    bit       traffic_done = 1'b0;
 
     task automatic traffic_burst(int row, int column, int count);
       for (int item = 0; item < count && !traffic_stop; item++)
         push_lookup_paced(random_range(0, LANES - 1), random_cu_inside(column, row));
+    endtask
+
+    // Holds lk_rsp_ready and the AXI slave low from now until the next reset
+    // is asserted, so the lookups and bursts in flight now are still in
+    // flight when it falls
+    task automatic hold_until_reset();
+      rsp_ready_forced_low = 1'b1;
+      axi_held = 1'b1;
+      fork
+        begin
+          @(reset_asserted);
+          rsp_ready_forced_low = 1'b0;
+          axi_held = 1'b0;
+        end
+      join_none
+    endtask
+
+    function automatic int lookups_in_flight();
+      int count;
+      count = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        count += outstanding_count[lane];
+      return count;
+    endfunction
+
+    // Until a lookup has been taken and, when bursts is set, an AXI burst is open
+    task automatic wait_in_flight(bit bursts, string what);
+      int waited;
+      waited = 0;
+      while (lookups_in_flight() == 0 || (bursts && read_open_since.size() == 0 && write_open_since.size() == 0)) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: no lookup or burst in flight", what));
+          finish_bench();
+        end
+      end
     endtask
 
     // LOST_WB after a fabric reset: set when a CTU went unwritten
@@ -2245,12 +2454,23 @@ module tmvp_tb;
       push_ctu(3, 3);
       wait_core(random_range(100, 200));
       traffic_stop = 1'b1;
+      wait_in_flight(1'b0, "core reset in traffic");
+      hold_until_reset();
       $display("resets: core reset with %0d lookups in flight", outstanding_count[0] + outstanding_count[1]
                + outstanding_count[2] + outstanding_count[3]);
 
       // A register read during the core reset is acknowledged only after it
       fork
-        pulse_core_reset();
+        begin
+          pulse_core_reset();
+          if (reset_lookups > 0)
+            case_seen("resets: core reset with lookups in flight");
+        end
+        begin
+          wait (cfg_req === 1'b1);
+          if (rst_core_n === 1'b0)
+            case_seen("resets: register read requested during a core reset");
+        end
         begin
           logic [31:0] value;
           wait_ns(30);
@@ -2284,8 +2504,14 @@ module tmvp_tb;
         traffic_burst(3, 7, 200);
         begin
           wait_core(random_range(30, 120));
+          wait_in_flight(1'b0, "configuration reset in traffic");
+          hold_until_reset();
           pulse_cfg_reset();
+          if (reset_lookups > 0)
+            case_seen("resets: configuration reset with lookups in flight");
           cfg_access(1'b0, REG_ID, 32'h0, value, done);
+          if (done)
+            case_seen("resets: first register access after a configuration reset");
           if (value != ID_VALUE)
             fail($sformatf("ID reads %08h in the first access after a configuration reset", value));
         end
@@ -2305,8 +2531,23 @@ module tmvp_tb;
     task automatic fab_reset_during_fetch();
       push_lookup(0, random_cu_inside(9, 4));
       wait_inside_read_burst("fabric reset during a fetch");
-      traffic_burst(4, 9, 20);
+
+      // Lanes stall behind lookups of the held column, so the traffic runs
+      // beside the reset and the reset waits at most 100 cycles for it
+      hold_until_reset();
+      traffic_done = 1'b0;
+      fork
+        begin
+          traffic_burst(4, 9, 20);
+          traffic_done = 1'b1;
+        end
+      join_none
+      for (int waited = 0; waited < 100 && !traffic_done; waited++)
+        wait_core(1);
       pulse_fab_reset();
+      wait (traffic_done);
+      if (reset_read_beats > 0 && reset_lookups > 0)
+        case_seen("resets: fabric reset inside a refill burst with lookups waiting");
       wait_answered("fabric reset during a fetch");
       check_lost_wb();
     endtask
@@ -2321,9 +2562,10 @@ module tmvp_tb;
       wait_writes_beyond(writes, "fabric reset during a drain");
       while (write_beats % 16 < 3)
         @(posedge clk_fab);
+      hold_until_reset();
       pulse_fab_reset();
-      if (!lost_expected)
-        fail("bench: fabric reset came after the drain");
+      if (lost_expected && reset_write_cycle >= 0)
+        case_seen("resets: fabric reset inside a drain");
       wait_answered("fabric reset during a drain");
       wait_writeback("fabric reset during a drain");
       check_lost_wb();
@@ -2341,7 +2583,15 @@ module tmvp_tb;
           push_ctu(0, 5);
           push_ctu(1, 5);
           wait_core(random_range(100, 300));
+          wait_in_flight(1'b1, "fabric reset in traffic");
+          hold_until_reset();
           pulse_fab_reset();
+          if (reset_lookups > 0 && (reset_read_cycle >= 0 || reset_write_cycle >= 0))
+            case_seen("resets: fabric reset with lookups and a burst in flight");
+          @(posedge clk_fab);
+          #(0.5);
+          if (axi_arready)
+            case_seen("resets: arready high in the first fabric cycle after a fabric reset");
         end
       join
       wait_answered("fabric reset in traffic");
@@ -2359,7 +2609,16 @@ module tmvp_tb;
       push_ctu(1, 2);
       wait_core(random_range(20, 150));
       traffic_stop = 1'b1;
-      pulse_all_resets();
+      wait_in_flight(1'b0, "all resets in traffic");
+      hold_until_reset();
+      fork
+        pulse_all_resets();
+        begin
+          wait (!rst_core_n && !rst_fab_n && !rst_cfg_n);
+          if (reset_lookups > 0)
+            case_seen("resets: all resets together with lookups in flight");
+        end
+      join
       lost_expected = 1'b0;
       wait_core(10);
       set_picture(reset_picture);
@@ -2374,6 +2633,16 @@ module tmvp_tb;
     endtask
 
     task automatic test_resets();
+      case_claim("resets: fabric reset inside a refill burst with lookups waiting");
+      case_claim("resets: fabric reset inside a drain");
+      case_claim("resets: fabric reset with lookups and a burst in flight");
+      case_claim("resets: arready high in the first fabric cycle after a fabric reset");
+      case_claim("resets: core reset with lookups in flight");
+      case_claim("resets: register read requested during a core reset");
+      case_claim("resets: configuration reset with lookups in flight");
+      case_claim("resets: first register access after a configuration reset");
+      case_claim("resets: all resets together with lookups in flight");
+
       void'(add_region(32'h1000_0000, 1920, 1080, 200, 100));
       void'(add_region(32'h2000_0000, 1920, 1080, 200, 100));
       reset_picture = make_picture(1920, 1080, 32'h1000_0000, 32'h2000_0000, random_params());
@@ -2425,6 +2694,8 @@ module tmvp_tb;
           repeat (offset)
             @(posedge clk_cfg);
           pulse_cfg_reset();
+          if (reset_start_cycle == offset + 1)
+            case_seen($sformatf("sweep: configuration reset in cycle %0d of a picture start", offset + 1));
         end
       join
 
@@ -2453,13 +2724,26 @@ module tmvp_tb;
 
     // Configuration reset k cycles after a miss changes MISS_COUNT
     task automatic sweep_cfg_status(int offset);
+      int misses;
       traffic_burst(1, SWEEP_COLUMN - 1, 4);
       wait_answered("before a miss");
+      // The miss response is held until half a clk_cfg cycle before an edge,
+      // so the reset falls at the same phase of the status transfer on every
+      // seed and the last offset stays inside its 50 ns
+      misses = misses_answered;
+      rsp_ready_forced_low = 1'b1;
       push_lookup(0, make_miss(0, 128 + 8, 3, 3));
-      wait_answered("miss before a configuration reset");
+      wait_accepted("miss before a configuration reset");
+      wait_core(20);
+      @(negedge clk_cfg);
+      rsp_ready_forced_low = 1'b0;
+      wait (misses_answered != misses);
       repeat (offset)
         @(posedge clk_cfg);
       pulse_cfg_reset();
+      if (reset_status_cycle == offset + 1)
+        case_seen($sformatf("sweep: configuration reset in cycle %0d of a status transfer", offset + 1));
+      wait_answered("miss before a configuration reset");
       wait_ns(STATUS_DELAY_NS + 100);
       expect_status(STATUS_READY, 1'b1, "READY after a configuration reset");
       expect_miss_count(0);
@@ -2480,6 +2764,8 @@ module tmvp_tb;
       repeat (offset)
         @(posedge clk_fab);
       pulse_fab_reset();
+      if (reset_read_cycle >= 0)
+        case_seen("sweep: fabric reset with refill read data to come");
       wait_answered("fabric reset in a refill");
       if (lost_expected)
         fail("bench: write-back pending in a refill sweep");
@@ -2496,6 +2782,8 @@ module tmvp_tb;
     repeat (offset)
       @(posedge clk_fab);
     pulse_core_reset();
+    if (reset_read_cycle >= 0)
+      case_seen("sweep: core reset with refill read data to come");
     wait_core(8);
     start_picture();
     push_lookup(0, random_cu_inside(SWEEP_COLUMN, sweep_row));
@@ -2512,12 +2800,16 @@ module tmvp_tb;
         @(posedge clk_fab);
       if (core_side) begin
         pulse_core_reset();
+        if (reset_write_cycle >= 0)
+          case_seen("sweep: core reset in a write burst");
         wait_core(8);
         start_picture();
         wait_fabric_quiet(40);
         drop_optional_bursts();
       end else begin
         pulse_fab_reset();
+        if (reset_write_cycle >= 0)
+          case_seen("sweep: fabric reset in a write burst");
         check_lost_wb();
       end
       push_ctu(random_range(0, SWEEP_COLUMN), random_range(0, 7));
@@ -2527,6 +2819,15 @@ module tmvp_tb;
     task automatic test_sweep();
       picture_t old_picture;
       picture_t new_picture;
+      for (int offset = 0; offset < 12; offset++)
+        case_claim($sformatf("sweep: configuration reset in cycle %0d of a picture start", offset + 1));
+      for (int offset = 0; offset < 10; offset++)
+        case_claim($sformatf("sweep: configuration reset in cycle %0d of a status transfer", offset + 1));
+      case_claim("sweep: fabric reset with refill read data to come", 24);
+      case_claim("sweep: core reset with refill read data to come", 12);
+      case_claim("sweep: core reset in a write burst", 20);
+      case_claim("sweep: fabric reset in a write burst", 20);
+
       void'(add_region(32'h1000_0000, SWEEP_WIDTH, SWEEP_HEIGHT, 200, 100));
       void'(add_region(32'h3000_0000, SWEEP_WIDTH, SWEEP_HEIGHT, 200, 100));
       old_picture = make_picture(SWEEP_WIDTH, SWEEP_HEIGHT, 32'h1000_0000, 32'h2000_0000, random_params());
@@ -2609,8 +2910,18 @@ module tmvp_tb;
       picture_t    second;
       params_t     held_params;
       real         start_ns;
+      int          old_count;
+      int          new_count;
+      int          errors;
 
       case_claim("registers: start during a held fetch of the last prefetch");
+      case_claim("registers: reset values read before any write");
+      case_claim("registers: unmapped address written and read", 5);
+      case_claim("registers: unaligned address written and read", 4);
+      case_claim("registers: write held by BUSY with a drain in flight");
+      case_claim("registers: SLVERR response, then CLEAR");
+      case_claim("registers: lookups taken on both sides of a start");
+      case_claim("registers: start while lookups wait for a refill", 0);
 
       // Reset values, ID and unmapped addresses
       for (int item = 0; item <= 8; item++)
@@ -2619,12 +2930,16 @@ module tmvp_tb;
       read_status(status);
       if (status != 0)
         fail($sformatf("STATUS reads %08h after reset", status));
+      if (register_writes == 0)
+        case_seen("registers: reset values read before any write");
       for (int item = 0; item < 5; item++) begin
         address = (item == 0) ? 8'h24 : (item == 1) ? 8'h3C : (item == 2) ? 8'h40 : (item == 3) ? 8'h80 : 8'hFC;
         reg_write(address, 32'hFFFF_FFFF);
         reg_read(address, value);
         if (value != 0)
           fail($sformatf("unmapped register %02h reads %08h", address, value));
+        if (last_write_address == address && last_read_address == address)
+          case_seen("registers: unmapped address written and read");
       end
 
       // Addresses that are not word aligned are unmapped
@@ -2635,6 +2950,8 @@ module tmvp_tb;
         reg_read(address, value);
         if (value != 0)
           fail($sformatf("register address %02h reads %08h", address, value));
+        if (last_write_address == address && last_read_address == address)
+          case_seen("registers: unaligned address written and read");
       end
       reg_check(REG_PIC_SIZE);
 
@@ -2680,6 +2997,12 @@ module tmvp_tb;
       while (wb_queue.size() > 0 || wb_presenting)
         @(posedge clk_core);
       wait_answered("before start");
+
+      // The AXI slave is held from the drain's first write command until the
+      // held write is requested, so the drain is in flight on every seed
+      while (!axi_awvalid && write_open_since.size() == 0)
+        @(posedge clk_fab);
+      axi_held = 1'b1;
       start_since_core_reset = 1'b1;
       reg_write(REG_CTRL, 32'h1);
       read_status(status);
@@ -2687,6 +3010,14 @@ module tmvp_tb;
         fail($sformatf("STATUS %08h right after START with a drain in flight: BUSY or READY clear", status));
       held_params = random_params();
       start_ns = $realtime;
+      fork
+        begin
+          wait (cfg_req === 1'b1);
+          if (status[STATUS_BUSY] && (axi_awvalid || write_open_since.size() > 0))
+            case_seen("registers: write held by BUSY with a drain in flight");
+          axi_held = 1'b0;
+        end
+      join_none
       reg_write(REG_PIC_PARAMS, {12'b0, held_params});
       read_status(status);
       if (status[STATUS_BUSY] || !status[STATUS_READY])
@@ -2708,16 +3039,23 @@ module tmvp_tb;
       random_traffic(0, 0, 2, 16);
       wait_answered("third picture");
 
+      old_count = alternative_old;
+      new_count = alternative_new;
       lookups_across_start(first);
+      if (alternative_old > old_count && alternative_new > new_count)
+        case_seen("registers: lookups taken on both sides of a start");
 
       // AXI error response, then OKAY ones after the clear
       bresp_error_next = 1;
       axi_error_expected = 1'b1;
+      errors = error_responses;
       push_ctu(4, 0);
       wait_writeback("write error");
       wait_ns(STATUS_DELAY_NS);
       expect_status(STATUS_AXI_ERR, 1'b1, "AXI_ERR after SLVERR");
       reg_write(REG_CLEAR, 32'h2);
+      if (error_responses > errors && last_write_address == REG_CLEAR)
+        case_seen("registers: SLVERR response, then CLEAR");
       axi_error_expected = 1'b0;
       wait_ns(STATUS_DELAY_NS);
       expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR after CLEAR");
@@ -2727,9 +3065,18 @@ module tmvp_tb;
       expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR after an OKAY response following CLEAR");
 
       // START while lookups wait for a refill: they finish in the old picture
+      // A lane stops taking lookups while its oldest waits for a column, so
+      // on some seeds every lookup is answered before START. Not yet forced.
       random_traffic(0, 9, 9, 12);
       wait_accepted("lookups waiting for a refill");
       set_picture(second);
+      fork
+        begin
+          wait (cfg_req === 1'b1);
+          if (lookups_in_flight() > 0 && (axi_arvalid || read_open_since.size() > 0))
+            case_seen("registers: start while lookups wait for a refill");
+        end
+      join_none
       start_picture(1'b1);
       random_traffic(0, 0, 1, 16);
 
