@@ -1113,10 +1113,16 @@ module tmvp_tb;
     if (cfg_we && cfg_addr == REG_CTRL && cfg_wdata[0])
       start_open_cycles = 0;
 
-  always @(misses_answered) begin
-    miss_response_ns = $realtime;
-    status_open_cycles = 0;
-  end
+  // A wait, because Verilator misses value changes made from class methods
+  int     misses_noted = 0;
+
+  initial
+    forever begin
+      wait (misses_answered != misses_noted);
+      misses_noted = misses_answered;
+      miss_response_ns = $realtime;
+      status_open_cycles = 0;
+    end
 
   // Register accesses acknowledged, and SLVERR write responses
   int          register_writes = 0;
