@@ -3038,7 +3038,7 @@ module tmvp_tb;
       case_claim("registers: write held by BUSY with a drain in flight");
       case_claim("registers: SLVERR response, then CLEAR");
       case_claim("registers: lookups taken on both sides of a start");
-      case_claim("registers: start while lookups wait for a refill", 0);
+      case_claim("registers: start while lookups wait for a refill");
 
       // Reset values, ID and unmapped addresses
       for (int item = 0; item <= 8; item++)
@@ -3181,9 +3181,14 @@ module tmvp_tb;
       wait_ns(STATUS_DELAY_NS);
       expect_status(STATUS_AXI_ERR, 1'b0, "AXI_ERR after an OKAY response following CLEAR");
 
-      // START while lookups wait for a refill: they finish in the old picture
-      // A lane stops taking lookups while its oldest waits for a column, so
-      // on some seeds every lookup is answered before START. Not yet forced.
+      // START while lookups wait for a refill: they finish in the old picture.
+      // A lane takes no further lookup while its oldest waits for a column,
+      // so one lookup a lane goes to column 9, and read data is held from
+      // the column's first read address until START has been acknowledged.
+      start_with_held_refill(9, second);
+
+      // The same with a full column of lookups, which the seed's timing may
+      // answer before START
       random_traffic(0, 9, 9, 12);
       wait_accepted("lookups waiting for a refill");
       set_picture(second);
@@ -3199,6 +3204,30 @@ module tmvp_tb;
 
       fetch_across_start(1'b0);
       final_checks();
+    endtask
+
+    task automatic start_with_held_refill(int column, picture_t next);
+      logic [31:0] address;
+      address = ctu_address(running.col_base, running.width, column, 0);
+      for (int lane = 0; lane < LANES; lane++)
+        push_lookup(lane, random_cu_inside(column, 0));
+      while (!(axi_arvalid && axi_arready && axi_araddr[31:11] == address[31:11]))
+        @(posedge clk_fab);
+      axi_held = 1'b1;
+      wait_accepted("lookups waiting for a held refill");
+      set_picture(next);
+      fork
+        begin
+          wait (cfg_req === 1'b1);
+          if (lookups_in_flight() > 0 && read_open_since.size() > 0)
+            case_seen("registers: start while lookups wait for a refill");
+          else
+            fail("start with a held refill: no lookup waiting or no read open at START");
+          wait (cfg_ack === 1'b1);
+          axi_held = 1'b0;
+        end
+      join_none
+      start_picture(1'b1);
     endtask
 
     // A picture start with a refill fetch held in flight and the window's
