@@ -941,6 +941,101 @@ module tmvp_tb;
   end
 
   // ==========================================================================
+  // Directed cases seen at the lookup ports
+  // ==========================================================================
+
+  // A watched request is bound to its lane and tag when the lane takes it,
+  // and its case is counted when its response shows the expected answer
+  localparam int ANSWER_ANY         = 0;
+  localparam int ANSWER_DATA        = 1;
+  localparam int ANSWER_CENTER      = 2;
+  localparam int ANSWER_BOTH_CENTER = 3;
+  localparam int ANSWER_FROM_C      = 4;
+  localparam int ANSWER_NONE        = 5;
+
+  // Exact request fields, or any request of a row whose C lies in a column range when x is negative
+  typedef struct {
+    string name;
+    int    x;
+    int    y;
+    int    log2w;
+    int    log2h;
+    int    row;
+    int    column_low;
+    int    column_high;
+    int    answer;
+    int    remaining;
+  } case_watch_t;
+
+  case_watch_t case_watches[$];
+  string       case_bound[LANES][TAGS];
+  int          case_bound_answer[LANES][TAGS];
+
+  function automatic bit case_watch_matches(case_watch_t watch, int x, int y, int log2w, int log2h);
+    int row;
+    int column;
+    if (watch.x >= 0)
+      return x == watch.x && y == watch.y && log2w == watch.log2w && log2h == watch.log2h;
+    row = (y + ((1 << log2h) >> 1)) >> 7;
+    column = (x + ((1 << log2w) >> 1)) >> 7;
+    return row == watch.row && column >= watch.column_low && column <= watch.column_high;
+  endfunction
+
+  function automatic bit answer_shown(int answer, result_t seen);
+    case (answer)
+      ANSWER_DATA:        return seen.l0.valid || seen.l0.center || seen.l1.valid || seen.l1.center;
+      ANSWER_CENTER:      return seen.l0.center || seen.l1.center;
+      ANSWER_BOTH_CENTER: return seen.l0.center && seen.l1.center;
+      ANSWER_FROM_C:      return seen.l0.center && seen.l1.center && (seen.l0.valid || seen.l1.valid);
+      ANSWER_NONE:        return !(seen.l0.valid || seen.l0.center || seen.l1.valid || seen.l1.center);
+      default:            return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    int tag;
+    int x;
+    int y;
+    int log2w;
+    int log2h;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_core_n) begin
+        for (int other = 0; other < TAGS; other++)
+          case_bound[lane][other] = "";
+        continue;
+      end
+
+      // Responses
+      if (lk_rsp_valid[lane] && lk_rsp_ready[lane]) begin
+        tag = int'(lk_rsp_tag[lane * 6 +: 6]);
+        if (case_bound[lane][tag] != "" && answer_shown(case_bound_answer[lane][tag], lane_result(lane)))
+          case_seen(case_bound[lane][tag]);
+        case_bound[lane][tag] = "";
+      end
+
+      // Requests
+      if (lk_req_valid[lane] && lk_req_ready[lane]) begin
+        tag = int'(lk_req_tag[lane * 6 +: 6]);
+        x = int'(lk_req_x[lane * 13 +: 13]);
+        y = int'(lk_req_y[lane * 13 +: 13]);
+        log2w = int'(lk_req_log2w[lane * 3 +: 3]);
+        log2h = int'(lk_req_log2h[lane * 3 +: 3]);
+        // Exact requests ahead of column ranges
+        case_bound[lane][tag] = "";
+        for (int exact = 1; exact >= 0; exact--)
+          foreach (case_watches[index])
+            if (case_bound[lane][tag] == "" && case_watches[index].remaining > 0
+                && (case_watches[index].x >= 0) == exact[0]
+                && case_watch_matches(case_watches[index], x, y, log2w, log2h)) begin
+              case_bound[lane][tag] = case_watches[index].name;
+              case_bound_answer[lane][tag] = case_watches[index].answer;
+              case_watches[index].remaining--;
+            end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
 
@@ -1986,39 +2081,232 @@ module tmvp_tb;
       wait_core(4);
     endtask
 
-    // Finds a CU of the shape whose BR entry gives no candidate for some list
-    // (intra when want_intra, else a long-term mismatch) while C does
+    // Directed case counted when the response to this exact request shows the answer
+    function automatic void watch_lookup(string name, lookup_t lookup, int answer);
+      case_watch_t watch;
+      watch = '{name: name, x: lookup.x, y: lookup.y, log2w: lookup.log2w, log2h: lookup.log2h, row: 0,
+                column_low: 0, column_high: 0, answer: answer, remaining: 1};
+      case_watches.push_back(watch);
+    endfunction
+
+    // Directed case counted for the next count requests of a row with C in the columns
+    function automatic void watch_columns(string name, int row, int column_low, int column_high, int answer,
+                                          int count);
+      case_watch_t watch;
+      watch = '{name: name, x: -1, y: 0, log2w: 0, log2h: 0, row: row, column_low: column_low,
+                column_high: column_high, answer: answer, remaining: count};
+      case_watches.push_back(watch);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Center fallback plan
+    // --------------------------------------------------------------------------
+
+    // The random field often holds no fitting entry for the large shapes, so
+    // a CU of every shape and kind is chosen before its columns are fetched,
+    // and where none fits, its BR and C entries are written into the memory
+    // image. Entries of a chosen CU are pinned, so a later choice never
+    // overwrites them. Shapes with few positions are chosen first.
+    typedef struct {
+      int x;
+      int y;
+    } corner_t;
+
+    corner_t center_plan[string];
+    bit      center_kind[string];
+    bit      center_pinned[logic [31:0]];
+
+    function automatic string center_key(int column_low, int row, int log2w, int log2h, bit want_intra);
+      return $sformatf("%0d %0d %0d %0d %0d", column_low, row, log2w, log2h, want_intra);
+    endfunction
+
+    // BR used and without a candidate for some list (intra when want_intra,
+    // else not intra), and a candidate for some list in the result
+    function automatic bit center_fits(positions_t where, logic [63:0] entry_br, logic [63:0] entry_center,
+                                       bit want_intra);
+      result_t result;
+      if (!where.in_picture || !where.br_used)
+        return 1'b0;
+      if (want_intra != (entry_br == 64'h0))
+        return 1'b0;
+      if (candidate(entry_br, 1'b0, running.params).valid && candidate(entry_br, 1'b1, running.params).valid)
+        return 1'b0;
+      result = select_result(entry_br, entry_center, 1'b1, running.params);
+      return result.l0.valid || result.l1.valid;
+    endfunction
+
+    function automatic logic [63:0] random_entry();
+      bit [63:0] bits;
+      bits = {random32(), random32()};
+      return pack_entry(random_motion(mix64(bits ^ 64'h1), 1'b1, 500), random_motion(mix64(bits ^ 64'h2), bits[0], 500));
+    endfunction
+
+    function automatic void write_collocated(logic [31:0] address, logic [63:0] value);
+      memory_written[address] = value;
+      golden_written[address] = value;
+    endfunction
+
+    // Entries of the CU already pinned. A fit on pinned entries is preferred,
+    // so that each choice leaves most positions free for later shapes.
+    function automatic int pinned_count(corner_t corner, int log2w, int log2h);
+      positions_t where;
+      where = positions(corner.x, corner.y, log2w, log2h, running.width, running.height);
+      return int'(center_pinned.exists(entry_address(running.col_base, running.width, where.br_x8, where.br_y8)))
+             + int'(center_pinned.exists(entry_address(running.col_base, running.width, where.c_x8, where.c_y8)));
+    endfunction
+
+    function automatic void plan_center_case(int column_low, int column_high, int row, int log2w, int log2h,
+                                             bit want_intra);
+      corner_t     fitting[$];
+      corner_t     spare[$];
+      corner_t     corner;
+      positions_t  where;
+      logic [31:0] address_br;
+      logic [31:0] address_center;
+      logic [63:0] entry_br;
+      logic [63:0] entry_center;
+      bit          written;
+      int          pick;
+
+      // Every aligned CU of the shape
+      for (int column = column_low; column <= column_high; column++)
+        for (int across = 0; across < (128 >> log2w); across++)
+          for (int down = 0; down < (128 >> log2h); down++) begin
+            corner.x = column * 128 + across * (1 << log2w);
+            corner.y = row * 128 + down * (1 << log2h);
+            where = positions(corner.x, corner.y, log2w, log2h, running.width, running.height);
+            if (!where.in_picture || !where.br_used || (where.br_x8 >> 4) > column_high)
+              continue;
+            address_br = entry_address(running.col_base, running.width, where.br_x8, where.br_y8);
+            address_center = entry_address(running.col_base, running.width, where.c_x8, where.c_y8);
+            if (center_fits(where, golden_entry(where.br_x8, where.br_y8), golden_entry(where.c_x8, where.c_y8),
+                            want_intra))
+              fitting.push_back(corner);
+            else if (address_br != address_center)
+              spare.push_back(corner);
+          end
+
+      // A fitting CU, else a spare one with its unpinned entries written to fit
+      written = 1'b0;
+      if (fitting.size() > 0) begin
+        corner = fitting[random_range(0, fitting.size() - 1)];
+        foreach (fitting[index])
+          if (pinned_count(fitting[index], log2w, log2h) > pinned_count(corner, log2w, log2h))
+            corner = fitting[index];
+      end else begin
+        while (spare.size() > 0 && !written) begin
+          pick = random_range(0, spare.size() - 1);
+          corner = spare[pick];
+          spare.delete(pick);
+          where = positions(corner.x, corner.y, log2w, log2h, running.width, running.height);
+          address_br = entry_address(running.col_base, running.width, where.br_x8, where.br_y8);
+          address_center = entry_address(running.col_base, running.width, where.c_x8, where.c_y8);
+          for (int attempt = 0; attempt < 200 && !written; attempt++) begin
+            entry_br = want_intra ? 64'h0 : random_entry();
+            entry_center = random_entry();
+            if (center_pinned.exists(address_br))
+              entry_br = golden_entry(where.br_x8, where.br_y8);
+            if (center_pinned.exists(address_center))
+              entry_center = golden_entry(where.c_x8, where.c_y8);
+            written = center_fits(where, entry_br, entry_center, want_intra);
+          end
+        end
+        if (!written)
+          return;
+        write_collocated(address_br, entry_br);
+        write_collocated(address_center, entry_center);
+      end
+      where = positions(corner.x, corner.y, log2w, log2h, running.width, running.height);
+      center_pinned[entry_address(running.col_base, running.width, where.br_x8, where.br_y8)] = 1'b1;
+      center_pinned[entry_address(running.col_base, running.width, where.c_x8, where.c_y8)] = 1'b1;
+      center_plan[center_key(column_low, row, log2w, log2h, want_intra)] = corner;
+    endfunction
+
+    // Interior shapes take both kinds, the right edge and bottom row one kind
+    // drawn per shape. The only 128x64 CU of the interior with BR in columns
+    // 4 to 5 is taken by the intra kind, so its long-term kind is never
+    // reached in this picture.
+    function automatic void plan_center_cases();
+      string key;
+      for (int log2w = 7; log2w >= 2; log2w--)
+        for (int log2h = 6; log2h >= 2; log2h--) begin
+          plan_center_case(4, 5, 2, log2w, log2h, 1'b1);
+          plan_center_case(4, 5, 2, log2w, log2h, 1'b0);
+          key = center_key(13, 2, log2w, log2h, 1'b0);
+          center_kind[key] = chance(500);
+          plan_center_case(13, 14, 2, log2w, log2h, center_kind[key]);
+          if (log2h <= 5) begin
+            key = center_key(1, 8, log2w, log2h, 1'b0);
+            center_kind[key] = chance(500);
+            plan_center_case(1, 2, 8, log2w, log2h, center_kind[key]);
+          end
+        end
+    endfunction
+
+    function automatic void claim_center_cases();
+      case_claim("center: interior CU with an intra BR, answered from C", 30);
+      case_claim("center: interior CU whose BR lacks a candidate for a list, answered from C", 29);
+      case_claim("center: right column CU whose BR lacks a candidate, answered from C", 30);
+      case_claim("center: bottom row CU whose BR lacks a candidate, answered from C", 24);
+      case_claim("center: CU at the bottom of a CTU row, BR unused", 72);
+      case_claim("center: CU at the right picture edge, BR unused", 36);
+      case_claim("center: CU at the bottom picture edge, BR unused", 24);
+      case_claim("center: booked pairs with a needed center beside the refill of a column", 2);
+      case_claim("center: column refilled beside continuous even-macro reads", 3);
+    endfunction
+
+    function automatic string center_case_name(int row, int column_low, bit want_intra);
+      if (row == 8)
+        return "center: bottom row CU whose BR lacks a candidate, answered from C";
+      if (column_low >= 12)
+        return "center: right column CU whose BR lacks a candidate, answered from C";
+      if (want_intra)
+        return "center: interior CU with an intra BR, answered from C";
+      return "center: interior CU whose BR lacks a candidate for a list, answered from C";
+    endfunction
+
+    // The planned CU of the shape, whose BR entry gives no candidate for some
+    // list (intra when want_intra, else a long-term mismatch) while C does
     task automatic center_case(int column_low, int column_high, int row, int log2w, int log2h,
                                bit want_intra);
       lookup_t     lookup;
       positions_t  where;
-      logic [63:0] entry_br;
-      int          column;
-      for (int attempt = 0; attempt < 400; attempt++) begin
-        column = random_range(column_low, column_high);
-        lookup = cu_in_ctu(column, row, log2w, log2h);
-        if (!lookup.in_picture || !lookup.br_used || lookup.max_column > column_high)
-          continue;
-        where = positions(lookup.x, lookup.y, log2w, log2h, running.width, running.height);
-        entry_br = golden_entry(where.br_x8, where.br_y8);
-        if (want_intra != (entry_br == 64'h0))
-          continue;
-        if (!lookup.center_needed)
-          continue;
-        if (!lookup.expected.l0.valid && !lookup.expected.l1.valid)
-          continue;
-        timed_lookup(lookup);
+      string       key;
+      key = center_key(column_low, row, log2w, log2h, want_intra);
+      if (!center_plan.exists(key)) begin
+        $display("center: no CU planned for %0dx%0d in columns %0d to %0d of row %0d, %s BR", 1 << log2w,
+                 1 << log2h, column_low, column_high, row, want_intra ? "intra" : "long-term");
+        center_cases_missing++;
         return;
       end
-      center_cases_missing++;
+      lookup = make_lookup(center_plan[key].x, center_plan[key].y, log2w, log2h);
+      where = positions(lookup.x, lookup.y, log2w, log2h, running.width, running.height);
+      if (!center_fits(where, golden_entry(where.br_x8, where.br_y8), golden_entry(where.c_x8, where.c_y8),
+                       want_intra) || !lookup.center_needed || lookup.max_column > column_high) begin
+        fail($sformatf("bench: planned CU (%0d,%0d) %0dx%0d no longer fits", lookup.x, lookup.y, 1 << log2w,
+                       1 << log2h));
+        return;
+      end
+      watch_lookup(center_case_name(row, column_low, want_intra), lookup,
+                   want_intra ? ANSWER_FROM_C : ANSWER_CENTER);
+      timed_lookup(lookup);
     endtask
 
     // CUs whose BR is unused: at the CTU row's bottom, or the picture's right or bottom edge
     task automatic edge_case(int x, int y, int log2w, int log2h);
       lookup_t lookup;
+      string   name;
       lookup = make_lookup(x, y, log2w, log2h);
-      if (lookup.in_picture)
+      if (y + (1 << log2h) >= running.height)
+        name = "center: CU at the bottom picture edge, BR unused";
+      else if (x + (1 << log2w) >= running.width)
+        name = "center: CU at the right picture edge, BR unused";
+      else
+        name = "center: CU at the bottom of a CTU row, BR unused";
+      if (lookup.in_picture) begin
+        watch_lookup(name, lookup, ANSWER_BOTH_CENTER);
         timed_lookup(lookup);
+      end
     endtask
 
     task automatic settle_window();
@@ -2039,6 +2327,8 @@ module tmvp_tb;
       params.lt_l1 = 1'b0;
       picture = make_picture(1920, 1080, 32'h1000_0000, 32'h2000_0000, params);
       begin_picture(picture);
+      claim_center_cases();
+      plan_center_cases();
 
       // Interior row: columns 3 to 5 warm, lookups in 4 and 5
       warm_columns(2, 3, 5);
@@ -2065,7 +2355,7 @@ module tmvp_tb;
           edge_case(1920 - (1 << log2w), 2 * 128 + random_range(0, (128 >> log2h) - 1) * (1 << log2h),
                     log2w, log2h);
           if (log2h < 7)
-            center_case(13, 14, 2, log2w, log2h, chance(500));
+            center_case(13, 14, 2, log2w, log2h, center_kind[center_key(13, 2, log2w, log2h, 1'b0)]);
         end
       settle_window();
 
@@ -2076,7 +2366,7 @@ module tmvp_tb;
         for (int log2h = 2; log2h <= 5; log2h++) begin
           edge_case(128 + random_range(0, (128 >> log2w) - 1) * (1 << log2w), 1080 - (1 << log2h),
                     log2w, log2h);
-          center_case(1, 2, 8, log2w, log2h, chance(500));
+          center_case(1, 2, 8, log2w, log2h, center_kind[center_key(1, 8, log2w, log2h, 1'b0)]);
         end
       settle_window();
 
@@ -2091,6 +2381,88 @@ module tmvp_tb;
       final_checks();
     endtask
 
+    // Window cases
+
+    // Row changes whose order check every seed reaches: 3 single changes
+    // and 6 random ones, 12 in the row changes while lookups wait, 9 for
+    // each of the two row turns and 1 back to row 0 after each, 12 second
+    // passes before a row change, and 1 in the held lookup
+    localparam int WINDOW_ROW_CHECKS = 54;
+
+    int window_rows_checked_base = 0;
+
+    function automatic void claim_window_cases();
+      case_claim("window: row opened mid-picture at column 30", 1);
+      case_claim("window: first lookup after a skipped column", 2);
+      case_claim("window: lookup behind the window answered as a miss", 12);
+      case_claim("window: lookup in the last column of the picture", 24);
+      case_claim("window: CU at the right picture edge, BR unused", 30);
+      case_claim("window: CU over the picture edge or of a size outside 2 to 7, answered without access", 5);
+      case_claim("window: last CTU row opened at its last column", 24);
+      case_claim("window: CU at the bottom right picture corner, BR unused", 30);
+      case_claim("window: every lane waits for the refill of a new row", 1);
+      case_claim("window: row change to a random row and column", 6);
+      case_claim("window: new row asked for while lookups of the old row are unanswered", 6);
+      case_claim("window: first read of a new row after the old row's last response", WINDOW_ROW_CHECKS);
+      case_claim("window: row turns, a lane's second row asked for while the other lanes wait", 2);
+      case_claim("window: lookup of column 0 offered while another row waits and a refill is held", 1);
+      case_claim("window: lookup with a dropped secondary read answered from C", 12);
+      case_claim("window: lookup of another row offered while a second pass is pending", 12);
+      window_rows_checked_base = row_reads_checked;
+    endfunction
+
+    // A CU outside the picture or of a size outside 2 to 7
+    task automatic push_outside(int lane, lookup_t lookup);
+      watch_lookup("window: CU over the picture edge or of a size outside 2 to 7, answered without access", lookup,
+                   ANSWER_NONE);
+      push_lookup(lane, lookup);
+    endtask
+
+    function automatic int lookups_in_unit();
+      int count;
+      count = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        count += outstanding_count[lane];
+      return count;
+    endfunction
+
+    function automatic int request_row(int lane);
+      return (int'(lk_req_y[lane * 13 +: 13]) + ((1 << int'(lk_req_log2h[lane * 3 +: 3])) >> 1)) >> 7;
+    endfunction
+
+    // Releases the read data held by the caller once every lane holds a
+    // lookup. A lane takes only a few lookups while they wait for a column,
+    // so the data is released after a while in any case, before the
+    // watchdog would end the run.
+    task automatic release_reads_on_lanes(string name);
+      bit seen;
+      seen = 1'b0;
+      for (int waited = 0; waited < 4000 && !seen; waited++) begin
+        @(negedge clk_core);
+        seen = 1'b1;
+        for (int lane = 0; lane < LANES; lane++)
+          if (outstanding_count[lane] == 0)
+            seen = 1'b0;
+      end
+      if (seen)
+        case_seen(name);
+      r_valid_permille = 1000;
+    endtask
+
+    // The first lookup of the new row is offered while lookups of the old
+    // row are unanswered
+    task automatic new_row_offered(int new_row);
+      for (int waited = 0; waited < 8000; waited++) begin
+        @(negedge clk_core);
+        for (int lane = 0; lane < LANES; lane++)
+          if (lk_req_valid[lane] && request_row(lane) == new_row) begin
+            if (lookups_in_unit() > 0)
+              case_seen("window: new row asked for while lookups of the old row are unanswered");
+            return;
+          end
+      end
+    endtask
+
     // ==========================================================================
     // Test: window, refill and misses
     // ==========================================================================
@@ -2103,14 +2475,19 @@ module tmvp_tb;
       picture = make_picture(7680, 4320, 32'h4000_0000, 32'h2000_0000, random_params());
       begin_picture(picture);
       rsp_ready_permille = 900;
+      claim_window_cases();
 
       // Row starting mid-picture, skipping columns on the way
+      watch_columns("window: row opened mid-picture at column 30", 5, 30, 30, ANSWER_DATA, 1);
       random_traffic(5, 30, 31, 24);
+      watch_columns("window: first lookup after a skipped column", 5, 33, 33, ANSWER_DATA, 1);
       random_traffic(5, 33, 34, 24);
+      watch_columns("window: first lookup after a skipped column", 5, 37, 37, ANSWER_DATA, 1);
       random_traffic(5, 37, 44, 16, 400);
       wait_answered("window: skipped columns");
 
       // Lookups behind the window, in columns this row never fetched
+      watch_columns("window: lookup behind the window answered as a miss", 5, 10, 20, ANSWER_NONE, 12);
       for (int item = 0; item < 12; item++) begin
         lookup = make_miss(random_range(10, 20) * 128 + 32, 5 * 128 + 32, 4, 4);
         push_lookup(item % LANES, lookup);
@@ -2124,29 +2501,42 @@ module tmvp_tb;
       expect_miss_count(0);
 
       // Last columns of a 7680-wide picture, with CUs at and over its right edge
+      watch_columns("window: lookup in the last column of the picture", 5, 59, 59, ANSWER_DATA, 24);
       random_traffic(5, 57, 59, 24);
       for (int log2w = 2; log2w <= 7; log2w++)
-        for (int log2h = 2; log2h <= 6; log2h++)
-          push_lookup(random_range(0, LANES - 1),
-                      make_lookup(7680 - (1 << log2w), 5 * 128, log2w, log2h));
-      push_lookup(0, make_lookup(7680 - 64, 5 * 128, 7, 3));
-      push_lookup(1, make_lookup(7680 - 8, 5 * 128 + 64, 4, 4));
-      push_lookup(2, make_lookup(59 * 128, 5 * 128, 1, 3));
-      push_lookup(3, make_lookup(59 * 128, 5 * 128, 3, 0));
+        for (int log2h = 2; log2h <= 6; log2h++) begin
+          lookup = make_lookup(7680 - (1 << log2w), 5 * 128, log2w, log2h);
+          watch_lookup("window: CU at the right picture edge, BR unused", lookup, ANSWER_BOTH_CENTER);
+          push_lookup(random_range(0, LANES - 1), lookup);
+        end
+      push_outside(0, make_lookup(7680 - 64, 5 * 128, 7, 3));
+      push_outside(1, make_lookup(7680 - 8, 5 * 128 + 64, 4, 4));
+      push_outside(2, make_lookup(59 * 128, 5 * 128, 1, 3));
+      push_outside(3, make_lookup(59 * 128, 5 * 128, 3, 0));
       wait_answered("window: right edge");
 
       // Last CTU row, 96 lines tall, starting at its last column
+      watch_columns("window: last CTU row opened at its last column", 33, 59, 59, ANSWER_DATA, 24);
       random_traffic(33, 59, 59, 24);
       for (int log2w = 2; log2w <= 7; log2w++)
-        for (int log2h = 2; log2h <= 6; log2h++)
-          push_lookup(random_range(0, LANES - 1),
-                      make_lookup(7680 - (1 << log2w), 4320 - (1 << log2h), log2w, log2h));
-      push_lookup(0, make_lookup(7680 - 128, 4320 - 64, 7, 7));
+        for (int log2h = 2; log2h <= 6; log2h++) begin
+          lookup = make_lookup(7680 - (1 << log2w), 4320 - (1 << log2h), log2w, log2h);
+          watch_lookup("window: CU at the bottom right picture corner, BR unused", lookup, ANSWER_BOTH_CENTER);
+          push_lookup(random_range(0, LANES - 1), lookup);
+        end
+      push_outside(0, make_lookup(7680 - 128, 4320 - 64, 7, 7));
       wait_answered("window: bottom right corner");
       random_traffic(32, 0, 3, 24);
 
-      // Refill under full load: fast column steps on every lane
+      // Refill under full load: fast column steps on every lane. Read data
+      // is held from the row change until every lane has taken a lookup of
+      // the new row.
       rsp_ready_permille = 1000;
+      wait_answered("window: before refill under load");
+      r_valid_permille = 0;
+      fork
+        release_reads_on_lanes("window: every lane waits for the refill of a new row");
+      join_none
       random_traffic(10, 0, 20, 48, 200);
       wait_answered("window: refill under load");
 
@@ -2155,9 +2545,12 @@ module tmvp_tb;
         int column;
         int row;
         column = random_range(0, 58);
+
+        // The next section must open row 14 anew
         do
           row = random_range(0, 33);
-        while (row == row_current || row == 20);
+        while (row == row_current || row == 20 || (item == 5 && row == 14));
+        watch_columns("window: row change to a random row and column", row, column, column + 1, ANSWER_DATA, 1);
         random_traffic(row, column, column + 1, 8);
       end
 
@@ -2167,6 +2560,9 @@ module tmvp_tb;
         wait_answered("window: before a row change in flight");
         random_traffic(14 + item * 2, 30 + item, 30 + item, 8);
         row_change_in_flight = 1'b1;
+        fork
+          new_row_offered(15 + item * 2);
+        join_none
         random_traffic(15 + item * 2, 5 + item, 5 + item, 8);
         row_change_in_flight = 1'b0;
         wait_answered("window: row change in flight");
@@ -2966,6 +3362,7 @@ module tmvp_tb;
           lane_queue[lane].push_back(random_cu_inside(0, row));
           row++;
         end
+      row_turn_seen(first, base_row + 1);
       wait_answered("row turns", 40000);
       log_answers = 1'b0;
       row_open = 1'b0;
@@ -2979,6 +3376,24 @@ module tmvp_tb;
       end
     endtask
 
+    // Lane first offers its lookup of the second row while every other lane
+    // still holds or offers its own
+    task automatic row_turn_seen(int first, int second_row);
+      bit others;
+      for (int waited = 0; waited < 20000; waited++) begin
+        @(negedge clk_core);
+        if (lk_req_valid[first] && request_row(first) == second_row) begin
+          others = 1'b1;
+          for (int lane = 0; lane < LANES; lane++)
+            if (lane != first && !lk_req_valid[lane] && outstanding_count[lane] == 0)
+              others = 1'b0;
+          if (others)
+            case_seen("window: row turns, a lane's second row asked for while the other lanes wait");
+          return;
+        end
+      end
+    endtask
+
     // A lookup that arrives while another row is wanted keeps no slot. Lane 2
     // waits for columns 7 and 8, lane 0 asks for row 1, and lane 1 sends a
     // lookup of column 0, whose slot column 8 takes over.
@@ -2987,6 +3402,10 @@ module tmvp_tb;
       warm_columns(row, 0, 0);
       settle_window();
       read_latency = 80;
+
+      // Read data is held until lane 1 offers its lookup, so lane 2 still
+      // waits for its columns then
+      r_valid_permille = 0;
       push_lookup(2, make_lookup(7 * 128 + 112, row * 128 + 16, 4, 4));
       wait_core(40);
       lane_queue[0].push_back(make_lookup(16, (row + 1) * 128 + 8, 3, 3));
@@ -2998,6 +3417,11 @@ module tmvp_tb;
       lookup.alternative = no_candidate();
       lookup.has_alternative = 1'b1;
       lane_queue[1].push_back(lookup);
+      for (int waited = 0; waited < 20000 && !lk_req_valid[1]; waited++)
+        @(negedge clk_core);
+      if (lk_req_valid[1] && (lk_req_valid[0] || outstanding_count[0] > 0) && outstanding_count[2] > 0)
+        case_seen("window: lookup of column 0 offered while another row waits and a refill is held");
+      r_valid_permille = 1000;
       wait_answered("held lookup", 30000);
       read_latency = 4;
       row_open = 1'b0;
@@ -3041,9 +3465,14 @@ module tmvp_tb;
       pass_lookup.present_at = cycle;
       blocker.present_at = cycle;
       opener.present_at = cycle + random_range(0, 3);
+      watch_lookup("window: lookup with a dropped secondary read answered from C", pass_lookup, ANSWER_CENTER);
       lane_queue[pass_lane].push_back(pass_lookup);
       lane_queue[(pass_lane + 1) % LANES].push_back(blocker);
       lane_queue[(pass_lane + 2) % LANES].push_back(opener);
+      for (int waited = 0; waited < 2000 && !lk_req_valid[(pass_lane + 2) % LANES]; waited++)
+        @(negedge clk_core);
+      if (lk_req_valid[(pass_lane + 2) % LANES] && (lk_req_valid[pass_lane] || outstanding_count[pass_lane] > 0))
+        case_seen("window: lookup of another row offered while a second pass is pending");
       wait_answered("second pass before a row change");
       row_open = 1'b0;
     endtask
@@ -3065,6 +3494,9 @@ module tmvp_tb;
       begin_quiet_picture(picture);
       held_lookup(0);
       $display("window: held lookup done at %0.0f ns", $realtime);
+      repeat (row_reads_checked - window_rows_checked_base)
+        case_seen("window: first read of a new row after the old row's last response");
+      window_rows_checked_base = row_reads_checked;
     endtask
 
     // ==========================================================================
@@ -3102,6 +3534,48 @@ module tmvp_tb;
       end
       if (booked_lookups.size() == 0)
         fail($sformatf("bench: no booked pair with a needed center in column %0d", column));
+    endtask
+
+    // A booked pair needs its center only where its BR entry lacks a
+    // candidate, so where the field has no such pair in the column, the BR
+    // entry of the first pair is written intra before the column is fetched
+    function automatic void ensure_booked_pair(int column, int row);
+      lookup_t    lookup;
+      lookup_t    pairs[$];
+      positions_t where;
+      for (int x = 0; x <= 32; x += 32)
+        for (int y = 0; y <= 80; y += 16)
+          for (int log2h = 5; log2h <= 6; log2h++) begin
+            if (y + (1 << log2h) >= 128)
+              continue;
+            lookup = make_lookup(column * 128 + x, row * 128 + y, 6, log2h);
+            if (!lookup.booking || lookup.first_bank != 0 || lookup.max_column != column
+                || (((y + (1 << log2h)) >> 3) & 1) != 0)
+              continue;
+            if (lookup.center_needed)
+              return;
+            pairs.push_back(lookup);
+          end
+      if (pairs.size() == 0)
+        return;
+      where = positions(pairs[0].x, pairs[0].y, pairs[0].log2w, pairs[0].log2h, running.width, running.height);
+      write_collocated(entry_address(running.col_base, running.width, where.br_x8, where.br_y8), 64'h0);
+    endfunction
+
+    // Holds read data until the pattern's lookups are in the unit, so the
+    // refill of the column runs beside them on every seed
+    task automatic release_reads_in_pattern(string what);
+      int waited;
+      waited = 0;
+      while (lookups_in_unit() == 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: no pattern lookup taken", what));
+          break;
+        end
+      end
+      r_valid_permille = 1000;
     endtask
 
     bit pattern_stop = 1'b0;
@@ -3165,9 +3639,12 @@ module tmvp_tb;
     task automatic refill_cases();
       picture_t picture;
       int       waited;
+      bit       seen;
       void'(add_region(32'h7000_0000, 1920, 1080, 500, 100));
       picture = make_picture(1920, 1080, 32'h7000_0000, 32'h2000_0000, random_params());
       begin_quiet_picture(picture);
+      ensure_booked_pair(3, 2);
+      ensure_booked_pair(4, 2);
       warm_columns(2, 0, 2);
       wait_column_read(4, 2, "prefetch before the booked pattern");
       wait_core(800);
@@ -3176,11 +3653,15 @@ module tmvp_tb;
         push_lookup(0, make_lookup(column * 128 + 8, 2 * 128 + 8, 3, 3));
         wait_answered("column before the booked pattern");
         booked_candidates(column, 2);
+        r_valid_permille = 0;
         pattern_stop = 1'b0;
         fork
           booked_pattern();
         join_none
+        release_reads_in_pattern("refill beside booked pairs");
         wait_column_read(column + 2, 2, "refill beside booked pairs");
+        if (booked_lookups.size() > 0 && lookups_in_unit() > 0)
+          case_seen("center: booked pairs with a needed center beside the refill of a column");
         wait_core(600);
         pattern_stop = 1'b1;
         wait_answered("booked pattern");
@@ -3193,11 +3674,14 @@ module tmvp_tb;
       for (int column = 5; column <= 11; column += 3) begin
         push_lookup(0, make_lookup(column * 128 + 8, 2 * 128 + 8, 3, 3));
         wait_answered("column before the even pattern");
+        r_valid_permille = 0;
         pattern_stop = 1'b0;
         fork
           even_pattern(column, 2);
         join_none
+        release_reads_in_pattern("refill beside continuous reads");
         wait_column_read(column + 2, 2, "refill beside continuous reads");
+        seen = lookups_in_unit() > 0;
         lane_queue[3].push_back(make_lookup((column + 2) * 128 + 40, 2 * 128 + 40, 3, 3));
         waited = 0;
         while ((outstanding_count[3] > 0 || lane_queue[3].size() > 0 || presenting[3]) && waited < 4000) begin
@@ -3206,6 +3690,8 @@ module tmvp_tb;
         end
         if (waited >= 4000)
           fail($sformatf("center: column %0d not valid beside continuous reads", column + 2));
+        else if (seen)
+          case_seen("center: column refilled beside continuous even-macro reads");
         pattern_stop = 1'b1;
         wait_answered("even pattern");
       end
