@@ -9,7 +9,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
    localparam logic [31:0] ID_VALUE      = 32'h544D5650;
  
    localparam int STATUS_BUSY    = 0;
-@@ -470,6 +471,135 @@
+@@ -470,6 +471,137 @@
    bit         core_reset_since_start = 1'b0;
  
    // ==========================================================================
@@ -37,6 +37,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +  longint        stall_most = 0;
 +  int            stall_alone = 0;
 +  int            stall_alone_stalled = 0;
++  int            stall_lookups = 0;
 +
 +  // A response without valid or center bits needed no memory access, which
 +  // inside the picture makes it a miss. Outside the picture it is answered
@@ -85,6 +86,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +    stall_least = 0;
 +    stall_alone = 0;
 +    stall_alone_stalled = 0;
++    stall_lookups = stall_records.size();
 +    foreach (stall_records[item])
 +      keys.push_back(stall_records[item].accepted * 64'h10_0000 + longint'(item));
 +    keys.sort();
@@ -145,7 +147,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
    // Resets in the core domain
    // ==========================================================================
  
-@@ -583,6 +713,7 @@
+@@ -583,6 +715,7 @@
      end
      if (lookup.miss)
        misses_answered++;
@@ -153,40 +155,33 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      if (lookup.strict) begin
        strict_count++;
        if (latency != LATENCY)
-@@ -1868,6 +1999,7 @@
-       int       measure_cycles;
+@@ -2190,6 +2323,8 @@
        int       rate;
        int       br_share;
-+      logic [31:0] stalls;
  
++      claim_stall_cases("workload");
++
        void'(add_region(32'h1000_0000, 3840, 2160, 100, 0));
        void'(add_region(32'h2000_0000, 3840, 2160, 0, 0));
-@@ -1922,6 +2054,8 @@
+       params = '0;
+@@ -2254,6 +2389,7 @@
                         rate, 1960 * SCALERS_PER_BANK));
        wait_writeback("workload");
        final_checks();
-+      stall_check("workload", 1'b0, stalls);
-+      $display("FIGURE stall_cycles %0d", stalls);
++      stall_figure("workload");
        $display("FIGURE cycles %0d", core_cycle);
      endtask
  
-@@ -2027,10 +2161,11 @@
-     endtask
+@@ -2609,6 +2745,8 @@
+       int       w;
+       int       h;
  
-     task automatic test_center();
--      picture_t picture;
--      params_t  params;
--      int       w;
--      int       h;
-+      picture_t    picture;
-+      params_t     params;
-+      int          w;
-+      int          h;
-+      logic [31:0] stalls;
- 
++      claim_stall_cases("center");
++
        void'(add_region(32'h1000_0000, 1920, 1080, 300, 500));
        params = random_params();
-@@ -2042,6 +2177,7 @@
+       params.lt_l0 = 1'b1;
+@@ -2621,6 +2759,7 @@
        // Interior row: columns 3 to 5 warm, lookups in 4 and 5
        warm_columns(2, 3, 5);
        settle_window();
@@ -194,34 +189,28 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        for (int log2w = 2; log2w <= 7; log2w++)
          for (int log2h = 2; log2h <= 7; log2h++) begin
            w = 1 << log2w;
-@@ -2055,6 +2191,9 @@
+@@ -2634,6 +2773,7 @@
            edge_case(4 * 128, 3 * 128 - h, log2w, log2h);
          end
        settle_window();
-+      stall_check("lookups in valid columns", 1'b0, stalls);
-+      if (stall_most != 0)
-+        fail($sformatf("bench: lookups in valid columns may stall for %0d cycles", stall_most));
++      stall_unchanged("lookups in valid columns", "center: stall count: no growth in valid columns");
  
        // Right edge of the picture: columns 12 to 14
        warm_columns(2, 12, 14);
-@@ -2095,8 +2234,9 @@
-     // ==========================================================================
+@@ -2759,6 +2899,8 @@
+       picture_t picture;
+       lookup_t  lookup;
  
-     task automatic test_window();
--      picture_t picture;
--      lookup_t  lookup;
-+      picture_t    picture;
-+      lookup_t     lookup;
-+      logic [31:0] stalls;
- 
++      claim_stall_cases("window");
++
        void'(add_region(32'h4000_0000, 7680, 4320, 200, 0));
        picture = make_picture(7680, 4320, 32'h4000_0000, 32'h2000_0000, random_params());
-@@ -2175,6 +2315,314 @@
+       begin_picture(picture);
+@@ -2860,6 +3002,486 @@
        expect_miss_count(0);
        row_change_cases();
        final_checks();
-+      stall_check("window", 1'b0, stalls);
-+      $display("FIGURE stall_cycles %0d", stalls);
++      stall_figure("window");
 +      stall_cases();
 +      final_checks();
 +    endtask
@@ -232,6 +221,58 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +
 +    logic [31:0] stall_base = '0;
 +    int          stall_lane = 0;
++
++    localparam int STALL_CLEAR_WRITES = 12;
++    localparam int STALL_HOLD_CYCLES  = 40;
++
++    // The AXI side goes quiet for a few hundred ns between the columns of a
++    // prefetch while each column is written into the banks, so a shorter
++    // quiet time does not show that the prefetch has ended.
++    localparam int PREFETCH_QUIET_CYCLES = 600;
++
++    typedef enum {ALONE_NO_STALL, ALONE_STALLED, ALONE_OUTSIDE} alone_kind_t;
++
++    // Directed cases
++    function automatic void claim_stall_cases(string test);
++      case (test)
++        "workload": begin
++          case_claim("workload: stall count: bound over the whole run");
++          case_claim("workload: stall count: FIGURE stall_cycles over every lookup");
++        end
++        "window": begin
++          case_claim("window: stall count: bound over the whole run");
++          case_claim("window: stall count: FIGURE stall_cycles over every lookup");
++          case_claim("window: stall count: lookup alone opening a row", 2);
++          case_claim("window: stall count: lookup alone in a valid column", 5);
++          case_claim("window: stall count: lookup alone outside the picture");
++          case_claim("window: stall count: lookup alone beyond the prefetch");
++          case_claim("window: stall count: lookup alone while its column is fetched");
++          case_claim("window: stall count: lookup alone with BR in a column not yet fetched");
++          case_claim("window: stall count: exact growth over lookups alone");
++          case_claim("window: stall count: four lanes stalling together");
++        end
++        "center":
++          case_claim("center: stall count: no growth in valid columns");
++        "registers": begin
++          case_claim("registers: stall count: exact growth for a lookup opening a row");
++          case_claim("registers: stall count: CLEAR bit 3 with both counters non-zero");
++          case_claim("registers: stall count: exact growth after CLEAR bit 3");
++          case_claim("registers: stall count: other CLEAR bits and writes with a non-zero count");
++          case_claim("registers: stall count: CLEAR bits 2 and 3 with both counters non-zero");
++          case_claim("registers: stall count: CLEAR bit 3 during a stall", STALL_CLEAR_WRITES);
++        end
++        "resets": begin
++          case_claim("resets: stall count: exact growth before a core reset");
++          case_claim("resets: stall count: idle resets with a non-zero count");
++          case_claim("resets: stall count: core reset during a stall");
++          case_claim("resets: stall count: configuration reset during a stall");
++          case_claim("resets: stall count: more than 1023 stalls in a configuration reset");
++        end
++        "idle":
++          case_claim("idle: stall count: zero after power-up");
++        default: ;
++      endcase
++    endfunction
 +
 +    task automatic expect_stall_count(logic [31:0] expected, string what);
 +      logic [31:0] value;
@@ -249,8 +290,9 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +    endtask
 +
 +    // Growth since the mark against the lookups' stall cycles, and a new mark.
-+    // With alone set, every lookup of the run must have been alone in the unit.
-+    task automatic stall_check(string what, bit alone, output logic [31:0] value);
++    // The case named by exact is counted when every lookup of the run was
++    // alone in the unit and at least one of them stalled.
++    task automatic stall_check(string what, string exact, output logic [31:0] value);
 +      longint grown;
 +      wait_answered(what);
 +      wait_ns(STATUS_DELAY_NS);
@@ -259,8 +301,8 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      stall_bounds();
 +      $display("stall count, %s: %0d lookups, %0d alone (%0d stalling), grew by %0d, expected %0d to %0d",
 +               what, stall_records.size(), stall_alone, stall_alone_stalled, grown, stall_least, stall_most);
-+      if (alone && stall_least != stall_most)
-+        fail($sformatf("bench: lookups of %s not alone in the unit", what));
++      if (exact != "" && stall_lookups > 0 && stall_least == stall_most && stall_least > 0)
++        case_seen(exact);
 +      if (grown < stall_least || grown > stall_most)
 +        fail($sformatf("STALL_COUNT %s: grew by %0d from %0d, expected %0d to %0d", what, grown, stall_base,
 +                       stall_least, stall_most));
@@ -268,10 +310,53 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      stall_records.delete();
 +    endtask
 +
-+    task automatic lookup_alone(lookup_t lookup);
++    // STALL_COUNT over every lookup of the test so far
++    task automatic stall_figure(string test);
++      logic [31:0] value;
++      bit          whole;
++      whole = stall_records.size() == answered_total && answered_total == accepted_total;
++      stall_check(test, "", value);
++      if (stall_most > stall_least)
++        case_seen({test, ": stall count: bound over the whole run"});
++      if (whole && stall_most > 0)
++        case_seen({test, ": stall count: FIGURE stall_cycles over every lookup"});
++      $display("FIGURE stall_cycles %0d", value);
++    endtask
++
++    // A run in which no lookup can have stalled
++    task automatic stall_unchanged(string what, string name);
++      logic [31:0] value;
++      stall_check(what, "", value);
++      if (stall_lookups > 0 && stall_most == 0)
++        case_seen(name);
++    endtask
++
++    // True when the lookup recorded at index is the last one, was alone in
++    // the unit, and was answered as kind says
++    function automatic bit alone_as(int index, alone_kind_t kind);
++      stall_record_t record;
++      longint        latency;
++      if (stall_records.size() != index + 1)
++        return 1'b0;
++      record = stall_records[index];
++      if (!record.exact || (index > 0 && stall_records[index - 1].answered > record.accepted))
++        return 1'b0;
++      latency = record.answered - record.accepted;
++      case (kind)
++        ALONE_NO_STALL: return !record.outside && latency == LATENCY;
++        ALONE_STALLED:  return !record.outside && latency > LATENCY;
++        default:        return record.outside;
++      endcase
++    endfunction
++
++    task automatic lookup_alone(lookup_t lookup, string name = "", alone_kind_t kind = ALONE_STALLED);
++      int index;
++      index = stall_records.size();
 +      push_lookup(stall_lane, lookup);
 +      stall_lane = (stall_lane + 1) % LANES;
 +      wait_answered("lookup alone");
++      if (name != "" && alone_as(index, kind))
++        case_seen(name);
 +    endtask
 +
 +    // A CU inside the picture whose positions stay in its own CTU column
@@ -283,6 +368,18 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +          return lookup;
 +      end
 +      return cu_in_ctu(column, row, 3, 3);
++    endfunction
++
++    // A CU of the given shape in CTU (column, row) whose positions stay in
++    // that column
++    function automatic lookup_t shape_in_column(int column, int row, int log2w, int log2h);
++      lookup_t lookup;
++      for (int attempt = 0; attempt < 64; attempt++) begin
++        lookup = cu_in_ctu(column, row, log2w, log2h);
++        if (lookup.max_column == column)
++          return lookup;
++      end
++      return make_lookup(column * 128, row * 128, log2w, log2h);
 +    endfunction
 +
 +    function automatic longint accepted_alone();
@@ -298,40 +395,91 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +    task automatic stall_cases();
 +      picture_t    picture;
 +      logic [31:0] value;
++      int          region;
++      int          index;
++      int          reads;
++      int          waited;
++      longint      read_cycle;
++      longint      latest_check;
++      bit          held;
 +
-+      void'(add_region(32'h7000_0000, 1920, 1080, 200, 100));
++      region = add_region(32'h7000_0000, 1920, 1080, 200, 100);
 +      picture = make_picture(1920, 1080, 32'h7000_0000, 32'h2000_0000, random_params());
 +      begin_quiet_picture(picture);
 +      stall_mark();
 +
 +      // Row opened at column 5, then lookups in its valid columns and one
 +      // outside the picture
-+      lookup_alone(cu_in_ctu(5, 3, 3, 3));
-+      wait_fabric_quiet(60);
++      lookup_alone(cu_in_ctu(5, 3, 3, 3), "window: stall count: lookup alone opening a row");
++      wait_fabric_quiet(PREFETCH_QUIET_CYCLES);
 +      for (int item = 0; item < 4; item++)
-+        lookup_alone(cu_in_column(random_range(5, 6), 3));
-+      lookup_alone(make_lookup(1920 - 8, 3 * 128, 4, 3));
++        lookup_alone(cu_in_column(random_range(5, 6), 3), "window: stall count: lookup alone in a valid column",
++                     ALONE_NO_STALL);
++      lookup_alone(make_lookup(1920 - 8, 3 * 128, 4, 3), "window: stall count: lookup alone outside the picture",
++                   ALONE_OUTSIDE);
 +
-+      // Beyond the prefetch, then the next column while it is fetched
-+      lookup_alone(cu_in_ctu(10, 3, 3, 3));
-+      lookup_alone(cu_in_ctu(11, 3, 4, 4));
++      // Beyond the prefetch, then the next column while it is fetched. Read
++      // addresses are held at a chosen burst of column 11 until the lookup
++      // has waited there, so that fetch is in flight on every seed. Both
++      // lookups keep to their own column, because a BR in column 11 would
++      // wait on the held fetch and one in column 12 would bring column 14
++      // into the prefetch. The read order check starts on a quiet fabric.
 +      wait_fabric_quiet(60);
++      fetch_regions = '{region};
++      fetch_read_index = 0;
++      fetch_order_check = 1'b1;
++      fetch_hold_base = ctu_address(32'h7000_0000, 1920, 11, 3);
++      fetch_hold_burst = random_range(1, 7);
++      $display("stall count: the fetch of column 11 is held at burst %0d", fetch_hold_burst);
++      lookup_alone(shape_in_column(10, 3, 3, 3), "window: stall count: lookup alone beyond the prefetch");
++      waited = 0;
++      while (!ar_held) begin
++        @(posedge clk_fab);
++        waited++;
++        if (waited > 20000) begin
++          fail("stall count: the fetch of column 11 was never held");
++          finish_bench();
++        end
++      end
++      index = stall_records.size();
++      push_lookup(stall_lane, shape_in_column(11, 3, 4, 4));
++      stall_lane = (stall_lane + 1) % LANES;
++      wait_accepted("lookup alone while its column is fetched");
++      held = ar_held;
++      wait_core(STALL_HOLD_CYCLES);
++      ar_held = 1'b0;
++      wait_answered("lookup alone while its column is fetched");
++      if (held && alone_as(index, ALONE_STALLED))
++        case_seen("window: stall count: lookup alone while its column is fetched");
++      wait_fabric_quiet(60);
++      fetch_order_check = 1'b0;
 +
 +      // C in a valid column and BR in one not yet fetched
-+      lookup_alone(make_lookup(14 * 128 - 16, 3 * 128 + 32, 4, 4));
++      lookup_alone(make_lookup(14 * 128 - 16, 3 * 128 + 32, 4, 4),
++                   "window: stall count: lookup alone with BR in a column not yet fetched");
 +
 +      // First lookup of the next CTU row, and one after its prefetch
-+      lookup_alone(cu_in_ctu(2, 4, 4, 4));
-+      wait_fabric_quiet(60);
-+      lookup_alone(cu_in_column(2, 4));
-+      stall_check("lookups alone", 1'b1, value);
-+      if (stall_alone_stalled < 4)
-+        fail($sformatf("bench: only %0d lookups alone stalled", stall_alone_stalled));
++      lookup_alone(cu_in_ctu(2, 4, 4, 4), "window: stall count: lookup alone opening a row");
++      wait_fabric_quiet(PREFETCH_QUIET_CYCLES);
++      lookup_alone(cu_in_column(2, 4), "window: stall count: lookup alone in a valid column", ALONE_NO_STALL);
++      stall_check("lookups alone", "window: stall count: exact growth over lookups alone", value);
 +
-+      // Every lane waiting for the next row in the same cycles
++      // Every lane waiting for the next row in the same cycles. Each lookup
++      // must reach its window check before the row's first read address,
++      // which the bench sees up to two core cycles late.
++      reads = reads_accepted;
 +      for (int lane = 0; lane < LANES; lane++)
 +        push_lookup(lane, cu_in_column(6, 5));
-+      stall_check("four lanes together", 1'b0, value);
++      wait_reads_beyond(reads, "four lanes together");
++      read_cycle = core_cycle;
++      wait_answered("four lanes together");
++      latest_check = -1;
++      foreach (stall_records[item])
++        if (stall_records[item].accepted + WINDOW_CHECK_CYCLES > latest_check)
++          latest_check = stall_records[item].accepted + WINDOW_CHECK_CYCLES;
++      if (stall_records.size() == LANES && latest_check + 2 < read_cycle)
++        case_seen("window: stall count: four lanes stalling together");
++      stall_check("four lanes together", "", value);
 +    endtask
 +
 +    // STALL_COUNT against CLEAR, MISS_COUNT and writes
@@ -346,6 +494,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      longint      least;
 +      longint      most;
 +      int          status_cycles;
++      bit          waiting;
 +
 +      picture = make_picture(1920, 1080, 32'h1000_0000, 32'h2000_0000, random_params());
 +      begin_quiet_picture(picture);
@@ -353,12 +502,12 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +
 +      // Row opened at column 10, then a miss in column 8
 +      lookup_alone(cu_in_ctu(10, 2, 3, 3));
-+      stall_check("row opened", 1'b1, value);
++      stall_check("row opened", "registers: stall count: exact growth for a lookup opening a row", value);
 +      push_lookup(0, make_miss(8 * 128 + 32, 2 * 128 + 32, 4, 4));
-+      stall_check("miss", 1'b0, value);
++      stall_check("miss", "", value);
 +      reg_read(REG_MISS_COUNT, misses);
-+      if (value == 0 || misses == 0)
-+        fail($sformatf("bench: STALL_COUNT %0d and MISS_COUNT %0d before CLEAR", value, misses));
++      if (value != 0 && misses != 0)
++        case_seen("registers: stall count: CLEAR bit 3 with both counters non-zero");
 +
 +      // Bit 3 clears STALL_COUNT alone
 +      reg_write(REG_CLEAR, 32'h8);
@@ -366,9 +515,9 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      expect_miss_count(int'(misses));
 +      stall_mark();
 +      lookup_alone(cu_in_ctu(14, 2, 3, 3));
-+      stall_check("after CLEAR bit 3", 1'b1, value);
-+      if (value == 0)
-+        fail("bench: no stall after CLEAR bit 3");
++      stall_check("after CLEAR bit 3", "registers: stall count: exact growth after CLEAR bit 3", value);
++      if (value != 0)
++        case_seen("registers: stall count: other CLEAR bits and writes with a non-zero count");
 +
 +      // The other bits, and writes to STALL_COUNT, leave it
 +      reg_write(REG_CLEAR, 32'h4);
@@ -386,6 +535,9 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      wait_answered("second miss");
 +      wait_ns(STATUS_DELAY_NS);
 +      expect_miss_count(1);
++      reg_read(REG_STALL_COUNT, value);
++      if (value != 0)
++        case_seen("registers: stall count: CLEAR bits 2 and 3 with both counters non-zero");
 +      reg_write(REG_CLEAR, 32'hC);
 +      expect_stall_count(0, "after CLEAR bits 2 and 3");
 +      expect_miss_count(0);
@@ -399,21 +551,22 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      wait_accepted("stall during CLEAR writes");
 +      accepted = accepted_alone();
 +      wait_core(100);
-+      for (int item = 0; item < 12; item++) begin
++      for (int item = 0; item < STALL_CLEAR_WRITES; item++) begin
 +        written = core_cycle;
 +        reg_write(REG_CLEAR, 32'h8);
 +        acknowledged = core_cycle;
 +        wait_core(random_range(60, 90));
 +        issued = core_cycle;
 +        reg_read(REG_STALL_COUNT, value);
++        waiting = accepted_alone() == accepted;
 +        least = span_from(accepted + WINDOW_CHECK_CYCLES, issued - status_cycles, acknowledged);
 +        most = span_from(accepted + WINDOW_CHECK_CYCLES, core_cycle, written - status_cycles);
 +        if (longint'(value) < least || longint'(value) > most)
 +          fail($sformatf("STALL_COUNT reads %0d %0d cycles after CLEAR bit 3 in a stall, expected %0d to %0d",
 +                         value, core_cycle - written, least, most));
++        if (waiting && written - status_cycles > accepted + WINDOW_CHECK_CYCLES)
++          case_seen("registers: stall count: CLEAR bit 3 during a stall");
 +      end
-+      if (accepted_alone() != accepted)
-+        fail("bench: the stall ended during the CLEAR writes");
 +      ar_ready_permille = 1000;
 +      wait_answered("stall during CLEAR writes");
 +    endtask
@@ -436,15 +589,17 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      longint      most;
 +      longint      settled;
 +      int          status_cycles;
++      bit          waiting;
++      bit          through;
 +
 +      status_cycles = int'($ceil(STATUS_DELAY_NS / core_period_ns));
 +      ar_ready_permille = 1000;
 +      begin_quiet_picture(reset_picture);
 +      stall_mark();
 +      lookup_alone(cu_in_ctu(6, 1, 3, 3));
-+      stall_check("before a core reset", 1'b1, value);
-+      if (value == 0)
-+        fail("bench: no stall before a core reset");
++      stall_check("before a core reset", "resets: stall count: exact growth before a core reset", value);
++      if (value != 0)
++        case_seen("resets: stall count: idle resets with a non-zero count");
 +
 +      // Core reset alone keeps STALL_COUNT, configuration reset alone clears it
 +      pulse_core_reset();
@@ -470,11 +625,14 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +        begin
 +          wait (rst_core_n === 1'b0);
 +          asserted = core_cycle;
++          waiting = accepted_alone() == accepted;
 +        end
 +      join
 +      reg_read(REG_STALL_COUNT, value);
 +      least = span_from(accepted + WINDOW_CHECK_CYCLES, asserted - status_cycles, 0);
 +      most = span_from(accepted + WINDOW_CHECK_CYCLES, asserted + CORE_RESET_EDGES - 1, 0);
++      if (waiting && least > 0)
++        case_seen("resets: stall count: core reset during a stall");
 +      $display("stall count, core reset in a stall: %0d before the reset, grew by %0d, expected %0d to %0d",
 +               during - stall_base, value - stall_base, least, most);
 +      if (value < during || longint'(value - stall_base) < least || longint'(value - stall_base) > most)
@@ -495,8 +653,10 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +        begin
 +          wait (rst_cfg_n === 1'b0);
 +          asserted = core_cycle;
++          waiting = accepted_alone() == accepted;
 +          wait (rst_cfg_n === 1'b1);
 +          released = core_cycle;
++          through = accepted_alone() == accepted;
 +        end
 +      join
 +      wait_core(200);
@@ -505,17 +665,19 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      wait_ns(STATUS_DELAY_NS);
 +      reg_read(REG_STALL_COUNT, value);
 +      stall_bounds();
-+      if (stall_records.size() != 1 || stall_alone != 1 || stall_least == 0)
-+        fail("bench: the lookup across a configuration reset was not alone or did not stall");
 +      last = stall_records[0].last_stall;
++      if (stall_records.size() == 1 && stall_alone == 1 && waiting && through && last >= released)
++        case_seen("resets: stall count: configuration reset during a stall");
 +      settled = released + longint'(CFG_STATUS_NS / core_period_ns);
 +
 +      // The core's count from the cleared crossing to the release, limited
 +      // to 1,023, and everything once the first status has crossed
 +      least = span_from(accepted + WINDOW_CHECK_CYCLES, (last < released) ? last : released,
 +                        asserted + longint'($ceil(CFG_CLEARED_NS / core_period_ns)));
-+      if (least > CORE_COUNT_LIMIT)
++      if (least > CORE_COUNT_LIMIT) begin
++        case_seen("resets: stall count: more than 1023 stalls in a configuration reset");
 +        least = CORE_COUNT_LIMIT;
++      end
 +      least += span_from(accepted + WINDOW_CHECK_CYCLES, last, settled);
 +      most = span_from(accepted + WINDOW_CHECK_CYCLES, (last < settled) ? last : settled, asserted - status_cycles);
 +      if (most > CORE_COUNT_LIMIT)
@@ -531,7 +693,15 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      // ==========================================================================
-@@ -2394,6 +2842,9 @@
+@@ -3155,6 +3777,7 @@
+       case_claim("resets: configuration reset with lookups in flight");
+       case_claim("resets: first register access after a configuration reset");
+       case_claim("resets: all resets together with lookups in flight");
++      claim_stall_cases("resets");
+ 
+       void'(add_region(32'h1000_0000, 1920, 1080, 200, 100));
+       void'(add_region(32'h2000_0000, 1920, 1080, 200, 100));
+@@ -3177,6 +3800,9 @@
        all_resets_in_traffic();
        $display("resets: all resets in traffic done at %0.0f ns", $realtime);
        final_checks();
@@ -541,28 +711,41 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      // ==========================================================================
-@@ -2617,7 +3068,7 @@
-       if (status != 0)
-         fail($sformatf("STATUS reads %08h after reset", status));
+@@ -3435,6 +4061,7 @@
+       case_claim("registers: SLVERR response, then CLEAR");
+       case_claim("registers: lookups taken on both sides of a start");
+       case_claim("registers: start while lookups wait for a refill");
++      claim_stall_cases("registers");
+ 
+       // Reset values, ID and unmapped addresses
+       for (int item = 0; item <= 8; item++)
+@@ -3446,7 +4073,7 @@
+       if (register_writes == 0)
+         case_seen("registers: reset values read before any write");
        for (int item = 0; item < 5; item++) begin
 -        address = (item == 0) ? 8'h24 : (item == 1) ? 8'h3C : (item == 2) ? 8'h40 : (item == 3) ? 8'h80 : 8'hFC;
 +        address = (item == 0) ? 8'h28 : (item == 1) ? 8'h3C : (item == 2) ? 8'h40 : (item == 3) ? 8'h80 : 8'hFC;
          reg_write(address, 32'hFFFF_FFFF);
          reg_read(address, value);
          if (value != 0)
-@@ -2732,6 +3183,8 @@
+@@ -3600,6 +4227,8 @@
  
-       fetch_across_start();
+       fetch_across_start(1'b0);
        final_checks();
 +      stall_registers();
 +      final_checks();
      endtask
  
-     // START while a prefetch is still reading. Its bursts stay in the old
-@@ -3170,6 +3623,7 @@
+     task automatic start_with_held_refill(int column, picture_t next);
+@@ -4350,8 +4979,12 @@
+     task automatic test_idle();
+       picture_t picture;
        real      start_ns;
++      claim_stall_cases("idle");
        void'(add_region(32'h1000_0000, 1920, 1080, 200, 0));
        picture = make_picture(1920, 1080, 32'h1000_0000, 32'h2000_0000, random_params());
++      if (accepted_total == 0)
++        case_seen("idle: stall count: zero after power-up");
 +      expect_stall_count(0, "after power-up");
        begin_picture(picture);
        warm_columns(1, 0, 1);
