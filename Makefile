@@ -38,6 +38,9 @@ include model/murphi/model.mk
 # Own sign-off scripts
 include tools/checks.mk
 
+# Seed regression of the testbench
+include tools/regress.mk
+
 # Formal proofs on parts of the RTL
 include proofs/proofs.mk
 
