@@ -971,6 +971,10 @@ module tmvp_tb;
   string       case_bound[LANES][TAGS];
   int          case_bound_answer[LANES][TAGS];
 
+  // Cycle of each lane's last request taken and last response handed over
+  longint      lane_taken_cycle[LANES];
+  longint      lane_answered_cycle[LANES];
+
   function automatic bit case_watch_matches(case_watch_t watch, int x, int y, int log2w, int log2h);
     int row;
     int column;
@@ -1007,6 +1011,7 @@ module tmvp_tb;
 
       // Responses
       if (lk_rsp_valid[lane] && lk_rsp_ready[lane]) begin
+        lane_answered_cycle[lane] = core_cycle;
         tag = int'(lk_rsp_tag[lane * 6 +: 6]);
         if (case_bound[lane][tag] != "" && answer_shown(case_bound_answer[lane][tag], lane_result(lane)))
           case_seen(case_bound[lane][tag]);
@@ -1015,6 +1020,7 @@ module tmvp_tb;
 
       // Requests
       if (lk_req_valid[lane] && lk_req_ready[lane]) begin
+        lane_taken_cycle[lane] = core_cycle;
         tag = int'(lk_req_tag[lane * 6 +: 6]);
         x = int'(lk_req_x[lane * 13 +: 13]);
         y = int'(lk_req_y[lane * 13 +: 13]);
@@ -2510,16 +2516,18 @@ module tmvp_tb;
       center_plan[center_key(column_low, row, log2w, log2h, want_intra)] = corner;
     endfunction
 
-    // Interior shapes take both kinds, the right edge and bottom row one kind
-    // drawn per shape. The only 128x64 CU of the interior with BR in columns
-    // 4 to 5 is taken by the intra kind, so its long-term kind is never
-    // reached in this picture.
+    // Interior shapes take both kinds, in an order drawn per shape, and the
+    // right edge and bottom row one kind drawn per shape. The interior has a
+    // single 128x64 CU with BR in columns 4 to 5, so only the kind planned
+    // first is reached for that shape, each kind on about half the seeds.
     function automatic void plan_center_cases();
       string key;
+      bit    intra_first;
       for (int log2w = 7; log2w >= 2; log2w--)
         for (int log2h = 6; log2h >= 2; log2h--) begin
-          plan_center_case(4, 5, 2, log2w, log2h, 1'b1);
-          plan_center_case(4, 5, 2, log2w, log2h, 1'b0);
+          intra_first = chance(500);
+          plan_center_case(4, 5, 2, log2w, log2h, intra_first);
+          plan_center_case(4, 5, 2, log2w, log2h, !intra_first);
           key = center_key(13, 2, log2w, log2h, 1'b0);
           center_kind[key] = chance(500);
           plan_center_case(13, 14, 2, log2w, log2h, center_kind[key]);
@@ -2532,7 +2540,7 @@ module tmvp_tb;
     endfunction
 
     function automatic void claim_center_cases();
-      case_claim("center: interior CU with an intra BR, answered from C", 30);
+      case_claim("center: interior CU with an intra BR, answered from C", 29);
       case_claim("center: interior CU whose BR lacks a candidate for a list, answered from C", 29);
       case_claim("center: right column CU whose BR lacks a candidate, answered from C", 30);
       case_claim("center: bottom row CU whose BR lacks a candidate, answered from C", 24);
@@ -2816,17 +2824,20 @@ module tmvp_tb;
       wait_answered("window: bottom right corner");
       random_traffic(32, 0, 3, 24);
 
-      // Refill under full load: fast column steps on every lane. Read data
-      // is held from the row change until every lane has taken a lookup of
-      // the new row.
+      // Refill under full load: fast column steps on every lane, asked for
+      // while lookups of row 32 may still be in the unit
       rsp_ready_permille = 1000;
-      wait_answered("window: before refill under load");
+      random_traffic(10, 0, 20, 48, 200);
+      wait_answered("window: refill under load");
+
+      // Read data is held from the change to row 11 until every lane has
+      // taken a lookup of the new row
       r_valid_permille = 0;
       fork
         release_reads_on_lanes("window: every lane waits for the refill of a new row");
       join_none
-      random_traffic(10, 0, 20, 48, 200);
-      wait_answered("window: refill under load");
+      random_traffic(11, 0, 3, 16, 200);
+      wait_answered("window: every lane waits for the refill of a new row");
 
       // Row changes back and forth
       for (int item = 0; item < 6; item++) begin
@@ -2878,7 +2889,14 @@ module tmvp_tb;
     // Holds lk_rsp_ready and the AXI slave low from now until the next reset
     // is asserted, so the lookups and bursts in flight now are still in
     // flight when it falls
+    // The first pass of the resets test holds the ports so that each reset
+    // meets its transfer on every seed. The second repeats the sequence with
+    // the seed's own timing, where a reset can meet a handshake.
+    bit reset_forcing = 1'b1;
+
     task automatic hold_until_reset();
+      if (!reset_forcing)
+        return;
       rsp_ready_forced_low = 1'b1;
       axi_held = 1'b1;
       fork
@@ -2901,6 +2919,8 @@ module tmvp_tb;
     // Until a lookup has been taken and, when bursts is set, an AXI burst is open
     task automatic wait_in_flight(bit bursts, string what);
       int waited;
+      if (!reset_forcing)
+        return;
       waited = 0;
       while (lookups_in_flight() == 0 || (bursts && read_open_since.size() == 0 && write_open_since.size() == 0)) begin
         @(posedge clk_core);
@@ -3143,6 +3163,10 @@ module tmvp_tb;
       wait_fabric_quiet(40);
       drop_optional_bursts();
       wait_writeback("after all resets");
+
+      // The configuration reset cleared LOST_WB, so CTUs that the fabric
+      // reset lost are not carried into the next LOST_WB check
+      lost_bursts = 0;
     endtask
 
     task automatic test_resets();
@@ -3163,19 +3187,22 @@ module tmvp_tb;
       ar_ready_permille = 700;
       read_latency = 20;
 
-      fab_reset_during_fetch();
-      $display("resets: fabric reset during a fetch done at %0.0f ns", $realtime);
-      fab_reset_during_drain();
-      $display("resets: fabric reset during a drain done at %0.0f ns", $realtime);
-      fab_reset_in_traffic();
-      $display("resets: fabric reset in traffic done at %0.0f ns", $realtime);
-      core_reset_in_traffic();
-      $display("resets: core reset in traffic done at %0.0f ns", $realtime);
-      cfg_reset_in_traffic();
-      $display("resets: configuration reset in traffic done at %0.0f ns", $realtime);
-      start_picture();
-      all_resets_in_traffic();
-      $display("resets: all resets in traffic done at %0.0f ns", $realtime);
+      for (int pass = 0; pass < 2; pass++) begin
+        reset_forcing = (pass == 0);
+        fab_reset_during_fetch();
+        $display("resets: fabric reset during a fetch done at %0.0f ns", $realtime);
+        fab_reset_during_drain();
+        $display("resets: fabric reset during a drain done at %0.0f ns", $realtime);
+        fab_reset_in_traffic();
+        $display("resets: fabric reset in traffic done at %0.0f ns", $realtime);
+        core_reset_in_traffic();
+        $display("resets: core reset in traffic done at %0.0f ns", $realtime);
+        cfg_reset_in_traffic();
+        $display("resets: configuration reset in traffic done at %0.0f ns", $realtime);
+        start_picture();
+        all_resets_in_traffic();
+        $display("resets: all resets in traffic done at %0.0f ns", $realtime);
+      end
       final_checks();
     endtask
 
@@ -3237,26 +3264,19 @@ module tmvp_tb;
 
     // Configuration reset k cycles after a miss changes MISS_COUNT
     task automatic sweep_cfg_status(int offset);
-      int misses;
       traffic_burst(1, SWEEP_COLUMN - 1, 4);
       wait_answered("before a miss");
-      // The miss response is held until half a clk_cfg cycle before an edge,
-      // so the reset falls at the same phase of the status transfer on every
-      // seed and the last offset stays inside its 50 ns
-      misses = misses_answered;
-      rsp_ready_forced_low = 1'b1;
+
+      // The reset falls at most 5 x offset + 7 ns after the miss response,
+      // inside the 50 ns of the status transfer up to offset 8 whatever the
+      // clock phase. Offset 9 falls inside it on most phases.
       push_lookup(0, make_miss(0, 128 + 8, 3, 3));
-      wait_accepted("miss before a configuration reset");
-      wait_core(20);
-      @(negedge clk_cfg);
-      rsp_ready_forced_low = 1'b0;
-      wait (misses_answered != misses);
+      wait_answered("miss before a configuration reset");
       repeat (offset)
         @(posedge clk_cfg);
       pulse_cfg_reset();
-      if (reset_status_cycle == offset + 1)
-        case_seen($sformatf("sweep: configuration reset in cycle %0d of a status transfer", offset + 1));
-      wait_answered("miss before a configuration reset");
+      if (reset_status_cycle >= 0)
+        case_seen("sweep: configuration reset in a status transfer");
       wait_ns(STATUS_DELAY_NS + 100);
       expect_status(STATUS_READY, 1'b1, "READY after a configuration reset");
       expect_miss_count(0);
@@ -3334,8 +3354,7 @@ module tmvp_tb;
       picture_t new_picture;
       for (int offset = 0; offset < 12; offset++)
         case_claim($sformatf("sweep: configuration reset in cycle %0d of a picture start", offset + 1));
-      for (int offset = 0; offset < 10; offset++)
-        case_claim($sformatf("sweep: configuration reset in cycle %0d of a status transfer", offset + 1));
+      case_claim("sweep: configuration reset in a status transfer", 9);
       case_claim("sweep: fabric reset with refill read data to come", 24);
       case_claim("sweep: core reset with refill read data to come", 12);
       case_claim("sweep: core reset in a write burst", 20);
@@ -3584,15 +3603,15 @@ module tmvp_tb;
       start_with_held_refill(9, second);
 
       // The same with a full column of lookups, which the seed's timing may
-      // answer before START
+      // answer before START, so it is reported and not claimed
       random_traffic(0, 9, 9, 12);
       wait_accepted("lookups waiting for a refill");
       set_picture(second);
       fork
         begin
           wait (cfg_req === 1'b1);
-          if (lookups_in_flight() > 0 && (axi_arvalid || read_open_since.size() > 0))
-            case_seen("registers: start while lookups wait for a refill");
+          $display("registers: %0d lookups of a full column in flight at START, %0d read bursts open",
+                   lookups_in_flight(), read_open_since.size());
         end
       join_none
       start_picture(1'b1);
@@ -4053,12 +4072,17 @@ module tmvp_tb;
     // dropped, so the lookup takes a second pass, while a lookup of another
     // row waits on a third lane. The picture is one column wide, so the
     // window fetches nothing beyond the column that each row opens with.
+    localparam string PASS_CENTER = "window: second-pass lookup answered with a center bit";
+
     task automatic second_pass_row_change(int pass_lane, int row, int next_row);
       lookup_t pass_lookup;
       lookup_t blocker;
       lookup_t opener;
       longint  cycle;
       bit      found;
+      bit      opened;
+      bit      second_pass;
+      int      centers;
 
       found = 1'b0;
       for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
@@ -4086,15 +4110,24 @@ module tmvp_tb;
       pass_lookup.present_at = cycle;
       blocker.present_at = cycle;
       opener.present_at = cycle + random_range(0, 3);
-      watch_lookup("window: lookup with a dropped secondary read answered from C", pass_lookup, ANSWER_CENTER);
+      centers = case_count.exists(PASS_CENTER) ? case_count[PASS_CENTER] : 0;
+      watch_lookup(PASS_CENTER, pass_lookup, ANSWER_CENTER);
       lane_queue[pass_lane].push_back(pass_lookup);
       lane_queue[(pass_lane + 1) % LANES].push_back(blocker);
       lane_queue[(pass_lane + 2) % LANES].push_back(opener);
       for (int waited = 0; waited < 2000 && !lk_req_valid[(pass_lane + 2) % LANES]; waited++)
         @(negedge clk_core);
-      if (lk_req_valid[(pass_lane + 2) % LANES] && (lk_req_valid[pass_lane] || outstanding_count[pass_lane] > 0))
-        case_seen("window: lookup of another row offered while a second pass is pending");
+      opened = lk_req_valid[(pass_lane + 2) % LANES] && (lk_req_valid[pass_lane] || outstanding_count[pass_lane] > 0);
       wait_answered("second pass before a row change");
+
+      // The secondary read was dropped when the blocker was taken in the same
+      // cycle, and the second pass shows as a latency over the nominal one
+      second_pass = lane_taken_cycle[pass_lane] == lane_taken_cycle[(pass_lane + 1) % LANES]
+                    && lane_answered_cycle[pass_lane] - lane_taken_cycle[pass_lane] > LATENCY;
+      if (second_pass && case_count[PASS_CENTER] > centers)
+        case_seen("window: lookup with a dropped secondary read answered from C");
+      if (second_pass && opened)
+        case_seen("window: lookup of another row offered while a second pass is pending");
       row_open = 1'b0;
     endtask
 
@@ -4356,8 +4389,13 @@ module tmvp_tb;
       warm_columns(1, 0, 1);
       settle_window();
 
-      // Directed cases, counted only
-      case_claim("idle: no lookup, write-back beat or register access through the idle window");
+      // The last prefetch can start after a short quiet gap between columns,
+      // so the window opens only after the fabric has been quiet for longer
+      // than a column's refill takes
+      wait_fabric_quiet(600);
+
+      // Directed cases
+      case_claim("idle: no lookup, write-back beat, register access or AXI transfer through the idle window");
       case_claim("idle: lookup answered after the idle window", 8);
       fork
         idle_cases();
@@ -4368,9 +4406,8 @@ module tmvp_tb;
       wait_core(3000);
       idle_watch = 1'b0;
       idle_over = 1'b1;
-      if (idle_active_cycles == 0)
-        case_seen("idle: no lookup, write-back beat or register access through the idle window");
-      $display("idle: AXI valid in %0d clk_core cycles of the idle window", idle_axi_cycles);
+      if (idle_active_cycles == 0 && idle_axi_cycles == 0)
+        case_seen("idle: no lookup, write-back beat, register access or AXI transfer through the idle window");
       $display("FIGURE idle_start_ns %0.0f", start_ns);
       $display("FIGURE idle_end_ns %0.0f", $realtime);
       traffic_burst(1, 1, 8);
