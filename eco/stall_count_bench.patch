@@ -155,7 +155,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      if (lookup.strict) begin
        strict_count++;
        if (latency != LATENCY)
-@@ -2190,6 +2323,8 @@
+@@ -2196,6 +2329,8 @@
        int       rate;
        int       br_share;
  
@@ -164,7 +164,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        void'(add_region(32'h1000_0000, 3840, 2160, 100, 0));
        void'(add_region(32'h2000_0000, 3840, 2160, 0, 0));
        params = '0;
-@@ -2254,6 +2389,7 @@
+@@ -2260,6 +2395,7 @@
                         rate, 1960 * SCALERS_PER_BANK));
        wait_writeback("workload");
        final_checks();
@@ -172,7 +172,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        $display("FIGURE cycles %0d", core_cycle);
      endtask
  
-@@ -2609,6 +2745,8 @@
+@@ -2617,6 +2753,8 @@
        int       w;
        int       h;
  
@@ -181,7 +181,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        void'(add_region(32'h1000_0000, 1920, 1080, 300, 500));
        params = random_params();
        params.lt_l0 = 1'b1;
-@@ -2621,6 +2759,7 @@
+@@ -2629,6 +2767,7 @@
        // Interior row: columns 3 to 5 warm, lookups in 4 and 5
        warm_columns(2, 3, 5);
        settle_window();
@@ -189,7 +189,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        for (int log2w = 2; log2w <= 7; log2w++)
          for (int log2h = 2; log2h <= 7; log2h++) begin
            w = 1 << log2w;
-@@ -2634,6 +2773,7 @@
+@@ -2642,6 +2781,7 @@
            edge_case(4 * 128, 3 * 128 - h, log2w, log2h);
          end
        settle_window();
@@ -197,7 +197,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
  
        // Right edge of the picture: columns 12 to 14
        warm_columns(2, 12, 14);
-@@ -2759,6 +2899,8 @@
+@@ -2767,6 +2907,8 @@
        picture_t picture;
        lookup_t  lookup;
  
@@ -206,7 +206,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        void'(add_region(32'h4000_0000, 7680, 4320, 200, 0));
        picture = make_picture(7680, 4320, 32'h4000_0000, 32'h2000_0000, random_params());
        begin_picture(picture);
-@@ -2860,6 +3002,486 @@
+@@ -2871,6 +3013,486 @@
        expect_miss_count(0);
        row_change_cases();
        final_checks();
@@ -693,7 +693,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      // ==========================================================================
-@@ -3155,6 +3777,7 @@
+@@ -3179,6 +3801,7 @@
        case_claim("resets: configuration reset with lookups in flight");
        case_claim("resets: first register access after a configuration reset");
        case_claim("resets: all resets together with lookups in flight");
@@ -701,9 +701,9 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
  
        void'(add_region(32'h1000_0000, 1920, 1080, 200, 100));
        void'(add_region(32'h2000_0000, 1920, 1080, 200, 100));
-@@ -3177,6 +3800,9 @@
-       all_resets_in_traffic();
-       $display("resets: all resets in traffic done at %0.0f ns", $realtime);
+@@ -3204,6 +3827,9 @@
+         $display("resets: all resets in traffic done at %0.0f ns", $realtime);
+       end
        final_checks();
 +      stall_resets();
 +      $display("resets: stall count across resets done at %0.0f ns", $realtime);
@@ -711,7 +711,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      // ==========================================================================
-@@ -3435,6 +4061,7 @@
+@@ -3454,6 +4080,7 @@
        case_claim("registers: SLVERR response, then CLEAR");
        case_claim("registers: lookups taken on both sides of a start");
        case_claim("registers: start while lookups wait for a refill");
@@ -719,7 +719,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
  
        // Reset values, ID and unmapped addresses
        for (int item = 0; item <= 8; item++)
-@@ -3446,7 +4073,7 @@
+@@ -3465,7 +4092,7 @@
        if (register_writes == 0)
          case_seen("registers: reset values read before any write");
        for (int item = 0; item < 5; item++) begin
@@ -728,7 +728,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
          reg_write(address, 32'hFFFF_FFFF);
          reg_read(address, value);
          if (value != 0)
-@@ -3600,6 +4227,8 @@
+@@ -3619,6 +4246,8 @@
  
        fetch_across_start(1'b0);
        final_checks();
@@ -737,7 +737,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      task automatic start_with_held_refill(int column, picture_t next);
-@@ -4350,8 +4979,12 @@
+@@ -4383,8 +5012,12 @@
      task automatic test_idle();
        picture_t picture;
        real      start_ns;
