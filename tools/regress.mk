@@ -143,4 +143,48 @@ regress-selftest: $(REGRESS_DIR)/tmvp/obj/bench
 	grep "^unlisted: tmvp registers: 2 seeds, first 2: ERROR" $(REGRESS_SELFTEST_DIR)/released_bench.out
 	@echo "regress-selftest: every faulty input was refused"
 
+# ============================================================================
+# Hand mutants
+# ============================================================================
+
+# Each patch of tests/cases/mutants changes one expression of a copy of the
+# RTL: top_* patches release 1.0, eco1_* patches release 1.1. A mutant is
+# killed when any run of its function's seeds fails. queued_fetch is left
+# out, because it fails on the unchanged design too.
+REGRESS_MUTANT_DIR     ?= $(REGRESS_DIR)/mutants
+REGRESS_MUTANT_TESTS   ?= $(filter-out queued_fetch,$(REGRESS_TESTS))
+REGRESS_MUTANTS        := $(basename $(notdir $(sort $(wildcard tests/cases/mutants/*.patch))))
+regress_mutant_base     = $(if $(filter eco1_%,$(1)),tmvp_eco1,tmvp)
+
+# Where the mutant's function reads rtl/ and tb/, the mutant reads its copy
+regress_mutant_files = $(if $(filter tmvp_eco1,$(2)), \
+                         $(patsubst build/tmvp_eco1/src/%,$(REGRESS_MUTANT_DIR)/$(1)/src/%,$(3)), \
+                         $(patsubst rtl/%,$(REGRESS_MUTANT_DIR)/$(1)/src/rtl/%,$(patsubst tb/%,$(REGRESS_MUTANT_DIR)/$(1)/src/tb/%,$(3))))
+regress_mutant_origin = $(if $(filter tmvp_eco1,$(1)),build/tmvp_eco1/src/rtl build/tmvp_eco1/src/tb,rtl tb)
+
+define regress_mutant_rules
+$(REGRESS_MUTANT_DIR)/$(1)/bench.sum: tools-always $(CHECKS_DIR)/models/cells.v $$(REGRESS_SOURCES_READY_$(2))
+	$$(call tools_stamp,$$@,tests/cases/mutants/$(1).patch $(REGRESS_MODELS) $$(call regress_rtl,$(2)) \
+	  $$(call regress_bench,$(2)),$$(strip $$(shell $(REGRESS_SIM) --version) $$(call regress_options,$(2))))
+
+$(REGRESS_MUTANT_DIR)/$(1)/obj/bench: $(REGRESS_MUTANT_DIR)/$(1)/bench.sum
+	rm -rf $(REGRESS_MUTANT_DIR)/$(1)/src
+	mkdir -p $(REGRESS_MUTANT_DIR)/$(1)/src
+	cp -r $(call regress_mutant_origin,$(2)) $(REGRESS_MUTANT_DIR)/$(1)/src/
+	patch --quiet --no-backup-if-mismatch -p1 -d $(REGRESS_MUTANT_DIR)/$(1)/src < tests/cases/mutants/$(1).patch
+	$$(call regress_build,$(2),$(REGRESS_MUTANT_DIR)/$(1),$$(call regress_mutant_files,$(1),$(2),$$(call regress_rtl,$(2)) \
+	  $$(call regress_bench,$(2))))
+endef
+
+$(foreach mutant,$(REGRESS_MUTANTS),$(eval $(call regress_mutant_rules,$(mutant),$(call regress_mutant_base,$(mutant)))))
+
+regress_mutant_function = --function $(1) $(REGRESS_SEEDS_$(call regress_mutant_base,$(1))) \
+                          $(REGRESS_MUTANT_DIR)/$(1)/obj/bench +period_ns=$(call regress_period,$(call regress_mutant_base,$(1)))
+
+.PHONY: regress-mutants
+regress-mutants: $(foreach mutant,$(REGRESS_MUTANTS),$(REGRESS_MUTANT_DIR)/$(mutant)/obj/bench)
+	python3 scripts/regress.py --mutants --output $(REGRESS_MUTANT_DIR) --jobs $(REGRESS_JOBS) \
+	  --timeout $(REGRESS_TIMEOUT) --tests "$(REGRESS_MUTANT_TESTS)" \
+	  $(foreach mutant,$(REGRESS_MUTANTS),$(call regress_mutant_function,$(mutant))) | tee $(REGRESS_MUTANT_DIR)/mutants.log
+
 .DEFAULT_GOAL := $(regress_default_goal)
