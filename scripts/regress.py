@@ -455,6 +455,47 @@ def verdict(summaries, pending, tests_run):
 
 
 # ============================================================================
+# Mutants
+# ============================================================================
+
+MUTANT_HEADERS = ["mutant", "runs", "failed", "first failing test and seed", "first error", "verdict"]
+
+
+def mutant_verdict(summaries, output):
+    """Each function is a mutant: killed by any failing run, hung runs included"""
+    rows = []
+    problems = []
+    for summary in summaries:
+        name = summary.function.name
+        runs = sum(row[2] for row in summary.test_rows)
+        failures = summary.hard + summary.unlisted + [entry for entries in summary.listed.values() for entry in entries]
+        unstarted = [entry for entry in failures if entry[2] == "bench did not start"]
+        if summary.missing or unstarted:
+            problems.append(f"{name}: {len(summary.missing)} logs missing, {len(unstarted)} runs not started")
+        if failures:
+            test, seed, reason = min(failures, key=lambda entry: (entry[1], entry[0]))
+            rows.append([name, runs, len(failures), f"{test} {seed}", reason, "killed"])
+        else:
+            rows.append([name, runs, 0, "-", "-", "survived"])
+
+    plain = ["Mutants", ""] + plain_table(MUTANT_HEADERS, rows)
+    rst = ["The table below gives, for each mutant, the runs that failed and the first of them.", ""]
+    rst += rst_table(MUTANT_HEADERS, rows)
+    with open(os.path.join(output, "mutants.txt"), "w") as handle:
+        handle.write("\n".join(plain) + "\n")
+    with open(os.path.join(output, "mutants.rst"), "w") as handle:
+        handle.write("\n".join(rst) + "\n")
+
+    lines = plain + [""] + [f"missing: {problem}" for problem in problems]
+    killed = sum(1 for row in rows if row[-1] == "killed")
+    if problems:
+        lines.append(f"REGRESS FAIL: {len(problems)} mutants not run in full")
+        return lines, 1
+    lines.append(f"MUTANTS: {killed} of {len(rows)} killed, {len(rows) - killed} survived")
+    return lines, 0
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -468,6 +509,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds a run may take")
     parser.add_argument("--pending", help="pending list, whose regress_TEST rows name failing tests")
     parser.add_argument("--judge", action="store_true", help="judge the logs already in the folder, running nothing")
+    parser.add_argument("--mutants", action="store_true",
+                        help="each function is a mutant, killed when any of its runs fails")
     arguments = parser.parse_args()
 
     try:
@@ -490,7 +533,10 @@ def main():
         print("\n".join(write_summary(summary, arguments.output, timing.get(function.name), arguments.jobs)))
         summaries.append(summary)
 
-    lines, status = verdict(summaries, pending, tests)
+    if arguments.mutants:
+        lines, status = mutant_verdict(summaries, arguments.output)
+    else:
+        lines, status = verdict(summaries, pending, tests)
     print()
     print("\n".join(lines))
     return status
