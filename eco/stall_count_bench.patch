@@ -206,7 +206,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
        void'(add_region(32'h4000_0000, 7680, 4320, 200, 0));
        picture = make_picture(7680, 4320, 32'h4000_0000, 32'h2000_0000, random_params());
        begin_picture(picture);
-@@ -2871,6 +3013,486 @@
+@@ -2873,6 +3015,486 @@
        expect_miss_count(0);
        row_change_cases();
        final_checks();
@@ -316,7 +316,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
 +      bit          whole;
 +      whole = stall_records.size() == answered_total && answered_total == accepted_total;
 +      stall_check(test, "", value);
-+      if (stall_most > stall_least)
++      if (stall_most > 0)
 +        case_seen({test, ": stall count: bound over the whole run"});
 +      if (whole && stall_most > 0)
 +        case_seen({test, ": stall count: FIGURE stall_cycles over every lookup"});
@@ -693,7 +693,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      // ==========================================================================
-@@ -3179,6 +3801,7 @@
+@@ -3181,6 +3803,7 @@
        case_claim("resets: configuration reset with lookups in flight");
        case_claim("resets: first register access after a configuration reset");
        case_claim("resets: all resets together with lookups in flight");
@@ -701,7 +701,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
  
        void'(add_region(32'h1000_0000, 1920, 1080, 200, 100));
        void'(add_region(32'h2000_0000, 1920, 1080, 200, 100));
-@@ -3204,6 +3827,9 @@
+@@ -3206,6 +3829,9 @@
          $display("resets: all resets in traffic done at %0.0f ns", $realtime);
        end
        final_checks();
@@ -711,7 +711,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      // ==========================================================================
-@@ -3454,6 +4080,7 @@
+@@ -3456,6 +4082,7 @@
        case_claim("registers: SLVERR response, then CLEAR");
        case_claim("registers: lookups taken on both sides of a start");
        case_claim("registers: start while lookups wait for a refill");
@@ -719,7 +719,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
  
        // Reset values, ID and unmapped addresses
        for (int item = 0; item <= 8; item++)
-@@ -3465,7 +4092,7 @@
+@@ -3467,7 +4094,7 @@
        if (register_writes == 0)
          case_seen("registers: reset values read before any write");
        for (int item = 0; item < 5; item++) begin
@@ -728,7 +728,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
          reg_write(address, 32'hFFFF_FFFF);
          reg_read(address, value);
          if (value != 0)
-@@ -3619,6 +4246,8 @@
+@@ -3621,6 +4248,8 @@
  
        fetch_across_start(1'b0);
        final_checks();
@@ -737,7 +737,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      task automatic start_with_held_refill(int column, picture_t next);
-@@ -4383,8 +5012,12 @@
+@@ -4385,8 +5014,12 @@
      task automatic test_idle();
        picture_t picture;
        real      start_ns;

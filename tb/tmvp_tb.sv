@@ -2831,11 +2831,13 @@ module tmvp_tb;
       wait_answered("window: refill under load");
 
       // Read data is held from the change to row 11 until every lane has
-      // taken a lookup of the new row
+      // taken a lookup of the new row, which each lane is given first
       r_valid_permille = 0;
       fork
         release_reads_on_lanes("window: every lane waits for the refill of a new row");
       join_none
+      for (int lane = 0; lane < LANES; lane++)
+        push_lookup(lane, random_cu_inside(0, 11));
       random_traffic(11, 0, 3, 16, 200);
       wait_answered("window: every lane waits for the refill of a new row");
 
