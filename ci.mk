@@ -23,6 +23,14 @@ GRADE_CI := ci-function-tmvp_bank_1100 ci-function-tmvp_1100
 $(GRADE_CI): ci-function-%: $(CELLS_DIR)/.done eco1-src
 	signoff run signoff/$*.toml -j 8 --only lock,design,bench --out $(CI_OUT)/$*
 
+# Seeds 2 to 6 of every bench test on release 1.0, release 1.1 and the
+# grade; a failure passes only under its regress_TEST row in signoff/pending
+CI_SEEDS := 2,3,4,5,6
+
+ci-seeds: $(CELLS_DIR)/.done eco1-src
+	$(MAKE) --no-print-directory regress REGRESS_DIR=build/regress/ci $(foreach function,$(REGRESS_FUNCTIONS), \
+	  REGRESS_SEEDS_$(function)=$(CI_SEEDS))
+
 # Partition through global placement, then its equivalence with the RTL
 ci-equiv: ci-flow
 	$(MAKE) equiv-tmvp_bank EQUIV_NETLIST_tmvp_bank=build/tmvp_bank/scan_stitch.v
@@ -34,7 +42,7 @@ ci-early-tmvp_bank: build/tmvp_bank/scan_stitch.def
 ci-early-tmvp: build/tmvp/synth/netlist.v
 	signoff run signoff/tmvp.toml -j 8 --early $< --out $(CI_OUT)/tmvp.early
 
-ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 $(GRADE_CI) ci-equiv ci-early-tmvp_bank \
-    ci-early-tmvp
+ci: ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 $(GRADE_CI) ci-seeds ci-equiv \
+    ci-early-tmvp_bank ci-early-tmvp
 
-.PHONY: ci ci-model ci-function-tmvp_eco1 $(GRADE_CI) ci-equiv ci-early-tmvp_bank ci-early-tmvp
+.PHONY: ci ci-model ci-function-tmvp_eco1 $(GRADE_CI) ci-seeds ci-equiv ci-early-tmvp_bank ci-early-tmvp
