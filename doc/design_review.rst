@@ -18,7 +18,8 @@ The plan of release 1.1's ECO (block plan, section 16, and the
 specification's ``STALL_COUNT``) was reviewed in the same way before its
 patch was written, and gave findings E1 to E8. The plan of the 1.1 GHz
 grade (block plan, section 17) was reviewed in the same way before its
-layouts, and gave findings G1 to G7.
+layouts, and gave findings G1 to G7. The testbench changes of release 1.3
+were reviewed against release 1.2's bench and gave findings T1 to T8.
 
 The last column names the testbench runs (``+test=NAME`` of
 ``tb/tmvp_tb.sv``), the protocol models (``make model``), the project's own
@@ -541,7 +542,117 @@ buffers' share, the insertion delay and skew, the grade's port and test
 budgets, the derated SRAM read, the figures of the class table, latency and
 throughput in cycles and the idle share, and found them sound.
 
-7 Status
+7 Review of the release 1.3 testbench
+=====================================
+
+The testbench changes of release 1.3 (every directed case claimed and
+counted, seed-dependent cases forced from the ports, the ``queued_fetch``
+test, the reset-position monitor and the release 1.1 bench patch) were read
+against release 1.2's bench with the interface specification beside them,
+looking for checks that became weaker, stimulus that became narrower and
+cases still left to the seed. The table below gives the findings. Each was
+shown on the bench as built, with the seed or run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - ``registers`` no longer meets a start with the window's next fetch
+       queued, which release 1.2's bench met by chance: its seeds 2, 5, 11
+       and 12 fail in the simulator with ``AXI read 4000a000 begins a fetch
+       after the picture start outside the new field``, and the new bench
+       passes them.
+     - high
+     - The case is a fault of the released RTL (interface specification,
+       section 7.3), not of the bench. ``registers`` holds the last
+       prefetch, where the specification's outcome can be checked, and the
+       queued case is forced on every seed by ``queued_fetch``, which fails
+       and is listed open. No sign-off row is left for it.
+     - ``+test=queued_fetch`` in the seed regression and in CI's seeds 2 to
+       6; pending rows ``regress_queued_fetch`` and ``bench_runs``
+   * - T2
+     - The full-column START case counted under the name of the forced case,
+       which always met its claim. The full column was in flight at START
+       on 5 of 12 seeds only.
+     - high
+     - The full-column case is reported with its own line and not claimed,
+       since a lane takes no further lookup while its oldest waits and the
+       column cannot be held without stalling the bench. The claimed case
+       is forced with one lookup a lane.
+     - ``+test=registers``, case ``start while lookups wait for a refill``
+   * - T3
+     - The status-transfer sweep held the miss response to a fixed phase of
+       ``clk_cfg``, which the case count needed and release 1.2 did not
+       have.
+     - medium
+     - The seed's phase is kept. The reset falls at most 5k + 7 ns after the
+       response at offset k, so offsets 0 to 8 are inside the 50 ns bound
+       on every phase and are claimed, and offset 9 is counted when inside.
+     - ``+test=sweep``, case ``configuration reset in a status transfer``
+   * - T4
+     - The second-pass cases counted any center answer and any pending
+       lookup, and still counted when the blocker was moved 40 cycles away
+       so that no secondary read was dropped.
+     - medium
+     - A case counts only when the lookup and its blocker were taken in the
+       same cycle and the lookup's latency exceeds 14 cycles.
+     - ``+test=window``, second-pass cases
+   * - T5
+     - The idle window was not idle: the last prefetch returned read data in
+       its first 161 ``clk_core`` cycles on every seed, and the idle case
+       ignored the AXI port.
+     - medium
+     - The window opens after 600 quiet fabric cycles, and the claimed case
+       includes every AXI valid. The idle window and power figures moved
+       and were recorded again.
+     - ``+test=idle``; idle power script
+   * - T6
+     - Narrower stimulus: (a) refill under load waited for row 32's lookups;
+       (b) the last random row of the window test excludes row 14; (c) the
+       reset holds kept every handshake away from the resets; (d) the
+       release 1.1 patch keeps two lookups alone within their column; (e)
+       the single interior 128x64 CU was always planned intra.
+     - medium
+     - (a) The overlap is restored and the held change to row 11 is a step
+       of its own. (b) Kept: when row 14 was current at a high column, the
+       next section's lookups in its column 10 lay behind the window, so the
+       bench expected data where the specification requires a miss (seed 24
+       of release 1.2's bench). (c) The resets sequence runs a second time
+       without holds. (d) Kept: a BR in the next column is the claimed case
+       ``lookup alone with BR in a column not yet fetched``. (e) The kind
+       planned first is drawn per shape.
+     - ``+test=window``, ``+test=resets``, ``+test=center``
+   * - T7
+     - Some cases are true by construction or count the bench's own drive
+       (``arready`` high after a fabric reset, reset values read before any
+       write, the SLVERR response, zero stalls after power-up).
+     - low
+     - Kept as directed cases reached by construction, and marked so in the
+       case table of the run record, so that a change of the sequence that
+       loses one fails the run.
+     - *Seed regression*, section 3
+   * - T8
+     - ``queued_fetch`` stands in no sign-off run list, so the failing test
+       runs nowhere.
+     - medium
+     - The sign-off bench's twelve runs are all in use. The seed regression
+       and CI's seed run include the test, whose failure ends them open
+       under its pending row.
+     - ``make regress``, CI's ``ci-seeds``
+
+The review also checked that every claim has its count, that every removed
+``bench:`` failure became a claimed case under an equal or stricter
+condition, that the AXI holds never drop a valid already asserted and keep
+the random draws, that the chosen-burst holds reach their burst on every
+seed, and that no new code reaches inside the design, and found them sound.
+
+8 Status
 ========
 
 Every bench run passes at both levels in the sign-off runs of RTL freeze
@@ -549,7 +660,7 @@ Every bench run passes at both levels in the sign-off runs of RTL freeze
 the row-change rules as first written; its update to the rules as built is
 described in the block plan, section 5.3.
 
-8 Figures found sound
+9 Figures found sound
 =====================
 
 The review recomputed the figures in the table below and found them sound.
