@@ -167,6 +167,21 @@ HANDOFF_COMPARE_PARTITION=tmvp_bank_1100`` compares the grade top's views
 with flat timing: every port within one clock followed it within 3.1 ps of
 setup and 1.0 ps of hold (*1.1 GHz grade*, section 6.1).
 
+1.4 Release 1.3
+---------------
+
+Release 1.3 changes the testbench alone. The RTL, constraints, layouts and
+views of releases 1.0, 1.1 and 1.2 are unchanged, and ``make`` rebuilds them
+identical. The seed regression of release 1.3 found that a picture start
+waits for the window's queued refill fetch, against the interface
+specification, section 7.3: when the window has asked for a fetch behind the
+one in flight, ``BUSY`` clears only after the fetch in flight has returned its
+last read beat, and the waiting fetch then reads the old picture's field.
+Until an ECO changes this, the chip's driver must wait for ``BUSY`` to clear
+after ``START``, as section 7.3 already requires, and allow for up to one
+fetch of 128 read beats at the fabric's read rate in that wait. A fabric that
+holds ``axi_arready`` low until the start completes would deadlock the unit.
+
 2 Outline and pins
 ==================
 

@@ -737,7 +737,7 @@ diff -ruN a/tb/tmvp_tb.sv b/tb/tmvp_tb.sv
      endtask
  
      task automatic start_with_held_refill(int column, picture_t next);
-@@ -4385,8 +5014,12 @@
+@@ -4390,8 +5019,12 @@
      task automatic test_idle();
        picture_t picture;
        real      start_ns;

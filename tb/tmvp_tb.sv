@@ -3742,7 +3742,12 @@ module tmvp_tb;
       fetch_new_region = new_region;
       ar_held = 1'b0;
 
-      // New picture, from its own field
+      // New picture, from its own field, first in the held fetch's column
+      // and the next one, which the queued fetch read in the old field
+      push_lookup(3, make_lookup(hold_column * 128 + 24, 128 + 16, 3, 3));
+      wait_answered("lookup in the held column after the start");
+      push_lookup(0, make_lookup((hold_column + 1) * 128 + 40, 128 + 48, 3, 3));
+      wait_answered("lookup in the column after the held one");
       push_lookup(1, make_lookup(6 * 128 + 16, 128 + 8, 3, 3));
       push_lookup(2, make_lookup(7 * 128 + 40, 128 + 24, 3, 3));
       wait_answered("lookups after the fetch across a start");
