@@ -1,8 +1,8 @@
 name,figure,value
 tmvp,bench_br_candidate_permille,978
 tmvp,bench_cycles,8080
-tmvp,bench_idle_end_ns,4966
-tmvp,bench_idle_start_ns,1966
+tmvp,bench_idle_end_ns,6076
+tmvp,bench_idle_start_ns,3076
 tmvp,bench_latency_center_cycles,14
 tmvp,bench_latency_cycles,14
 tmvp,bench_light_br_latency_cycles,14
@@ -28,8 +28,8 @@ tmvp,timed_endpoints,70064
 tmvp,wire_length_um,457781
 tmvp_1100,bench_br_candidate_permille,978
 tmvp_1100,bench_cycles,8242
-tmvp_1100,bench_idle_end_ns,4639
-tmvp_1100,bench_idle_start_ns,1909
+tmvp_1100,bench_idle_end_ns,5732
+tmvp_1100,bench_idle_start_ns,3002
 tmvp_1100,bench_latency_center_cycles,14
 tmvp_1100,bench_latency_cycles,14
 tmvp_1100,bench_light_br_latency_cycles,0
@@ -56,8 +56,8 @@ tmvp_1100,timed_endpoints,70350
 tmvp_1100,wire_length_um,447645
 tmvp_bank,bench_br_candidate_permille,978
 tmvp_bank,bench_cycles,8080
-tmvp_bank,bench_idle_end_ns,4966
-tmvp_bank,bench_idle_start_ns,1966
+tmvp_bank,bench_idle_end_ns,6076
+tmvp_bank,bench_idle_start_ns,3076
 tmvp_bank,bench_latency_center_cycles,14
 tmvp_bank,bench_latency_cycles,14
 tmvp_bank,bench_light_br_latency_cycles,14
@@ -81,8 +81,8 @@ tmvp_bank,timed_endpoints,8175
 tmvp_bank,wire_length_um,44212.1
 tmvp_bank_1100,bench_br_candidate_permille,978
 tmvp_bank_1100,bench_cycles,8242
-tmvp_bank_1100,bench_idle_end_ns,4639
-tmvp_bank_1100,bench_idle_start_ns,1909
+tmvp_bank_1100,bench_idle_end_ns,5732
+tmvp_bank_1100,bench_idle_start_ns,3002
 tmvp_bank_1100,bench_latency_center_cycles,14
 tmvp_bank_1100,bench_latency_cycles,14
 tmvp_bank_1100,bench_light_br_latency_cycles,0
@@ -107,8 +107,8 @@ tmvp_bank_1100,timed_endpoints,8175
 tmvp_bank_1100,wire_length_um,44363.4
 tmvp_eco1,bench_br_candidate_permille,978
 tmvp_eco1,bench_cycles,8150
-tmvp_eco1,bench_idle_end_ns,4986
-tmvp_eco1,bench_idle_start_ns,1986
+tmvp_eco1,bench_idle_end_ns,6096
+tmvp_eco1,bench_idle_start_ns,3096
 tmvp_eco1,bench_latency_center_cycles,14
 tmvp_eco1,bench_latency_cycles,14
 tmvp_eco1,bench_light_br_latency_cycles,14
