@@ -34,10 +34,10 @@ regress_period = $(call regress_json,$(1),"%g" % [clock["period_ns"] for clock i
 regress_options = --binary --timing --timescale $(call regress_json,$(1),design["bench"]["timescale"]) \
                   -Wno-fatal -Wno-lint -Wno-style --top-module $(call regress_top,$(1)) -o bench -j 4
 
-# $(call regress_build,FUNCTION,FOLDER,SOURCES): the bench binary FOLDER/obj/bench
+# $(call regress_build,FUNCTION,FOLDER,SOURCES[,OPTIONS]): the bench binary FOLDER/obj/bench
 define regress_build
 	rm -rf $(2)/obj
-	$(REGRESS_SIM) verilate $(call regress_options,$(1)) --Mdir $(2)/obj $(REGRESS_MODELS) $(3) \
+	$(REGRESS_SIM) verilate $(call regress_options,$(1)) $(4) --Mdir $(2)/obj $(REGRESS_MODELS) $(3) \
 	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
 endef
 
@@ -150,8 +150,11 @@ regress-selftest: $(REGRESS_DIR)/tmvp/obj/bench
 # Each patch of tests/cases/mutants changes one expression of a copy of the
 # RTL: top_* patches release 1.0, eco1_* patches release 1.1. A mutant is
 # killed when any run of its function's seeds fails. queued_fetch is left
-# out, because it fails on the unchanged design too.
+# out, because it fails on the unchanged design too. The RTL's own
+# assertions are left out, as the sign-off command's mutant check leaves
+# them, so that a kill is the bench's.
 REGRESS_MUTANT_DIR     ?= $(REGRESS_DIR)/mutants
+REGRESS_MUTANT_OPTIONS ?= --no-assert
 REGRESS_MUTANT_TESTS   ?= $(filter-out queued_fetch,$(REGRESS_TESTS))
 REGRESS_MUTANTS        := $(basename $(notdir $(sort $(wildcard tests/cases/mutants/*.patch))))
 regress_mutant_base     = $(if $(filter eco1_%,$(1)),tmvp_eco1,tmvp)
@@ -165,7 +168,8 @@ regress_mutant_origin = $(if $(filter tmvp_eco1,$(1)),build/tmvp_eco1/src/rtl bu
 define regress_mutant_rules
 $(REGRESS_MUTANT_DIR)/$(1)/bench.sum: tools-always $(CHECKS_DIR)/models/cells.v $$(REGRESS_SOURCES_READY_$(2))
 	$$(call tools_stamp,$$@,tests/cases/mutants/$(1).patch $(REGRESS_MODELS) $$(call regress_rtl,$(2)) \
-	  $$(call regress_bench,$(2)),$$(strip $$(shell $(REGRESS_SIM) --version) $$(call regress_options,$(2))))
+	  $$(call regress_bench,$(2)),$$(strip $$(shell $(REGRESS_SIM) --version) $$(call regress_options,$(2)) \
+	  $(REGRESS_MUTANT_OPTIONS)))
 
 $(REGRESS_MUTANT_DIR)/$(1)/obj/bench: $(REGRESS_MUTANT_DIR)/$(1)/bench.sum
 	rm -rf $(REGRESS_MUTANT_DIR)/$(1)/src
@@ -173,7 +177,7 @@ $(REGRESS_MUTANT_DIR)/$(1)/obj/bench: $(REGRESS_MUTANT_DIR)/$(1)/bench.sum
 	cp -r $(call regress_mutant_origin,$(2)) $(REGRESS_MUTANT_DIR)/$(1)/src/
 	patch --quiet --no-backup-if-mismatch -p1 -d $(REGRESS_MUTANT_DIR)/$(1)/src < tests/cases/mutants/$(1).patch
 	$$(call regress_build,$(2),$(REGRESS_MUTANT_DIR)/$(1),$$(call regress_mutant_files,$(1),$(2),$$(call regress_rtl,$(2)) \
-	  $$(call regress_bench,$(2))))
+	  $$(call regress_bench,$(2))),$(REGRESS_MUTANT_OPTIONS))
 endef
 
 $(foreach mutant,$(REGRESS_MUTANTS),$(eval $(call regress_mutant_rules,$(mutant),$(call regress_mutant_base,$(mutant)))))
