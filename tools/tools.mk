@@ -18,11 +18,13 @@ SIGNOFF_SDC   := /opt/signoff/sdc.tcl
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-# $(call tools_stamp,STAMP,FILES,WORDS): hashes of FILES and WORDS into STAMP
+# $(call tools_stamp,STAMP,FILES,WORDS): hashes of FILES and WORDS into STAMP.
+# The scratch file is named after the shell's process, because the two
+# chains of make signoff may stamp the same inputs at once.
 define tools_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new.$$$$ && \
+	  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 # $(call yaml_list,WORDS): 'a', 'b', 'c'
