@@ -59,8 +59,8 @@ FORCE:
 # starts nothing.
 define write_sum
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sha256sum $(2) > $(1).new.$$$$ && \
+	  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 STAGE_LIBRARIES := $(CELLS_DIR)/*_SS_*.lib $(CELLS_DIR)/*_FF_*.lib
