@@ -64,3 +64,8 @@ tmvp_1100-T9-early-gate-tree,tmvp_1100,final,-70.8,-10552.9,8.1,,0,9209.1,52.7,g
 tmvp_1100-T11-scan-reattach,tmvp_1100,final,-13.4,-13.4,8.1,,0,9141.2,52.3,grade-1100.rst
 tmvp_1100-T13-grade-settings,tmvp_1100,final,-5.1,-5.1,8.1,,0,8917.4,51.0,grade-1100.rst
 tmvp_1100-T14-gate-delay,tmvp_1100,final,6.0,0.0,6.8,,0,8926.6,51.1,grade-1100.rst
+tmvp_bank-release-1.3,tmvp_bank,final,41.4,0.0,8.2,0,0,1103.9,52.8,release-1.3.rst
+tmvp-release-1.3,tmvp,final,31.0,0.0,7.6,,0,9090.6,52.0,release-1.3.rst
+tmvp_eco1-release-1.3,tmvp_eco1,final,28.4,0.0,5.3,,0,9137.6,52.3,release-1.3.rst
+tmvp_bank_1100-release-1.3,tmvp_bank_1100,final,16.2,0.0,8.1,,0,1117.0,53.4,release-1.3.rst
+tmvp_1100-release-1.3,tmvp_1100,final,6.0,0.0,6.8,,0,8926.6,51.1,release-1.3.rst
