@@ -438,9 +438,9 @@ partitions, two in the top) and 1.0 mW for each ``fakeram7_128x64`` (four in
 the partitions), as the sign-off limits of both levels set it. Sign-off gives
 82.7 mW for the top under the workload at the typical corner, with each
 partition counted at its own run's 14.7 mW (sign-off runs of T11 and P). The
-standard cells draw 3.63 mW idle with clocks running against 32.14 mW under
-full load (power script on the layouts of runs P and T11, *Closure at the
-frozen outlines*, section 4).
+standard cells draw 3.18 mW idle with clocks running and no traffic against
+32.14 mW under full load (power script on the layouts of runs P and T11 in
+the release 1.3 run, *Release 1.3*, section 3).
 
 10 Cell list
 ============

@@ -1351,8 +1351,11 @@ SLVT share                          5.7%                   7.4%
 hold buffers, share of cell area    4.76%                  2.92%
 static IR drop                      0.44%                  1.44%
 utilization                         53.41%                 51.10%
-idle power, share of full load                             11.8%
+idle power, share of full load                             10.3%
 ==================================  =====================  =====================
+
+The idle share is that of the release 1.3 run, whose idle window opens on a
+quiet fabric; release 1.2's window gave 11.8% (*Release 1.3*, section 3).
 
 The top's utilization stands under its band, since the grade's top holds
 209 um2 less cell area than release 1.1's on the same outline. It is listed
