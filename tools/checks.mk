@@ -31,9 +31,9 @@ CHECK_LEVELS := tmvp_bank tmvp
 # Tops changed by ECO after a release, and speed grades of a release, are
 # checked beside it, never in place of it, so that the released results stay
 # as they were.
-CHECK_ECO_LEVELS    := tmvp_eco1
-CHECK_GRADE_LEVELS  := tmvp_bank_1100 tmvp_1100
-CHECK_GRADE_TOPS    := tmvp_1100
+CHECK_ECO_LEVELS    := tmvp_eco1 tmvp_eco2
+CHECK_GRADE_LEVELS  := tmvp_bank_1100 tmvp_1100 tmvp_1100_eco2
+CHECK_GRADE_TOPS    := tmvp_1100 tmvp_1100_eco2
 CHECK_BESIDE_LEVELS := $(CHECK_ECO_LEVELS) $(CHECK_GRADE_LEVELS)
 
 # Module, design description and partition module of each checked level
@@ -42,15 +42,21 @@ CHECK_MODULE_tmvp              := tmvp
 CHECK_MODULE_tmvp_eco1         := tmvp
 CHECK_MODULE_tmvp_bank_1100    := tmvp_bank
 CHECK_MODULE_tmvp_1100         := tmvp
+CHECK_MODULE_tmvp_eco2         := tmvp
+CHECK_MODULE_tmvp_1100_eco2    := tmvp
 CHECK_DESIGN_tmvp              := tmvp
 CHECK_DESIGN_tmvp_eco1         := tmvp_eco1
 CHECK_DESIGN_tmvp_bank_1100    := tmvp_bank_1100
 CHECK_DESIGN_tmvp_1100         := tmvp_1100
+CHECK_DESIGN_tmvp_eco2         := tmvp_eco2
+CHECK_DESIGN_tmvp_1100_eco2    := tmvp_1100_eco2
 CHECK_PARTITION_tmvp_bank      := none
 CHECK_PARTITION_tmvp           := $(PARTITION)
 CHECK_PARTITION_tmvp_eco1      := $(PARTITION)
 CHECK_PARTITION_tmvp_bank_1100 := none
 CHECK_PARTITION_tmvp_1100      := $(PARTITION)
+CHECK_PARTITION_tmvp_eco2      := $(PARTITION)
+CHECK_PARTITION_tmvp_1100_eco2 := $(PARTITION)
 
 # Level whose netlist and parasitics stand for the partition module. A
 # partition level names itself. A grade implements the released module under
@@ -60,6 +66,8 @@ PARTITION_LEVEL_tmvp           := tmvp_bank
 PARTITION_LEVEL_tmvp_eco1      := tmvp_bank
 PARTITION_LEVEL_tmvp_bank_1100 := tmvp_bank_1100
 PARTITION_LEVEL_tmvp_1100      := tmvp_bank_1100
+PARTITION_LEVEL_tmvp_eco2      := tmvp_bank
+PARTITION_LEVEL_tmvp_1100_eco2 := tmvp_bank_1100
 
 # Constraints by mode, constraints/NAME_MODE.sdc
 CHECK_SDC_NAME_tmvp_bank       := tmvp_bank
@@ -67,12 +75,16 @@ CHECK_SDC_NAME_tmvp            := tmvp
 CHECK_SDC_NAME_tmvp_eco1       := tmvp
 CHECK_SDC_NAME_tmvp_bank_1100  := tmvp_bank_1100
 CHECK_SDC_NAME_tmvp_1100       := tmvp_1100
+CHECK_SDC_NAME_tmvp_eco2       := tmvp
+CHECK_SDC_NAME_tmvp_1100_eco2  := tmvp_1100
 
 # The ECO's RTL and testbench are patched copies, which the stamp brings up
 # to date when make runs from the Makefile. The grade's top reads the same.
 CHECK_SOURCE_DIR_tmvp_eco1 ?= build/tmvp_eco1/src
 CHECK_SOURCES_tmvp_eco1    ?= $(CHECK_SOURCE_DIR_tmvp_eco1)/.done
 CHECK_SOURCES_tmvp_1100    ?= $(CHECK_SOURCES_tmvp_eco1)
+CHECK_SOURCES_tmvp_eco2      ?= build/tmvp_eco2/src/.done
+CHECK_SOURCES_tmvp_1100_eco2 ?= $(CHECK_SOURCES_tmvp_eco2)
 
 checks_python = PYTHONDONTWRITEBYTECODE=1 python3 $(CHECKS_SCRIPTS)/$(1).py
 checks_kit    = --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) --cache $(CHECKS_DIR)/cache \
@@ -95,16 +107,22 @@ FINAL_DIR_tmvp                ?= build/signoff/tmvp
 FINAL_DIR_tmvp_eco1           ?= build/signoff/tmvp_eco1
 FINAL_DIR_tmvp_bank_1100      ?= build/signoff/tmvp_bank_1100
 FINAL_DIR_tmvp_1100           ?= build/signoff/tmvp_1100
+FINAL_DIR_tmvp_eco2           ?= build/signoff/tmvp_eco2
+FINAL_DIR_tmvp_1100_eco2      ?= build/signoff/tmvp_1100_eco2
 CHECK_NETLIST_tmvp_bank       ?= $(FINAL_DIR_tmvp_bank)/layout/final.v
 CHECK_NETLIST_tmvp            ?= $(FINAL_DIR_tmvp)/layout/final.v
 CHECK_NETLIST_tmvp_eco1       ?= $(FINAL_DIR_tmvp_eco1)/layout/final.v
 CHECK_NETLIST_tmvp_bank_1100  ?= $(FINAL_DIR_tmvp_bank_1100)/layout/final.v
 CHECK_NETLIST_tmvp_1100       ?= $(FINAL_DIR_tmvp_1100)/layout/final.v
+CHECK_NETLIST_tmvp_eco2       ?= $(FINAL_DIR_tmvp_eco2)/layout/final.v
+CHECK_NETLIST_tmvp_1100_eco2  ?= $(FINAL_DIR_tmvp_1100_eco2)/layout/final.v
 CHECK_SPEF_DIR_tmvp_bank      ?= $(FINAL_DIR_tmvp_bank)/parasitics
 CHECK_SPEF_DIR_tmvp           ?= $(FINAL_DIR_tmvp)/parasitics
 CHECK_SPEF_DIR_tmvp_eco1      ?= $(FINAL_DIR_tmvp_eco1)/parasitics
 CHECK_SPEF_DIR_tmvp_bank_1100 ?= $(FINAL_DIR_tmvp_bank_1100)/parasitics
 CHECK_SPEF_DIR_tmvp_1100      ?= $(FINAL_DIR_tmvp_1100)/parasitics
+CHECK_SPEF_DIR_tmvp_eco2      ?= $(FINAL_DIR_tmvp_eco2)/parasitics
+CHECK_SPEF_DIR_tmvp_1100_eco2 ?= $(FINAL_DIR_tmvp_1100_eco2)/parasitics
 
 # Netlists that make up each level down to its leaf cells. The ECO keeps the
 # released partition, and the grade's top holds the grade's partition.
@@ -113,6 +131,8 @@ level_netlists_tmvp           = $(CHECK_NETLIST_tmvp) $(CHECK_NETLIST_$(PARTITIO
 level_netlists_tmvp_eco1      = $(CHECK_NETLIST_tmvp_eco1) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_eco1))
 level_netlists_tmvp_bank_1100 = $(CHECK_NETLIST_tmvp_bank_1100)
 level_netlists_tmvp_1100      = $(CHECK_NETLIST_tmvp_1100) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_1100))
+level_netlists_tmvp_eco2      = $(CHECK_NETLIST_tmvp_eco2) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_eco2))
+level_netlists_tmvp_1100_eco2 = $(CHECK_NETLIST_tmvp_1100_eco2) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_1100_eco2))
 
 # RTL and testbench files of a level's design description, and its package
 design_rtl     = $(call checks_json,$(CHECK_DESIGN_$(1)),["files"])
@@ -155,6 +175,8 @@ SCAN_BENCH_tmvp           := $(CHECKS_SCRIPTS)/tmvp_scan_shift.sv
 SCAN_BENCH_tmvp_eco1      := $(SCAN_BENCH_tmvp)
 SCAN_BENCH_tmvp_bank_1100 := $(SCAN_BENCH_tmvp_bank)
 SCAN_BENCH_tmvp_1100      := $(SCAN_BENCH_tmvp)
+SCAN_BENCH_tmvp_eco2      := $(SCAN_BENCH_tmvp)
+SCAN_BENCH_tmvp_1100_eco2 := $(SCAN_BENCH_tmvp)
 
 $(CHECKS_DIR)/models/cells.v: $(CHECKS_SCRIPTS)/cell_models.py
 	$(call checks_python,cell_models) $@ --platform $(PLATFORM_DIR)
@@ -275,6 +297,8 @@ SLEW_CORNERS   := SS TT FF
 slew_levels_tmvp      := $(CHECK_LEVELS)
 slew_levels_tmvp_eco1 := tmvp_eco1
 slew_levels_tmvp_1100 := tmvp_bank_1100 tmvp_1100
+slew_levels_tmvp_eco2 := tmvp_eco2
+slew_levels_tmvp_1100_eco2 := tmvp_1100_eco2
 
 .PHONY: $(call top_checks,clock-tree) $(call top_checks,flat-timing) $(call top_checks,clock-slew)
 
@@ -337,6 +361,7 @@ core_period = $(shell python3 -c 'import json, sys; \
 # The bench runs at 1 ns unless told otherwise, so a grade's runs take the
 # period from its design description, and its log must show that period.
 POWER_PLUSARGS_tmvp_1100 = $(call bench_plusargs,tmvp_1100,$(1))
+POWER_PLUSARGS_tmvp_1100_eco2 = $(call bench_plusargs,tmvp_1100_eco2,$(1))
 power_test               = $(strip +test=$(1) $(call POWER_PLUSARGS_$(2),$(1)))
 
 # power_run TEST LEVEL FOLDER LABEL
@@ -390,11 +415,15 @@ CHECK_DB_tmvp                 ?= build/tmvp/final.odb
 CHECK_DB_tmvp_eco1            ?= build/tmvp_eco1/final.odb
 CHECK_DB_tmvp_bank_1100       ?= build/tmvp_bank_1100/final.odb
 CHECK_DB_tmvp_1100            ?= build/tmvp_1100/final.odb
+CHECK_DB_tmvp_eco2            ?= build/tmvp_eco2/final.odb
+CHECK_DB_tmvp_1100_eco2       ?= build/tmvp_1100_eco2/final.odb
 CHECK_SETTINGS_tmvp_bank      ?= flow/settings/tmvp_bank.tcl
 CHECK_SETTINGS_tmvp           ?= flow/settings/tmvp.tcl
 CHECK_SETTINGS_tmvp_eco1      ?= flow/settings/tmvp.tcl
 CHECK_SETTINGS_tmvp_bank_1100 ?= flow/settings/tmvp_bank_1100.tcl
 CHECK_SETTINGS_tmvp_1100      ?= flow/settings/tmvp_1100.tcl
+CHECK_SETTINGS_tmvp_eco2      ?= flow/settings/tmvp.tcl
+CHECK_SETTINGS_tmvp_1100_eco2 ?= flow/settings/tmvp_1100.tcl
 UTILIZATION_TIMER             ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
 
 # utilization_env LEVEL
@@ -433,7 +462,7 @@ eco_checks = $(foreach check,cells slvt gating hold scan reset reset-netlist clo
 grade_checks = $(foreach check,cells slvt gating hold scan utilization,checks-$(check)-$(1)) $(call eco_checks,$(2))
 
 # Every check runs, and the rule fails at the end if any one failed
-.PHONY: checks checks-eco1 checks-1100
+.PHONY: checks checks-eco1 checks-1100 checks-eco2 checks-1100-eco2
 checks:
 	@failed=""; for check in $(CHECKS_ALL); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
@@ -451,6 +480,17 @@ checks-1100:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-1100 failed:$$failed"; exit 1; fi; echo "checks-1100: all passed"
+
+# ECO 2's tops keep their partitions, whose checks run under checks and
+# checks-1100
+checks-eco2 checks-1100-eco2: checks-%:
+	@failed=""; for check in $(call eco_checks,$(ECO_CHECK_LEVEL_$*)); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-$* failed:$$failed"; exit 1; fi; echo "checks-$*: all passed"
+
+ECO_CHECK_LEVEL_eco2      := tmvp_eco2
+ECO_CHECK_LEVEL_1100-eco2 := tmvp_1100_eco2
 
 # ============================================================================
 # Each check on a known bad input

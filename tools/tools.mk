@@ -88,7 +88,7 @@ synth-$(1): build/$(1)/synth/netlist.v
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level),$(level))))
-$(foreach design,$(ECO_DESIGNS),$(eval $(call synth_level,$(design),$(ECO_TOP_$(design)))))
+$(foreach design,$(ECO_DESIGNS),$(eval $(call synth_level,$(design),$(call level_module,$(design)))))
 $(foreach design,$(GRADE_DESIGNS),$(eval $(call synth_level,$(design),$(GRADE_TOP_$(design)))))
 
 .PHONY: synth
