@@ -12,10 +12,16 @@ export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export CELLS_DIR    := build/cells
 
-# Designs changed by ECO on a released level, and the level's top
-ECO_DESIGNS      := tmvp_eco1
-ECO_TOP_tmvp_eco1 := tmvp
-SYNTH_PREREQUISITES_tmvp_eco1 := build/tmvp_eco1/src/.done
+# Designs changed by ECO on a released level, and the level whose settings,
+# constraints and views they keep
+ECO_DESIGNS            := tmvp_eco1 tmvp_eco2 tmvp_1100_eco2
+ECO_TOP_tmvp_eco1      := tmvp
+ECO_TOP_tmvp_eco2      := tmvp
+ECO_TOP_tmvp_1100_eco2 := tmvp_1100
+SYNTH_PREREQUISITES_tmvp_eco1      := build/tmvp_eco1/src/.done
+SYNTH_PREREQUISITES_tmvp_eco2      := build/tmvp_eco2/src/.done
+SYNTH_PREREQUISITES_tmvp_1100_eco2 := build/tmvp_eco2/src/.done
+SYNTH_SDC_tmvp_1100_eco2           := constraints/tmvp_1100_func.sdc
 
 # Speed grades of a released level, each with its module and constraints
 GRADE_DESIGNS             := tmvp_bank_1100 tmvp_1100
@@ -25,6 +31,12 @@ SYNTH_SDC_tmvp_bank_1100  := constraints/tmvp_bank_1100_func.sdc
 SYNTH_SDC_tmvp_1100       := constraints/tmvp_1100_func.sdc
 SYNTH_VT_tmvp_bank_1100   := LVT RVT SLVT
 SYNTH_PREREQUISITES_tmvp_1100 := build/tmvp_eco1/src/.done
+
+# The module, settings and constraints of a level, also for its ECO designs
+level_top = $(or $(ECO_TOP_$(1)),$(1))
+
+# The module of a level, also for its speed grades and their ECO designs
+level_module = $(or $(GRADE_TOP_$(1)),$(GRADE_TOP_$(call level_top,$(1))),$(call level_top,$(1)))
 
 # Synthesis, cell list and equivalence
 include tools/tools.mk
@@ -65,12 +77,6 @@ endef
 
 STAGE_LIBRARIES := $(CELLS_DIR)/*_SS_*.lib $(CELLS_DIR)/*_FF_*.lib
 
-# The module, settings and constraints of a level, also for its ECO designs
-level_top = $(or $(ECO_TOP_$(1)),$(1))
-
-# The module of a level, also for its speed grades
-level_module = $(or $(GRADE_TOP_$(1)),$(call level_top,$(1)))
-
 # ============================================================================
 # Levels
 # ============================================================================
@@ -91,6 +97,8 @@ BLOCK_ENV_tmvp      := BLOCK_LEF=$(BLOCK_VIEWS)/tmvp_bank.lef BLOCK_LIB_SS=$(BLO
 
 FLOW_INPUTS_tmvp_eco1 := $(FLOW_INPUTS_tmvp)
 BLOCK_ENV_tmvp_eco1   := $(BLOCK_ENV_tmvp)
+FLOW_INPUTS_tmvp_eco2 := $(FLOW_INPUTS_tmvp)
+BLOCK_ENV_tmvp_eco2   := $(BLOCK_ENV_tmvp)
 
 # run_stage LEVEL STAGE DESIGN_IN
 define run_stage
@@ -176,6 +184,7 @@ $(foreach level,tmvp_bank tmvp,$(eval $(level)-gds: build/$(level)/final.gds))
 VIEW_SPEF_tmvp_bank := build/tmvp_bank/final.spef
 VIEW_SPEF_tmvp      := build/signoff/tmvp/parasitics/CORNER.spef
 VIEW_SPEF_tmvp_eco1 := build/signoff/tmvp_eco1/parasitics/CORNER.spef
+VIEW_SPEF_tmvp_eco2 := build/signoff/tmvp_eco2/parasitics/CORNER.spef
 
 # view_rules LEVEL
 define view_rules
@@ -208,7 +217,7 @@ $(1)-abstract: build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(
 .PHONY: $(1)-abstract
 endef
 
-$(foreach level,tmvp_bank tmvp $(ECO_DESIGNS),$(eval $(call view_rules,$(level))))
+$(foreach level,tmvp_bank tmvp tmvp_eco1 tmvp_eco2,$(eval $(call view_rules,$(level))))
 
 # ============================================================================
 # Hand-off
@@ -252,9 +261,9 @@ $(1)-handoff: build/$(1)/final.gds $(1)-abstract
 .PHONY: $(1)-handoff
 endef
 
-$(foreach level,tmvp_bank tmvp $(ECO_DESIGNS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,tmvp_bank tmvp tmvp_eco1 tmvp_eco2,$(eval $(call handoff_rules,$(level))))
 
-handoff: tmvp_bank-handoff tmvp-handoff $(foreach design,$(ECO_DESIGNS),$(design)-handoff)
+handoff: tmvp_bank-handoff tmvp-handoff tmvp_eco1-handoff tmvp_eco2-handoff
 .PHONY: handoff
 
 # ----------------------------------------------------------------------------
@@ -381,8 +390,10 @@ HANDOFF_SDC_TOLERANCE := 0.5
 HANDOFF_SDC_BLOCK_tmvp_bank :=
 HANDOFF_SDC_BLOCK_tmvp      := $(BLOCK_VIEWS)/tmvp_bank_$(HANDOFF_SDC_CORNER).lib
 HANDOFF_SDC_BLOCK_tmvp_eco1 := $(HANDOFF_SDC_BLOCK_tmvp)
+HANDOFF_SDC_BLOCK_tmvp_eco2 := $(HANDOFF_SDC_BLOCK_tmvp)
 HANDOFF_SDC_BLOCK_tmvp_bank_1100 :=
 HANDOFF_SDC_BLOCK_tmvp_1100 := build/tmvp_bank_1100/abstract/tmvp_bank_1100_$(HANDOFF_SDC_CORNER).lib
+HANDOFF_SDC_BLOCK_tmvp_1100_eco2 := $(HANDOFF_SDC_BLOCK_tmvp_1100)
 
 # The sign-off run's parasitics, which the hand-off carries;
 # HANDOFF_SDC_SPEF=build/LEVEL/final.spef takes the flow's own
@@ -477,20 +488,23 @@ handoff-sdc-selftest:
 # Sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS and judged whole, the partition first, since
-# the top's run needs the partition's on the same GDS and RTL. The ECO's top
-# follows on the released partition, and the 1.1 GHz grade's partition and
-# top on the release's layouts, whose outlines and pins they keep. All
-# layouts are built first, in one make, and the releases' chain of sign-off
-# runs and own scripts then goes beside the grade's. Each part runs even if
-# an earlier one failed, each chain prints the time of each part, and the
-# rule fails at the end if any part did.
-SIGNOFF_JOBS          ?= 7
+# Every level is rebuilt to GDS and judged whole. All layouts are built
+# first, in one make. The partitions are judged next, side by side, since a
+# top's run needs its partition's on the same GDS. Four chains of top runs
+# and own scripts then go side by side: release 1.0's top, the ECO tops on
+# the released partition, the grade's top, and the grade's ECO top. Each
+# part runs even if an earlier one failed, each chain prints the time of
+# each part, and the rule fails at the end if any part did.
+SIGNOFF_JOBS          ?= 4
 SIGNOFF_LAYOUTS       := build/tmvp_bank/final.gds tmvp_bank-abstract build/tmvp/final.gds \
-                         build/tmvp_eco1/final.gds build/tmvp_bank_1100/final.gds tmvp_bank_1100-abstract \
-                         build/tmvp_1100/final.gds
-SIGNOFF_CHAIN_release := signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 checks checks-eco1
-SIGNOFF_CHAIN_grade   := signoff-tmvp_bank_1100 signoff-tmvp_1100 checks-1100
+                         build/tmvp_eco1/final.gds build/tmvp_eco2/final.gds build/tmvp_bank_1100/final.gds \
+                         tmvp_bank_1100-abstract build/tmvp_1100/final.gds build/tmvp_1100_eco2/final.gds
+SIGNOFF_PARTITIONS       := signoff-tmvp_bank signoff-tmvp_bank_1100
+SIGNOFF_CHAIN_release    := signoff-tmvp checks
+SIGNOFF_CHAIN_eco        := signoff-tmvp_eco1 signoff-tmvp_eco2 checks-eco1 checks-eco2
+SIGNOFF_CHAIN_grade      := signoff-tmvp_1100 checks-1100
+SIGNOFF_CHAIN_grade-eco  := signoff-tmvp_1100_eco2 checks-1100-eco2
+SIGNOFF_TOP_CHAINS       := release eco grade grade-eco
 
 signoff-tmvp_bank: build/tmvp_bank/final.gds tmvp_bank-abstract
 	signoff run signoff/tmvp_bank.toml -j $(SIGNOFF_JOBS)
@@ -501,7 +515,15 @@ signoff-tmvp: build/tmvp/final.gds
 signoff-tmvp_eco1: build/tmvp_eco1/final.gds
 	signoff run signoff/tmvp_eco1.toml -j $(SIGNOFF_JOBS)
 
-signoff-chain-release signoff-chain-grade: signoff-chain-%:
+signoff-tmvp_eco2: build/tmvp_eco2/final.gds
+	signoff run signoff/tmvp_eco2.toml -j $(SIGNOFF_JOBS)
+
+signoff-tmvp_1100_eco2: build/tmvp_1100_eco2/final.gds
+	signoff run signoff/tmvp_1100_eco2.toml -j $(SIGNOFF_JOBS)
+
+SIGNOFF_CHAINS := $(foreach chain,$(SIGNOFF_TOP_CHAINS),signoff-chain-$(chain))
+
+$(SIGNOFF_CHAINS): signoff-chain-%:
 	@failed=""; for part in $(SIGNOFF_CHAIN_$*); do \
 	  begin=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
@@ -511,9 +533,13 @@ signoff-chain-release signoff-chain-grade: signoff-chain-%:
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	@$(MAKE) --no-print-directory -k -j 2 signoff-chain-release signoff-chain-grade \
-	  && echo "signoff: every level and script passed" || { echo "signoff failed"; exit 1; }
-.PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 signoff-chain-release signoff-chain-grade
+	@status=0; \
+	begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_PARTITIONS) || status=1; \
+	echo "signoff: the partitions ended after $$(( $$(date +%s) - begin )) s"; \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_CHAINS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed"; else echo "signoff failed"; exit 1; fi
+.PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 signoff-tmvp_eco2 signoff-tmvp_1100_eco2 $(SIGNOFF_CHAINS)
 
 # ============================================================================
 # Checks
@@ -568,94 +594,131 @@ layout-image: runs/tmvp_bank.png runs/tmvp.png runs/tmvp_bank-congestion.png run
 .PHONY: layout-image
 
 # ============================================================================
-# ECO 1: stall counter on the released top
+# Functional ECOs on the released tops
 # ============================================================================
 
-# The released RTL and bench stay as they are. The ECO's changes are patches
-# applied to a copy, which designs/tmvp_eco1.json names.
-ECO1_DIR     := build/tmvp_eco1
-ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/stall_count_rtl.patch eco/stall_count_bench.patch
-ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+# The released RTL and bench stay as they are. An ECO's changes are patches
+# applied in order to a copy, which the design's JSON names. ECO 1 adds
+# STALL_COUNT to release 1.0's top. ECO 2 drops a queued refill request at
+# a picture start, on ECO 1's routed top and on the 1.1 GHz grade's, whose
+# RTL is release 1.1's.
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
 
-$(ECO1_SRC)/.sum: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
-	$(call write_sum,$@,$(ECO1_PATCHES) $(ECO1_SOURCES))
+ECO_SOURCE_SETS      := tmvp_eco1 tmvp_eco2
+ECO_PATCHES_tmvp_eco1 := eco/stall_count_rtl.patch eco/stall_count_bench.patch
+ECO_PATCHES_tmvp_eco2 := $(ECO_PATCHES_tmvp_eco1) eco/start_idle_rtl.patch
 
-$(ECO1_SRC)/.done: $(ECO1_SRC)/.sum
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
-	cp $< $@
+# eco_source_rules SET
+define eco_source_rules
+build/$(1)/src/.sum: $$(ECO_PATCHES_$(1)) $$(ECO_SOURCES) FORCE
+	$$(call write_sum,$$@,$$(ECO_PATCHES_$(1)) $$(ECO_SOURCES))
 
-eco1-src: $(ECO1_SRC)/.done
-.PHONY: eco1-src
-
-# ---- Changed cones ----------------------------------------------------------
-
-# The registers that the patch adds, those whose fan-in reads them, and the
-# logic between, taken from the two synthesized netlists
-ECO1_CONES_INPUTS := scripts/eco_cones.py scripts/checks/netlist.py build/tmvp/synth/netlist.v \
-                     build/tmvp_eco1/synth/netlist.v $(BLOCK_VIEWS)/tmvp_bank.lef
-
-$(ECO1_DIR)/eco_cones.sum: $(ECO1_CONES_INPUTS) FORCE
-	$(call write_sum,$@,$(ECO1_CONES_INPUTS))
-
-$(ECO1_DIR)/eco_cones.tcl: $(ECO1_DIR)/eco_cones.sum
-	python3 scripts/eco_cones.py --released build/tmvp/synth/netlist.v --patched build/tmvp_eco1/synth/netlist.v \
-	  --top tmvp --box $(BLOCK_VIEWS)/tmvp_bank.lef --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) \
-	  $(foreach macro,$(GDS_BLACK_BOXES),--macro $(macro)) --prefix eco1_ \
-	  --output $@ --report $(ECO1_DIR)/eco_cones.txt
-
-# ---- Layout stages ----------------------------------------------------------
-
-# The ECO starts from the released top's final database, as make rebuilds
-# it, and keeps the top's settings and constraints.
-ECO1_STAGES        := eco_place eco_route eco_final
-ECO1_INPUTS        := $(FLOW_INPUTS_tmvp) flow/settings/tmvp_eco1.tcl $(ECO1_DIR)/eco_cones.tcl
-PREVIOUS_eco_place := build/tmvp/final.odb
-PREVIOUS_eco_route := $(ECO1_DIR)/eco_place.odb
-PREVIOUS_eco_final := $(ECO1_DIR)/eco_route.odb
-
-# eco1_stage_rules STAGE
-define eco1_stage_rules
-$(ECO1_DIR)/$(1).sum: $(PREVIOUS_$(1)) flow/$(1).tcl $(ECO1_INPUTS) FORCE
-	$$(call write_sum,$$@,$(PREVIOUS_$(1)) flow/$(1).tcl $(ECO1_INPUTS) $(STAGE_LIBRARIES))
-
-$(ECO1_DIR)/$(1).odb: $(ECO1_DIR)/$(1).sum
-	@mkdir -p $(ECO1_DIR)/logs
-	LEVEL=tmvp DESIGN_IN=$(PREVIOUS_$(1)) DESIGN_OUT=$$@ DEF_OUT=$(ECO1_DIR)/$(1).def \
-	  NETLIST_OUT=$(ECO1_DIR)/$(1).v REPORT_DIR=$(ECO1_DIR)/reports SDC=constraints/tmvp_func.sdc \
-	  ECO_CONES=$(ECO1_DIR)/eco_cones.tcl ECO_PREFIX=eco1_ $(BLOCK_ENV_tmvp) \
-	  $$(call pnr_run,flow/$(1).tcl,$(ECO1_DIR)/logs/$(1).log)
-
-eco1-$(1): $(ECO1_DIR)/$(1).odb
-.PHONY: eco1-$(1)
+build/$(1)/src/.done: build/$(1)/src/.sum
+	rm -rf build/$(1)/src/rtl build/$(1)/src/tb
+	cp -r rtl tb build/$(1)/src/
+	for patch in $$(ECO_PATCHES_$(1)); do \
+	  patch --quiet --no-backup-if-mismatch -d build/$(1)/src -p1 < $$$$patch || exit 1; done
+	cp $$< $$@
 endef
 
-$(foreach stage,$(ECO1_STAGES),$(eval $(call eco1_stage_rules,$(stage))))
+$(foreach set,$(ECO_SOURCE_SETS),$(eval $(call eco_source_rules,$(set))))
+
+eco1-src: build/tmvp_eco1/src/.done
+eco2-src: build/tmvp_eco2/src/.done
+.PHONY: eco1-src eco2-src
+
+# ---- Start of each ECO ------------------------------------------------------
+
+# The routed database that the ECO starts from, the synthesized netlist
+# that it was built from, and the settings, views and name prefix of the
+# added cells
+ECO_START_tmvp_eco1       := build/tmvp/final.odb
+ECO_RELEASED_tmvp_eco1    := build/tmvp/synth/netlist.v
+ECO_PREFIX_tmvp_eco1      := eco1_
+ECO_BOX_tmvp_eco1         := $(BLOCK_VIEWS)/tmvp_bank.lef
+ECO_CONES_ARGS_tmvp_eco1  :=
+
+ECO_START_tmvp_eco2       := build/tmvp_eco1/final.odb
+ECO_RELEASED_tmvp_eco2    := build/tmvp_eco1/synth/netlist.v
+ECO_PREFIX_tmvp_eco2      := eco2_
+ECO_BOX_tmvp_eco2         := $(BLOCK_VIEWS)/tmvp_bank.lef
+ECO_CONES_ARGS_tmvp_eco2  := --support --start build/tmvp_eco1/final.v --start-def build/tmvp_eco1/final.def
+
+ECO_START_tmvp_1100_eco2      := build/tmvp_1100/final.odb
+ECO_RELEASED_tmvp_1100_eco2   := build/tmvp_1100/synth/netlist.v
+ECO_PREFIX_tmvp_1100_eco2     := eco2_
+ECO_BOX_tmvp_1100_eco2         = $(GRADE_VIEWS)/tmvp_bank_1100.lef
+ECO_CONES_ARGS_tmvp_1100_eco2 := --support --start build/tmvp_1100/final.v --start-def build/tmvp_1100/final.def
+
+ECO_STAGES := eco_place eco_route eco_final
+
+# eco_rules DESIGN
+define eco_rules
+
+# Changed cones: the registers that the patch adds or whose fan-in it
+# changes, and the logic between, from the two synthesized netlists
+ECO_CONES_INPUTS_$(1) := scripts/eco_cones.py scripts/eco_match.py scripts/checks/netlist.py \
+                         $$(ECO_RELEASED_$(1)) build/$(1)/synth/netlist.v $$(ECO_BOX_$(1)) \
+                         $$(filter-out --%,$$(ECO_CONES_ARGS_$(1)))
+
+build/$(1)/eco_cones.sum: $$(ECO_CONES_INPUTS_$(1)) FORCE
+	$$(call write_sum,$$@,$$(ECO_CONES_INPUTS_$(1)))
+
+build/$(1)/eco_cones.tcl: build/$(1)/eco_cones.sum
+	python3 scripts/eco_cones.py --released $$(ECO_RELEASED_$(1)) --patched build/$(1)/synth/netlist.v \
+	  --top tmvp --box $$(ECO_BOX_$(1)) --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) \
+	  $(foreach macro,$(GDS_BLACK_BOXES),--macro $(macro)) --prefix $$(ECO_PREFIX_$(1)) $$(ECO_CONES_ARGS_$(1)) \
+	  --output $$@ --report build/$(1)/eco_cones.txt
+
+# Layout stages on the start database, with the level's settings and
+# constraints
+ECO_INPUTS_$(1) := $$(FLOW_INPUTS_$$(call level_top,$(1))) flow/settings/$(1).tcl build/$(1)/eco_cones.tcl
+ECO_PREVIOUS_$(1)_eco_place := $$(ECO_START_$(1))
+ECO_PREVIOUS_$(1)_eco_route := build/$(1)/eco_place.odb
+ECO_PREVIOUS_$(1)_eco_final := build/$(1)/eco_route.odb
 
 # The final stage writes the layout under the names that sign-off reads
-$(ECO1_DIR)/final.odb: $(ECO1_DIR)/eco_final.odb
-	cp $(ECO1_DIR)/eco_final.odb $@
-	cp $(ECO1_DIR)/eco_final.def $(ECO1_DIR)/final.def
-	cp $(ECO1_DIR)/eco_final.v $(ECO1_DIR)/final.v
-	cp $(ECO1_DIR)/eco_final.spef $(ECO1_DIR)/final.spef
+build/$(1)/final.odb: build/$(1)/eco_final.odb
+	cp build/$(1)/eco_final.odb $$@
+	cp build/$(1)/eco_final.def build/$(1)/final.def
+	cp build/$(1)/eco_final.v build/$(1)/final.v
+	cp build/$(1)/eco_final.spef build/$(1)/final.spef
 
-$(ECO1_DIR)/final.def $(ECO1_DIR)/final.v $(ECO1_DIR)/final.spef: $(ECO1_DIR)/final.odb ;
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
 
-$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb flow/gds.py build/tmvp_bank/final.gds
-	klayout -zz -rd def_in=$(ECO1_DIR)/final.def -rd gds_out=$@ -rd top=tmvp -rd platform=$(PLATFORM_DIR) \
-	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$(GDS_BLOCKS_tmvp)" \
-	  -rd block_lefs="$(GDS_BLOCK_LEFS_tmvp)" -r flow/gds.py \
-	  > $(ECO1_DIR)/logs/gds.log 2>&1 || { tail -5 $(ECO1_DIR)/logs/gds.log; exit 1; }
-	tail -1 $(ECO1_DIR)/logs/gds.log
+build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $$(GDS_BLOCKS_$$(call level_top,$(1)))
+	klayout -zz -rd def_in=build/$(1)/final.def -rd gds_out=$$@ -rd top=tmvp -rd platform=$(PLATFORM_DIR) \
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$$(GDS_BLOCKS_$$(call level_top,$(1)))" \
+	  -rd block_lefs="$$(GDS_BLOCK_LEFS_$$(call level_top,$(1)))" -r flow/gds.py \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; }
+	tail -1 build/$(1)/logs/gds.log
 
-eco1-gds: $(ECO1_DIR)/final.gds
+$(1)-gds: build/$(1)/final.gds
+.PHONY: $(1)-gds
+endef
+
+eco1-gds: tmvp_eco1-gds
 .PHONY: eco1-gds
 
+# eco_stage_rules DESIGN STAGE
+define eco_stage_rules
+build/$(1)/$(2).sum: $$(ECO_PREVIOUS_$(1)_$(2)) flow/$(2).tcl $$(ECO_INPUTS_$(1)) FORCE
+	$$(call write_sum,$$@,$$(ECO_PREVIOUS_$(1)_$(2)) flow/$(2).tcl $$(ECO_INPUTS_$(1)) $$(STAGE_LIBRARIES))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@mkdir -p build/$(1)/logs
+	LEVEL=$$(call level_top,$(1)) DESIGN_IN=$$(ECO_PREVIOUS_$(1)_$(2)) DESIGN_OUT=$$@ DEF_OUT=build/$(1)/$(2).def \
+	  NETLIST_OUT=build/$(1)/$(2).v REPORT_DIR=build/$(1)/reports \
+	  SDC=constraints/$$(call level_top,$(1))_func.sdc ECO_SETTINGS=flow/settings/$(1).tcl \
+	  ECO_CONES=build/$(1)/eco_cones.tcl ECO_PREFIX=$$(ECO_PREFIX_$(1)) $$(BLOCK_ENV_$$(call level_top,$(1))) \
+	  $$(call pnr_run,flow/$(2).tcl,build/$(1)/logs/$(2).log)
+
+$(1)-$(2): build/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
 # The counter's proof reads the patched register file
-proof-stall_count: $(ECO1_SRC)/.done
+proof-stall_count: build/tmvp_eco1/src/.done
 
 # ============================================================================
 # 1.1 GHz grade of release 1.1
@@ -719,14 +782,18 @@ $(foreach level,$(GRADE_DESIGNS),$(eval $(level)-gds: build/$(level)/final.gds))
 # and the top's from its sign-off run's.
 VIEW_SPEF_tmvp_bank_1100 := build/tmvp_bank_1100/final.spef
 VIEW_SPEF_tmvp_1100      := build/signoff/tmvp_1100/parasitics/CORNER.spef
+VIEW_SPEF_tmvp_1100_eco2 := build/signoff/tmvp_1100_eco2/parasitics/CORNER.spef
 
-$(foreach level,$(GRADE_DESIGNS),$(eval $(call view_rules,$(level))))
+FLOW_INPUTS_tmvp_1100_eco2 := $(FLOW_INPUTS_tmvp_1100)
+BLOCK_ENV_tmvp_1100_eco2   := $(BLOCK_ENV_tmvp_1100)
+
+$(foreach level,$(GRADE_DESIGNS) tmvp_1100_eco2,$(eval $(call view_rules,$(level))))
 
 # ---- Hand-off ---------------------------------------------------------------
 
-$(foreach level,$(GRADE_DESIGNS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(GRADE_DESIGNS) tmvp_1100_eco2,$(eval $(call handoff_rules,$(level))))
 
-handoff: $(foreach level,$(GRADE_DESIGNS),$(level)-handoff)
+handoff: $(foreach level,$(GRADE_DESIGNS) tmvp_1100_eco2,$(level)-handoff)
 
 # ---- Sign-off ---------------------------------------------------------------
 
@@ -737,3 +804,12 @@ signoff-tmvp_1100: build/tmvp_1100/final.gds
 	signoff run signoff/tmvp_1100.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff-tmvp_bank_1100 signoff-tmvp_1100
+
+# ============================================================================
+# ECO rules
+# ============================================================================
+
+# Evaluated last, since the grade's ECO reads the grade's views and inputs
+$(foreach design,$(ECO_DESIGNS), \
+  $(eval $(call eco_rules,$(design))) \
+  $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(design),$(stage)))))

@@ -6,7 +6,7 @@ set load_repair_corners 1
 set clock_tree_built 1
 source flow/load.tcl
 source flow/reports.tcl
-source flow/settings/tmvp_eco1.tcl
+source $::env(ECO_SETTINGS)
 source $::env(ECO_CONES)
 
 set prefix $::env(ECO_PREFIX)
@@ -134,6 +134,10 @@ proc eco_net {reference} {
 set tie_high_cell TIEHIx1_ASAP7_75t_R
 set tie_low_cell  TIELOx1_ASAP7_75t_R
 set tie_count     0
+
+set gate_domain [dict create]
+set flop_domain [dict create]
+set flop_clock  [dict create]
 
 # ---- Copied logic -----------------------------------------------------------
 
@@ -554,8 +558,10 @@ estimate_parasitics -placement
 lock_start_cells
 repair_design -slew_margin 10 -cap_margin 10
 moved_start_cells repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-moved_start_cells repair_setup
+if {![info exists eco_repair_setup] || $eco_repair_setup} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  moved_start_cells repair_setup
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 moved_start_cells repair_hold
 
@@ -574,16 +580,61 @@ dict for {inst status} $start_status {
   $inst setDoNotTouch [dict get $start_touch $inst]
 }
 
-# Wires of every net whose pins changed go, and the router joins them again
+# Wires of every net whose pins changed go, and the router joins them again.
+# A net that repair removed with its buffer is passed over.
 set unrouted 0
 dict for {net flag} $touched_nets {
-  if {[$net getWire] ne "NULL"} {
+  if {[catch {$net getWire} wire]} {
+    continue
+  }
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# ---- Repair on the global route ---------------------------------------------
+
+# Placement estimates put every path of the routed top about 80 ps late, so
+# the first repair cannot see what the edit itself made late, such as a
+# released net that took new loads. A second round reads the global route,
+# under the same holds, and the router joins the nets that it touched.
+if {[info exists eco_repair_on_route] && $eco_repair_on_route} {
+  global_route -start_incremental -allow_congestion
+  dict for {inst status} $start_status {
+    $inst setDoNotTouch 1
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $touched_nets $net] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      set held_now($net) 1
+      $net setDoNotTouch 1
+    }
+  }
+
+  estimate_parasitics -global_routing
+  lock_start_cells
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  moved_start_cells repair_setup_on_route
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+  moved_start_cells repair_hold_on_route
+  detailed_placement
+  unlock_start_cells
+  moved_start_cells legalization_on_route
+
+  foreach net [$block getNets] {
+    if {[info exists held_now($net)]} {
+      $net setDoNotTouch 0
+    } elseif {![info exists start_net_touch($net)]} {
+      touch $net
+    }
+  }
+  dict for {inst status} $start_status {
+    $inst setDoNotTouch [dict get $start_touch $inst]
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_repair.rpt
+}
 check_placement -verbose -report_file_name $report_dir/check_placement_eco.rpt
 
 # ---- Report -----------------------------------------------------------------
