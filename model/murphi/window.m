@@ -18,6 +18,10 @@ const
   PICTURE_STARTS: true;
   LATE_H:         true;
 
+-- Start condition of releases 1.0 to 1.3: no refill request open
+const
+  RELEASED_START: false;
+
 type
   lane_t:    scalarset(LANES);
   row_t:     scalarset(ROWS);
@@ -38,6 +42,10 @@ type
 
   phase_t: enum { IDLE, WAITING, ACCEPTED };
 
+  -- A completed start loads the new field base; the window is invalidated
+  -- two cycles later
+  start_t: enum { NONE, PENDING, DONE };
+
   lane_r: record
     phase:   phase_t;
     row:     row_t;
@@ -56,20 +64,28 @@ type
     data:   array [entry_t] of data_t;
   end;
 
+  -- A request that a start dropped keeps its slot fetching until the
+  -- window is invalidated
   request_r: record
-    open:   boolean;
-    slot:   slot_t;
-    column: column_t;
-    row:    row_t;
+    open:    boolean;
+    dropped: boolean;
+    slot:    slot_t;
+    column:  column_t;
+    row:     row_t;
   end;
 
+  -- The engine loads the field base when it takes a fetch, and a completed
+  -- start loads the new one. A late fetch is one that the old window asked
+  -- for and the engine took once the start had completed.
   engine_r: record
     busy:    boolean;
     slot:    slot_t;
     column:  column_t;
     row:     row_t;
+    issued:  boolean;
     sent:    count_t;
     orphan:  boolean;
+    late:    boolean;
   end;
 
   refill_r: record
@@ -84,7 +100,7 @@ var
   row_known:     boolean;
   current_row:   row_t;
   high:          column_t;
-  start_pending: boolean;
+  start:         start_t;
   served_first:  array [lane_t] of boolean;
   request:       request_r;
   engine:        engine_r;
@@ -216,6 +232,7 @@ end;
 procedure clear_request();
 begin
   request.open := false;
+  request.dropped := false;
   undefine request.slot;
   undefine request.column;
   undefine request.row;
@@ -227,12 +244,12 @@ begin
   undefine engine.slot;
   undefine engine.column;
   undefine engine.row;
+  undefine engine.issued;
   undefine engine.sent;
   undefine engine.orphan;
+  undefine engine.late;
 end;
 
--- The engine takes an open request as soon as it is free. The step between
--- is left out because it commutes with every other rule.
 procedure take_request();
 begin
   if request.open & !engine.busy then
@@ -240,10 +257,35 @@ begin
     engine.slot := request.slot;
     engine.column := request.column;
     engine.row := request.row;
+    engine.issued := false;
     engine.sent := 0;
     engine.orphan := false;
+    engine.late := start = DONE;
     clear_request();
   end;
+end;
+
+-- The engine takes an open request in the first cycle in which it is free
+-- and the fabric is up. A fabric reset that begins while the engine is free
+-- loses nothing, so with fabric resets in the run the take is a step of its
+-- own, late by any time. Without them it is made at once, in the step that
+-- frees the engine or opens the request.
+procedure take_at_once();
+begin
+  if !FABRIC_RESETS then
+    take_request();
+  end;
+end;
+
+-- All the start waits for in this model
+function lanes_idle(): boolean;
+begin
+  return forall l: lane_t do lane[l].phase = IDLE end;
+end;
+
+function start_can_complete(): boolean;
+begin
+  return start = PENDING & lanes_idle() & (!RELEASED_START | !request.open);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -261,7 +303,7 @@ begin
   row_known := false;
   undefine current_row;
   undefine high;
-  start_pending := false;
+  start := NONE;
   clear_request();
   clear_engine();
   undefine queue;
@@ -274,7 +316,7 @@ end;
 
 ruleset l: lane_t; r: row_t; c: column_t; b: boolean do
   rule "request"
-    lane[l].phase = IDLE & !start_pending & (!b | c < LAST)
+    lane[l].phase = IDLE & start = NONE & (!b | c < LAST)
   ==>
   var
     wanted: boolean;
@@ -387,17 +429,31 @@ ruleset t: lane_t do
 end;
 
 rule "picture start request"
-  PICTURE_STARTS & !start_pending
+  PICTURE_STARTS & start = NONE
 ==>
 begin
-  start_pending := true;
+  start := PENDING;
+end;
+
+-- The cycle in which the engine takes a request is not idle, so a start
+-- never completes in the step of a take: a fetch taken first is in flight
+-- at the start, and a request not yet taken is dropped. Nothing is
+-- requested again before the invalidation, as no lookup waits.
+rule "start done"
+  start_can_complete()
+==>
+begin
+  start := DONE;
+  if request.open then
+    request.open := false;
+    request.dropped := true;
+  end;
 end;
 
 -- The fetch in flight finishes unreported, and the engine takes no new fetch
 -- until its entries are written, so its slot can be given out at once
 rule "picture start"
-  start_pending & !request.open &
-  (forall l: lane_t do lane[l].phase = IDLE end)
+  start = DONE
 ==>
 begin
   if engine.busy then
@@ -406,6 +462,7 @@ begin
   for s: slot_t do
     clear_slot(s);
   end;
+  clear_request();
   for p: place_t do
     if p < queued then
       queue[p].data.old := true;
@@ -414,7 +471,7 @@ begin
   row_known := false;
   undefine current_row;
   undefine high;
-  start_pending := false;
+  start := NONE;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -428,7 +485,7 @@ rule "fetch"
   releasable(missing() % SLOTS) &
   (!change_wanted() |
    (exists l: lane_t do lane[l].phase = WAITING & !lane[l].held end)) &
-  (!start_pending | (exists l: lane_t do lane[l].phase = WAITING end))
+  (start = NONE | (exists l: lane_t do lane[l].phase = WAITING end))
 ==>
 var
   c: column_t;
@@ -441,6 +498,8 @@ begin
   assert slot[s].state = INVALID |
          !(exists l: lane_t do active(l) & needs(l, slot[s].column) end)
     "slot released while a lookup needs its column";
+  assert start != DONE
+    "refill requested after the start completed";
   clear_slot(s);
   slot[s].state := FETCHING;
   slot[s].column := c;
@@ -449,16 +508,33 @@ begin
   request.slot := s;
   request.column := c;
   request.row := current_row;
-  take_request();
+  take_at_once();
 end;
 
 -- ----------------------------------------------------------------------------
 -- Engine and bank queue
 -- ----------------------------------------------------------------------------
 
+rule "take"
+  FABRIC_RESETS & request.open & !engine.busy
+==>
+begin
+  take_request();
+end;
+
+-- The fabric may hold the read addresses of a fetch for any time
+rule "address issued"
+  engine.busy & !engine.issued
+==>
+begin
+  assert !engine.late
+    "old-field fetch after the start";
+  engine.issued := true;
+end;
+
 -- Each entry is read over AXI and sent to the bank in one step
 rule "refill entry"
-  engine.busy & engine.sent < ENTRIES & queued < CREDITS
+  engine.busy & engine.issued & engine.sent < ENTRIES & queued < CREDITS
 ==>
 begin
   queue[queued].slot := engine.slot;
@@ -506,11 +582,11 @@ begin
     end;
   end;
   clear_engine();
-  take_request();
+  take_at_once();
 end;
 
--- The reset and its release are one step. While the fabric is down the
--- engine only stalls, which any order of the other rules covers.
+-- The reset loses a fetch whose data is still to come. While the fabric is
+-- down the engine takes no request, which the take's own step covers.
 rule "fabric reset"
   FABRIC_RESETS
 ==>
@@ -523,7 +599,6 @@ begin
       clear_slot(engine.slot);
     end;
     clear_engine();
-    take_request();
   end;
 end;
 
@@ -545,10 +620,11 @@ invariant "no slot is valid while its entries are queued"
 invariant "every fetching slot has exactly one fetch"
   forall s: slot_t do
     ((slot[s].state = FETCHING | slot[s].state = STALE) ->
-       ((request.open & request.slot = s & request.column = slot[s].column) !=
+       (((request.open | request.dropped) & request.slot = s &
+         request.column = slot[s].column) !=
         (engine.busy & !engine.orphan & engine.slot = s & engine.column = slot[s].column))) &
     ((slot[s].state = INVALID | slot[s].state = VALID) ->
-       !(request.open & request.slot = s) &
+       !((request.open | request.dropped) & request.slot = s) &
        !(engine.busy & !engine.orphan & engine.slot = s))
   end;
 
@@ -568,6 +644,30 @@ invariant "a waiting lookup sees a bounded number of row changes"
   forall l: lane_t do
     lane[l].phase = WAITING -> lane[l].changes <= MAX_WAIT
   end;
+
+-- Interface specification 7.3: neither a request behind the fetch in flight
+-- nor read addresses that the fabric holds keep a start from completing
+invariant "a start with idle lanes can complete"
+  start = PENDING & lanes_idle() -> start_can_complete();
+
+invariant "a dropped request is only seen before the invalidation"
+  request.dropped -> start = DONE;
+
+-- Reached by a run with both events and the fixed start
+function full_run(): boolean;
+begin
+  return PICTURE_STARTS & FABRIC_RESETS & !RELEASED_START;
+end;
+
+cover "a start can complete while the fabric keeps a request from the engine"
+  !full_run() | (start = PENDING & lanes_idle() & request.open & !engine.busy);
+
+cover "a start drops a request behind read addresses held"
+  !full_run() | (request.dropped & engine.busy & !engine.orphan & !engine.issued);
+
+cover "a start completes with a fetch in flight whose read addresses are held"
+  !full_run() |
+  (start = DONE & !request.dropped & engine.busy & !engine.orphan & !engine.issued);
 
 -- Reaching a state with every lane idle answers each lookup on the way
 liveness "every lookup is answered"
