@@ -10,16 +10,27 @@ REGRESS_JOBS    ?= 8
 REGRESS_TIMEOUT ?= 120
 REGRESS_PENDING ?= signoff/pending
 
-# Release 1.0, release 1.1 and the 1.1 GHz grade of release 1.1
-REGRESS_FUNCTIONS       ?= tmvp tmvp_eco1 tmvp_1100
-REGRESS_TESTS           ?= workload mixed center window resets sweep registers stress idle queued_fetch
-REGRESS_SEEDS_tmvp      ?= 100
-REGRESS_SEEDS_tmvp_eco1 ?= 200
-REGRESS_SEEDS_tmvp_1100 ?= 100
+# Release 1.0, release 1.1 and the 1.1 GHz grade of release 1.1, each
+# also with ECO 2
+REGRESS_FUNCTIONS            ?= tmvp tmvp_eco1 tmvp_1100 tmvp_eco2 tmvp_1100_eco2
+REGRESS_TESTS                ?= workload mixed center window resets sweep registers stress idle queued_fetch
+REGRESS_SEEDS_tmvp           ?= 100
+REGRESS_SEEDS_tmvp_eco1      ?= 200
+REGRESS_SEEDS_tmvp_1100      ?= 100
+REGRESS_SEEDS_tmvp_eco2      ?= 200
+REGRESS_SEEDS_tmvp_1100_eco2 ?= 100
 
-# The patched copies that release 1.1 and the grade read
-REGRESS_SOURCES_READY_tmvp_eco1 ?= build/tmvp_eco1/src/.done
-REGRESS_SOURCES_READY_tmvp_1100 ?= build/tmvp_eco1/src/.done
+# The patched copies that the ECO functions read
+REGRESS_SOURCES_READY_tmvp_eco1      ?= build/tmvp_eco1/src/.done
+REGRESS_SOURCES_READY_tmvp_1100      ?= build/tmvp_eco1/src/.done
+REGRESS_SOURCES_READY_tmvp_eco2      ?= build/tmvp_eco2/src/.done
+REGRESS_SOURCES_READY_tmvp_1100_eco2 ?= build/tmvp_eco2/src/.done
+
+# Functions that carry ECO 2 must pass queued_fetch and every other test, so
+# no pending row excuses a failure of theirs. The rows of signoff/pending
+# name a test, not a function.
+REGRESS_STRICT_FUNCTIONS ?= tmvp_eco2 tmvp_1100_eco2
+regress_strict = $(addprefix --strict ,$(filter $(REGRESS_STRICT_FUNCTIONS),$(1)))
 
 REGRESS_MODELS := $(CHECKS_DIR)/models/cells.v $(sort $(wildcard macros/*.sv))
 
@@ -69,7 +80,7 @@ regress_function = --function $(1) $(REGRESS_SEEDS_$(1)) $(REGRESS_DIR)/$(1)/obj
 .PHONY: regress
 regress: $(foreach function,$(REGRESS_FUNCTIONS),$(REGRESS_DIR)/$(function)/obj/bench)
 	python3 scripts/regress.py --output $(REGRESS_DIR) --jobs $(REGRESS_JOBS) --timeout $(REGRESS_TIMEOUT) \
-	  --pending $(REGRESS_PENDING) --tests "$(REGRESS_TESTS)" \
+	  --pending $(REGRESS_PENDING) --tests "$(REGRESS_TESTS)" $(call regress_strict,$(REGRESS_FUNCTIONS)) \
 	  $(foreach function,$(REGRESS_FUNCTIONS),$(call regress_function,$(function))) | tee $(REGRESS_DIR)/regress.log
 
 # ============================================================================
@@ -79,9 +90,12 @@ regress: $(foreach function,$(REGRESS_FUNCTIONS),$(REGRESS_DIR)/$(function)/obj/
 # queued_fetch fails on the released RTL on every seed, and the bench of
 # 2fb855f fails registers at seeds 2 and 5. The stubs stand for a bench that
 # ends without its verdict, one that passes after an error and one that hangs.
+# The released bench also stands in for a function of ECO 2 that fails
+# queued_fetch.
 REGRESS_SELFTEST_DIR    := $(REGRESS_DIR)/selftest
 REGRESS_SELFTEST_COMMIT := 2fb855f
 REGRESS_SELFTEST_OLD    := $(REGRESS_SELFTEST_DIR)/$(REGRESS_SELFTEST_COMMIT)
+REGRESS_SELFTEST_STRICT := $(firstword $(REGRESS_STRICT_FUNCTIONS))
 
 # regress_case NAME TESTS FUNCTION [OPTIONS]: the script on its own folder, its output into NAME.out
 regress_case = python3 scripts/regress.py --output $(REGRESS_SELFTEST_DIR)/$(1) --jobs $(REGRESS_JOBS) \
@@ -109,6 +123,14 @@ regress-selftest: $(REGRESS_DIR)/tmvp/obj/bench
 	python3 scripts/regress.py --output $(REGRESS_SELFTEST_DIR)/unlisted --judge --tests queued_fetch \
 	  --function tmvp 2 $(REGRESS_DIR)/tmvp/obj/bench --pending $(REGRESS_SELFTEST_DIR)/queued_row \
 	  | grep "^REGRESS OPEN"
+
+	$(call expect_fail,strict,$(call regress_case,strict,queued_fetch,tmvp 2 $(REGRESS_DIR)/tmvp/obj/bench +period_ns=1 \
+	  --function $(REGRESS_SELFTEST_STRICT) 2 $(REGRESS_DIR)/tmvp/obj/bench +period_ns=1, \
+	  --pending $(REGRESS_SELFTEST_DIR)/queued_row $(call regress_strict,$(REGRESS_SELFTEST_STRICT))))
+	grep "^listed: tmvp queued_fetch: 2 seeds" $(REGRESS_SELFTEST_DIR)/strict.out
+	grep "^unlisted: $(REGRESS_SELFTEST_STRICT) queued_fetch: 2 seeds, first 1: ERROR.*(regress_queued_fetch excuses no failure of $(REGRESS_SELFTEST_STRICT))$$" \
+	  $(REGRESS_SELFTEST_DIR)/strict.out
+	grep "^REGRESS FAIL: 2 failing runs not listed$$" $(REGRESS_SELFTEST_DIR)/strict.out
 
 	$(call expect_fail,no_verdict,$(call regress_case,no_verdict,workload,stub 2 $(REGRESS_SELFTEST_DIR)/silent.sh, \
 	  --pending $(REGRESS_SELFTEST_DIR)/workload_row))
@@ -147,23 +169,27 @@ regress-selftest: $(REGRESS_DIR)/tmvp/obj/bench
 # Hand mutants
 # ============================================================================
 
-# Each patch of tests/cases/mutants changes one expression of a copy of the
-# RTL: top_* patches release 1.0, eco1_* patches release 1.1. A mutant is
-# killed when any run of its function's seeds fails. queued_fetch is left
-# out, because it fails on the unchanged design too. The RTL's own
-# assertions are left out, as the sign-off command's mutant check leaves
-# them, so that a kill is the bench's.
+# Each patch of tests/cases/mutants changes a copy of the RTL: top_* patches
+# release 1.0, eco1_* patches release 1.1 and eco2_* patches release 1.1
+# with ECO 2. A mutant is killed when any run of its function's seeds fails.
+# queued_fetch is left out where it fails on the unchanged design too, so it
+# runs on the eco2_* mutants only. The RTL's own assertions are left out, as
+# the sign-off command's mutant check leaves them, so that a kill is the
+# bench's.
 REGRESS_MUTANT_DIR     ?= $(REGRESS_DIR)/mutants
 REGRESS_MUTANT_OPTIONS ?= --no-assert
 REGRESS_MUTANT_TESTS   ?= $(filter-out queued_fetch,$(REGRESS_TESTS))
 REGRESS_MUTANTS        := $(basename $(notdir $(sort $(wildcard tests/cases/mutants/*.patch))))
-regress_mutant_base     = $(if $(filter eco1_%,$(1)),tmvp_eco1,tmvp)
+regress_mutant_base     = $(if $(filter eco1_%,$(1)),tmvp_eco1,$(if $(filter eco2_%,$(1)),tmvp_eco2,tmvp))
+regress_mutant_tests    = $(if $(filter $(REGRESS_STRICT_FUNCTIONS),$(call regress_mutant_base,$(1))), \
+                            --tests-for $(1) "$(REGRESS_TESTS)")
 
 # Where the mutant's function reads rtl/ and tb/, the mutant reads its copy
-regress_mutant_files = $(if $(filter tmvp_eco1,$(2)), \
-                         $(patsubst build/tmvp_eco1/src/%,$(REGRESS_MUTANT_DIR)/$(1)/src/%,$(3)), \
+regress_mutant_patched = $(filter tmvp_eco1 tmvp_eco2,$(1))
+regress_mutant_files = $(if $(call regress_mutant_patched,$(2)), \
+                         $(patsubst build/$(2)/src/%,$(REGRESS_MUTANT_DIR)/$(1)/src/%,$(3)), \
                          $(patsubst rtl/%,$(REGRESS_MUTANT_DIR)/$(1)/src/rtl/%,$(patsubst tb/%,$(REGRESS_MUTANT_DIR)/$(1)/src/tb/%,$(3))))
-regress_mutant_origin = $(if $(filter tmvp_eco1,$(1)),build/tmvp_eco1/src/rtl build/tmvp_eco1/src/tb,rtl tb)
+regress_mutant_origin = $(if $(call regress_mutant_patched,$(1)),build/$(1)/src/rtl build/$(1)/src/tb,rtl tb)
 
 define regress_mutant_rules
 $(REGRESS_MUTANT_DIR)/$(1)/bench.sum: tools-always $(CHECKS_DIR)/models/cells.v $$(REGRESS_SOURCES_READY_$(2))
@@ -183,7 +209,8 @@ endef
 $(foreach mutant,$(REGRESS_MUTANTS),$(eval $(call regress_mutant_rules,$(mutant),$(call regress_mutant_base,$(mutant)))))
 
 regress_mutant_function = --function $(1) $(REGRESS_SEEDS_$(call regress_mutant_base,$(1))) \
-                          $(REGRESS_MUTANT_DIR)/$(1)/obj/bench +period_ns=$(call regress_period,$(call regress_mutant_base,$(1)))
+                          $(REGRESS_MUTANT_DIR)/$(1)/obj/bench +period_ns=$(call regress_period,$(call regress_mutant_base,$(1))) \
+                          $(call regress_mutant_tests,$(1))
 
 .PHONY: regress-mutants
 regress-mutants: $(foreach mutant,$(REGRESS_MUTANTS),$(REGRESS_MUTANT_DIR)/$(mutant)/obj/bench)
