@@ -27,6 +27,8 @@ class Function:
         self.seeds = seed_list(words[1])
         self.binary = words[2]
         self.plusargs = words[3:]
+        self.tests = []
+        self.strict = False
 
 
 def seed_list(text):
@@ -78,11 +80,11 @@ def run_bench(output, function, test, seed, timeout):
     return test, seed, status, end - begin, begin, end
 
 
-def run_all(functions, tests, output, jobs, timeout):
+def run_all(functions, output, jobs, timeout):
     for function in functions:
         if not os.access(function.binary, os.X_OK):
             raise RegressError(f"{function.name}: no bench binary {function.binary}")
-        for test in tests:
+        for test in function.tests:
             folder = os.path.join(output, function.name, test)
             shutil.rmtree(folder, ignore_errors=True)
             os.makedirs(folder)
@@ -96,9 +98,9 @@ def run_all(functions, tests, output, jobs, timeout):
     for position in range(max(len(function.seeds) for function in functions)):
         for function in functions:
             if position < len(function.seeds):
-                queue += [(function, test, function.seeds[position]) for test in tests]
+                queue += [(function, test, function.seeds[position]) for test in function.tests]
 
-    remaining = {(function.name, test): len(function.seeds) for function in functions for test in tests}
+    remaining = {(function.name, test): len(function.seeds) for function in functions for test in function.tests}
     passed = {key: 0 for key in remaining}
     results = {function.name: [] for function in functions}
     done = failed = 0
@@ -122,7 +124,7 @@ def run_all(functions, tests, output, jobs, timeout):
 
     timing = {}
     for function in functions:
-        outcomes = sorted(results[function.name], key=lambda outcome: (tests.index(outcome[0]), outcome[1]))
+        outcomes = sorted(results[function.name], key=lambda outcome: (function.tests.index(outcome[0]), outcome[1]))
         with open(os.path.join(output, function.name, "runs.tsv"), "w") as handle:
             for test, seed, status, seconds, _, _ in outcomes:
                 handle.write(f"{test}\t{seed}\t{status}\t{seconds:.2f}\n")
@@ -210,7 +212,7 @@ def reset_position_line(line):
 # ============================================================================
 
 class Summary:
-    def __init__(self, function, tests, output, pending):
+    def __init__(self, function, output, pending):
         self.function = function
         self.test_rows = []
         self.case_rows = []
@@ -225,7 +227,7 @@ class Summary:
         statuses = read_statuses(output, function.name)
         cases = {}
         positions = {}
-        for test in tests:
+        for test in function.tests:
             seeds_run, failures = [], []
             for seed in function.seeds:
                 path = log_path(output, function.name, test, seed)
@@ -244,7 +246,7 @@ class Summary:
                 entry = (test, seed, verdict.reason)
                 if not verdict.own:
                     self.hard.append(entry)
-                elif PENDING_PREFIX + test in pending:
+                elif PENDING_PREFIX + test in pending and not function.strict:
                     self.listed.setdefault(test, []).append(entry)
                 else:
                     self.unlisted.append(entry)
@@ -427,7 +429,8 @@ def verdict(summaries, pending, tests_run):
             lines.append(f"failed: {name} {test}: {seeds_count(len(seeds))}, first {seeds[0][0]}: {seeds[0][1]}")
             count("runs without a normal verdict", len(seeds))
         for test, seeds in grouped(summary.unlisted):
-            lines.append(f"unlisted: {name} {test}: {seeds_count(len(seeds))}, first {seeds[0][0]}: {seeds[0][1]}")
+            refused = f" ({PENDING_PREFIX}{test} excuses no failure of {name})" if PENDING_PREFIX + test in pending else ""
+            lines.append(f"unlisted: {name} {test}: {seeds_count(len(seeds))}, first {seeds[0][0]}: {seeds[0][1]}{refused}")
             count("failing runs not listed", len(seeds))
         for test, seeds in grouped(entry for entries in summary.listed.values() for entry in entries):
             lines.append(f"listed: {name} {test}: {seeds_count(len(seeds))}, first {seeds[0][0]}: {seeds[0][1]} "
@@ -504,6 +507,10 @@ def main():
     parser.add_argument("--function", nargs="+", action="append", required=True, metavar="WORD",
                         help="NAME SEEDS BINARY [PLUSARG ...], where SEEDS is a count from 1 or a list such as 2,5")
     parser.add_argument("--tests", required=True, help="tests, separated by spaces")
+    parser.add_argument("--tests-for", nargs=2, action="append", default=[], metavar=("NAME", "TESTS"),
+                        help="tests of one function, in place of --tests")
+    parser.add_argument("--strict", action="append", default=[], metavar="NAME",
+                        help="a function whose failures no pending row excuses")
     parser.add_argument("--output", required=True, help="folder of the logs and summaries")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds a run may take")
@@ -515,20 +522,30 @@ def main():
 
     try:
         functions = [Function(words) for words in arguments.function]
-        tests = list(dict.fromkeys(arguments.tests.split()))
-        if not tests:
-            raise RegressError("no test to run")
+        names = [function.name for function in functions]
+        if len(set(names)) != len(names):
+            raise RegressError("a function is given twice")
+        own_tests = dict(arguments.tests_for)
+        for name in list(own_tests) + arguments.strict:
+            if name not in names:
+                raise RegressError(f"{name} is not among the functions")
+        for function in functions:
+            function.tests = list(dict.fromkeys(own_tests.get(function.name, arguments.tests).split()))
+            function.strict = function.name in arguments.strict
+            if not function.tests:
+                raise RegressError(f"{function.name}: no test to run")
+        tests = list(dict.fromkeys(test for function in functions for test in function.tests))
         pending = read_pending(arguments.pending)
         timing = {}
         if not arguments.judge:
-            timing = run_all(functions, tests, arguments.output, arguments.jobs, arguments.timeout)
+            timing = run_all(functions, arguments.output, arguments.jobs, arguments.timeout)
     except RegressError as error:
         print(f"REGRESS FAIL: {error}")
         return 1
 
     summaries = []
     for function in functions:
-        summary = Summary(function, tests, arguments.output, pending)
+        summary = Summary(function, arguments.output, pending)
         print()
         print("\n".join(write_summary(summary, arguments.output, timing.get(function.name), arguments.jobs)))
         summaries.append(summary)

@@ -190,6 +190,8 @@ module tmvp_axi_memory (
     if (fetch_read_index == 0) begin
       fetch_ctu_base = {address[31:11], 11'b0};
       fetches_started++;
+      if (fetches_started == fetch_new_after + 1)
+        fetch_first_new = fetch_ctu_base;
       if (fetch_new_region >= 0 && fetches_started > fetch_new_after && region != fetch_new_region)
         fail($sformatf("AXI read %08h begins a fetch after the picture start outside the new field", address));
     end else if (address[31:11] != fetch_ctu_base[31:11]) begin

@@ -245,6 +245,7 @@ package tmvp_bench_pkg;
   logic [31:0] fetch_ctu_base = '0;
   int          fetch_new_region = -1;
   int          fetch_new_after = 0;
+  logic [31:0] fetch_first_new = '0;
 
   // Read addresses held once the fetch of the CTU at fetch_hold_base has
   // issued fetch_hold_burst bursts

@@ -23,6 +23,7 @@ module tmvp_tb;
   localparam int RESET_GRACE       = 5;
   localparam int STATUS_DELAY_NS   = 50;
   localparam real FAB_PERIOD_NS    = 1.25;
+  localparam real CFG_PERIOD_NS    = 5.0;
 
   // Least delay from an old row's last response to the new row's first read
   localparam int ROW_READ_CORE_CYCLES = 5;
@@ -1169,6 +1170,7 @@ module tmvp_tb;
   int     read_open_beats = 0;
   longint write_open_since[$];
   int     start_open_cycles = -1;
+  int     start_open_core_cycles = -1;
   int     status_open_cycles = -1;
   real    miss_response_ns = 0.0;
   bit     powered_up = 1'b0;
@@ -1182,6 +1184,7 @@ module tmvp_tb;
   int     reset_read_beats = 0;
   int     reset_write_cycle = -1;
   int     reset_start_cycle = -1;
+  int     reset_start_core_cycle = -1;
   int     reset_status_cycle = -1;
   int     reset_lookups = 0;
 
@@ -1210,9 +1213,22 @@ module tmvp_tb;
   end
 
   // Picture start and status at the register port
+  real    start_open_ns = 0.0;
+
   always @(posedge cfg_req)
-    if (cfg_we && cfg_addr == REG_CTRL && cfg_wdata[0])
+    if (cfg_we && cfg_addr == REG_CTRL && cfg_wdata[0]) begin
       start_open_cycles = 0;
+      start_open_core_cycles = 0;
+      start_open_ns = $realtime;
+    end
+
+  // The same start in clk_core cycles, for core resets. An edge at the
+  // request's own time is not counted, whichever the simulator runs first.
+  always @(posedge clk_core)
+    if (start_open_cycles < 0)
+      start_open_core_cycles = -1;
+    else if ($realtime > start_open_ns)
+      start_open_core_cycles++;
 
   // A wait, because Verilator misses value changes made from class methods
   int     misses_noted = 0;
@@ -1282,6 +1298,7 @@ module tmvp_tb;
     reset_read_beats = 0;
     reset_write_cycle = -1;
     reset_start_cycle = -1;
+    reset_start_core_cycle = -1;
     reset_status_cycle = -1;
     reset_lookups = 0;
     for (int lane = 0; lane < LANES; lane++)
@@ -1297,6 +1314,7 @@ module tmvp_tb;
     end
     if (start_open_cycles >= 0) begin
       reset_start_cycle = position_cycle(start_open_cycles);
+      reset_start_core_cycle = start_open_core_cycles;
       note_position(resets, "start", reset_start_cycle);
     end
     if (status_open_cycles >= 0 && $realtime - miss_response_ns <= STATUS_DELAY_NS) begin
@@ -1785,8 +1803,10 @@ module tmvp_tb;
     // Resets
     // ==========================================================================
 
-    task automatic pulse_core_reset(int cycles = CORE_RESET_CYCLES);
-      @(posedge clk_core);
+    // From the next clk_core edge, or from the one just seen when edge_seen is set
+    task automatic pulse_core_reset(int cycles = CORE_RESET_CYCLES, bit edge_seen = 1'b0);
+      if (!edge_seen)
+        @(posedge clk_core);
       #(core_drive_ns);
       rst_core_n = 1'b0;
       repeat (cycles)
@@ -3264,6 +3284,186 @@ module tmvp_tb;
       start_picture();
     endtask
 
+    // A quiet start ends with a STATUS read 40 ns or more after the START
+    // request, so a reset in its first 36 core cycles always falls inside
+    // it. The later offsets reach the start's end on some seeds only.
+    localparam int SWEEP_CORE_STARTS  = 48;
+    localparam int SWEEP_CORE_CLAIMED = 36;
+
+    // The register port stops acknowledging at most 8 clk_core and 4 clk_cfg
+    // cycles after the core reset's port edge, and the bench sees an
+    // acknowledge at the clk_cfg edge after it rises
+    task automatic watch_port_in_core_reset(string what);
+      real fell_ns;
+      wait (rst_core_n === 1'b0);
+      fell_ns = $realtime;
+      while (rst_core_n === 1'b0) begin
+        @(posedge clk_cfg);
+        if (rst_core_n === 1'b0 && cfg_ack === 1'b1
+            && $realtime - fell_ns > 8 * core_period_ns + 5 * CFG_PERIOD_NS)
+          fail($sformatf("%s: register port acknowledged an access %0.1f ns into a core reset", what,
+                         $realtime - fell_ns));
+      end
+    endtask
+
+    // Lookups and a CTU offered from the first cycle after a reset, for the
+    // picture that the next start loads. The lookups keep both positions in
+    // column 0, so one fetch answers them.
+    task automatic offer_after_reset(picture_t next);
+      running = next;
+      row_open = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        push_lookup(lane, make_lookup(random_range(0, 14) * 8, 128 + random_range(0, 14) * 8, 3, 3));
+      push_ctu(random_range(0, SWEEP_COLUMN), random_range(0, 7));
+    endtask
+
+    // core_sample fails a lookup or beat taken before the next start, so
+    // the case only shows that they were offered all along
+    function automatic void offered_until_start(string name);
+      bit held;
+      held = wb_presenting;
+      for (int lane = 0; lane < LANES; lane++)
+        held &= presenting[lane];
+      if (held)
+        case_seen(name);
+    endfunction
+
+    // Core reset k core cycles after the START request, while STATUS is
+    // polled. Whether the start is pending or already done in the core, BUSY
+    // and READY read 0 after the reset, the register file keeps its values
+    // and nothing is taken until the next start. A START held across the
+    // reset is a start after it.
+    task automatic sweep_core_start(int offset, picture_t next);
+      logic [31:0] value;
+      logic [31:0] misses;
+      logic [31:0] status;
+      bit          done;
+      bit          released;
+      bit          restarted;
+      bit          answered_after;
+      int          polls;
+      int          edges;
+      real         request_ns;
+      string       what;
+
+      what = $sformatf("core reset %0d core cycles into a start", offset + 1);
+      reg_read(REG_MISS_COUNT, misses);
+      set_picture(next);
+      released = 1'b0;
+      fork
+        begin
+          start_since_core_reset = 1'b1;
+          cfg_access(1'b1, REG_CTRL, 32'h1, value, done);
+          restarted = released;
+          if (restarted)
+            start_since_core_reset = 1'b1;
+          polls = 0;
+          do begin
+            read_status(status);
+            polls++;
+          end while (status[STATUS_BUSY] && polls < 4000);
+          answered_after = released;
+        end
+        begin
+          @(posedge clk_cfg);
+          #(CFG_DRIVE_NS);
+
+          // Edges counted as the bookkeeping of the start counts them
+          request_ns = $realtime;
+          edges = 0;
+          while (edges <= offset) begin
+            @(posedge clk_core);
+            if ($realtime > request_ns)
+              edges++;
+          end
+          fork
+            watch_port_in_core_reset(what);
+          join_none
+          pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+          released = 1'b1;
+          if (reset_start_core_cycle == offset + 1)
+            case_seen($sformatf("sweep: core reset in core cycle %0d of a picture start", offset + 1));
+          offer_after_reset(next);
+        end
+      join
+
+      // A read taken after the reset returns the state after it
+      if (status[STATUS_BUSY])
+        fail($sformatf("%s: STATUS %08h, BUSY still set after %0d reads", what, status, polls));
+      else if (answered_after && status[STATUS_READY] != restarted)
+        fail($sformatf("%s: the first STATUS with BUSY clear after the reset reads %08h", what, status));
+      read_status(status);
+      if (status[STATUS_BUSY] || status[STATUS_READY] != restarted)
+        fail($sformatf("%s: STATUS reads %08h after the reset, READY %0d expected", what, status, restarted));
+      for (int address = REG_PIC_SIZE; address <= REG_PIC_PARAMS; address += 4)
+        reg_check(8'(address));
+      reg_read(REG_MISS_COUNT, value);
+      if (value != misses)
+        fail($sformatf("%s: MISS_COUNT reads %0d, %0d before the reset", what, value, misses));
+
+      if (!restarted) begin
+        offered_until_start("sweep: lookups and beats held after a core reset in a picture start");
+        start_picture(1'b1);
+      end
+      wait_answered($sformatf("after a %s", what));
+      wait_writeback($sformatf("after a %s", what));
+    endtask
+
+    // All three resets in cycle k of a picture start, each at the first edge
+    // of its clock in that clk_cfg cycle. The unit comes back as from
+    // power-up, with the register file at its reset values.
+    task automatic sweep_all_start(int offset, picture_t next);
+      logic [31:0] value;
+      logic [31:0] status;
+      bit          done;
+      string       what;
+
+      what = $sformatf("all resets in cycle %0d of a start", offset + 1);
+      set_picture(next);
+      fork
+        begin
+          start_since_core_reset = 1'b1;
+          cfg_access(1'b1, REG_CTRL, 32'h1, value, done);
+        end
+        begin
+          @(posedge clk_cfg);
+          repeat (offset)
+            @(posedge clk_cfg);
+          resets_together = 1'b1;
+          fork
+            pulse_cfg_reset();
+            begin
+              @(posedge clk_cfg);
+              pulse_core_reset();
+            end
+            begin
+              @(posedge clk_cfg);
+              pulse_fab_reset();
+            end
+          join
+          resets_together = 1'b0;
+          if (reset_start_cycle == offset + 1)
+            case_seen($sformatf("sweep: all resets in cycle %0d of a picture start", offset + 1));
+          offer_after_reset(next);
+        end
+      join
+      lost_expected = 1'b0;
+      lost_bursts = 0;
+
+      read_status(status);
+      if (status[3:0] != 4'h0)
+        fail($sformatf("%s: STATUS reads %08h, expected BUSY, LOST_WB, AXI_ERR and READY clear", what, status));
+      for (int address = REG_PIC_SIZE; address <= REG_PIC_PARAMS; address += 4)
+        reg_check(8'(address));
+      expect_miss_count(0);
+
+      offered_until_start("sweep: lookups and beats held after all resets in a picture start");
+      set_picture(next);
+      start_picture(1'b1);
+      wait_answered($sformatf("after %s", what));
+      wait_writeback($sformatf("after %s", what));
+    endtask
+
     // Configuration reset k cycles after a miss changes MISS_COUNT
     task automatic sweep_cfg_status(int offset);
       traffic_burst(1, SWEEP_COLUMN - 1, 4);
@@ -3287,6 +3487,70 @@ module tmvp_tb;
       wait_answered("miss after a configuration reset");
       wait_ns(STATUS_DELAY_NS);
       expect_miss_count(1);
+    endtask
+
+    // Core reset k core cycles after a miss response, inside the status
+    // transfer that carries the miss. The miss reaches MISS_COUNT or is lost
+    // with the core's counts, and nothing else changes the count.
+    localparam int SWEEP_CORE_STATUS = 45;
+    logic [31:0]   sweep_misses = '0;
+
+    task automatic sweep_core_status(int offset);
+      logic [31:0] old_count;
+      logic [31:0] new_count;
+      int          reads;
+      int          misses;
+      int          waited;
+      string       what;
+
+      what = $sformatf("core reset %0d core cycles after a miss", offset + 1);
+
+      reg_read(REG_MISS_COUNT, old_count);
+      if (offset > 0 && old_count != sweep_misses)
+        fail($sformatf("%s: MISS_COUNT moved from %0d to %0d since the previous reset", what, sweep_misses,
+                       old_count));
+
+      // A row opened at column 2 holds no slot for column 0, so a lookup
+      // there misses at once while the first still waits for its fetch
+      reads = reads_accepted;
+      push_lookup(1, make_lookup(2 * 128 + 16, 128 + 8, 3, 3));
+      wait_reads_beyond(reads, "fetch before a miss");
+
+      // A random delay moves the miss against the transfers, which leave
+      // one after another, so that a reset can meet either side of one
+      wait_core(random_range(0, 15));
+      misses = misses_answered;
+      push_lookup(0, make_miss(0, 128 + 8, 3, 3));
+      waited = 0;
+      while (misses_answered == misses) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: the miss was not answered", what));
+          finish_bench();
+        end
+      end
+
+      // The reset falls at most offset + 2 clk_core cycles after the miss
+      // response, inside the 50 ns of the status transfer at either period
+      repeat (offset)
+        @(posedge clk_core);
+      fork
+        watch_port_in_core_reset(what);
+      join_none
+      pulse_core_reset();
+      if (reset_status_cycle >= 0)
+        case_seen("sweep: core reset in a status transfer");
+      expect_status(STATUS_READY, 1'b0, $sformatf("READY after a %s", what));
+      reg_read(REG_MISS_COUNT, new_count);
+      if (new_count == old_count + 1)
+        case_seen("sweep: core reset in a status transfer, the miss counted");
+      else if (new_count == old_count)
+        case_seen("sweep: core reset in a status transfer, the miss lost");
+      else
+        fail($sformatf("%s: MISS_COUNT reads %0d, %0d before the miss", what, new_count, old_count));
+      sweep_misses = new_count;
+      start_picture();
     endtask
 
     // Fabric reset k fabric cycles after a refill read is accepted
@@ -3356,6 +3620,16 @@ module tmvp_tb;
       picture_t new_picture;
       for (int offset = 0; offset < 12; offset++)
         case_claim($sformatf("sweep: configuration reset in cycle %0d of a picture start", offset + 1));
+      for (int offset = 0; offset < SWEEP_CORE_STARTS; offset++)
+        case_claim($sformatf("sweep: core reset in core cycle %0d of a picture start", offset + 1),
+                   (offset < SWEEP_CORE_CLAIMED) ? 1 : 0);
+      case_claim("sweep: lookups and beats held after a core reset in a picture start", SWEEP_CORE_STARTS);
+      for (int offset = 0; offset < 12; offset++)
+        case_claim($sformatf("sweep: all resets in cycle %0d of a picture start", offset + 1));
+      case_claim("sweep: lookups and beats held after all resets in a picture start", 12);
+      case_claim("sweep: core reset in a status transfer", SWEEP_CORE_STATUS);
+      case_claim("sweep: core reset in a status transfer, the miss counted", 0);
+      case_claim("sweep: core reset in a status transfer, the miss lost", 0);
       case_claim("sweep: configuration reset in a status transfer", 9);
       case_claim("sweep: fabric reset with refill read data to come", 24);
       case_claim("sweep: core reset with refill read data to come", 12);
@@ -3373,11 +3647,20 @@ module tmvp_tb;
         sweep_cfg_start(offset, old_picture, new_picture);
       $display("sweep: configuration reset in a picture start, %0d lookups saw the old picture and %0d the new",
                alternative_old, alternative_new);
+      for (int offset = 0; offset < SWEEP_CORE_STARTS; offset++)
+        sweep_core_start(offset, (offset % 2 == 0) ? new_picture : old_picture);
+      $display("sweep: core reset in a picture start done at %0.0f ns", $realtime);
+      for (int offset = 0; offset < 12; offset++)
+        sweep_all_start(offset, (offset % 2 == 0) ? new_picture : old_picture);
+      $display("sweep: all resets in a picture start done at %0.0f ns", $realtime);
       for (int offset = 0; offset < 10; offset++)
         sweep_cfg_status(offset);
       $display("sweep: configuration reset in a status transfer done at %0.0f ns", $realtime);
       set_picture(old_picture);
       start_picture();
+      for (int offset = 0; offset < SWEEP_CORE_STATUS; offset++)
+        sweep_core_status(offset);
+      $display("sweep: core reset in a status transfer done at %0.0f ns", $realtime);
       for (int offset = 0; offset < 24; offset++)
         sweep_fab_read(offset);
       $display("sweep: fabric reset in a refill done at %0.0f ns", $realtime);
@@ -3757,6 +4040,13 @@ module tmvp_tb;
         fail($sformatf("fetch across a start: a fetch stopped after burst %0d", fetch_read_index));
       if (fetches_started <= fetch_new_after)
         fail("fetch across a start: the new picture fetched nothing");
+
+      // The new row opens at the held column, so the column before it is its
+      // oldest missing one and is fetched first (section 5.3). A request
+      // queued before the start and made after it would come ahead.
+      else if (fetch_first_new != ctu_address(32'h5000_0000, 1920, hold_column - 1, 1))
+        fail($sformatf("fetch across a start: the first fetch after the start read the CTU at %08h, not the one at %08h before the held column",
+                       fetch_first_new, ctu_address(32'h5000_0000, 1920, hold_column - 1, 1)));
       fetch_order_check = 1'b0;
       fetch_new_region = -1;
     endtask
