@@ -21,6 +21,13 @@ ci-function-%: $(CELLS_DIR)/.done
 ci-function-tmvp_eco1: $(CELLS_DIR)/.done eco1-src
 	signoff run signoff/tmvp_eco1.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmvp_eco1
 
+# ECO 2's tops: release 1.1 with the start correction, at 1.0 GHz and at the
+# grade's period
+ECO2_CI := ci-function-tmvp_eco2 ci-function-tmvp_1100_eco2
+
+$(ECO2_CI): ci-function-%: $(CELLS_DIR)/.done eco2-src
+	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
+
 # The 1.1 GHz grade: its configurations and its bench at the grade's period,
 # on release 1.1's patched copies
 GRADE_CI := ci-function-tmvp_bank_1100 ci-function-tmvp_1100
@@ -28,11 +35,11 @@ GRADE_CI := ci-function-tmvp_bank_1100 ci-function-tmvp_1100
 $(GRADE_CI): ci-function-%: $(CELLS_DIR)/.done eco1-src
 	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/$*
 
-# Seeds 2 to 6 of every bench test on release 1.0, release 1.1 and the
-# grade; a failure passes only under its regress_TEST row in signoff/pending
+# Seeds 2 to 6 of every bench test on every function; a failure passes only
+# under its regress_TEST row in signoff/pending
 CI_SEEDS := 2,3,4,5,6
 
-ci-seeds: $(CELLS_DIR)/.done eco1-src
+ci-seeds: $(CELLS_DIR)/.done eco1-src eco2-src
 	$(MAKE) --no-print-directory regress REGRESS_DIR=build/regress/ci REGRESS_JOBS=$(CI_SIGNOFF_JOBS) \
 	  $(foreach function,$(REGRESS_FUNCTIONS),REGRESS_SEEDS_$(function)=$(CI_SEEDS))
 
@@ -47,10 +54,10 @@ ci-early-tmvp_bank: build/tmvp_bank/scan_stitch.def
 ci-early-tmvp: build/tmvp/synth/netlist.v
 	signoff run signoff/tmvp.toml -j $(CI_SIGNOFF_JOBS) --early $< --out $(CI_OUT)/tmvp.early
 
-CI_PARTS := ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 $(GRADE_CI) ci-seeds ci-equiv \
+CI_PARTS := ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 $(ECO2_CI) $(GRADE_CI) ci-seeds ci-equiv \
             ci-early-tmvp_bank ci-early-tmvp
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
-.PHONY: ci ci-model ci-function-tmvp_eco1 $(GRADE_CI) ci-seeds ci-equiv ci-early-tmvp_bank ci-early-tmvp
+.PHONY: ci ci-model ci-function-tmvp_eco1 $(ECO2_CI) $(GRADE_CI) ci-seeds ci-equiv ci-early-tmvp_bank ci-early-tmvp

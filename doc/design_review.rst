@@ -652,7 +652,89 @@ condition, that the AXI holds never drop a valid already asserted and keep
 the random draws, that the chosen-burst holds reach their burst on every
 seed, and that no new code reaches inside the design, and found them sound.
 
-8 Status
+8 Review of ECO 2
+=================
+
+The picture start of release 1.4 (block plan, section 18) was read against
+the interface specification, sections 2.2, 7.2 and 7.3, by a reader who had
+no part in the change. It was worked cycle by cycle on the patched RTL with
+a monitor and five directed tests in a scratch copy of the bench, which
+placed the end of the fetch in flight in each cycle c(-1) to c6 of the start,
+and swept core and configuration resets across it. No RTL fault was found.
+The table below gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E2-1
+     - The hold of the queued request in c3 and c4 (``start_closing``) is
+       never reached by the bench: with it removed, all twelve sign-off
+       rows pass. With the fetch in flight ending in c2 the engine then
+       takes the queued fetch in the cycle of ``start_done`` and reads the
+       old field after the start, and ending in c3 it takes it in c4 with
+       the new field base and the old window's column.
+     - high
+     - A test that ends the fetch in flight in each cycle around the
+       start's completion, from the ports, with the next fetch queued, and
+       checks that no fetch of the old window begins after the start and
+       that the first new-field read is the window's oldest column. The
+       mutant joins the hand mutants of the fix.
+     - ``+test=closing_fetch``; hand mutant ``eco2_no_closing``
+   * - E2-2
+     - The fabric-reset row of both documents said the queued fetch is not
+       made. With the crossing back while the start still waits for
+       write-back, the engine takes it and reads the old field, as the
+       general rule allows.
+     - document
+     - Both rows state the case.
+     - interface specification, section 7.3; block plan, section 18.1
+   * - E2-3
+     - "A start completes while the fabric holds ``axi_arready`` low" holds
+       only when no accepted lookup waits for a column, since the start
+       waits for accepted lookups.
+     - document
+     - The sentence states the condition, in both documents.
+     - same
+   * - E2-4
+     - "After the fetch in flight has read its last burst, every fetch reads
+       the new field" cannot be applied at the ports, where a fetch begun
+       while lookups drain can follow the ``START`` write.
+     - document
+     - The paragraph names the old-field fetches that can follow ``START``
+       and states that every fetch beginning after ``BUSY`` reads clear
+       reads the new field.
+     - interface specification, section 7.3
+   * - E2-5
+     - The ``STALL_COUNT`` rows said no lookup is in a lane during the
+       start; accepted lookups drain and stall there until c0.
+     - document
+     - Both rows say so; the counting was correct.
+     - same
+   * - E2-6
+     - The plan's cycle table put acceptance in c6; the ready outputs are
+       registered and rise in c7.
+     - document
+     - The row says so.
+     - block plan, section 18.1
+
+The review found no fault in the engine taking the queued request in c0 to
+c5, core resets in c(-1) to c6, configuration resets swept from 0 to 30 ns
+in 0.5 ns steps (a start abandoned in c3 keeps its request, which is taken
+later for the running picture), lookups that need the dropped column, the
+count of stall cycles across a start, and a lost request, stuck slot or
+deadlock. It recomputed the figures of the block plan, section 18.3, and
+found them equal to the generated reports, with the repair term of the
+rerouted nets taken unrounded. It did not check gate-level simulation,
+equivalence, timing, layout counts, scan or power, a fabric reset in each
+of c0 to c5, or the window model.
+
+9 Status
 ========
 
 Every bench run passes at both levels in the sign-off runs of RTL freeze
@@ -660,8 +742,8 @@ Every bench run passes at both levels in the sign-off runs of RTL freeze
 the row-change rules as first written; its update to the rules as built is
 described in the block plan, section 5.3.
 
-9 Figures found sound
-=====================
+10 Figures found sound
+======================
 
 The review recomputed the figures in the table below and found them sound.
 

@@ -339,7 +339,9 @@ has been started. A picture is started through the register port as follows
 A register write while ``BUSY`` is set is acknowledged only once ``BUSY``
 clears. A refill fetch that is in flight at the start finishes in the old
 collocated field, and no fetch of the new picture starts before its entries
-are written. Every write-back beat of a CTU inside the picture must be sent,
+are written. In release 1.4 a fetch that the window has queued behind the
+one in flight does not hold the start and is not made. Releases 1.0 to 1.3
+wait for it (section 1.5). Every write-back beat of a CTU inside the picture must be sent,
 because entries that no beat wrote hold unspecified values in memory.
 
 7 AXI master

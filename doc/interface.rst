@@ -619,18 +619,47 @@ that was current when it began, so its reads stay in the old collocated
 field, and no fetch of the new picture starts before its entries are
 written. A fetch that the window asked for but the memory engine has not
 begun when the start completes is not made, because the start invalidates
-the window. At the ports, a start therefore completes while the fabric holds
-``axi_arready`` low, and after the fetch in flight has read its last burst,
-every fetch reads the new picture's field.
+the window. At the ports, a start whose accepted lookups no longer wait for
+a column therefore completes while the fabric holds ``axi_arready`` low. The
+fetches of the old field that can follow the ``START`` write are those begun
+before the start completed: the fetch in flight at that moment, and any fetch
+begun while accepted lookups and write-back drained. Every fetch that begins
+after ``BUSY`` reads clear reads the new picture's field.
 
-Releases 1.0 to 1.2 do not meet the previous paragraph when the window has
-a fetch waiting behind the one in flight. The start then waits until the
+The table below gives the outcome at the ports where a start meets a
+queued fetch and other events.
+
+===================================================  ==========================================================================
+Case                                                 Outcome at the ports
+===================================================  ==========================================================================
+the engine can begin the queued fetch as the start   the engine begins no fetch from the cycle in which the start completes
+completes                                            until the window is invalidated two cycles later, so the queued fetch is
+                                                     either begun earlier and read in the old field, or not made
+the fetch in flight returns its last beat as the     the queued fetch is not made, and the next read address is of the new
+start completes                                      picture
+core reset during a start with a fetch queued        the start is abandoned and ``BUSY`` clears, as for any core reset
+                                                     (section 2.2); no read address of the queued fetch follows
+fabric reset during such a start                     the start completes once the write-back is idle; if the fabric crossing is
+                                                     back in use before that, the engine may begin the queued fetch, which then
+                                                     reads the old field; a fetch still queued when the start completes is not
+                                                     made
+configuration reset during such a start              a start that completes drops the queued fetch; an abandoned start leaves it
+                                                     queued for the running picture, which makes it as usual
+a lookup of the new picture needs the column that    the column is fetched again from the new picture's field, and the lookup
+the dropped fetch would have filled                  waits for it as for any column not yet valid
+``STALL_COUNT`` across the start                     counted as in section 7.2: lookups accepted before the start count their
+                                                     stall cycles while they drain, and a lookup of the new picture that waits
+                                                     for a column counts as any other
+===================================================  ==========================================================================
+
+Releases 1.0 to 1.3 do not meet the first paragraph when the window has a
+fetch waiting behind the one in flight. The start then waits until the
 memory engine takes the waiting fetch, which it does only after the fetch in
 flight has returned its last beat, and the waiting fetch then reads the old
 field after the start. The start is late by up to one fetch of the fabric's
 time, and it does not complete while the fabric holds the read addresses of
-the fetch in flight. The testbench's ``queued_fetch`` test shows it, and the
-item is open until the logic is changed by ECO.
+the fetch in flight. The testbench's ``queued_fetch`` test shows it. Release
+1.4 meets the section.
 
 8 Contention
 ============

@@ -330,9 +330,11 @@ running, so data of any earlier row or picture is told apart. Each rule of
 the model is one atomic step, so two events in one clock cycle are checked in
 either order but not together. The RTL must update the window as one of
 these orders does. A fabric reset and its release are one step, because the
-engine only stalls while the fabric is down. The engine takes an open
-request in the step that frees it, since the step between commutes with
-every other rule. Any waiting lane of the other row may open it, which
+engine only stalls while the fabric is down. In the runs without fabric
+resets the engine takes an open request in the step that frees it, since the
+step between commutes with every other rule. With fabric resets the take is
+a step of its own, late by any time, because a reset that begins while the
+engine is free keeps it from taking the request. Any waiting lane of the other row may open it, which
 covers the round-robin choice. The engine sends each entry as it is read, so
 a fabric reset may abandon a fetch with some entries queued. The RTL reads
 the whole column before it sends an entry, which is one of the orders
@@ -340,6 +342,21 @@ covered. Bank arbitration, the use timer and second passes are folded into
 the accepted state, which keeps the lookup's columns in use until its last
 read. Response buffers, ``MISS_COUNT`` and lookups outside the picture
 change no window state and are not modelled.
+
+The picture start of section 18 is modelled with the refill request that the
+window queues behind the fetch in flight. The fabric may hold a fetch's read
+addresses for any time, and the start completes and invalidates the window
+in two separate steps. The model checks that a pending start with every lane
+idle can always complete, that a request the engine has not taken when the
+start completes is dropped and never made, and that no fetch taken after the
+start has completed issues read addresses. ``make model`` also runs the
+start condition of releases 1.0 to 1.3 (``model-window-released``, two lines
+changed and no fabric resets), which must fail the first of these checks
+and passes only on that error. The model works in steps rather than cycles,
+so it leaves out the exact timing and the four idle cycles that the control
+unit counts, and also the write-back path and packer, the bursts within a
+fetch, core and configuration resets, and the counters, ``STALL_COUNT``
+among them.
 
 5.4 Bank model
 --------------
@@ -1360,3 +1377,136 @@ quiet fabric; release 1.2's window gave 11.8% (*Release 1.3*, section 3).
 The top's utilization stands under its band, since the grade's top holds
 209 um2 less cell area than release 1.1's on the same outline. It is listed
 as open with its cause (*1.1 GHz grade*, section 6).
+
+18 Release 1.4: picture start without the queued fetch
+=======================================================
+
+Release 1.4 corrects the picture start of releases 1.0 to 1.3, which waits
+for a refill fetch that the window has queued behind the fetch in flight
+(interface specification, section 7.3). The correction is a functional ECO
+on release 1.1's routed top and on the 1.1 GHz grade's routed top. The
+partitions, their layouts and views, the released RTL and release 1.1's
+patches stay as they are. The RTL change is ``eco/start_idle_rtl.patch``,
+applied after ``eco/stall_count_rtl.patch``.
+
+18.1 Logic
+----------
+
+The router's idle flag, one of the three that the start waits for, no
+longer includes the window's refill request. The control unit's idle count
+reaching 3 is passed to the router as ``start_closing``. While it is high,
+the engine does not see the request and the window does not see the
+engine's ready, so no request is taken in the cycle in which the start can
+complete or in the cycle after it. The window clears its request in the
+picture start cycle, in which the engine takes none either. The table below
+follows a start that meets a fetch in flight and one queued behind it.
+
+=====  ===================================  =====================================================
+Cycle  Control unit                         Window and memory engine
+=====  ===================================  =====================================================
+c0     every idle flag holds, count 0       the engine may take the queued request when the fetch
+                                            in flight ends; it is then in flight itself
+c1-c2  count 1 and 2                        as in c0
+c3     count 3, the start completes         ``start_closing``: the request is held from the engine
+c4     picture registers loaded, count 3    ``start_closing``: the request is held from the engine
+c5     ``picture_start``                    the window is invalidated and the request cleared; the
+                                            engine takes no fetch in this cycle
+c6     acceptance enabled; ``lk_req_ready``  new requests read the new picture's field once the
+       and ``wb_ready`` rise in c7          orphaned fetch's entries are written
+=====  ===================================  =====================================================
+
+The table below settles each place where the change meets other logic, with
+the outcome at the ports.
+
+=================================================  ====================================================================
+Case                                               Outcome
+=================================================  ====================================================================
+the engine could take the request as the start     it cannot: ``start_closing`` holds the request in c3 and c4, and
+completes                                          the engine is not ready in c5; a request taken in c0 to c2 is the
+                                                   fetch in flight and reads the old field
+the fetch in flight ends in c3 or c4               the engine returns to idle and takes nothing; the request is
+                                                   cleared in c5
+core reset during a start with a request queued    every core register clears, the request and the start with them;
+                                                   nothing is accepted until the next start (interface specification, section 2.2)
+fabric reset during a start with a request queued  the engine is down and takes nothing; the start completes once
+                                                   write-back is idle; if the crossing is back before that, the engine
+                                                   may take the request, which is then in flight and reads the old
+                                                   field; a request still queued at c3 is dropped
+configuration reset during such a start            a start that completes drops the request; an abandoned start held
+                                                   the request from the engine for at most two cycles, and it is
+                                                   then taken as usual for the running picture
+a new lookup needs the column of the dropped fetch the window was invalidated, so the column is fetched for the new
+                                                   picture from its field
+``STALL_COUNT`` across the start                   its definition is unchanged: lookups accepted before the start
+                                                   count their stall cycles while they drain, and the lanes are
+                                                   empty from c0; a lookup of the new picture that waits for a column
+                                                   counts as before
+=================================================  ====================================================================
+
+The start no longer waits for a queued fetch, so once no accepted lookup
+waits for a column, a start completes in a bounded time after the last
+write-back beat, whatever ``axi_arready`` does.
+
+18.2 ECO steps
+--------------
+
+The ECO runs the stages of ECO 1 (section 16.2) with the start database and
+patch chosen for each top: ``build/tmvp_eco1/final.odb`` for ``tmvp_eco2``
+and ``build/tmvp_1100/final.odb`` for ``tmvp_1100_eco2``. The steps that
+differ are these:
+
+1. No register is added. The changed registers and clock gates are those
+   whose input reads other registers, ports or macro pins than in the start
+   top's synthesized netlist. A solver then proves each of them against the
+   start layout's own netlist, and a candidate whose input is proved equal
+   is left alone (synthesis reads a few registers that do not matter).
+2. A net of the patched cones whose function the start layout already
+   drives within 100 um of the register that the cone feeds is read there
+   and not copied. Random vectors pick the candidates and a solver proves
+   each pair. A far net is copied instead, since one of them (a buffered
+   copy of ``lk_a_slot`` beside a partition) put 300 ps of wire into the
+   grade's new logic.
+3. An input that equals its released logic with one more term is mended
+   there by one gate (an AND or OR, with an inverter where needed), which
+   keeps the released paths.
+4. Placement estimates read the routed top about 60 ps late everywhere, so
+   repair on them buffered paths that met timing once routed. The new logic
+   is repaired once on the global route instead, under the same holds on
+   the start cells.
+5. No flop is added, so no chain changes and no scan coverage is lost.
+
+18.3 Frozen figures
+-------------------
+
+Synthesis of the patched RTL gives 36,623 cells at 1.0 GHz against release
+1.1's 36,625, and 36,728 at the grade against 36,922. The comparison with
+the start layouts (``scripts/eco_cones.py``) finds the figures below.
+
+======================================  ==============  ==================
+Figure of the synthesized patch         ``tmvp_eco2``   ``tmvp_1100_eco2``
+======================================  ==============  ==================
+registers changed                       20              20
+clock gates changed                     27              27
+logic cells copied                      143             507
+mending gates                           38              0
+nets inside the copied cones            143             507
+nets read at the edge of the cones      224             463
+of them reused from the start layout    117             173
+logic cells of the released cones       1,272           1,292
+======================================  ==============  ==================
+
+The goals follow from these counts. The copied logic lies on the start's
+paths to 15 clock gates, whose enables need 132 ps of setup, and on the
+refill handshake, and it reads released nets in the middle of their logic,
+so repair may add up to half the patch's cells, against a quarter in ECO 1.
+
+=================  ===========  ===========  ======================================================
+Figure             ``eco2``     ``1100``     Derivation
+=================  ===========  ===========  ======================================================
+cells added        272          761          1.5 x (copied + mending gates)
+cells removed      1,590        1,615        1.25 x the released cones' cells
+cells resized      0            0            start cells are held during repair
+cells moved        0            0            start cells are locked during legalization and repair
+nets rerouted      814          1,906        1.5 x (nets inside and at the edge, 47 rewired inputs,
+                                             the mending gates' nets and one net per repair cell)
+=================  ===========  ===========  ======================================================

@@ -32,7 +32,7 @@ except = [
 ]
 reason = "the picture start's idle condition of release 1.1 is replaced by the copied one that lets a queued refill request go, and the ECO removes its gates that drive nothing"
 
-# ECO size, from the synthesized patch (block plan, section 17)
+# ECO size, from the synthesized patch (block plan, section 18.3)
 
 [[goal]]
 figure = "cells_added"
