@@ -490,21 +490,20 @@ handoff-sdc-selftest:
 
 # Every level is rebuilt to GDS and judged whole. All layouts are built
 # first, in one make. The partitions are judged next, side by side, since a
-# top's run needs its partition's on the same GDS. Four chains of top runs
-# and own scripts then go side by side: release 1.0's top, the ECO tops on
-# the released partition, the grade's top, and the grade's ECO top. Each
-# part runs even if an earlier one failed, each chain prints the time of
-# each part, and the rule fails at the end if any part did.
+# top's run needs its partition's on the same GDS. Three chains of top runs
+# and own scripts then go side by side, so that no more than three top runs
+# share the machine's memory at once. Each part runs even if an earlier one
+# failed, each chain prints the time of each part, and the rule fails at the
+# end if any part did.
 SIGNOFF_JOBS          ?= 4
 SIGNOFF_LAYOUTS       := build/tmvp_bank/final.gds tmvp_bank-abstract build/tmvp/final.gds \
                          build/tmvp_eco1/final.gds build/tmvp_eco2/final.gds build/tmvp_bank_1100/final.gds \
                          tmvp_bank_1100-abstract build/tmvp_1100/final.gds build/tmvp_1100_eco2/final.gds
 SIGNOFF_PARTITIONS       := signoff-tmvp_bank signoff-tmvp_bank_1100
-SIGNOFF_CHAIN_release    := signoff-tmvp checks
-SIGNOFF_CHAIN_eco        := signoff-tmvp_eco1 signoff-tmvp_eco2 checks-eco1 checks-eco2
+SIGNOFF_CHAIN_release    := signoff-tmvp signoff-tmvp_eco2 checks checks-eco2
+SIGNOFF_CHAIN_eco        := signoff-tmvp_eco1 signoff-tmvp_1100_eco2 checks-eco1 checks-1100-eco2
 SIGNOFF_CHAIN_grade      := signoff-tmvp_1100 checks-1100
-SIGNOFF_CHAIN_grade-eco  := signoff-tmvp_1100_eco2 checks-1100-eco2
-SIGNOFF_TOP_CHAINS       := release eco grade grade-eco
+SIGNOFF_TOP_CHAINS       := release eco grade
 
 signoff-tmvp_bank: build/tmvp_bank/final.gds tmvp_bank-abstract
 	signoff run signoff/tmvp_bank.toml -j $(SIGNOFF_JOBS)
@@ -537,7 +536,7 @@ signoff:
 	begin=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_PARTITIONS) || status=1; \
 	echo "signoff: the partitions ended after $$(( $$(date +%s) - begin )) s"; \
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_CHAINS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed"; else echo "signoff failed"; exit 1; fi
 .PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 signoff-tmvp_eco2 signoff-tmvp_1100_eco2 $(SIGNOFF_CHAINS)
 

@@ -177,10 +177,35 @@ waits for the window's queued refill fetch, against the interface
 specification, section 7.3: when the window has asked for a fetch behind the
 one in flight, ``BUSY`` clears only after the fetch in flight has returned its
 last read beat, and the waiting fetch then reads the old picture's field.
-Until an ECO changes this, the chip's driver must wait for ``BUSY`` to clear
+With releases 1.0 to 1.3, the chip's driver must wait for ``BUSY`` to clear
 after ``START``, as section 7.3 already requires, and allow for up to one
 fetch of 128 read beats at the fabric's read rate in that wait. A fabric that
 holds ``axi_arready`` low until the start completes would deadlock the unit.
+
+1.5 Release 1.4
+---------------
+
+Release 1.4 corrects the picture start by a functional ECO on release 1.1's
+top (``tmvp_eco2``) and on the 1.1 GHz grade's top (``tmvp_1100_eco2``): a
+refill fetch that the window has queued behind the fetch in flight no longer
+holds the start and is not made (interface specification, section 7.3;
+block plan, section 18). The registers, ports, pins, pin order, outline and
+the place of every released cell are kept, and both tops' LEFs are
+identical to those of release 1.1 and the grade. The partitions and their
+views are those of release 1.0 and the grade. Release 1.4's views are in
+``build/handoff/tmvp_eco2`` and ``build/handoff/tmvp_1100_eco2``, named
+after the configuration, with the macro, module and library cell still
+named ``tmvp``. ``make handoff-compare`` found every port within one clock
+following flat timing within 5.5 ps of setup and 2.0 ps of hold at
+``tmvp_eco2`` and within 3.1 ps and 1.0 ps at ``tmvp_1100_eco2`` (*ECO 2:
+picture start without the queued fetch*, section 8).
+
+Releases 1.0 to 1.3 (``tmvp``, ``tmvp_eco1``, ``tmvp_1100``) keep the
+deviation of section 1.4, and a chip that uses them must follow that
+section. Release 1.4 meets section 7.3. With it, once no accepted lookup
+waits for a column, a start completes whatever the fabric does with
+``axi_arready``, and every refill fetch that begins after ``BUSY`` reads
+clear reads the new picture's field.
 
 2 Outline and pins
 ==================
