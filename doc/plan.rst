@@ -1411,8 +1411,8 @@ c3     count 3, the start completes         ``start_closing``: the request is he
 c4     picture registers loaded, count 3    ``start_closing``: the request is held from the engine
 c5     ``picture_start``                    the window is invalidated and the request cleared; the
                                             engine takes no fetch in this cycle
-c6     acceptance enabled; ``lk_req_ready``  new requests read the new picture's field once the
-       and ``wb_ready`` rise in c7          orphaned fetch's entries are written
+c6     acceptance enabled, ready outputs    new requests read the new picture's field once the
+       rise in c7                           orphaned fetch's entries are written
 =====  ===================================  =====================================================
 
 The table below settles each place where the change meets other logic, with
@@ -1435,8 +1435,8 @@ fabric reset during a start with a request queued  the engine is down and takes 
 configuration reset during such a start            a start that completes drops the request; an abandoned start held
                                                    the request from the engine for at most two cycles, and it is
                                                    then taken as usual for the running picture
-a new lookup needs the column of the dropped fetch the window was invalidated, so the column is fetched for the new
-                                                   picture from its field
+a new lookup needs the column of the dropped       the window was invalidated, so the column is fetched for the new
+fetch                                              picture from its field
 ``STALL_COUNT`` across the start                   its definition is unchanged: lookups accepted before the start
                                                    count their stall cycles while they drain, and the lanes are
                                                    empty from c0; a lookup of the new picture that waits for a column
