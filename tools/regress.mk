@@ -13,7 +13,7 @@ REGRESS_PENDING ?= signoff/pending
 # Release 1.0, release 1.1 and the 1.1 GHz grade of release 1.1, each
 # also with ECO 2
 REGRESS_FUNCTIONS            ?= tmvp tmvp_eco1 tmvp_1100 tmvp_eco2 tmvp_1100_eco2
-REGRESS_TESTS                ?= workload mixed center window resets sweep registers stress idle queued_fetch
+REGRESS_TESTS                ?= workload mixed center window resets sweep registers stress idle queued_fetch closing_fetch
 REGRESS_SEEDS_tmvp           ?= 100
 REGRESS_SEEDS_tmvp_eco1      ?= 200
 REGRESS_SEEDS_tmvp_1100      ?= 100
@@ -172,13 +172,13 @@ regress-selftest: $(REGRESS_DIR)/tmvp/obj/bench
 # Each patch of tests/cases/mutants changes a copy of the RTL: top_* patches
 # release 1.0, eco1_* patches release 1.1 and eco2_* patches release 1.1
 # with ECO 2. A mutant is killed when any run of its function's seeds fails.
-# queued_fetch is left out where it fails on the unchanged design too, so it
-# runs on the eco2_* mutants only. The RTL's own assertions are left out, as
+# queued_fetch and closing_fetch are left out where they fail on the
+# unchanged design too, so they run on the eco2_* mutants only. The RTL's own assertions are left out, as
 # the sign-off command's mutant check leaves them, so that a kill is the
 # bench's.
 REGRESS_MUTANT_DIR     ?= $(REGRESS_DIR)/mutants
 REGRESS_MUTANT_OPTIONS ?= --no-assert
-REGRESS_MUTANT_TESTS   ?= $(filter-out queued_fetch,$(REGRESS_TESTS))
+REGRESS_MUTANT_TESTS   ?= $(filter-out queued_fetch closing_fetch,$(REGRESS_TESTS))
 REGRESS_MUTANTS        := $(basename $(notdir $(sort $(wildcard tests/cases/mutants/*.patch))))
 regress_mutant_base     = $(if $(filter eco1_%,$(1)),tmvp_eco1,$(if $(filter eco2_%,$(1)),tmvp_eco2,tmvp))
 regress_mutant_tests    = $(if $(filter $(REGRESS_STRICT_FUNCTIONS),$(call regress_mutant_base,$(1))), \
