@@ -87,7 +87,7 @@
       "+test=sweep +period_ns=0.909",
       "+test=registers +period_ns=0.909",
       "+test=queued_fetch +period_ns=0.909",
-      "+test=queued_fetch +seed=2 +period_ns=0.909",
+      "+test=closing_fetch +period_ns=0.909",
       "+test=stress +seed=1 +period_ns=0.909",
       "+test=stress +seed=2 +period_ns=0.909",
       "+test=idle +period_ns=0.909"

@@ -87,7 +87,7 @@
       "+test=sweep",
       "+test=registers",
       "+test=queued_fetch",
-      "+test=queued_fetch +seed=2",
+      "+test=closing_fetch",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=idle"

@@ -235,6 +235,7 @@ module tmvp_axi_memory (
       write_data.delete();
       responses.delete();
       read_beat = 0;
+      read_hold = 1'b0;
       ar_waiting = 1'b0;
       aw_waiting = 1'b0;
       w_waiting = 1'b0;
@@ -320,6 +321,13 @@ module tmvp_axi_memory (
     end
   endtask
 
+  function automatic bit read_beat_held();
+    if (!read_hold || reads[0].address != read_hold_address || read_beat < read_hold_beat)
+      return 1'b0;
+    read_hold_reached = 1'b1;
+    return 1'b1;
+  endfunction
+
   task automatic prepare();
     next_arready = rst_n && chance(ar_ready_permille) && !ar_held && !axi_held;
     next_awready = rst_n && chance(aw_ready_permille) && !axi_held;
@@ -329,7 +337,8 @@ module tmvp_axi_memory (
       next_bvalid = 1'b0;
     end else begin
       if (!(rvalid && !rready))
-        next_rvalid = reads.size() > 0 && reads[0].due <= cycle && chance(r_valid_permille) && !axi_held;
+        next_rvalid = reads.size() > 0 && reads[0].due <= cycle && chance(r_valid_permille) && !axi_held
+                      && !read_beat_held();
       if (!(bvalid && !bready))
         next_bvalid = responses.size() > 0 && responses[0].due <= cycle && chance(b_valid_permille)
                       && !axi_held;

@@ -256,6 +256,14 @@ package tmvp_bench_pkg;
   // Every ready and every new valid of the AXI slave held low
   bit          axi_held = 1'b0;
 
+  // Read data held from beat read_hold_beat of the burst at read_hold_address
+  // on, while read_hold is set. read_hold_reached tells that a beat waits,
+  // and a fabric reset ends the hold with the burst.
+  bit          read_hold = 1'b0;
+  logic [31:0] read_hold_address = '0;
+  int          read_hold_beat = 0;
+  bit          read_hold_reached = 1'b0;
+
   // AXI slave activity
   int  reads_accepted = 0;
   int  reads_completed = 0;

@@ -716,6 +716,43 @@ module tmvp_tb;
     if (core_checking && rst_fab_n && axi_arvalid && axi_arready)
       note_row_read(axi_araddr);
 
+  // ==========================================================================
+  // Picture start against the fetch in flight
+  // ==========================================================================
+
+  // Read addresses while read_log_on is set, with their core cycle
+  typedef struct {
+    logic [31:0] address;
+    longint      cycle;
+  } read_note_t;
+
+  bit          read_log_on = 1'b0;
+  read_note_t  read_log[$];
+  longint      last_beat_cycle = -1;
+
+  always @(posedge clk_fab)
+    if (read_log_on && rst_fab_n) begin
+      if (axi_arvalid && axi_arready)
+        read_log.push_back('{axi_araddr, core_cycle});
+      if (axi_rvalid && axi_rready && axi_rlast)
+        last_beat_cycle = core_cycle;
+    end
+
+  // Cycles of the last START request, and of the first cycles after it in
+  // which no lane was ready and then some lane was ready again
+  longint      start_request_cycle = -1;
+  longint      ready_fall_cycle = -1;
+  longint      ready_rise_cycle = -1;
+
+  function automatic void note_ready();
+    if (start_request_cycle < 0 || core_cycle <= start_request_cycle)
+      return;
+    if (ready_fall_cycle < 0 && lk_req_ready == '0)
+      ready_fall_cycle = core_cycle;
+    else if (ready_fall_cycle >= 0 && ready_rise_cycle < 0 && lk_req_ready != '0)
+      ready_rise_cycle = core_cycle;
+  endfunction
+
   task automatic core_sample();
     bit      accepted_now[LANES];
     bit      all_accepted;
@@ -739,6 +776,7 @@ module tmvp_tb;
     end else begin
       core_reset_cycles = 0;
     end
+    note_ready();
     if (!core_checking)
       return;
 
@@ -1220,6 +1258,9 @@ module tmvp_tb;
       start_open_cycles = 0;
       start_open_core_cycles = 0;
       start_open_ns = $realtime;
+      start_request_cycle = core_cycle;
+      ready_fall_cycle = -1;
+      ready_rise_cycle = -1;
     end
 
   // The same start in clk_core cycles, for core resets. An edge at the
@@ -4052,6 +4093,602 @@ module tmvp_tb;
     endtask
 
     // ==========================================================================
+    // Test: picture start as the fetch in flight ends, the next fetch queued
+    // ==========================================================================
+
+    // Two pictures of the same size take turns, each with its own field
+    localparam int CLOSING_WIDTH  = 1920;
+    localparam int CLOSING_HEIGHT = 1080;
+
+    // A lookup of a valid column taken a few cycles before acceptance stops
+    // holds the start until it has left the banks, so acceptance resumes
+    // exactly CLOSING_RESUME cycles after the lookup was taken. The START
+    // request is placed so that acceptance stops 2 to 9 cycles after it.
+    localparam int CLOSING_RESUME = 20;
+
+    // Offsets from the last beat of the fetch in flight to the cycle in which
+    // acceptance resumes, c7 of the start in the block plan, section 18.1.
+    // The fetch returns to idle 267 or 268 cycles after its last beat, once
+    // its 256 entries are in the banks, so these offsets end it in every
+    // cycle from c(-3) to c9.
+    localparam int CLOSING_FIRST = 265;
+    localparam int CLOSING_LAST  = 278;
+
+    // Fabric cycles without a transfer that cover the end of a released
+    // fetch and the read addresses of any fetch the engine takes after it
+    localparam int CLOSING_QUIET = 400;
+
+    picture_t closing_pictures[2];
+    int       closing_regions[2];
+    int       closing_side = 0;
+    int       closing_column = 0;
+    int       closing_row = 0;
+    int       closing_first_read = 0;
+    int       closing_stop = 0;
+    longint   closing_busy_clear = 0;
+    int       closing_made_least = 1 << 30;
+    int       closing_dropped_most = -1;
+
+    function automatic logic [31:0] closing_ctu(int side, int column, int row);
+      return ctu_address(closing_pictures[side].col_base, CLOSING_WIDTH, column, row);
+    endfunction
+
+    // Field of a read address: 0 or 1, -1 outside both
+    function automatic int closing_field(logic [31:0] address);
+      int region;
+      region = find_region(address);
+      for (int side = 0; side < 2; side++)
+        if (region == closing_regions[side])
+          return side;
+      return -1;
+    endfunction
+
+    // An 8x8 CU whose C and BR both lie in CTU (column, row)
+    function automatic lookup_t closing_lookup(int column, int row);
+      return make_lookup(column * 128 + 8 * random_range(0, 14), row * 128 + 8 * random_range(0, 14), 3, 3);
+    endfunction
+
+    // Opens CTU row `row` of the running picture at `column`, so the window
+    // fetches columns column - 1 to column + 2 in turn (interface
+    // specification, section 5.3). The last beat of column + 1 is held,
+    // which keeps that fetch in flight with the fetch of column + 2 queued
+    // behind it.
+    task automatic open_with_held_fetch(int column, int row);
+      logic [31:0] first;
+      logic [31:0] last;
+      int          waited;
+      closing_column = column;
+      closing_row = row;
+      read_hold_address = closing_ctu(closing_side, column + 1, row) + 32'(7 * 256);
+      read_hold_beat = 15;
+      read_hold_reached = 1'b0;
+      read_hold = 1'b1;
+      closing_first_read = read_log.size();
+      push_lookup(random_range(0, LANES - 1), closing_lookup(column, row));
+      wait_answered("opening the row of the held fetch");
+      waited = 0;
+      while (!read_hold_reached) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("closing fetch: the last beat of column %0d row %0d was never due", column + 1, row));
+          finish_bench();
+        end
+      end
+
+      // Columns column - 1 to column + 1, oldest first, and column + 2 not begun
+      first = closing_ctu(closing_side, column - 1, row);
+      last = closing_ctu(closing_side, column + 1, row);
+      if (read_log.size() - closing_first_read != 24)
+        fail($sformatf("closing fetch: %0d read bursts before the hold, expected 24 for columns %0d to %0d",
+                       read_log.size() - closing_first_read, column - 1, column + 1));
+      else if (read_log[closing_first_read].address != first)
+        fail($sformatf("closing fetch: first read %08h of the row opened at column %0d, expected %08h",
+                       read_log[closing_first_read].address, column, first));
+      for (int index = closing_first_read; index < read_log.size(); index++)
+        if (read_log[index].address < first || read_log[index].address >= last + 2048)
+          fail($sformatf("closing fetch: read %08h while the row opened at column %0d", read_log[index].address,
+                         column));
+    endtask
+
+    // Releases the held beat at a core edge; the cycle in which the fabric takes it
+    task automatic release_held_beat(output longint beat_cycle);
+      int waited;
+      @(posedge clk_core);
+      last_beat_cycle = -1;
+      read_hold = 1'b0;
+      waited = 0;
+      while (last_beat_cycle < 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          fail("closing fetch: the held beat was not taken");
+          finish_bench();
+        end
+      end
+      beat_cycle = last_beat_cycle;
+    endtask
+
+    // An old-picture lookup of a valid column is taken in accept_cycle, and
+    // START is written so that acceptance stops a few cycles later
+    task automatic start_behind_lookup(longint accept_cycle);
+      lookup_t lookup;
+      lookup = closing_lookup(closing_column - random_range(0, 1), closing_row);
+      lookup.present_at = accept_cycle;
+      push_lookup(random_range(0, LANES - 1), lookup);
+      while (core_cycle < accept_cycle + 2 - closing_stop)
+        @(posedge clk_core);
+      start_picture(1'b1);
+    endtask
+
+    // Bookkeeping once STATUS has shown BUSY clear
+    function automatic void closing_started();
+      closing_busy_clear = core_cycle;
+      closing_side = 1 - closing_side;
+      if (ready_fall_cycle >= 0 && ready_fall_cycle - start_request_cycle < closing_stop)
+        closing_stop = int'(ready_fall_cycle - start_request_cycle);
+    endfunction
+
+    // Reads logged around a start, before any lookup of the new picture is
+    // offered. Old-field reads may only be the fetch queued behind the held
+    // one, or with refetch set the held column fetched again after a fabric
+    // reset, each begun before BUSY read clear. Returns the bursts of the
+    // queued fetch.
+    function automatic int queued_reads(int old_side, bit refetch, string what);
+      logic [31:0] address;
+      logic [31:0] queued;
+      logic [31:0] held;
+      int          count;
+      int          again;
+      queued = closing_ctu(old_side, closing_column + 2, closing_row);
+      held = closing_ctu(old_side, closing_column + 1, closing_row);
+      count = 0;
+      again = 0;
+      foreach (read_log[index]) begin
+        address = read_log[index].address;
+        if (closing_field(address) == old_side && address[31:11] == queued[31:11]) begin
+          count++;
+        end else if (refetch && closing_field(address) == old_side && address[31:11] == held[31:11]) begin
+          again++;
+        end else if (closing_field(address) == 1 - old_side) begin
+          fail($sformatf("%s: read %08h of the new field before a lookup of the new picture asked for a column",
+                         what, address));
+          continue;
+        end else begin
+          fail($sformatf("%s: read %08h after START is neither the fetch in flight nor the one queued behind it",
+                         what, address));
+          continue;
+        end
+        if (address[10:8] == 3'd0 && read_log[index].cycle >= closing_busy_clear)
+          fail($sformatf("%s: fetch of the old field at %08h begun after STATUS showed BUSY clear", what, address));
+      end
+      if (count != 0 && count != 8)
+        fail($sformatf("%s: %0d read bursts of the queued fetch, expected none or 8", what, count));
+      if (again != 0 && again != 8)
+        fail($sformatf("%s: %0d read bursts of the held column fetched again, expected none or 8", what, again));
+      return count;
+    endfunction
+
+    // The next row is opened in the new picture. After a dropped fetch it
+    // opens at the dropped column, which is then fetched from the new field.
+    task automatic open_next(bit dropped);
+      if (dropped && closing_column <= 9) begin
+        open_with_held_fetch(closing_column + 2, closing_row);
+        case_seen("closing_fetch: the dropped column asked for and fetched from the new field");
+      end else begin
+        open_with_held_fetch(random_range(1, 9), random_range(0, 7));
+      end
+    endtask
+
+    // Plain start, which measures the cycles from the START request to the
+    // cycle in which no lane is ready
+    task automatic closing_calibrate();
+      set_picture(closing_pictures[closing_side]);
+      start_picture();
+      if (ready_fall_cycle < 0) begin
+        fail("closing fetch: the lanes stayed ready through a picture start");
+        finish_bench();
+      end
+      closing_stop = int'(ready_fall_cycle - start_request_cycle);
+    endtask
+
+    // START with the last beat of the fetch in flight held. The start waits
+    // neither for that fetch nor for the one queued behind it (interface
+    // specification, section 7.3), and as the held fetch had not ended, the
+    // queued fetch is not made.
+    task automatic closing_held_start();
+      longint beat_cycle;
+      int     old_side;
+      bit     started;
+      string  what;
+
+      what = "closing fetch, start with the last beat held";
+      old_side = closing_side;
+      set_picture(closing_pictures[1 - old_side]);
+      read_log.delete();
+      started = 1'b0;
+      fork
+        begin
+          start_picture(1'b1);
+          started = 1'b1;
+        end
+        begin
+          wait_ns(START_HELD_LIMIT_NS);
+          if (!started) begin
+            fail($sformatf("%s: START not completed %0.0f ns after it was written", what, START_HELD_LIMIT_NS));
+            read_hold = 1'b0;
+          end
+        end
+      join
+      closing_started();
+      if (read_hold) begin
+        case_seen("closing_fetch: start completed with the last beat of the fetch in flight held");
+        release_held_beat(beat_cycle);
+      end
+      wait_fabric_quiet(CLOSING_QUIET);
+      if (queued_reads(old_side, 1'b0, what) != 0)
+        fail($sformatf("%s: the fetch queued behind the held one was made", what));
+      open_next(1'b1);
+    endtask
+
+    // One start of the sweep: acceptance resumes `offset` cycles after the
+    // last beat of the fetch in flight
+    task automatic closing_start(int offset);
+      longint beat_cycle;
+      int     old_side;
+      int     queued;
+      int     seen;
+      string  what;
+
+      what = $sformatf("closing fetch, last beat %0d cycles before acceptance resumed", offset);
+      old_side = closing_side;
+      set_picture(closing_pictures[1 - old_side]);
+      release_held_beat(beat_cycle);
+      read_log.delete();
+      start_behind_lookup(beat_cycle + offset - CLOSING_RESUME);
+      closing_started();
+      seen = int'(ready_rise_cycle - beat_cycle);
+      if (seen >= CLOSING_FIRST && seen <= CLOSING_LAST)
+        case_seen($sformatf("closing_fetch: last beat %0d cycles before acceptance resumed", seen));
+
+      wait_fabric_quiet(CLOSING_QUIET);
+      queued = queued_reads(old_side, 1'b0, what);
+      if (trace)
+        $display("%0d: %s: accepted at %0d, %0d bursts of the queued fetch", core_cycle, what, seen, queued);
+      if (queued > 0) begin
+        case_seen("closing_fetch: queued fetch read in the old field");
+        if (seen < closing_made_least)
+          closing_made_least = seen;
+      end else begin
+        case_seen("closing_fetch: queued fetch dropped");
+        if (seen > closing_dropped_most)
+          closing_dropped_most = seen;
+      end
+      open_next(queued == 0);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets in a start with a fetch queued
+    // --------------------------------------------------------------------------
+
+    int closing_ctus = 0;
+
+    // Write-back CTUs whose write address and data the fabric does not take,
+    // so that a start waits for them. The first CTU's write address reaches
+    // the port, and the others stay staged behind it.
+    task automatic hold_writeback(int count);
+      int waited;
+      aw_ready_permille = 0;
+      w_ready_permille = 0;
+
+      // Each CTU at its own place, so a lost one is never taken for a later one
+      for (int item = 0; item < count; item++) begin
+        push_ctu(closing_ctus % 15, closing_ctus / 15);
+        closing_ctus++;
+      end
+      waited = 0;
+      while (wb_queue.size() > 0 || wb_presenting || !axi_awvalid) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail("closing fetch: write-back held, but no write address offered");
+          finish_bench();
+        end
+      end
+    endtask
+
+    task automatic release_writeback();
+      aw_ready_permille = 1000;
+      w_ready_permille = 1000;
+      b_valid_permille = 1000;
+    endtask
+
+    // START, then the cycle in which acceptance stops
+    task automatic write_start(string what);
+      int waited;
+      start_since_core_reset = 1'b1;
+      row_reads_on = 1'b0;
+      reg_write(REG_CTRL, 32'h1);
+      waited = 0;
+      while (ready_fall_cycle < 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("%s: acceptance did not stop after START", what));
+          finish_bench();
+        end
+      end
+    endtask
+
+    task automatic poll_busy_clear(string what, output logic [31:0] status);
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[STATUS_BUSY] && polls < 2000);
+      if (status[STATUS_BUSY]) begin
+        fail($sformatf("%s: STATUS %08h, BUSY still set", what, status));
+        finish_bench();
+      end
+    endtask
+
+    // The bookkeeping of start_picture for a start written by write_start
+    function automatic void closing_enter(picture_t picture);
+      running = picture;
+      row_open = 1'b0;
+      forget_row_reads();
+      row_reads_on = 1'b1;
+      core_reset_since_start = 1'b0;
+      closing_started();
+    endfunction
+
+    // Core reset while the start waits for a held CTU: the start is
+    // abandoned, BUSY clears, and no read follows until the next start
+    task automatic closing_core_reset();
+      logic [31:0] status;
+      string       what;
+
+      what = "closing fetch, core reset in a start with a fetch queued";
+      set_picture(closing_pictures[1 - closing_side]);
+      hold_writeback(1);
+      write_start(what);
+      read_log.delete();
+      if (read_hold && read_hold_reached && axi_awvalid && !axi_awready)
+        case_seen("closing_fetch: core reset in a start with a fetch queued");
+      pulse_core_reset();
+      release_writeback();
+      read_hold = 1'b0;
+      poll_busy_clear(what, status);
+      if (status[STATUS_READY])
+        fail($sformatf("%s: STATUS %08h after the reset, READY set", what, status));
+      wait_fabric_quiet(CLOSING_QUIET);
+      drop_optional_bursts();
+      foreach (read_log[index])
+        fail($sformatf("%s: read %08h after the reset, before the next start", what, read_log[index].address));
+
+      // The registers kept the new picture, which the next start loads
+      start_picture();
+      closing_started();
+      open_next(1'b0);
+    endtask
+
+    // Fabric reset while the start waits for two held CTUs. The first is
+    // lost, and the second, still staged, is written once the crossing is
+    // back. Its write responses are held, so the engine is back before the
+    // start can complete and makes the queued fetch in the old field.
+    task automatic closing_fab_reset_back();
+      logic [31:0] status;
+      logic [31:0] queued;
+      picture_t    next;
+      int          old_side;
+      int          waited;
+      bit          made;
+      string       what;
+
+      what = "closing fetch, fabric reset in a start, the crossing back before it completes";
+      old_side = closing_side;
+      next = closing_pictures[1 - old_side];
+      set_picture(next);
+      hold_writeback(2);
+      write_start(what);
+      read_log.delete();
+      b_valid_permille = 0;
+      pulse_fab_reset();
+      aw_ready_permille = 1000;
+      w_ready_permille = 1000;
+
+      queued = closing_ctu(old_side, closing_column + 2, closing_row);
+      made = 1'b0;
+      for (waited = 0; waited < 4000 && !made; waited++) begin
+        @(posedge clk_core);
+        foreach (read_log[index])
+          if (read_log[index].address == queued)
+            made = 1'b1;
+      end
+      read_status(status);
+      if (!status[STATUS_BUSY])
+        fail($sformatf("%s: STATUS %08h, the start completed with write responses held", what, status));
+      else if (made)
+        case_seen("closing_fetch: fabric reset in a start, the queued fetch made before it completed");
+      b_valid_permille = 1000;
+      poll_busy_clear(what, status);
+      closing_enter(next);
+      wait_fabric_quiet(CLOSING_QUIET);
+      void'(queued_reads(old_side, 1'b1, what));
+      check_lost_wb();
+      open_next(1'b0);
+    endtask
+
+    // Fabric reset while the start waits for one held CTU, which is lost.
+    // The start completes before the crossing is back, so the queued fetch
+    // is not made and no read follows until a lookup asks.
+    task automatic closing_fab_reset_early();
+      logic [31:0] status;
+      picture_t    next;
+      bit          early;
+      string       what;
+
+      what = "closing fetch, fabric reset in a start, the start completed first";
+      next = closing_pictures[1 - closing_side];
+      set_picture(next);
+      hold_writeback(1);
+      write_start(what);
+      read_log.delete();
+      early = 1'b0;
+      fork
+        begin
+          wait (rst_fab_n === 1'b0);
+          poll_busy_clear(what, status);
+          early = rst_fab_n === 1'b0;
+        end
+        pulse_fab_reset(3 * FAB_RESET_CYCLES);
+      join
+      if (early)
+        case_seen("closing_fetch: fabric reset in a start, the start completed before the crossing was back");
+      release_writeback();
+      closing_enter(next);
+      wait_fabric_quiet(CLOSING_QUIET);
+      foreach (read_log[index])
+        fail($sformatf("%s: read %08h after the reset, before a lookup of the new picture", what,
+                       read_log[index].address));
+      check_lost_wb();
+      open_next(1'b1);
+    endtask
+
+    // Configuration reset while the start waits for a held CTU: the core has
+    // not loaded its copy, so the start is abandoned. Once the held fetch
+    // ends, the queued fetch is made for the running picture.
+    task automatic closing_cfg_reset_abandoned();
+      logic [31:0] status;
+      logic [31:0] queued;
+      longint      beat_cycle;
+      bit          made;
+      string       what;
+
+      what = "closing fetch, configuration reset in a start that is abandoned";
+      set_picture(closing_pictures[1 - closing_side]);
+      hold_writeback(1);
+      write_start(what);
+      if (read_hold && axi_awvalid && !axi_awready)
+        case_seen("closing_fetch: configuration reset in a start held by write-back");
+      pulse_cfg_reset();
+      release_writeback();
+      poll_busy_clear(what, status);
+      if (!status[STATUS_READY])
+        fail($sformatf("%s: STATUS %08h, READY clear after an abandoned start", what, status));
+      row_reads_on = 1'b1;
+      wait_writeback(what);
+
+      // The running picture goes on and asks for the queued column
+      read_log.delete();
+      release_held_beat(beat_cycle);
+      wait_fabric_quiet(CLOSING_QUIET);
+      queued = closing_ctu(closing_side, closing_column + 2, closing_row);
+      made = 1'b0;
+      foreach (read_log[index])
+        if (read_log[index].address == queued)
+          made = 1'b1;
+      if (made)
+        case_seen("closing_fetch: configuration reset, start abandoned, queued fetch made for the running picture");
+      else
+        fail($sformatf("%s: the queued fetch of %08h was not made for the running picture", what, queued));
+      push_lookup(random_range(0, LANES - 1), closing_lookup(closing_column + 2, closing_row));
+      wait_answered(what);
+      wait_fabric_quiet(CLOSING_QUIET);
+
+      // The register file was reset, so the next picture is written again
+      set_picture(closing_pictures[1 - closing_side]);
+      start_picture();
+      closing_started();
+      open_next(1'b0);
+    endtask
+
+    // Configuration reset once acceptance has resumed but before STATUS has
+    // shown BUSY clear. The core had loaded its copy, so the start completes
+    // and the queued fetch is dropped.
+    task automatic closing_cfg_reset_completed();
+      logic [31:0] status;
+      longint      beat_cycle;
+      picture_t    next;
+      int          old_side;
+      int          waited;
+      string       what;
+
+      what = "closing fetch, configuration reset in a start that completes";
+      old_side = closing_side;
+      next = closing_pictures[1 - old_side];
+      set_picture(next);
+      write_start(what);
+      read_log.delete();
+      for (waited = 0; waited < 2000 && ready_rise_cycle < 0; waited++)
+        @(posedge clk_core);
+      if (ready_rise_cycle >= 0 && read_hold) begin
+        case_seen("closing_fetch: configuration reset in a completed start, the last beat held");
+      end else if (ready_rise_cycle < 0) begin
+        fail($sformatf("%s: acceptance did not resume with the last beat held", what));
+        read_hold = 1'b0;
+        while (ready_rise_cycle < 0)
+          @(posedge clk_core);
+      end
+      pulse_cfg_reset();
+      poll_busy_clear(what, status);
+      if (!status[STATUS_READY])
+        fail($sformatf("%s: STATUS %08h, READY clear", what, status));
+      closing_enter(next);
+      if (read_hold)
+        release_held_beat(beat_cycle);
+      wait_fabric_quiet(CLOSING_QUIET);
+      if (queued_reads(old_side, 1'b0, what) != 0)
+        fail($sformatf("%s: the queued fetch was made", what));
+      open_next(1'b1);
+    endtask
+
+    task automatic test_closing_fetch();
+      case_claim("closing_fetch: start completed with the last beat of the fetch in flight held");
+      for (int offset = CLOSING_FIRST; offset <= CLOSING_LAST; offset++)
+        case_claim($sformatf("closing_fetch: last beat %0d cycles before acceptance resumed", offset));
+      case_claim("closing_fetch: queued fetch read in the old field");
+      case_claim("closing_fetch: queued fetch dropped");
+      case_claim("closing_fetch: the dropped column asked for and fetched from the new field");
+      case_claim("closing_fetch: core reset in a start with a fetch queued");
+      case_claim("closing_fetch: fabric reset in a start, the queued fetch made before it completed");
+      case_claim("closing_fetch: fabric reset in a start, the start completed before the crossing was back");
+      case_claim("closing_fetch: configuration reset in a start held by write-back");
+      case_claim("closing_fetch: configuration reset, start abandoned, queued fetch made for the running picture");
+      case_claim("closing_fetch: configuration reset in a completed start, the last beat held");
+
+      closing_regions[0] = add_region(32'h4000_0000, CLOSING_WIDTH, CLOSING_HEIGHT, 200, 100);
+      closing_regions[1] = add_region(32'h5000_0000, CLOSING_WIDTH, CLOSING_HEIGHT, 200, 100);
+      closing_pictures[0] = make_picture(CLOSING_WIDTH, CLOSING_HEIGHT, 32'h4000_0000, 32'h2000_0000,
+                                         random_params());
+      closing_pictures[1] = make_picture(CLOSING_WIDTH, CLOSING_HEIGHT, 32'h5000_0000, 32'h2000_0000,
+                                         random_params());
+      closing_side = 0;
+      begin_picture(closing_pictures[0]);
+      closing_calibrate();
+      read_log_on = 1'b1;
+      open_with_held_fetch(random_range(1, 9), random_range(0, 7));
+      closing_held_start();
+
+      // Offsets swept
+      for (int offset = CLOSING_FIRST; offset <= CLOSING_LAST; offset++)
+        closing_start(offset);
+      $display("closing_fetch: queued fetch made from %0d cycles before acceptance resumed, dropped up to %0d",
+               closing_made_least, closing_dropped_most);
+
+      // Resets
+      closing_core_reset();
+      closing_fab_reset_back();
+      closing_fab_reset_early();
+      closing_cfg_reset_abandoned();
+      closing_cfg_reset_completed();
+      read_hold = 1'b0;
+      read_log_on = 1'b0;
+      final_checks();
+    endtask
+
+    // ==========================================================================
     // Test: back-pressure on every port, chained pictures
     // ==========================================================================
 
@@ -4736,6 +5373,7 @@ module tmvp_tb;
       "resets":    watchdog_ns = 60000.0;
       "registers": watchdog_ns = 100000.0;
       "queued_fetch": watchdog_ns = 40000.0;
+      "closing_fetch": watchdog_ns = 200000.0;
       "sweep":     watchdog_ns = 250000.0;
       "window":    watchdog_ns = 200000.0;
       default:     watchdog_ns = 150000.0;
@@ -4756,6 +5394,7 @@ module tmvp_tb;
       "registers": bench.test_registers();
       "stress":    bench.test_stress();
       "queued_fetch": bench.test_queued_fetch();
+      "closing_fetch": bench.test_closing_fetch();
       "idle":      bench.test_idle();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
