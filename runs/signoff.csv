@@ -54,6 +54,34 @@ tmvp_1100,setup_slack_ns,0.015539
 tmvp_1100,synth_cells,36916
 tmvp_1100,timed_endpoints,70350
 tmvp_1100,wire_length_um,447645
+tmvp_1100_eco2,bench_br_candidate_permille,978
+tmvp_1100_eco2,bench_cycles,8242
+tmvp_1100_eco2,bench_idle_end_ns,5732
+tmvp_1100_eco2,bench_idle_start_ns,3002
+tmvp_1100_eco2,bench_latency_center_cycles,14
+tmvp_1100_eco2,bench_latency_cycles,14
+tmvp_1100_eco2,bench_light_br_latency_cycles,0
+tmvp_1100_eco2,bench_light_center_latency_cycles,14
+tmvp_1100_eco2,bench_lookups_per_kcycle,3994
+tmvp_1100_eco2,bench_mixed_lookups_per_kcycle,1346
+tmvp_1100_eco2,bench_scalers_per_bank,2
+tmvp_1100_eco2,bench_stall_cycles,1124
+tmvp_1100_eco2,bench_window_end_ns,7211
+tmvp_1100_eco2,bench_window_start_ns,3571
+tmvp_1100_eco2,cell_area_um2,8985.29
+tmvp_1100_eco2,core_area_um2,39343.4
+tmvp_1100_eco2,die_area_um2,41100.5
+tmvp_1100_eco2,excepted_endpoints,4042
+tmvp_1100_eco2,exceptions,17
+tmvp_1100_eco2,hold_slack_ns,0.005505
+tmvp_1100_eco2,lookups_per_kcycle_per_scaler,1997
+tmvp_1100_eco2,max_delays_ns,0.909
+tmvp_1100_eco2,period_ns,0.909
+tmvp_1100_eco2,power_mw,90.4732
+tmvp_1100_eco2,setup_slack_ns,0.016569
+tmvp_1100_eco2,synth_cells,36722
+tmvp_1100_eco2,timed_endpoints,70350
+tmvp_1100_eco2,wire_length_um,454516
 tmvp_bank,bench_br_candidate_permille,978
 tmvp_bank,bench_cycles,8080
 tmvp_bank,bench_idle_end_ns,6076
@@ -133,3 +161,31 @@ tmvp_eco1,setup_slack_ns,0.020452
 tmvp_eco1,synth_cells,36619
 tmvp_eco1,timed_endpoints,70356
 tmvp_eco1,wire_length_um,461195
+tmvp_eco2,bench_br_candidate_permille,978
+tmvp_eco2,bench_cycles,8150
+tmvp_eco2,bench_idle_end_ns,6096
+tmvp_eco2,bench_idle_start_ns,3096
+tmvp_eco2,bench_latency_center_cycles,14
+tmvp_eco2,bench_latency_cycles,14
+tmvp_eco2,bench_light_br_latency_cycles,14
+tmvp_eco2,bench_light_center_latency_cycles,14
+tmvp_eco2,bench_lookups_per_kcycle,3981
+tmvp_eco2,bench_mixed_lookups_per_kcycle,1303
+tmvp_eco2,bench_scalers_per_bank,2
+tmvp_eco2,bench_stall_cycles,1074
+tmvp_eco2,bench_window_end_ns,7840
+tmvp_eco2,bench_window_start_ns,3840
+tmvp_eco2,cell_area_um2,9157.96
+tmvp_eco2,core_area_um2,39343.4
+tmvp_eco2,die_area_um2,41100.5
+tmvp_eco2,excepted_endpoints,4042
+tmvp_eco2,exceptions,17
+tmvp_eco2,hold_slack_ns,0.003656
+tmvp_eco2,lookups_per_kcycle_per_scaler,1990.5
+tmvp_eco2,max_delays_ns,1
+tmvp_eco2,period_ns,1
+tmvp_eco2,power_mw,82.6922
+tmvp_eco2,setup_slack_ns,0.019607
+tmvp_eco2,synth_cells,36617
+tmvp_eco2,timed_endpoints,70356
+tmvp_eco2,wire_length_um,464382
