@@ -245,7 +245,10 @@ The changes to ``tb/`` are these:
   survived every test.
 - ``+test=closing_fetch`` (section 7.1) places the end of the fetch in
   flight in each cycle around the start's completion, after finding E2-1 of
-  the design review.
+  the design review, and replaces ``queued_fetch`` at seed 2 in the sign-off
+  rows of both new configurations. The AXI memory model can hold one chosen
+  read beat for it, after its random draws, so other tests keep their
+  stimulus.
 
 The sweep passes on seeds 1 to 6 of all five functions. The hand mutants of
 the fix, run over the regression seeds, gave these results:
@@ -253,20 +256,64 @@ the fix, run over the regression seeds, gave these results:
 ==========================================  ===============================================
 Mutant of ECO 2                             Runs that kill it
 ==========================================  ===============================================
-queued fetch kept across the start          ``queued_fetch``, all 200 seeds
+queued fetch kept across the start          ``queued_fetch``, all 200 seeds;
+                                            ``closing_fetch``, all 50 seeds run
 start still waits for the fetch in flight   ``queued_fetch``, all 200 seeds; ``registers``,
-                                            129 of 200 (a deadlock)
-no hold while the start completes           (section 7.1)
+                                            129 of 200 (a deadlock); ``closing_fetch``
+no hold while the start completes           ``closing_fetch``, every seed of 1 to 50 at
+                                            both periods (section 7.1)
 ==========================================  ===============================================
 
-The seed regression of the five functions (``make regress``, 6 jobs, 21 min
-39 s) ended::
+The seed regression of the five functions over the ten tests before
+``closing_fetch`` (``make regress``, 6 jobs, 21 min 39 s) ended::
 
     REGRESS OPEN: 400 of 7000 runs failed, all under listed tests (regress_queued_fetch)
 
 The 400 are ``queued_fetch`` on releases 1.0, 1.1 and the grade. The two new
 functions passed all their runs (2,000 and 1,000), and no pending row may
-excuse a failure of theirs.
+excuse a failure of theirs. ``closing_fetch`` then passed 200 of 200 seeds
+of release 1.4 and 100 of 100 of its grade, and CI's seed run of all eleven
+tests over seeds 2 to 6 ended::
+
+    REGRESS OPEN: 30 of 275 runs failed, all under listed tests (regress_closing_fetch, regress_queued_fetch)
+
+7.1 The hold while the start completes
+--------------------------------------
+
+Finding E2-1 of the design review showed that no bench row reached the
+cycles in which ``start_closing`` holds the queued request.
+``+test=closing_fetch`` reaches them from the ports. Two pictures with
+fields of their own take turns. A lookup opens a row at column c, so the
+window fetches columns c-1 to c+2, and the last read beat of column c+1 is
+held, which leaves that fetch in flight with c+2 queued and no lookup
+waiting. After the beat is released, a lookup of a valid column of the old
+picture is taken in an exact cycle just before acceptance stops, so the
+start waits for it and acceptance resumes a fixed 20 cycles later. The
+cycles from the last beat to acceptance resuming step by one, from 265 to
+278, one start each, which puts the end of the fetch in flight in every
+cycle from c(-4) to c9 of the block plan's table (seen with a probe outside
+the bench on seeds 1 to 50 at both periods). The test checks that no read of
+the new field comes before a lookup of the new picture, that the old-field
+reads after ``START`` are only the queued column's, all eight bursts or
+none, begun before ``STATUS`` shows ``BUSY`` clear, that the first read of
+the new picture is the oldest column of its row, and that a lookup of the
+dropped column is answered from the new field. It also holds the beat
+through a whole start, which must complete within 1,000 ns without the
+queued fetch being made, and meets a core reset, a fabric reset before and
+after the start completes, and a configuration reset that abandons and one
+that completes a start with a fetch queued, each checked against the
+interface specification, section 7.3.
+
+The queued fetch is made when the fetch in flight ends in c2 or earlier and
+dropped from c3 on. Without the hold, it is taken in c4 with the new field
+base, and the test fails at offset 270 on every seed (``read 5002c000 of the
+new field before a lookup``). The mutant's other effect, a take in c3 with
+the old field, moves the boundary between made and dropped by one cycle,
+which the ports cannot tell from a fetch begun a cycle earlier; the test
+prints the boundary and does not judge it. The sweep's offsets are measured
+latencies of this design, not figures of the specification, so a change of
+the refill time could move the covered cycles without a failure; the claims
+need both outcomes on every run, which holds the sweep across the boundary.
 
 8 Hand-off views
 ================
@@ -289,3 +336,11 @@ bounds as before the ECO.
 - The port-level bench cannot tell a fetch begun in the cycle before the
   start completes from one begun in that cycle, so ``closing_fetch`` shows
   the hold through its effects on later fetches (section 7.1).
+- Not swept: a configuration reset and a fabric reset in each of c0 to c5
+  with a fetch queued. Some checks of ``closing_fetch`` were never seen to
+  fail on a faulty design: an old-field fetch begun after ``BUSY`` reads
+  clear, an old-field read of another column, a burst count other than 0
+  or 8, and ``READY`` set after the core reset. The configuration-reset
+  sweep of ``+test=sweep`` never produced the abandoned outcome, so its
+  check ``old or new picture, never both`` only met the new one.
+- The protocol model leaves out the exact cycles (section 3).

@@ -69,3 +69,18 @@ tmvp-release-1.3,tmvp,final,31.0,0.0,7.6,,0,9090.6,52.0,release-1.3.rst
 tmvp_eco1-release-1.3,tmvp_eco1,final,28.4,0.0,5.3,,0,9137.6,52.3,release-1.3.rst
 tmvp_bank_1100-release-1.3,tmvp_bank_1100,final,16.2,0.0,8.1,,0,1117.0,53.4,release-1.3.rst
 tmvp_1100-release-1.3,tmvp_1100,final,6.0,0.0,6.8,,0,8926.6,51.1,release-1.3.rst
+tmvp_eco2-A-whole-cones,tmvp_eco2,eco_place,,,,,,,,eco-start-idle.rst
+tmvp_eco2-B-structural-reuse,tmvp_eco2,eco_place,,,,,,,,eco-start-idle.rst
+tmvp_eco2-C-placement-repair,tmvp_eco2,final,26.4,0.0,5.4,,0,,,eco-start-idle.rst
+tmvp_eco2-D-margin-0,tmvp_eco2,final,25.0,0.0,5.4,,0,,,eco-start-idle.rst
+tmvp_eco2-E-no-setup-repair,tmvp_eco2,final,-225.3,-4799.3,5.8,,0,,,eco-start-idle.rst
+tmvp_eco2-F-proved-reuse,tmvp_eco2,final,-46.1,-141.2,5.4,,0,,,eco-start-idle.rst
+tmvp_eco2-G-route-repair,tmvp_eco2,final,21.5,0.0,5.7,,0,,,eco-start-idle.rst
+tmvp_eco2-H-route-repair-only,tmvp_eco2,final,25.3,0.0,4.9,,0,,,eco-start-idle.rst
+tmvp_1100_eco2-A-second-form,tmvp_1100_eco2,final,-156.0,-156.0,6.8,,0,,,eco-start-idle.rst
+tmvp_eco2-I-clear-at-start,tmvp_eco2,final,23.7,0.0,5.5,,0,,,eco-start-idle.rst
+tmvp_1100_eco2-B-clear-at-start,tmvp_1100_eco2,final,-144.5,-144.5,6.8,,0,,,eco-start-idle.rst
+tmvp_eco2-J-reuse-40um,tmvp_eco2,final,20.4,0.0,5.8,,0,,,eco-start-idle.rst
+tmvp_1100_eco2-C-reuse-40um,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,,,eco-start-idle.rst
+tmvp_eco2-K-reuse-100um,tmvp_eco2,final,27.1,0.0,6.2,,0,9158.0,52.41,eco-start-idle.rst
+tmvp_1100_eco2-D-reuse-100um,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,8985.3,51.42,eco-start-idle.rst
