@@ -122,7 +122,8 @@ registers. No register is added, so no scan chain changes.
 5 Runs
 ======
 
-Every run is the three ECO stages (``flow/eco_place.tcl``,
+The runs are the rows ``tmvp_eco2-A`` to ``-K`` and ``tmvp_1100_eco2-A`` to
+``-D`` (G-A to G-D) of ``runs/runs.csv``. Every run is the three ECO stages (``flow/eco_place.tcl``,
 ``flow/eco_route.tcl``, ``flow/eco_final.tcl``) at 4 threads, about a
 minute each. The table below gives each run on the flow's own extraction;
 the start tops read +28.4 and +6.0 ps of setup and +5.3 and +6.8 ps of hold.
@@ -271,11 +272,16 @@ The seed regression of the five functions over the ten tests before
 
 The 400 are ``queued_fetch`` on releases 1.0, 1.1 and the grade. The two new
 functions passed all their runs (2,000 and 1,000), and no pending row may
-excuse a failure of theirs. ``closing_fetch`` then passed 200 of 200 seeds
-of release 1.4 and 100 of 100 of its grade, and CI's seed run of all eleven
-tests over seeds 2 to 6 ended::
+excuse a failure of theirs. With ``closing_fetch`` added, the whole
+regression of the eleven tests at 3 jobs, beside the release run, took 47
+minutes 40 s and ended::
 
-    REGRESS OPEN: 30 of 275 runs failed, all under listed tests (regress_closing_fetch, regress_queued_fetch)
+    REGRESS OPEN: 800 of 7700 runs failed, all under listed tests (regress_closing_fetch, regress_queued_fetch)
+
+The 800 are ``queued_fetch`` and ``closing_fetch`` on every seed of releases
+1.0, 1.1 and the grade. Every run of release 1.4 (2,200) and of its grade
+(1,100) passed. CI's seed run of the eleven tests over seeds 2 to 6 ended
+``REGRESS OPEN: 30 of 275 runs failed``, under the same two rows.
 
 7.1 The hold while the start completes
 --------------------------------------
