@@ -84,3 +84,5 @@ tmvp_eco2-J-reuse-40um,tmvp_eco2,final,20.4,0.0,5.8,,0,,,eco-start-idle.rst
 tmvp_1100_eco2-C-reuse-40um,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,,,eco-start-idle.rst
 tmvp_eco2-K-reuse-100um,tmvp_eco2,final,27.1,0.0,6.2,,0,9158.0,52.41,eco-start-idle.rst
 tmvp_1100_eco2-D-reuse-100um,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,8985.3,51.42,eco-start-idle.rst
+tmvp_eco2-release-1.4,tmvp_eco2,final,27.1,0.0,6.2,,0,9158.0,52.41,release-1.4.rst
+tmvp_1100_eco2-release-1.4,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,8985.3,51.42,release-1.4.rst
