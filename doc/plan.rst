@@ -1510,3 +1510,216 @@ cells moved        0            0            start cells are locked during legal
 nets rerouted      814          1,906        1.5 x (nets inside and at the edge, 47 rewired inputs,
                                              the mending gates' nets and one net per repair cell)
 =================  ===========  ===========  ======================================================
+
+19 Release 1.5: spare-cell islands
+==================================
+
+Release 1.5 puts islands of spare cells into the four shipping layouts, so
+that a later fix can be made in metal alone: the 1.0 GHz partition (run P),
+the grade's partition (run P8), release 1.4's top (run ECO2-K) and its
+grade's top (run G-D). Each top holds four copies of its grade's spares
+partition. Every released cell keeps its master, place and connections;
+the function is release 1.4's (the RTL with both ECO patches at the top, the
+RTL alone in the partition). The four configurations are
+``tmvp_bank_spares``, ``tmvp_bank_1100_spares``, ``tmvp_spares`` and
+``tmvp_1100_spares``.
+
+19.1 Island mix
+---------------
+
+One island is the same at every level: 14 spare cells and two ties, every
+master on the approved list, RVT, x1 or more, with no SLVT flop, latch or
+clock gate. The mix follows the fixes that a metal ECO makes in this design,
+whose logic is conditions on valid, ready and count bits, enables of
+registers and clock gates, registers with a synchronous reset in front, and,
+at the top, wires across the channels.
+
+===================  =====  ==========================================================================
+Cell                 Count  Fix it serves, and why this cell
+===================  =====  ==========================================================================
+``INVx1``            2      a term inverted, or the polarity of a new term; the smallest gate, and
+                            with a NAND or NOR it makes AND and OR
+``NAND2x1``          2      a term added to a condition (AND with an inverter after it or before
+                            the next gate)
+``NOR2x1``           2      a term added to an OR condition, or an active-low term
+``AOI21x1``          1      a term added to a two-level condition in one cell, as the design's
+                            ready and enable logic is written (AND into OR)
+``OAI21x1``          1      the dual of AOI21, for conditions in product-of-sums form
+``XOR2x1``           1      a term inverted under a condition, a bit compared, a parity or count bit
+``AO22x1``           1      a two-way select: an enable gated onto a register's hold value (next =
+                            en ? d : q), or a bit taken from one of two sources; the kit has no MUX
+``BUFx4``            1      a long wire buffered, at the top across a channel; x4 is the repeater
+                            size that the flow's repair uses most at the top
+``SDFHx1``           1      a bit held or delayed by a cycle; the design's own register type, with
+                            scan, so a new register can later be stitched into a chain in metal
+``DFFASRHQNx1``      1      a bit held or delayed by a cycle with a reset of its own (the only
+                            approved flop with a reset pin), for a new state bit that must clear
+                            while the level's reset is asserted
+``ICGx1``            1      a clock gate for a new register group, the design's gate type; x1 is
+                            the smallest, and an ECO's group is a few flops
+``TIEHIx1``          1      ties the island's active-low pins; a constant changed to 1
+``TIELOx1``          1      ties every other spare input; a constant changed to 0
+===================  =====  ==========================================================================
+
+The island's cells add up to 8.046 um of row, 2.172 um2 (16 cells). A
+synchronous reset in the design's style is a flop with an AND in front
+(``SDFHx1`` with a ``NAND2x1`` and an ``INVx1``), so the island serves both
+styles.
+
+19.2 Number of islands and their grid
+-------------------------------------
+
+The plan sets two bounds on each level: the spares hold about 1 to 2% of
+the level's standard-cell area, and every register of the level lies
+within 15 um of an island's centre in a partition and within 25 um at a
+top. The islands are planned from each start's routed DEF by
+``scripts/spare_islands.py``, whose output is generated in the build and
+not edited:
+
+1. Candidate centres lie on a 1 um grid over the rows, outside the keep-outs
+   of section 19.3, and where the sites that the start's cells (fill aside)
+   and blockages leave free within 3 um hold four islands' width, so that an
+   island packs close around its centre.
+2. The die is cut into square cells whose half diagonal is the planned
+   reach, 14 um in a partition and 24 um at a top (the bounds less 1 um for
+   an island's spread about its centre). Each grid cell that holds a
+   register gets an island at its centre, or at the allowed candidate in
+   the cell nearest its centre. While the islands hold less than 1% of the
+   level's cell area, the grid gains a column or a row, whichever pitch is
+   larger.
+3. A register left farther than the planned reach from every island gets
+   one more island by greedy cover (none was needed).
+
+Figures from the planner's reports on the start layouts
+(``build/LEVEL/spare_islands.txt``):
+
+=========================  ========  =========  ===================  =======  =====  ===================
+Level (start run)          Cells     Registers  Grid                 Islands  Share  Farthest register
+=========================  ========  =========  ===================  =======  =====  ===================
+partition, 1.0 GHz (P)     1,104.0   1,348      3 x 5, 18.29 x 16.32     9    1.77%  11.94 um
+partition, grade (P8)      1,117.1   1,348      3 x 5, 18.29 x 16.32     9    1.75%  11.68 um
+top, 1.0 GHz (ECO2-K)      9,158.0   12,237     9 x 9, 21.67 x 23.41    47    1.11%  15.98 um
+top, grade (G-D)           8,985.3   12,237     9 x 9, 21.67 x 23.41    47    1.14%  16.14 um
+=========================  ========  =========  ===================  =======  =====  ===================
+
+Cells are the level's standard-cell area in um2 without taps and fill, and
+registers its flops (the partitions' flops are not the top's). In a
+partition the reach decides: a 3 x 5 grid is the coarsest whose half
+diagonal (12.2 um) is within the reach, the six of its fifteen cells that
+lie over the SRAMs get no island, and nine islands are 1.8% of the cell
+area. At
+a top the share decides: the reach alone needs a 6 x 7 grid, most of whose
+cells lie over the partitions, so the grid is refined to 9 x 9, of which
+47 cells hold top registers. The two grades plan the same places, since
+they share the outlines, SRAM places and pins.
+
+19.3 Keep-outs and free sites
+-----------------------------
+
+An island's centre keeps 3 um from the die edge in a partition and 5 um at
+a top (the pin areas and the top's wires into them), 2 um from every
+placement blockage (the SRAMs' halos, the pin-access strips along their pin
+edges, the top's partition footprints and kept channels), and 4.32 um from
+an SRAM in a partition (its halo and its pin-access strip) or 3 um from a
+partition or SRAM at a top (the channels' pin access). The layout stage then
+puts each island's cells, largest first, on free sites found by query: the
+rows' spans that no start cell or blockage takes, once fill is removed,
+within 6 um of the centre (12 um where a cell finds none, which the stage
+reports), each cell at the free place on the site grid nearest the centre.
+No start cell is moved; the stage fails if one is.
+
+19.4 Ties, clocks, resets and enables
+-------------------------------------
+
+Each island holds one ``TIEHIx1`` and one ``TIELOx1``, each driving one net
+of the island (``spare_iNN_hi``, ``spare_iNN_lo``). Every spare input takes
+the low tie, but the reset flop's active-low ``SETN`` and ``RESETN``, which
+take the high one:
+
+- Gates: all inputs low. Outputs are left open.
+- ``SDFHx1``: ``D``, ``SI``, ``SE`` and ``CLK`` low. The flop is on no scan
+  chain; its ``QN`` is open.
+- ``DFFASRHQNx1``: ``D`` and ``CLK`` low, ``SETN`` and ``RESETN`` high.
+- ``ICGx1``: ``ENA``, ``SE`` and ``CLK`` low; ``GCLK`` open and low.
+
+The clocks of spare flops and clock gates are tied low rather than joined to
+the tree: the released tree then keeps its cells, sinks, loads, skew and
+insertion delay, so the ``[frozen]`` check can keep ``clock_tree`` and
+``netlist`` whole; no spare toggles, so the spares add leakage only; and a
+metal ECO joins a spare's clock to the leaf net of its choice, which it
+would otherwise first have to cut. Resets are tied inactive for the same
+reason: the level's resets are synchronous logic, and the net that a new
+register needs is chosen by the ECO. The sign-off command's checks are to
+pass in this form; if one fails on it, the record says which and which form
+was taken.
+
+Spare cells and tie nets are named ``spare_iNN_*`` and marked don't-touch in
+the database, so that no later repair resizes, buffers, reuses or removes
+them; a later flow reads the mark from the database, or the name pattern.
+
+19.5 Metal-only ECO
+-------------------
+
+A metal-only ECO on release 1.5 changes only the signal wires and their vias
+from V1 up to the level's top signal layer (M6 in a partition, M7 at a top),
+and the V1 landings on the cells' M1 pins. It keeps:
+
+- The base layers: wells, active, gate, gate cut, the local interconnect and
+  V0, the implants, and every cell's place, fill and taps included.
+- M1: the cells' pins and the M1 and M2 rails of the power grid; no ECO
+  wire is drawn on M1.
+- The power grid: rails, straps and their vias, unchanged shape for shape.
+- Ports, pins, pin order and outline, and at a partition its LEF's pins.
+
+Its sign-off configuration starts from release 1.5's routed DEF with
+``[frozen] keep = ["ports", "pins", "pin_order", "outline", "placement",
+"base_layers"]`` and ``layers = ["M1"]``, with ``clock_tree`` kept too where
+no spare register takes a clock, and the spares it uses under ``except``
+with a reason. The ECO stage, in order:
+
+1. Patch the RTL in ``eco/``, synthesize, and find the changed cones as the
+   earlier ECOs do (``scripts/eco_cones.py``).
+2. Map each cone onto spare cells of the islands nearest the cone's pins,
+   with the island's cell types only; a cone that the types don't cover is
+   a base-layer ECO instead.
+3. On the routed database, with fill and every cell in place: cut the
+   chosen spares' pins from their ties and join them to the design's nets;
+   cut the released pins that the cones replace.
+4. Global route incrementally, destroy the touched nets' wires, and route
+   them with M1 barred to new wires.
+5. Timing and electrical repair only with more spares (buffers, inverters);
+   no new or resized cell.
+6. GDS, the frozen check of base layers and M1, views, and the sign-off run.
+
+19.6 Utilization, goals and checks
+----------------------------------
+
+The utilization band keeps applying to the function's cells as before: the
+spares and their ties are left out of the figure that the band judges, and
+their area is reported beside it as its own share. They never count
+towards closing a listed utilization row.
+
+Goals of each configuration, from this plan: cells added equal to the
+islands times 16; cells removed, resized and moved 0; nets rerouted at most
+the islands times 15, for the two tie nets of each island and up to 13
+nets of the start around it that the router may take up and route again
+(the islands' tie nets reach about 16 pins over two or three rows, and the
+start's nets there run on the same lower layers).
+
+=========================  =====  ===========  =============
+Configuration              Start  Cells added  Nets rerouted
+=========================  =====  ===========  =============
+``tmvp_bank_spares``       P      144          135
+``tmvp_bank_1100_spares``  P8     144          135
+``tmvp_spares``            ECO2-K 752          705
+``tmvp_1100_spares``       G-D    752          705
+=========================  =====  ===========  =============
+
+The own scripts run on each configuration beside its start: flat timing,
+insertion delay and skew, clock slew at the grade, gating, SLVT share,
+approved cells, hold buffers, idle and full-load power with the spares'
+leakage, utilization with and without spares, scan shift through every
+chain (the spares outside them), the four-state reset check, and the reach
+of section 19.2 measured on the final layout (15 um and 25 um). The
+figures that count registers or flops (gating, scan) count the function's
+registers; spare flops, which take no clock, are listed apart.
