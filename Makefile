@@ -23,6 +23,10 @@ SYNTH_PREREQUISITES_tmvp_eco2      := build/tmvp_eco2/src/.done
 SYNTH_PREREQUISITES_tmvp_1100_eco2 := build/tmvp_eco2/src/.done
 SYNTH_SDC_tmvp_1100_eco2           := constraints/tmvp_1100_func.sdc
 
+# Release 1.5's levels with spare-cell islands, each on a routed start
+SPARES_DESIGNS    := tmvp_bank_spares tmvp_bank_1100_spares tmvp_spares tmvp_1100_spares
+SPARES_PARTITIONS := tmvp_bank_spares tmvp_bank_1100_spares
+
 # Speed grades of a released level, each with its module and constraints
 GRADE_DESIGNS             := tmvp_bank_1100 tmvp_1100
 GRADE_TOP_tmvp_bank_1100  := tmvp_bank
@@ -422,7 +426,8 @@ sdc_check = ( mkdir -p $(basename $(3)); $(call sdc_env,$(1),$(2),check) HANDOFF
               grep -h "^FAIL handoff_sdc" $(basename $(3))/$(1)_$(2).log \
               || echo "FAIL handoff_sdc $(1) $(2): the session ended with status $$status"; exit 1 )
 
-HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp $(foreach design,$(ECO_DESIGNS) $(GRADE_DESIGNS),handoff-sdc-$(design))
+HANDOFF_SDC_LEVELS := handoff-sdc-tmvp_bank handoff-sdc-tmvp \
+                      $(foreach design,$(ECO_DESIGNS) $(GRADE_DESIGNS) $(SPARES_DESIGNS),handoff-sdc-$(design))
 
 # Both modes are checked, and the rule fails at the end if either did
 $(HANDOFF_SDC_LEVELS): level_dir = $(HANDOFF_SDC_DIR)/$*
@@ -488,8 +493,8 @@ handoff-sdc-selftest:
 # Sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS and judged whole. All layouts are built
-# first, in one make. The partitions are judged next, side by side, since a
+# signoff-all rebuilds every level to GDS and judges each whole. All layouts
+# are built first, in one make. The partitions are judged next, side by side, since a
 # top's run needs its partition's on the same GDS. Three chains of top runs
 # and own scripts then go side by side, so that no more than three top runs
 # share the machine's memory at once. Each part runs even if an earlier one
@@ -530,15 +535,18 @@ $(SIGNOFF_CHAINS): signoff-chain-%:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-chain-$* failed:$$failed"; exit 1; fi
 
-signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+signoff-all:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) $(SPARES_LAYOUTS)
 	@status=0; \
 	begin=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_PARTITIONS) || status=1; \
-	echo "signoff: the partitions ended after $$(( $$(date +%s) - begin )) s"; \
+	echo "signoff-all: the partitions ended after $$(( $$(date +%s) - begin )) s"; \
 	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_CHAINS) || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed"; else echo "signoff failed"; exit 1; fi
-.PHONY: signoff signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 signoff-tmvp_eco2 signoff-tmvp_1100_eco2 $(SIGNOFF_CHAINS)
+	echo "signoff-all: the earlier releases ended after $$(( $$(date +%s) - begin )) s"; \
+	$(MAKE) --no-print-directory -k -j 2 $(SPARES_SIGNOFF_PARTITIONS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(SPARES_CHAINS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff-all: every level and script passed"; else echo "signoff-all failed"; exit 1; fi
+.PHONY: signoff-all signoff-tmvp_bank signoff-tmvp signoff-tmvp_eco1 signoff-tmvp_eco2 signoff-tmvp_1100_eco2 $(SIGNOFF_CHAINS)
 
 # ============================================================================
 # Checks
@@ -812,3 +820,235 @@ signoff-tmvp_1100: build/tmvp_1100/final.gds
 $(foreach design,$(ECO_DESIGNS), \
   $(eval $(call eco_rules,$(design))) \
   $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(design),$(stage)))))
+
+# ============================================================================
+# Spare-cell islands of release 1.5
+# ============================================================================
+
+# Each shipping layout with islands of spare cells (block plan, section 19):
+# the partitions of both grades, release 1.4's top and its grade's, each top
+# holding its grade's spares partition. The start's cells keep their place,
+# master and connections; the islands are planned from the start's DEF,
+# placed on free sites, tied, routed and filled by the same stages for all
+# four.
+# Start database, settings level and partition level of each
+SPARES_START_tmvp_bank_spares      := tmvp_bank
+SPARES_START_tmvp_bank_1100_spares := tmvp_bank_1100
+SPARES_START_tmvp_spares           := tmvp_eco2
+SPARES_START_tmvp_1100_spares      := tmvp_1100_eco2
+ECO_TOP_tmvp_bank_spares           := tmvp_bank
+ECO_TOP_tmvp_bank_1100_spares      := tmvp_bank_1100
+ECO_TOP_tmvp_spares                := tmvp
+ECO_TOP_tmvp_1100_spares           := tmvp_1100
+SPARES_BLOCK_tmvp_spares           := tmvp_bank_spares
+SPARES_BLOCK_tmvp_1100_spares      := tmvp_bank_1100_spares
+GRADE_TOP_tmvp_bank_1100_spares    := tmvp_bank
+
+# The island planner's settings: planned reach (the plan's 15 and 25 um less
+# 1 um for an island's spread about its centre), least share of the level's
+# cell area, and the keep-outs of an island's centre from the die edge's pin
+# areas, from placement blockages (SRAM halos, pin-access strips, kept
+# channels, the top's partition footprints) and from macros and partitions;
+# and room: within 3 um of a centre, the sites that the start leaves free
+# once fill is out hold four islands' width.
+SPARES_ISLAND_AREA        := 2.172
+SPARES_ISLAND_WIDTH       := 8.046
+SPARES_PARTITION_PLAN     := --reach 14 --share 0.01 --edge-keepout 3 --blockage-keepout 2 --macro-keepout 4.32 --step 1
+SPARES_TOP_PLAN           := --reach 24 --share 0.01 --edge-keepout 5 --blockage-keepout 2 --macro-keepout 3 --step 1
+SPARES_PLAN_tmvp_bank_spares      := $(SPARES_PARTITION_PLAN)
+SPARES_PLAN_tmvp_bank_1100_spares := $(SPARES_PARTITION_PLAN)
+SPARES_PLAN_tmvp_spares           := $(SPARES_TOP_PLAN)
+SPARES_PLAN_tmvp_1100_spares      := $(SPARES_TOP_PLAN)
+SPARES_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef
+
+SPARES_VIEWS_tmvp_spares      := build/tmvp_bank_spares/abstract
+SPARES_VIEWS_tmvp_1100_spares := build/tmvp_bank_1100_spares/abstract
+
+FLOW_INPUTS_tmvp_bank_spares      := $(FLOW_INPUTS_tmvp_bank)
+FLOW_INPUTS_tmvp_bank_1100_spares := $(FLOW_INPUTS_tmvp_bank_1100)
+BLOCK_ENV_tmvp_bank_spares        :=
+BLOCK_ENV_tmvp_bank_1100_spares   :=
+
+# spares_top_inputs DESIGN: the top's settings with its spares partition's views
+define spares_top_inputs
+FLOW_INPUTS_$(1) := flow/load.tcl flow/reports.tcl flow/settings/tmvp.tcl \
+                    $(if $(filter tmvp_1100_spares,$(1)),flow/settings/tmvp_1100.tcl) \
+                    constraints/$(ECO_TOP_$(1))_func.sdc $(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1)).lef \
+                    $(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1))_SS.lib $(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1))_FF.lib
+BLOCK_ENV_$(1)   := BLOCK_LEF=$(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1)).lef \
+                    BLOCK_LIB_SS=$(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1))_SS.lib \
+                    BLOCK_LIB_TT=$(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1))_TT.lib \
+                    BLOCK_LIB_FF=$(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1))_FF.lib
+GDS_BLOCKS_$(1)     := build/$(SPARES_BLOCK_$(1))/final.gds
+GDS_BLOCK_LEFS_$(1) := $(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1)).lef
+SPARES_LEFS_$(1)    := $(SPARES_VIEWS_$(1))/$(SPARES_BLOCK_$(1)).lef
+endef
+$(foreach design,tmvp_spares tmvp_1100_spares,$(eval $(call spares_top_inputs,$(design))))
+
+SPARES_STAGES := spares_place eco_route eco_final
+
+# spares_rules DESIGN
+define spares_rules
+# Island centres, planned on the start's DEF
+SPARES_ISLAND_INPUTS_$(1) := scripts/spare_islands.py build/$(SPARES_START_$(1))/final.def $$(SPARES_LEFS_$(1))
+
+build/$(1)/spare_islands.sum: $$(SPARES_ISLAND_INPUTS_$(1)) FORCE
+	$$(call write_sum,$$@,$$(SPARES_ISLAND_INPUTS_$(1)) $$(wildcard $(SPARES_LEFS)))
+
+build/$(1)/spare_islands.tcl: build/$(1)/spare_islands.sum
+	python3 scripts/spare_islands.py --def build/$(SPARES_START_$(1))/final.def \
+	  $(foreach lef,$(SPARES_LEFS) $(SPARES_LEFS_$(1)),--lef "$(lef)") --island-area $(SPARES_ISLAND_AREA) \
+	  --island-width $(SPARES_ISLAND_WIDTH) --room 4 --room-window 3 \
+	  $(SPARES_PLAN_$(1)) --output $$@ --report build/$(1)/spare_islands.txt
+
+SPARES_INPUTS_$(1) := $$(FLOW_INPUTS_$(1)) flow/settings/spares.tcl build/$(1)/spare_islands.tcl
+SPARES_PREVIOUS_$(1)_spares_place := build/$(SPARES_START_$(1))/final.odb
+SPARES_PREVIOUS_$(1)_eco_route    := build/$(1)/spares_place.odb
+SPARES_PREVIOUS_$(1)_eco_final    := build/$(1)/eco_route.odb
+
+build/$(1)/final.odb: build/$(1)/eco_final.odb
+	cp build/$(1)/eco_final.odb $$@
+	cp build/$(1)/eco_final.def build/$(1)/final.def
+	cp build/$(1)/eco_final.v build/$(1)/final.v
+	cp build/$(1)/eco_final.spef build/$(1)/final.spef
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
+
+build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $$(GDS_BLOCKS_$(1))
+	klayout -zz -rd def_in=build/$(1)/final.def -rd gds_out=$$@ -rd top=$(call level_module,$(1)) \
+	  -rd platform=$(PLATFORM_DIR) -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$$(GDS_BLOCKS_$(1))" \
+	  -rd block_lefs="$$(GDS_BLOCK_LEFS_$(1))" -r flow/gds.py \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; }
+	tail -1 build/$(1)/logs/gds.log
+
+$(1)-gds: build/$(1)/final.gds
+.PHONY: $(1)-gds
+endef
+
+# spares_stage_rules DESIGN STAGE
+define spares_stage_rules
+build/$(1)/$(2).sum: $$(SPARES_PREVIOUS_$(1)_$(2)) flow/$(2).tcl $$(SPARES_INPUTS_$(1)) FORCE
+	$$(call write_sum,$$@,$$(SPARES_PREVIOUS_$(1)_$(2)) flow/$(2).tcl $$(SPARES_INPUTS_$(1)) $$(STAGE_LIBRARIES))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@mkdir -p build/$(1)/logs
+	LEVEL=$$(call level_top,$(1)) DESIGN_IN=$$(SPARES_PREVIOUS_$(1)_$(2)) DESIGN_OUT=$$@ DEF_OUT=build/$(1)/$(2).def \
+	  NETLIST_OUT=build/$(1)/$(2).v REPORT_DIR=build/$(1)/reports \
+	  SDC=constraints/$$(call level_top,$(1))_func.sdc SPARES_SETTINGS=flow/settings/spares.tcl \
+	  SPARES_ISLANDS=build/$(1)/spare_islands.tcl $$(BLOCK_ENV_$(1)) \
+	  $$(call pnr_run,flow/$(2).tcl,build/$(1)/logs/$(2).log)
+
+$(1)-$(2): build/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+$(foreach design,$(SPARES_DESIGNS), \
+  $(eval $(call spares_rules,$(design))) \
+  $(foreach stage,$(SPARES_STAGES),$(eval $(call spares_stage_rules,$(design),$(stage)))))
+
+# Views: the partitions' from the flow's parasitics, the tops' from their
+# sign-off runs', as for the levels they start from
+VIEW_SPEF_tmvp_bank_spares      := build/tmvp_bank_spares/final.spef
+VIEW_SPEF_tmvp_bank_1100_spares := build/tmvp_bank_1100_spares/final.spef
+VIEW_SPEF_tmvp_spares           := build/signoff/tmvp_spares/parasitics/CORNER.spef
+VIEW_SPEF_tmvp_1100_spares      := build/signoff/tmvp_1100_spares/parasitics/CORNER.spef
+
+$(foreach design,$(SPARES_DESIGNS),$(eval $(call view_rules,$(design))))
+
+SPARES_LAYOUTS := $(foreach design,$(SPARES_DESIGNS),build/$(design)/final.gds) \
+                  $(foreach design,$(SPARES_PARTITIONS),$(design)-abstract)
+spares-layouts: $(SPARES_LAYOUTS)
+.PHONY: spares-layouts
+
+# ---- Hand-off ---------------------------------------------------------------
+
+HANDOFF_SDC_BLOCK_tmvp_bank_spares      :=
+HANDOFF_SDC_BLOCK_tmvp_bank_1100_spares :=
+HANDOFF_SDC_BLOCK_tmvp_spares           := $(SPARES_VIEWS_tmvp_spares)/tmvp_bank_spares_$(HANDOFF_SDC_CORNER).lib
+HANDOFF_SDC_BLOCK_tmvp_1100_spares      := $(SPARES_VIEWS_tmvp_1100_spares)/tmvp_bank_1100_spares_$(HANDOFF_SDC_CORNER).lib
+
+$(foreach design,$(SPARES_DESIGNS),$(eval $(call handoff_rules,$(design))))
+
+handoff: $(foreach design,$(SPARES_DESIGNS),$(design)-handoff)
+
+# ---- Layouts against their recorded runs ------------------------------------
+
+# Each line of runs/layouts.sha256 holds a run, the SHA-256 of the final DEF
+# that it recorded and the file that make rebuilds. The comparison fails on
+# any DEF that differs or is missing, and on a line it can't read.
+LAYOUT_RECORD := runs/layouts.sha256
+LAYOUT_RUNS   := P:tmvp_bank T11:tmvp ECO-E:tmvp_eco1 P8:tmvp_bank_1100 T14:tmvp_1100 ECO2-K:tmvp_eco2 \
+                 G-D:tmvp_1100_eco2 SP:tmvp_bank_spares SP8:tmvp_bank_1100_spares ST:tmvp_spares SG:tmvp_1100_spares
+
+# Writes the record from the layouts in build/, once a release's runs are
+# accepted
+layouts-record:
+	@{ echo "# Generated by make layouts-record: run, SHA-256 of its final DEF, the DEF that make rebuilds"; \
+	  for entry in $(LAYOUT_RUNS); do run=$${entry%%:*}; level=$${entry#*:}; \
+	  printf '%-8s %s build/%s/final.def\n' $$run $$(sha256sum build/$$level/final.def | cut -d' ' -f1) $$level; done; } \
+	  > $(LAYOUT_RECORD)
+	@cat $(LAYOUT_RECORD)
+
+layouts-compare:
+	@test -f $(LAYOUT_RECORD) || { echo "FAIL layouts-compare: missing $(LAYOUT_RECORD)"; exit 1; }
+	@status=0; while read -r run sum file; do \
+	  case "$$run" in ""|"#"*) continue;; esac; \
+	  if [ -z "$$file" ]; then echo "FAIL layouts-compare: line '$$run $$sum' is not understood"; status=1; continue; fi; \
+	  if [ ! -f "$$file" ]; then echo "FAIL layouts-compare: $$run: missing $$file"; status=1; continue; fi; \
+	  built=$$(sha256sum "$$file" | cut -d' ' -f1); \
+	  if [ "$$built" = "$$sum" ]; then echo "PASS layouts-compare: $$run $$file identical"; \
+	  else echo "FAIL layouts-compare: $$run: $$file differs from the recorded DEF"; status=1; fi; \
+	done < $(LAYOUT_RECORD); exit $$status
+.PHONY: layouts-compare layouts-record
+
+# A record with a changed sum, a missing DEF or a line of two fields must
+# each fail the comparison
+layouts-compare-selftest:
+	@mkdir -p build/layouts-selftest
+	@head -c 64 /dev/zero | tr '\0' 0 | xargs printf 'P %s build/tmvp_bank/final.def\n' > build/layouts-selftest/changed.sha256
+	@printf 'P %s build/layouts-selftest/none.def\n' 0 > build/layouts-selftest/missing.sha256
+	@printf 'P build/tmvp_bank/final.def\n' > build/layouts-selftest/short.sha256
+	@for case in changed missing short; do \
+	  if $(MAKE) --no-print-directory layouts-compare LAYOUT_RECORD=build/layouts-selftest/$$case.sha256 \
+	    > build/layouts-selftest/$$case.log 2>&1; then echo "selftest $$case: a faulty record passed"; exit 1; fi; \
+	  grep -h "^FAIL layouts-compare" build/layouts-selftest/$$case.log; done
+	@echo "layouts-compare-selftest: every faulty record was refused"
+.PHONY: layouts-compare-selftest
+
+# ---- Sign-off ---------------------------------------------------------------
+
+# make signoff builds every layout, compares each earlier release's DEF with
+# its recorded run, judges both spares partitions side by side and then runs
+# each grade's chain of its top's sign-off and own scripts side by side.
+# Each part runs even if an earlier one failed, and its time is printed.
+SPARES_SIGNOFF_PARTITIONS := signoff-tmvp_bank_spares signoff-tmvp_bank_1100_spares
+SPARES_CHAIN_spares       := signoff-tmvp_spares checks-spares
+SPARES_CHAIN_1100-spares  := signoff-tmvp_1100_spares checks-1100-spares
+SPARES_CHAINS             := signoff-chain-spares signoff-chain-1100-spares
+
+$(foreach design,$(SPARES_PARTITIONS),$(eval signoff-$(design): build/$(design)/final.gds $(design)-abstract))
+$(foreach design,tmvp_spares tmvp_1100_spares,$(eval signoff-$(design): build/$(design)/final.gds))
+$(foreach design,$(SPARES_DESIGNS),signoff-$(design)):
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml -j $(SIGNOFF_JOBS)
+
+$(SPARES_CHAINS): signoff-chain-%:
+	@failed=""; for part in $(SPARES_CHAIN_$*); do \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  echo "signoff-chain-$*: $$part ended after $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-chain-$* failed:$$failed"; exit 1; fi
+
+signoff:
+	@status=0; begin=$$(date +%s); \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) $(SPARES_LAYOUTS) || status=1; \
+	echo "signoff: the layouts ended after $$(( $$(date +%s) - begin )) s"; \
+	$(MAKE) --no-print-directory layouts-compare || status=1; \
+	begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 $(SPARES_SIGNOFF_PARTITIONS) || status=1; \
+	echo "signoff: the partitions ended after $$(( $$(date +%s) - begin )) s"; \
+	begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 $(SPARES_CHAINS) || status=1; \
+	echo "signoff: the tops' chains ended after $$(( $$(date +%s) - begin )) s"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed"; else echo "signoff failed"; exit 1; fi
+.PHONY: signoff $(foreach design,$(SPARES_DESIGNS),signoff-$(design)) $(SPARES_CHAINS)

@@ -21,16 +21,31 @@ ci-function-%: $(CELLS_DIR)/.done
 ci-function-tmvp_eco1: $(CELLS_DIR)/.done eco1-src
 	signoff run signoff/tmvp_eco1.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmvp_eco1
 
-# ECO 2's tops: release 1.1 with the start correction, at 1.0 GHz and at the
-# grade's period
-ECO2_CI := ci-function-tmvp_eco2 ci-function-tmvp_1100_eco2
+# Release 1.5's shipping tops hold release 1.4's function at 1.0 GHz and at
+# the grade's period. Coverage and mutants run on them; release 1.4's tops,
+# with the same RTL and bench, run their bench rows.
+SPARES_CI := ci-function-tmvp_spares ci-function-tmvp_1100_spares
+ECO2_CI   := ci-function-tmvp_eco2 ci-function-tmvp_1100_eco2
+
+$(SPARES_CI): ci-function-%: $(CELLS_DIR)/.done eco2-src
+	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
 $(ECO2_CI): ci-function-%: $(CELLS_DIR)/.done eco2-src
-	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
+	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/$*
+
+# Release 1.5's partitions hold the released partition's RTL and bench:
+# the 1.0 GHz one runs coverage and mutants in place of release 1.0's, the
+# grade's its bench rows at the grade's period
+ci-function-tmvp_bank_spares: $(CELLS_DIR)/.done
+	signoff run signoff/tmvp_bank_spares.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/tmvp_bank_spares
+
+ci-function-tmvp_bank: $(CELLS_DIR)/.done
+	signoff run signoff/tmvp_bank.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/tmvp_bank
 
 # The 1.1 GHz grade: its configurations and its bench at the grade's period,
 # on release 1.1's patched copies
-GRADE_CI := ci-function-tmvp_bank_1100 ci-function-tmvp_1100
+GRADE_CI := ci-function-tmvp_bank_1100 ci-function-tmvp_1100 ci-function-tmvp_bank_1100_spares
 
 $(GRADE_CI): ci-function-%: $(CELLS_DIR)/.done eco1-src
 	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/$*
@@ -54,10 +69,11 @@ ci-early-tmvp_bank: build/tmvp_bank/scan_stitch.def
 ci-early-tmvp: build/tmvp/synth/netlist.v
 	signoff run signoff/tmvp.toml -j $(CI_SIGNOFF_JOBS) --early $< --out $(CI_OUT)/tmvp.early
 
-CI_PARTS := ci-model ci-function-tmvp_bank ci-function-tmvp ci-function-tmvp_eco1 $(ECO2_CI) $(GRADE_CI) ci-seeds ci-equiv \
-            ci-early-tmvp_bank ci-early-tmvp
+CI_PARTS := ci-model ci-function-tmvp_bank_spares $(SPARES_CI) ci-function-tmvp ci-function-tmvp_eco1 ci-seeds \
+            ci-function-tmvp_bank $(ECO2_CI) $(GRADE_CI) ci-equiv ci-early-tmvp_bank ci-early-tmvp
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
-.PHONY: ci ci-model ci-function-tmvp_eco1 $(ECO2_CI) $(GRADE_CI) ci-seeds ci-equiv ci-early-tmvp_bank ci-early-tmvp
+.PHONY: ci ci-model ci-function-tmvp_eco1 ci-function-tmvp_bank ci-function-tmvp_bank_spares $(SPARES_CI) $(ECO2_CI) \
+        $(GRADE_CI) ci-seeds ci-equiv ci-early-tmvp_bank ci-early-tmvp
