@@ -734,15 +734,131 @@ rerouted nets taken unrounded. It did not check gate-level simulation,
 equivalence, timing, layout counts, scan or power, a fabric reset in each
 of c0 to c5, or the window model.
 
-9 Status
-========
+9 Review of the spare-cell plan
+===============================
+
+The block plan's section 19 was read against the requirements and the
+floorplan by a reader who had no part in it, with the planner and the layout
+stage run on the start layouts and their results measured in scratch
+copies. No start cell was found moved, resized or removed, no island in a
+halo, pin-access strip or pin area, and no register beyond the reach on the
+built layouts. The table below gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S-1
+     - The metal-only ECO's frozen check was planned with ``layers =
+       ["M1"]``. The sign-off command files each via under every layer that
+       it joins, so each new V1 landing on an M1 pin fails it; the islands'
+       own ties already changed M1 on 21 nets.
+     - high
+     - No layer is frozen. No new M1 wire is held by a goal on the M1 wire
+       length, and ``except`` lists only what the frozen check reports.
+     - block plan, section 19.5; not run: no trial ECO was made
+   * - S-2
+     - The power grid is said to stay shape for shape, but nothing compares
+       it: M2 to M6 can't be frozen since ECO wires use them, and the grid
+       and drop checks judge connection and drop, not sameness.
+     - medium
+     - The ECO stage compares the supply nets' shapes with the start's
+       before the GDS (step 6).
+     - block plan, section 19.5; open until the first ECO
+   * - S-3
+     - Islands of the tops lie in the start's crowded routing:
+       ``spare_i22`` to ``i24`` in the middle channel, ``i04`` to ``i07`` in
+       the south strip, ``i12``, ``i17`` and ``i31`` at the engine SRAMs'
+       pin strip (up to 14 overflowing tiles within 6 um at the grade).
+     - medium
+     - Kept: the planner weighs free sites, not routing demand, and the ties
+       routed clean. An ECO there takes the next island where it must.
+     - block plan, section 19.3; router report of each spares stage
+   * - S-4
+     - The 1 um allowance for an island's spread is smaller than the
+       stage's window (6 um, 12 um as a fallback); spreads reach 1.8 um in
+       a partition and 2.4 um at a top.
+     - low
+     - The reach is measured on the final layouts from the centre of each
+       island's cells, and the plan states the spreads.
+     - spare-reach script on all four layouts
+   * - S-5
+     - "3 x 5 is the coarsest grid within the reach" and "the reach alone
+       needs 6 x 7" are false: non-square cells reach with 3 x 4 and 6 x 6.
+     - low
+     - The plan describes the square starting grid the script uses, and
+       gives the 3 x 4 figures.
+     - block plan, section 19.2
+   * - S-6
+     - "The two grades plan the same places" is false at the top: four of
+       47 islands differ.
+     - document
+     - Corrected.
+     - block plan, section 19.2; the planner's reports
+   * - S-7
+     - The reason for ``BUFx4`` (the repair's most used size) is false: the
+       repair at the top uses ``BUFx2`` most.
+     - document
+     - The reason now given is drive strength for a long load.
+     - block plan, section 19.1
+   * - S-8
+     - The reason for ``DFFASRHQNx1`` does not hold: the design's
+       synchronous reset (a flop with an AND in front) clears in reset as
+       well, and the flop has no scan, uses an asynchronous reset that the
+       design's reset scheme does not, and takes 17% of the island's row.
+     - medium
+     - Kept in the released islands. The plan names the synchronous form as
+       the first choice of an ECO and the flop's limits; an island without
+       it is a choice for a later release.
+     - block plan, section 19.1
+   * - S-9
+     - The tie nets' pin count was given as about 16; the low tie drives 32
+       pins. The goal for rerouted nets holds (36, 39, 198 and 179 against
+       135, 135, 705 and 705).
+     - document
+     - Corrected.
+     - block plan, section 19.6; goals of the sign-off runs
+   * - S-10
+     - "The tree keeps its loads" is not exact: one leaf net of the tree was
+       routed again at each top, which the frozen clock-tree check does not
+       compare.
+     - low
+     - Stated in the plan; insertion delay and skew are measured against
+       the start by the own scripts.
+     - block plan, section 19.4; clock-tree script, before and after
+   * - S-11
+     - The spare clock gate's test enable is tied low with no reason, and
+       no step joins it to ``scan_en`` when it is used.
+     - low
+     - Reason and ECO step added.
+     - block plan, section 19.4
+   * - S-12
+     - Leaving spares out of the utilization and gating figures changes
+       how the specification's figures are measured, though both pass with
+       them counted (94.3% gated at a top).
+     - low
+     - Kept: the utilization band applies to the function's cells, with
+       the spares reported as their own share, and spare flops, which take
+       no clock, are listed apart from the gating share.
+     - utilization and gating scripts on the four configurations
+
+The review did not examine the tops' sign-off runs, which did not exist yet,
+or idle power with the spares' leakage.
+
+10 Status
+=========
 
 Every bench run passes at both levels in the sign-off runs of RTL freeze
 (*RTL freeze: outlines, routes, sign-off*, section 4). The window model checks
 the row-change rules as first written; its update to the rules as built is
 described in the block plan, section 5.3.
 
-10 Figures found sound
+11 Figures found sound
 ======================
 
 The review recomputed the figures in the table below and found them sound.

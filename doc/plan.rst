@@ -1548,13 +1548,14 @@ Cell                 Count  Fix it serves, and why this cell
 ``XOR2x1``           1      a term inverted under a condition, a bit compared, a parity or count bit
 ``AO22x1``           1      a two-way select: an enable gated onto a register's hold value (next =
                             en ? d : q), or a bit taken from one of two sources; the kit has no MUX
-``BUFx4``            1      a long wire buffered, at the top across a channel; x4 is the repeater
-                            size that the flow's repair uses most at the top
+``BUFx4``            1      a long wire buffered, at the top across a channel; the island's
+                            strongest driver, for a load that one x2 stage would drive slowly
 ``SDFHx1``           1      a bit held or delayed by a cycle; the design's own register type, with
                             scan, so a new register can later be stitched into a chain in metal
-``DFFASRHQNx1``      1      a bit held or delayed by a cycle with a reset of its own (the only
-                            approved flop with a reset pin), for a new state bit that must clear
-                            while the level's reset is asserted
+``DFFASRHQNx1``      1      a bit held or delayed by a cycle with a reset pin (the only approved
+                            flop with one), for a new bit whose reset can't spend two of the
+                            island's gates; it has no scan, and its asynchronous reset must be
+                            driven from a reset synchronizer's output
 ``ICGx1``            1      a clock gate for a new register group, the design's gate type; x1 is
                             the smallest, and an ECO's group is a few flops
 ``TIEHIx1``          1      ties the island's active-low pins; a constant changed to 1
@@ -1563,8 +1564,10 @@ Cell                 Count  Fix it serves, and why this cell
 
 The island's cells add up to 8.046 um of row, 2.172 um2 (16 cells). A
 synchronous reset in the design's style is a flop with an AND in front
-(``SDFHx1`` with a ``NAND2x1`` and an ``INVx1``), so the island serves both
-styles.
+(``SDFHx1`` with a ``NAND2x1`` and an ``INVx1``), which clears while the
+reset is asserted since the clocks run in reset; that is the first choice
+of an ECO. The reset flop serves where the island's gates are needed for
+the function.
 
 19.2 Number of islands and their grid
 -------------------------------------
@@ -1580,38 +1583,41 @@ not edited:
    of section 19.3, and where the sites that the start's cells (fill aside)
    and blockages leave free within 3 um hold four islands' width, so that an
    island packs close around its centre.
-2. The die is cut into square cells whose half diagonal is the planned
-   reach, 14 um in a partition and 24 um at a top (the bounds less 1 um for
-   an island's spread about its centre). Each grid cell that holds a
-   register gets an island at its centre, or at the allowed candidate in
-   the cell nearest its centre. While the islands hold less than 1% of the
-   level's cell area, the grid gains a column or a row, whichever pitch is
-   larger.
+2. The grid starts at the columns and rows that cut the die into cells no
+   larger than squares whose half diagonal is the planned reach, 14 um in
+   a partition and 24 um at a top (the bounds less 1 um for an island's
+   spread about its centre). Each grid cell that holds a register gets an
+   island at its centre, or at the allowed candidate in the cell nearest
+   its centre. While the islands hold less than 1% of the level's cell
+   area, the grid gains a column or a row, whichever pitch is larger.
 3. A register left farther than the planned reach from every island gets
    one more island by greedy cover (none was needed).
 
 Figures from the planner's reports on the start layouts
 (``build/LEVEL/spare_islands.txt``):
 
-=========================  ========  =========  ===================  =======  =====  ===================
-Level (start run)          Cells     Registers  Grid                 Islands  Share  Farthest register
-=========================  ========  =========  ===================  =======  =====  ===================
-partition, 1.0 GHz (P)     1,104.0   1,348      3 x 5, 18.29 x 16.32     9    1.77%  11.94 um
-partition, grade (P8)      1,117.1   1,348      3 x 5, 18.29 x 16.32     9    1.75%  11.68 um
-top, 1.0 GHz (ECO2-K)      9,158.0   12,237     9 x 9, 21.67 x 23.41    47    1.11%  15.98 um
-top, grade (G-D)           8,985.3   12,237     9 x 9, 21.67 x 23.41    47    1.14%  16.14 um
-=========================  ========  =========  ===================  =======  =====  ===================
+=========================  ========  =========  ======================  =======  =====  =================
+Level (start run)          Cells     Registers  Grid (cells, um)        Islands  Share  Farthest register
+=========================  ========  =========  ======================  =======  =====  =================
+partition, 1.0 GHz (P)     1,104.0   1,348      3 x 5, 18.29 x 16.32    9        1.77%  11.94 um
+partition, grade (P8)      1,117.1   1,348      3 x 5, 18.29 x 16.32    9        1.75%  11.68 um
+top, 1.0 GHz (ECO2-K)      9,158.0   12,237     9 x 9, 21.67 x 23.41    47       1.11%  15.98 um
+top, grade (G-D)           8,985.3   12,237     9 x 9, 21.67 x 23.41    47       1.14%  16.14 um
+=========================  ========  =========  ======================  =======  =====  =================
 
 Cells are the level's standard-cell area in um2 without taps and fill, and
 registers its flops (the partitions' flops are not the top's). In a
-partition the reach decides: a 3 x 5 grid is the coarsest whose half
-diagonal (12.2 um) is within the reach, the six of its fifteen cells that
-lie over the SRAMs get no island, and nine islands are 1.8% of the cell
-area. At
-a top the share decides: the reach alone needs a 6 x 7 grid, most of whose
-cells lie over the partitions, so the grid is refined to 9 x 9, of which
-47 cells hold top registers. The two grades plan the same places, since
-they share the outlines, SRAM places and pins.
+partition the reach decides: the starting grid of 3 x 5 (half diagonal
+12.2 um) already holds the share, the six of its fifteen cells that lie
+over the SRAMs get no island, and nine islands are 1.8% of the cell area.
+Non-square cells would reach with fewer (3 x 4 gives seven islands, 1.4%,
+farthest register 13.3 um); the square start was kept for the margin it
+leaves. At a top the share decides: the starting grid of 6 x 7 gives too
+few islands outside the partitions, so the grid is refined to 9 x 9, of
+which 47 cells hold top registers. The grades share the partition places;
+at the top 43 of the 47 places are the same and four (``spare_i17``,
+``i18``, ``i24``, ``i31``) moved by the room rule, since the grades' cells
+differ.
 
 19.3 Keep-outs and free sites
 -----------------------------
@@ -1624,9 +1630,19 @@ an SRAM in a partition (its halo and its pin-access strip) or 3 um from a
 partition or SRAM at a top (the channels' pin access). The layout stage then
 puts each island's cells, largest first, on free sites found by query: the
 rows' spans that no start cell or blockage takes, once fill is removed,
-within 6 um of the centre (12 um where a cell finds none, which the stage
-reports), each cell at the free place on the site grid nearest the centre.
-No start cell is moved; the stage fails if one is.
+within 6 um of the centre (12 um where a cell finds none), each cell at
+the free place on the site grid nearest the centre. The stage reports each
+island's spread, the distance of its farthest cell from the planned centre
+(up to 1.8 um in a partition and 2.4 um at a top on the built layouts), and
+the reach is measured on the final layout from the centre of each island's
+cells. No start cell is moved; the stage fails if one is.
+
+Some islands of the tops lie where global routing was crowded at the start:
+``spare_i22`` to ``i24`` in the middle channel beside the west partition
+column, ``i04`` to ``i07`` in the south strip and ``i12``, ``i17`` and
+``i31`` at the ends of the engine SRAMs' pin strip. Their ties routed
+clean, but an ECO wire there can find few free tracks, so an ECO near them
+takes the next island where it must.
 
 19.4 Ties, clocks, resets and enables
 -------------------------------------
@@ -1640,12 +1656,16 @@ take the high one:
 - ``SDFHx1``: ``D``, ``SI``, ``SE`` and ``CLK`` low. The flop is on no scan
   chain; its ``QN`` is open.
 - ``DFFASRHQNx1``: ``D`` and ``CLK`` low, ``SETN`` and ``RESETN`` high.
-- ``ICGx1``: ``ENA``, ``SE`` and ``CLK`` low; ``GCLK`` open and low.
+- ``ICGx1``: ``ENA``, ``SE`` and ``CLK`` low; ``GCLK`` open and low. The
+  gate drives nothing, so its test enable needs no ``scan_en``; an ECO that
+  uses it joins ``SE`` to the nearest ``scan_en`` buffer, as every clock
+  gate of the design takes it, so that the gate is open in shift mode.
 
 The clocks of spare flops and clock gates are tied low rather than joined to
-the tree: the released tree then keeps its cells, sinks, loads, skew and
-insertion delay, so the ``[frozen]`` check can keep ``clock_tree`` and
-``netlist`` whole; no spare toggles, so the spares add leakage only; and a
+the tree: the released tree then keeps its cells, sinks and pin loads, so
+the ``[frozen]`` check can keep ``clock_tree`` and ``netlist`` whole (the
+router took up and routed again one leaf net of the tree at each top, which
+that check does not compare, and timing reads it); no spare toggles, so the spares add leakage only; and a
 metal ECO joins a spare's clock to the leaf net of its choice, which it
 would otherwise first have to cut. Resets are tied inactive for the same
 reason: the level's resets are synchronous logic, and the net that a new
@@ -1662,20 +1682,24 @@ them; a later flow reads the mark from the database, or the name pattern.
 
 A metal-only ECO on release 1.5 changes only the signal wires and their vias
 from V1 up to the level's top signal layer (M6 in a partition, M7 at a top),
-and the V1 landings on the cells' M1 pins. It keeps:
+with the V1 landings on the cells' M1 pins. It keeps:
 
 - The base layers: wells, active, gate, gate cut, the local interconnect and
   V0, the implants, and every cell's place, fill and taps included.
-- M1: the cells' pins and the M1 and M2 rails of the power grid; no ECO
-  wire is drawn on M1.
+- The cells' M1 pins; no ECO wire is drawn on M1.
 - The power grid: rails, straps and their vias, unchanged shape for shape.
 - Ports, pins, pin order and outline, and at a partition its LEF's pins.
 
 Its sign-off configuration starts from release 1.5's routed DEF with
 ``[frozen] keep = ["ports", "pins", "pin_order", "outline", "placement",
-"base_layers"]`` and ``layers = ["M1"]``, with ``clock_tree`` kept too where
-no spare register takes a clock, and the spares it uses under ``except``
-with a reason. The ECO stage, in order:
+"base_layers"]``, with ``clock_tree`` kept too where no spare register takes
+a clock. It lists no layer under ``layers``: the sign-off command files each
+via under the layers that it joins, so every new V1 landing would fail an
+M1 freeze. No new M1 wire is held instead by a goal of at most the start's
+M1 wire length (``wire_length_M1_um``), and the power grid by the ECO
+stage's own comparison of the supply nets' shapes with the start's. The
+spares that the ECO uses change no place or base layer, so ``except`` lists
+only cells that the frozen check reports. The ECO stage, in order:
 
 1. Patch the RTL in ``eco/``, synthesize, and find the changed cones as the
    earlier ECOs do (``scripts/eco_cones.py``).
@@ -1689,7 +1713,12 @@ with a reason. The ECO stage, in order:
    them with M1 barred to new wires.
 5. Timing and electrical repair only with more spares (buffers, inverters);
    no new or resized cell.
-6. GDS, the frozen check of base layers and M1, views, and the sign-off run.
+6. Compare the supply nets' shapes with the start's, then GDS, views and
+   the sign-off run with the frozen check of placement and base layers.
+
+None of this procedure has been run on release 1.5: no trial ECO was made,
+and the comparison of the supply nets is to be written with the first
+one.
 
 19.6 Utilization, goals and checks
 ----------------------------------
@@ -1703,8 +1732,8 @@ Goals of each configuration, from this plan: cells added equal to the
 islands times 16; cells removed, resized and moved 0; nets rerouted at most
 the islands times 15, for the two tie nets of each island and up to 13
 nets of the start around it that the router may take up and route again
-(the islands' tie nets reach about 16 pins over two or three rows, and the
-start's nets there run on the same lower layers).
+(an island's low tie reaches 32 pins and its high tie 2, over two or three
+rows, and the start's nets there run on the same lower layers).
 
 =========================  =====  ===========  =============
 Configuration              Start  Cells added  Nets rerouted
