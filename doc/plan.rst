@@ -1735,14 +1735,14 @@ nets of the start around it that the router may take up and route again
 (an island's low tie reaches 32 pins and its high tie 2, over two or three
 rows, and the start's nets there run on the same lower layers).
 
-=========================  =====  ===========  =============
-Configuration              Start  Cells added  Nets rerouted
-=========================  =====  ===========  =============
-``tmvp_bank_spares``       P      144          135
-``tmvp_bank_1100_spares``  P8     144          135
-``tmvp_spares``            ECO2-K 752          705
-``tmvp_1100_spares``       G-D    752          705
-=========================  =====  ===========  =============
+=========================  ======  ===========  =============
+Configuration              Start   Cells added  Nets rerouted
+=========================  ======  ===========  =============
+``tmvp_bank_spares``       P       144          135
+``tmvp_bank_1100_spares``  P8      144          135
+``tmvp_spares``            ECO2-K  752          705
+``tmvp_1100_spares``       G-D     752          705
+=========================  ======  ===========  =============
 
 The own scripts run on each configuration beside its start: flat timing,
 insertion delay and skew, clock slew at the grade, gating, SLVT share,
