@@ -969,7 +969,35 @@ HANDOFF_SDC_BLOCK_tmvp_1100_spares      := $(SPARES_VIEWS_tmvp_1100_spares)/tmvp
 
 $(foreach design,$(SPARES_DESIGNS),$(eval $(call handoff_rules,$(design))))
 
-handoff: $(foreach design,$(SPARES_DESIGNS),$(design)-handoff)
+# Each spares level's hand-off also lists its spare cells with their places
+SPARES_PLACES := $(foreach design,$(SPARES_DESIGNS),$(design)-spare-places)
+$(SPARES_PLACES): %-spare-places: %-handoff scripts/spare_places.py
+	python3 scripts/spare_places.py build/$*/final.def --output $(HANDOFF_DIR)/$*/$*_spares.txt
+.PHONY: $(SPARES_PLACES)
+
+handoff: $(SPARES_PLACES)
+
+# ---- LEFs against their starts -----------------------------------------------
+
+# Each spares level's LEF must keep its start's size, pins, pin shapes and pin
+# order, so that a top or the chip places it as before; obstruction changes
+# are listed. A copy with one pin removed must fail.
+SPARES_LEF_PAIRS := tmvp_bank:tmvp_bank_spares tmvp_bank_1100:tmvp_bank_1100_spares \
+                    tmvp_eco2:tmvp_spares tmvp_1100_eco2:tmvp_1100_spares
+
+spares-lef-compare:
+	@status=0; for pair in $(SPARES_LEF_PAIRS); do start=$${pair%%:*}; level=$${pair#*:}; \
+	  python3 scripts/lef_compare.py build/$$start/abstract/$$start.lef build/$$level/abstract/$$level.lef || status=1; \
+	done; exit $$status
+
+spares-lef-compare-selftest:
+	@mkdir -p build/lef-selftest
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/d' build/tmvp_bank_spares/abstract/tmvp_bank_spares.lef > build/lef-selftest/no_clock.lef
+	@if python3 scripts/lef_compare.py build/tmvp_bank/abstract/tmvp_bank.lef build/lef-selftest/no_clock.lef \
+	  > build/lef-selftest/no_clock.log; then echo "selftest no_clock: a faulty LEF passed"; exit 1; fi
+	@grep "^FAIL lef_compare .*pin names or order differ" build/lef-selftest/no_clock.log
+	@echo "spares-lef-compare-selftest: the LEF without a pin was refused"
+.PHONY: spares-lef-compare spares-lef-compare-selftest
 
 # ---- Layouts against their recorded runs ------------------------------------
 

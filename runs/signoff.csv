@@ -133,6 +133,57 @@ tmvp_bank_1100,setup_slack_ns,0.022111
 tmvp_bank_1100,synth_cells,5890
 tmvp_bank_1100,timed_endpoints,8175
 tmvp_bank_1100,wire_length_um,44363.4
+tmvp_bank_1100_spares,bench_br_candidate_permille,978
+tmvp_bank_1100_spares,bench_cycles,8242
+tmvp_bank_1100_spares,bench_idle_end_ns,5732
+tmvp_bank_1100_spares,bench_idle_start_ns,3002
+tmvp_bank_1100_spares,bench_latency_center_cycles,14
+tmvp_bank_1100_spares,bench_latency_cycles,14
+tmvp_bank_1100_spares,bench_light_br_latency_cycles,0
+tmvp_bank_1100_spares,bench_light_center_latency_cycles,14
+tmvp_bank_1100_spares,bench_lookups_per_kcycle,3994
+tmvp_bank_1100_spares,bench_mixed_lookups_per_kcycle,1346
+tmvp_bank_1100_spares,bench_scalers_per_bank,2
+tmvp_bank_1100_spares,bench_stall_cycles,1124
+tmvp_bank_1100_spares,bench_window_end_ns,7211
+tmvp_bank_1100_spares,bench_window_start_ns,3571
+tmvp_bank_1100_spares,cell_area_um2,1136.64
+tmvp_bank_1100_spares,core_area_um2,4183.64
+tmvp_bank_1100_spares,die_area_um2,4476.9
+tmvp_bank_1100_spares,excepted_endpoints,0
+tmvp_bank_1100_spares,exceptions,1
+tmvp_bank_1100_spares,hold_slack_ns,0.0071
+tmvp_bank_1100_spares,period_ns,0.909
+tmvp_bank_1100_spares,power_mw,16.0189
+tmvp_bank_1100_spares,setup_slack_ns,0.0221
+tmvp_bank_1100_spares,synth_cells,5890
+tmvp_bank_1100_spares,timed_endpoints,8175
+tmvp_bank_1100_spares,wire_length_um,44460.5
+tmvp_bank_spares,bench_br_candidate_permille,978
+tmvp_bank_spares,bench_cycles,8080
+tmvp_bank_spares,bench_idle_end_ns,6076
+tmvp_bank_spares,bench_idle_start_ns,3076
+tmvp_bank_spares,bench_latency_center_cycles,14
+tmvp_bank_spares,bench_latency_cycles,14
+tmvp_bank_spares,bench_light_br_latency_cycles,14
+tmvp_bank_spares,bench_light_center_latency_cycles,14
+tmvp_bank_spares,bench_lookups_per_kcycle,3981
+tmvp_bank_spares,bench_mixed_lookups_per_kcycle,1303
+tmvp_bank_spares,bench_scalers_per_bank,2
+tmvp_bank_spares,bench_window_end_ns,7840
+tmvp_bank_spares,bench_window_start_ns,3840
+tmvp_bank_spares,cell_area_um2,1123.53
+tmvp_bank_spares,core_area_um2,4183.64
+tmvp_bank_spares,die_area_um2,4476.9
+tmvp_bank_spares,excepted_endpoints,0
+tmvp_bank_spares,exceptions,1
+tmvp_bank_spares,hold_slack_ns,0.006346
+tmvp_bank_spares,period_ns,1
+tmvp_bank_spares,power_mw,14.7323
+tmvp_bank_spares,setup_slack_ns,0.045551
+tmvp_bank_spares,synth_cells,5823
+tmvp_bank_spares,timed_endpoints,8175
+tmvp_bank_spares,wire_length_um,44307.9
 tmvp_eco1,bench_br_candidate_permille,978
 tmvp_eco1,bench_cycles,8150
 tmvp_eco1,bench_idle_end_ns,6096
