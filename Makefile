@@ -684,7 +684,12 @@ ECO_PREVIOUS_$(1)_eco_place := $$(ECO_START_$(1))
 ECO_PREVIOUS_$(1)_eco_route := build/$(1)/eco_place.odb
 ECO_PREVIOUS_$(1)_eco_final := build/$(1)/eco_route.odb
 
-# The final stage writes the layout under the names that sign-off reads
+endef
+
+# final_outputs DESIGN MODULE BLOCK_GDS BLOCK_LEFS: the last stage of an ECO
+# or spares design writes the layout under the names that sign-off reads,
+# and its GDS merges the kit's cells and the partitions' layouts
+define final_outputs
 build/$(1)/final.odb: build/$(1)/eco_final.odb
 	cp build/$(1)/eco_final.odb $$@
 	cp build/$(1)/eco_final.def build/$(1)/final.def
@@ -693,10 +698,9 @@ build/$(1)/final.odb: build/$(1)/eco_final.odb
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
 
-build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $$(GDS_BLOCKS_$$(call level_top,$(1)))
-	klayout -zz -rd def_in=build/$(1)/final.def -rd gds_out=$$@ -rd top=tmvp -rd platform=$(PLATFORM_DIR) \
-	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$$(GDS_BLOCKS_$$(call level_top,$(1)))" \
-	  -rd block_lefs="$$(GDS_BLOCK_LEFS_$$(call level_top,$(1)))" -r flow/gds.py \
+build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $(3)
+	klayout -zz -rd def_in=build/$(1)/final.def -rd gds_out=$$@ -rd top=$(2) -rd platform=$(PLATFORM_DIR) \
+	  -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$(3)" -rd block_lefs="$(4)" -r flow/gds.py \
 	  > build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; }
 	tail -1 build/$(1)/logs/gds.log
 
@@ -819,6 +823,7 @@ signoff-tmvp_1100: build/tmvp_1100/final.gds
 # Evaluated last, since the grade's ECO reads the grade's views and inputs
 $(foreach design,$(ECO_DESIGNS), \
   $(eval $(call eco_rules,$(design))) \
+  $(eval $(call final_outputs,$(design),tmvp,$(GDS_BLOCKS_$(call level_top,$(design))),$(GDS_BLOCK_LEFS_$(call level_top,$(design))))) \
   $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(design),$(stage)))))
 
 # ============================================================================
@@ -906,23 +911,6 @@ SPARES_PREVIOUS_$(1)_spares_place := build/$(SPARES_START_$(1))/final.odb
 SPARES_PREVIOUS_$(1)_eco_route    := build/$(1)/spares_place.odb
 SPARES_PREVIOUS_$(1)_eco_final    := build/$(1)/eco_route.odb
 
-build/$(1)/final.odb: build/$(1)/eco_final.odb
-	cp build/$(1)/eco_final.odb $$@
-	cp build/$(1)/eco_final.def build/$(1)/final.def
-	cp build/$(1)/eco_final.v build/$(1)/final.v
-	cp build/$(1)/eco_final.spef build/$(1)/final.spef
-
-build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
-
-build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $$(GDS_BLOCKS_$(1))
-	klayout -zz -rd def_in=build/$(1)/final.def -rd gds_out=$$@ -rd top=$(call level_module,$(1)) \
-	  -rd platform=$(PLATFORM_DIR) -rd black_boxes="$(GDS_BLACK_BOXES)" -rd blocks="$$(GDS_BLOCKS_$(1))" \
-	  -rd block_lefs="$$(GDS_BLOCK_LEFS_$(1))" -r flow/gds.py \
-	  > build/$(1)/logs/gds.log 2>&1 || { tail -5 build/$(1)/logs/gds.log; exit 1; }
-	tail -1 build/$(1)/logs/gds.log
-
-$(1)-gds: build/$(1)/final.gds
-.PHONY: $(1)-gds
 endef
 
 # spares_stage_rules DESIGN STAGE
@@ -944,6 +932,7 @@ endef
 
 $(foreach design,$(SPARES_DESIGNS), \
   $(eval $(call spares_rules,$(design))) \
+  $(eval $(call final_outputs,$(design),$(call level_module,$(design)),$(GDS_BLOCKS_$(design)),$(GDS_BLOCK_LEFS_$(design)))) \
   $(foreach stage,$(SPARES_STAGES),$(eval $(call spares_stage_rules,$(design),$(stage)))))
 
 # Views: the partitions' from the flow's parasitics, the tops' from their
