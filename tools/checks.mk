@@ -34,7 +34,13 @@ CHECK_LEVELS := tmvp_bank tmvp
 CHECK_ECO_LEVELS    := tmvp_eco1 tmvp_eco2
 CHECK_GRADE_LEVELS  := tmvp_bank_1100 tmvp_1100 tmvp_1100_eco2
 CHECK_GRADE_TOPS    := tmvp_1100 tmvp_1100_eco2
-CHECK_BESIDE_LEVELS := $(CHECK_ECO_LEVELS) $(CHECK_GRADE_LEVELS)
+
+# Release 1.5's layouts with spare-cell islands, each beside the level it
+# starts from. Their tops hold the grade's spares partition.
+CHECK_SPARES_LEVELS := tmvp_bank_spares tmvp_bank_1100_spares tmvp_spares tmvp_1100_spares
+CHECK_SPARES_TOPS   := tmvp_spares tmvp_1100_spares
+CHECK_GRADE_SPARES  := tmvp_bank_1100_spares tmvp_1100_spares
+CHECK_BESIDE_LEVELS := $(CHECK_ECO_LEVELS) $(CHECK_GRADE_LEVELS) $(CHECK_SPARES_LEVELS)
 
 # Module, design description and partition module of each checked level
 CHECK_MODULE_tmvp_bank         := tmvp_bank
@@ -44,12 +50,19 @@ CHECK_MODULE_tmvp_bank_1100    := tmvp_bank
 CHECK_MODULE_tmvp_1100         := tmvp
 CHECK_MODULE_tmvp_eco2         := tmvp
 CHECK_MODULE_tmvp_1100_eco2    := tmvp
+CHECK_MODULE_tmvp_bank_spares      := tmvp_bank
+CHECK_MODULE_tmvp_bank_1100_spares := tmvp_bank
+CHECK_MODULE_tmvp_spares           := tmvp
+CHECK_MODULE_tmvp_1100_spares      := tmvp
 CHECK_DESIGN_tmvp              := tmvp
 CHECK_DESIGN_tmvp_eco1         := tmvp_eco1
 CHECK_DESIGN_tmvp_bank_1100    := tmvp_bank_1100
 CHECK_DESIGN_tmvp_1100         := tmvp_1100
 CHECK_DESIGN_tmvp_eco2         := tmvp_eco2
 CHECK_DESIGN_tmvp_1100_eco2    := tmvp_1100_eco2
+CHECK_DESIGN_tmvp_bank_1100_spares := tmvp_bank_1100
+CHECK_DESIGN_tmvp_spares           := tmvp_eco2
+CHECK_DESIGN_tmvp_1100_spares      := tmvp_1100_eco2
 CHECK_PARTITION_tmvp_bank      := none
 CHECK_PARTITION_tmvp           := $(PARTITION)
 CHECK_PARTITION_tmvp_eco1      := $(PARTITION)
@@ -57,6 +70,10 @@ CHECK_PARTITION_tmvp_bank_1100 := none
 CHECK_PARTITION_tmvp_1100      := $(PARTITION)
 CHECK_PARTITION_tmvp_eco2      := $(PARTITION)
 CHECK_PARTITION_tmvp_1100_eco2 := $(PARTITION)
+CHECK_PARTITION_tmvp_bank_spares      := none
+CHECK_PARTITION_tmvp_bank_1100_spares := none
+CHECK_PARTITION_tmvp_spares           := $(PARTITION)
+CHECK_PARTITION_tmvp_1100_spares      := $(PARTITION)
 
 # Level whose netlist and parasitics stand for the partition module. A
 # partition level names itself. A grade implements the released module under
@@ -68,6 +85,10 @@ PARTITION_LEVEL_tmvp_bank_1100 := tmvp_bank_1100
 PARTITION_LEVEL_tmvp_1100      := tmvp_bank_1100
 PARTITION_LEVEL_tmvp_eco2      := tmvp_bank
 PARTITION_LEVEL_tmvp_1100_eco2 := tmvp_bank_1100
+PARTITION_LEVEL_tmvp_bank_spares      := tmvp_bank_spares
+PARTITION_LEVEL_tmvp_bank_1100_spares := tmvp_bank_1100_spares
+PARTITION_LEVEL_tmvp_spares           := tmvp_bank_spares
+PARTITION_LEVEL_tmvp_1100_spares      := tmvp_bank_1100_spares
 
 # Constraints by mode, constraints/NAME_MODE.sdc
 CHECK_SDC_NAME_tmvp_bank       := tmvp_bank
@@ -77,14 +98,21 @@ CHECK_SDC_NAME_tmvp_bank_1100  := tmvp_bank_1100
 CHECK_SDC_NAME_tmvp_1100       := tmvp_1100
 CHECK_SDC_NAME_tmvp_eco2       := tmvp
 CHECK_SDC_NAME_tmvp_1100_eco2  := tmvp_1100
+CHECK_SDC_NAME_tmvp_bank_spares      := tmvp_bank
+CHECK_SDC_NAME_tmvp_bank_1100_spares := tmvp_bank_1100
+CHECK_SDC_NAME_tmvp_spares           := tmvp
+CHECK_SDC_NAME_tmvp_1100_spares      := tmvp_1100
 
 # The ECO's RTL and testbench are patched copies, which the stamp brings up
-# to date when make runs from the Makefile. The grade's top reads the same.
+# to date when make runs from the Makefile. The grade's top reads the same,
+# and the spares tops read ECO 2's.
 CHECK_SOURCE_DIR_tmvp_eco1 ?= build/tmvp_eco1/src
 CHECK_SOURCES_tmvp_eco1    ?= $(CHECK_SOURCE_DIR_tmvp_eco1)/.done
 CHECK_SOURCES_tmvp_1100    ?= $(CHECK_SOURCES_tmvp_eco1)
 CHECK_SOURCES_tmvp_eco2      ?= build/tmvp_eco2/src/.done
 CHECK_SOURCES_tmvp_1100_eco2 ?= $(CHECK_SOURCES_tmvp_eco2)
+CHECK_SOURCES_tmvp_spares      ?= $(CHECK_SOURCES_tmvp_eco2)
+CHECK_SOURCES_tmvp_1100_spares ?= $(CHECK_SOURCES_tmvp_eco2)
 
 checks_python = PYTHONDONTWRITEBYTECODE=1 python3 $(CHECKS_SCRIPTS)/$(1).py
 checks_kit    = --cells $(CELLS_DIR) --platform $(PLATFORM_DIR) --cache $(CHECKS_DIR)/cache \
@@ -109,6 +137,10 @@ FINAL_DIR_tmvp_bank_1100      ?= build/signoff/tmvp_bank_1100
 FINAL_DIR_tmvp_1100           ?= build/signoff/tmvp_1100
 FINAL_DIR_tmvp_eco2           ?= build/signoff/tmvp_eco2
 FINAL_DIR_tmvp_1100_eco2      ?= build/signoff/tmvp_1100_eco2
+FINAL_DIR_tmvp_bank_spares      ?= build/signoff/tmvp_bank_spares
+FINAL_DIR_tmvp_bank_1100_spares ?= build/signoff/tmvp_bank_1100_spares
+FINAL_DIR_tmvp_spares           ?= build/signoff/tmvp_spares
+FINAL_DIR_tmvp_1100_spares      ?= build/signoff/tmvp_1100_spares
 CHECK_NETLIST_tmvp_bank       ?= $(FINAL_DIR_tmvp_bank)/layout/final.v
 CHECK_NETLIST_tmvp            ?= $(FINAL_DIR_tmvp)/layout/final.v
 CHECK_NETLIST_tmvp_eco1       ?= $(FINAL_DIR_tmvp_eco1)/layout/final.v
@@ -116,6 +148,10 @@ CHECK_NETLIST_tmvp_bank_1100  ?= $(FINAL_DIR_tmvp_bank_1100)/layout/final.v
 CHECK_NETLIST_tmvp_1100       ?= $(FINAL_DIR_tmvp_1100)/layout/final.v
 CHECK_NETLIST_tmvp_eco2       ?= $(FINAL_DIR_tmvp_eco2)/layout/final.v
 CHECK_NETLIST_tmvp_1100_eco2  ?= $(FINAL_DIR_tmvp_1100_eco2)/layout/final.v
+CHECK_NETLIST_tmvp_bank_spares      ?= $(FINAL_DIR_tmvp_bank_spares)/layout/final.v
+CHECK_NETLIST_tmvp_bank_1100_spares ?= $(FINAL_DIR_tmvp_bank_1100_spares)/layout/final.v
+CHECK_NETLIST_tmvp_spares           ?= $(FINAL_DIR_tmvp_spares)/layout/final.v
+CHECK_NETLIST_tmvp_1100_spares      ?= $(FINAL_DIR_tmvp_1100_spares)/layout/final.v
 CHECK_SPEF_DIR_tmvp_bank      ?= $(FINAL_DIR_tmvp_bank)/parasitics
 CHECK_SPEF_DIR_tmvp           ?= $(FINAL_DIR_tmvp)/parasitics
 CHECK_SPEF_DIR_tmvp_eco1      ?= $(FINAL_DIR_tmvp_eco1)/parasitics
@@ -123,9 +159,14 @@ CHECK_SPEF_DIR_tmvp_bank_1100 ?= $(FINAL_DIR_tmvp_bank_1100)/parasitics
 CHECK_SPEF_DIR_tmvp_1100      ?= $(FINAL_DIR_tmvp_1100)/parasitics
 CHECK_SPEF_DIR_tmvp_eco2      ?= $(FINAL_DIR_tmvp_eco2)/parasitics
 CHECK_SPEF_DIR_tmvp_1100_eco2 ?= $(FINAL_DIR_tmvp_1100_eco2)/parasitics
+CHECK_SPEF_DIR_tmvp_bank_spares      ?= $(FINAL_DIR_tmvp_bank_spares)/parasitics
+CHECK_SPEF_DIR_tmvp_bank_1100_spares ?= $(FINAL_DIR_tmvp_bank_1100_spares)/parasitics
+CHECK_SPEF_DIR_tmvp_spares           ?= $(FINAL_DIR_tmvp_spares)/parasitics
+CHECK_SPEF_DIR_tmvp_1100_spares      ?= $(FINAL_DIR_tmvp_1100_spares)/parasitics
 
 # Netlists that make up each level down to its leaf cells. The ECO keeps the
-# released partition, and the grade's top holds the grade's partition.
+# released partition, the grade's top holds the grade's partition, and a
+# spares top its grade's spares partition.
 level_netlists_tmvp_bank      = $(CHECK_NETLIST_tmvp_bank)
 level_netlists_tmvp           = $(CHECK_NETLIST_tmvp) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp))
 level_netlists_tmvp_eco1      = $(CHECK_NETLIST_tmvp_eco1) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_eco1))
@@ -133,6 +174,11 @@ level_netlists_tmvp_bank_1100 = $(CHECK_NETLIST_tmvp_bank_1100)
 level_netlists_tmvp_1100      = $(CHECK_NETLIST_tmvp_1100) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_1100))
 level_netlists_tmvp_eco2      = $(CHECK_NETLIST_tmvp_eco2) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_eco2))
 level_netlists_tmvp_1100_eco2 = $(CHECK_NETLIST_tmvp_1100_eco2) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_1100_eco2))
+level_netlists_tmvp_bank_spares      = $(CHECK_NETLIST_tmvp_bank_spares)
+level_netlists_tmvp_bank_1100_spares = $(CHECK_NETLIST_tmvp_bank_1100_spares)
+level_netlists_tmvp_spares           = $(CHECK_NETLIST_tmvp_spares) $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_spares))
+level_netlists_tmvp_1100_spares      = $(CHECK_NETLIST_tmvp_1100_spares) \
+                                       $(CHECK_NETLIST_$(PARTITION_LEVEL_tmvp_1100_spares))
 
 # RTL and testbench files of a level's design description, and its package
 design_rtl     = $(call checks_json,$(CHECK_DESIGN_$(1)),["files"])
@@ -177,6 +223,10 @@ SCAN_BENCH_tmvp_bank_1100 := $(SCAN_BENCH_tmvp_bank)
 SCAN_BENCH_tmvp_1100      := $(SCAN_BENCH_tmvp)
 SCAN_BENCH_tmvp_eco2      := $(SCAN_BENCH_tmvp)
 SCAN_BENCH_tmvp_1100_eco2 := $(SCAN_BENCH_tmvp)
+SCAN_BENCH_tmvp_bank_spares      := $(SCAN_BENCH_tmvp_bank)
+SCAN_BENCH_tmvp_bank_1100_spares := $(SCAN_BENCH_tmvp_bank)
+SCAN_BENCH_tmvp_spares           := $(SCAN_BENCH_tmvp)
+SCAN_BENCH_tmvp_1100_spares      := $(SCAN_BENCH_tmvp)
 
 $(CHECKS_DIR)/models/cells.v: $(CHECKS_SCRIPTS)/cell_models.py
 	$(call checks_python,cell_models) $@ --platform $(PLATFORM_DIR)
@@ -210,7 +260,7 @@ $(foreach level,$(CHECK_LEVELS) $(CHECK_BESIDE_LEVELS),$(eval $(call scan_checks
 # or a grade's top, gets its name after each rule, a folder of its own and
 # its name after each label. Each rule reads its top from the target's own
 # variables.
-CHECK_TOPS   := tmvp $(CHECK_ECO_LEVELS) $(CHECK_GRADE_TOPS)
+CHECK_TOPS   := tmvp $(CHECK_ECO_LEVELS) $(CHECK_GRADE_TOPS) $(CHECK_SPARES_TOPS)
 TOP_CHECKS   := reset reset-netlist clock-tree flat-timing clock-slew power
 check_suffix  = $(if $(filter $(1),$(CHECK_BESIDE_LEVELS)),-$(1))
 top_checks    = $(foreach top,$(CHECK_TOPS),checks-$(1)$(call check_suffix,$(top)))
@@ -299,6 +349,8 @@ slew_levels_tmvp_eco1 := tmvp_eco1
 slew_levels_tmvp_1100 := tmvp_bank_1100 tmvp_1100
 slew_levels_tmvp_eco2 := tmvp_eco2
 slew_levels_tmvp_1100_eco2 := tmvp_1100_eco2
+slew_levels_tmvp_spares      := tmvp_spares
+slew_levels_tmvp_1100_spares := tmvp_bank_1100_spares tmvp_1100_spares
 
 .PHONY: $(call top_checks,clock-tree) $(call top_checks,flat-timing) $(call top_checks,clock-slew)
 
@@ -362,6 +414,7 @@ core_period = $(shell python3 -c 'import json, sys; \
 # period from its design description, and its log must show that period.
 POWER_PLUSARGS_tmvp_1100 = $(call bench_plusargs,tmvp_1100,$(1))
 POWER_PLUSARGS_tmvp_1100_eco2 = $(call bench_plusargs,tmvp_1100_eco2,$(1))
+POWER_PLUSARGS_tmvp_1100_spares = $(call bench_plusargs,tmvp_1100_spares,$(1))
 power_test               = $(strip +test=$(1) $(call POWER_PLUSARGS_$(2),$(1)))
 
 # power_run TEST LEVEL FOLDER LABEL
@@ -374,7 +427,7 @@ define power_run
 	  +seed=$(CHECK_SEED) > $(3)/power/$(1)/bench.log 2>&1 || true
 	grep -q "^BENCH PASS" $(3)/power/$(1)/bench.log || { grep -v warning $(3)/power/$(1)/bench.log \
 	  | tail -5; echo "FAIL idle_power$(4): the $(1) test does not pass on the netlist"; exit 1; }
-	$(if $(filter $(2),$(CHECK_GRADE_LEVELS)),grep -q "core period $(call core_period,$(2)) ns$$" \
+	$(if $(filter $(2),$(CHECK_GRADE_LEVELS) $(CHECK_GRADE_SPARES)),grep -q "core period $(call core_period,$(2)) ns$$" \
 	  $(3)/power/$(1)/bench.log || { echo "FAIL idle_power$(4): the $(1) test did not run at the core period \
 	  '$(call core_period,$(2))' ns of designs/$(CHECK_DESIGN_$(2)).json"; exit 1; })
 	$(call checks_python,bench_window) $(3)/power/$(1)/bench.log --begin $(word 1,$(POWER_WINDOW_$(1))) \
@@ -408,8 +461,9 @@ $(call top_checks,power): $(CHECKS_DIR)/models/cells.v
 
 # The routed database of each level against the target of its flow settings.
 # It is laypnr's own database, so only laypnr reads it. The ECO keeps the
-# released top's settings and target. A grade's settings source the
-# release's, from the project folder, as the flow reads them.
+# released top's settings and target, and a spares level its start's. A
+# grade's settings source the release's, from the project folder, as the
+# flow reads them.
 CHECK_DB_tmvp_bank            ?= build/tmvp_bank/final.odb
 CHECK_DB_tmvp                 ?= build/tmvp/final.odb
 CHECK_DB_tmvp_eco1            ?= build/tmvp_eco1/final.odb
@@ -417,6 +471,10 @@ CHECK_DB_tmvp_bank_1100       ?= build/tmvp_bank_1100/final.odb
 CHECK_DB_tmvp_1100            ?= build/tmvp_1100/final.odb
 CHECK_DB_tmvp_eco2            ?= build/tmvp_eco2/final.odb
 CHECK_DB_tmvp_1100_eco2       ?= build/tmvp_1100_eco2/final.odb
+CHECK_DB_tmvp_bank_spares      ?= build/tmvp_bank_spares/final.odb
+CHECK_DB_tmvp_bank_1100_spares ?= build/tmvp_bank_1100_spares/final.odb
+CHECK_DB_tmvp_spares           ?= build/tmvp_spares/final.odb
+CHECK_DB_tmvp_1100_spares      ?= build/tmvp_1100_spares/final.odb
 CHECK_SETTINGS_tmvp_bank      ?= flow/settings/tmvp_bank.tcl
 CHECK_SETTINGS_tmvp           ?= flow/settings/tmvp.tcl
 CHECK_SETTINGS_tmvp_eco1      ?= flow/settings/tmvp.tcl
@@ -424,6 +482,10 @@ CHECK_SETTINGS_tmvp_bank_1100 ?= flow/settings/tmvp_bank_1100.tcl
 CHECK_SETTINGS_tmvp_1100      ?= flow/settings/tmvp_1100.tcl
 CHECK_SETTINGS_tmvp_eco2      ?= flow/settings/tmvp.tcl
 CHECK_SETTINGS_tmvp_1100_eco2 ?= flow/settings/tmvp_1100.tcl
+CHECK_SETTINGS_tmvp_bank_spares      ?= flow/settings/tmvp_bank.tcl
+CHECK_SETTINGS_tmvp_bank_1100_spares ?= flow/settings/tmvp_bank_1100.tcl
+CHECK_SETTINGS_tmvp_spares           ?= flow/settings/tmvp.tcl
+CHECK_SETTINGS_tmvp_1100_spares      ?= flow/settings/tmvp_1100.tcl
 UTILIZATION_TIMER             ?= laypnr -exit -no_splash -threads $(CHECKS_THREADS)
 
 # utilization_env LEVEL
@@ -435,7 +497,7 @@ checks-utilization-$(1):
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@$$(call utilization_env,$(1)) $$(UTILIZATION_TIMER) $(CHECKS_SCRIPTS)/utilization_check.tcl \
 	  > $(CHECKS_DIR)/$(1)/utilization.log 2>&1 && status=0 || status=$$$$?; \
-	  grep -h "^\(PASS\|FAIL\) utilization" $(CHECKS_DIR)/$(1)/utilization.log \
+	  grep -h "^\(PASS\|FAIL\|spares\) utilization" $(CHECKS_DIR)/$(1)/utilization.log \
 	  || tail -5 $(CHECKS_DIR)/$(1)/utilization.log; \
 	  if [ $$$$status -eq 0 ] && grep -q "^PASS utilization" $(CHECKS_DIR)/$(1)/utilization.log; then exit 0; fi; \
 	  grep -q "^FAIL utilization" $(CHECKS_DIR)/$(1)/utilization.log \
@@ -443,6 +505,44 @@ checks-utilization-$(1):
 endef
 
 $(foreach level,$(CHECK_LEVELS) $(CHECK_BESIDE_LEVELS),$(eval $(call utilization_checks,$(level))))
+
+# ============================================================================
+# Reach of the spare-cell islands
+# ============================================================================
+
+# Every register of a spares level against its nearest island, on the final
+# DEF. A top reads its spares partition's abstract for the partition's size.
+SPARE_LEFS            := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef
+SPARE_REACH_PARTITION := 15
+SPARE_REACH_TOP       := 25
+
+CHECK_DEF_tmvp_bank_spares      ?= build/tmvp_bank_spares/final.def
+CHECK_DEF_tmvp_bank_1100_spares ?= build/tmvp_bank_1100_spares/final.def
+CHECK_DEF_tmvp_spares           ?= build/tmvp_spares/final.def
+CHECK_DEF_tmvp_1100_spares      ?= build/tmvp_1100_spares/final.def
+
+# Islands of each level, from the planner's grids of the block plan
+SPARE_ISLANDS_tmvp_bank_spares      := 9
+SPARE_ISLANDS_tmvp_bank_1100_spares := 9
+SPARE_ISLANDS_tmvp_spares           := 47
+SPARE_ISLANDS_tmvp_1100_spares      := 47
+
+spare_reach = $(if $(filter $(1),$(CHECK_SPARES_TOPS)),$(SPARE_REACH_TOP),$(SPARE_REACH_PARTITION))
+spare_lefs  = $(SPARE_LEFS) $(if $(filter $(1),$(CHECK_SPARES_TOPS)), \
+                build/$(PARTITION_LEVEL_$(1))/abstract/$(PARTITION_LEVEL_$(1)).lef)
+
+# reach_run LEVEL DEF ISLANDS LABEL [LIST]
+reach_run = $(call checks_python,spare_reach) --def $(2) $(foreach lef,$(call spare_lefs,$(1)),--lef "$(lef)") \
+              --reach $(call spare_reach,$(1)) --islands $(3) $(if $(5),--list $(5)) --label $(4)
+
+define reach_checks
+.PHONY: checks-reach-$(1)
+checks-reach-$(1):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$$(call reach_run,$(1),$$(CHECK_DEF_$(1)),$(SPARE_ISLANDS_$(1)),spare_reach_$(1),$(CHECKS_DIR)/$(1)/spare_reach.txt)
+endef
+
+$(foreach level,$(CHECK_SPARES_LEVELS),$(eval $(call reach_checks,$(level))))
 
 # ============================================================================
 # All checks
@@ -491,6 +591,60 @@ checks-eco2 checks-1100-eco2: checks-%:
 
 ECO_CHECK_LEVEL_eco2      := tmvp_eco2
 ECO_CHECK_LEVEL_1100-eco2 := tmvp_1100_eco2
+
+# ============================================================================
+# Spares levels beside their starts
+# ============================================================================
+
+CHECK_LOG_DIR := $(CHECKS_DIR)/logs
+
+# spares_checks PARTITION TOP: the spares partition as the grade's, its top
+# as an ECO's, and the islands' reach at both
+spares_checks = $(foreach check,cells slvt gating hold scan utilization reach,checks-$(check)-$(1)) \
+                $(call eco_checks,$(2)) checks-reach-$(2)
+
+SPARES_CHECK_LEVELS_spares      := tmvp_bank_spares tmvp_spares
+SPARES_CHECK_LEVELS_1100-spares := tmvp_bank_1100_spares tmvp_1100_spares
+
+# Every check runs, each into a log of its own that the tables below read,
+# and the rule fails at the end if any one failed
+.PHONY: checks-spares checks-1100-spares
+checks-spares checks-1100-spares: checks-%:
+	@mkdir -p $(CHECK_LOG_DIR); failed=""; \
+	for check in $(call spares_checks,$(word 1,$(SPARES_CHECK_LEVELS_$*)),$(word 2,$(SPARES_CHECK_LEVELS_$*))); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECK_LOG_DIR)/$$check.log 2>&1 \
+	  || failed="$$failed $$check"; cat $(CHECK_LOG_DIR)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-$* failed:$$failed"; exit 1; fi; echo "checks-$*: all passed"
+
+# The netlist checks print their figures alone, so a level that has no log
+# of one runs it once into its log. The other figures come from the results
+# that the checks of the start wrote, which must be there. A run without a
+# verdict, make -n among them, leaves no log to be read later.
+$(CHECK_LOG_DIR)/%.log:
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* > $@.new 2>&1; \
+	  if grep -q "^\(PASS\|FAIL\) " $@.new; then mv $@.new $@; else cat $@.new; fi
+
+SPARES_START_tmvp_bank_spares      := tmvp_bank
+SPARES_START_tmvp_bank_1100_spares := tmvp_bank_1100
+SPARES_START_tmvp_spares           := tmvp_eco2
+SPARES_START_tmvp_1100_spares      := tmvp_1100_eco2
+
+# before_after_logs LEVEL
+before_after_logs = $(foreach level,$(SPARES_START_$(1)) $(1),$(foreach check,cells slvt gating hold, \
+                      $(CHECK_LOG_DIR)/checks-$(check)-$(level).log)) $(CHECK_LOG_DIR)/checks-reach-$(1).log
+
+define before_after
+.PHONY: checks-before-after-$(1)
+checks-before-after-$(1): $$(call before_after_logs,$(1))
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$$(call checks_python,before_after) --start $(SPARES_START_$(1)) --spares $(1) --results $(CHECKS_DIR) \
+	  --logs $(CHECK_LOG_DIR) $(if $(filter $(1),$(CHECK_SPARES_TOPS)),--top) \
+	  --output $(CHECKS_DIR)/$(1)/before_after.txt
+endef
+
+$(foreach level,$(CHECK_SPARES_LEVELS),$(eval $(call before_after,$(level))))
 
 # ============================================================================
 # Each check on a known bad input
@@ -624,6 +778,55 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v $(CHECK_SOURCES_tmvp_eco1)
 	  || { echo "selftest $$folder: cfg_ack is not among the unknown outputs"; exit 1; }; \
 	done
 	@echo "checks-selftest: every check refused its faulty input"
+
+# ============================================================================
+# Spare checks on known bad inputs
+# ============================================================================
+
+# The reach check runs on copies of the spares partition's DEF: without
+# islands, without its third island, with that island short of its two
+# flops, and with a register that lost its place; then on no DEF, and on the
+# intact DEF against a reach of 10 um. Each must fail for its own reason.
+SPARES_SELFTEST_DIR     := $(CHECKS_DIR)/selftest/spares
+SPARES_SELFTEST_LEVEL   ?= tmvp_bank_spares
+SPARES_SELFTEST_DEF     ?= build/$(SPARES_SELFTEST_LEVEL)/final.def
+SPARES_SELFTEST_NETLIST ?= build/$(SPARES_SELFTEST_LEVEL)/final.v
+
+# expect_reason NAME COMMAND REASON: the check fails, and its output says why
+define expect_reason
+	$(call expect_fail,$(1),( $(2) > $(SPARES_SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -h "^\(PASS\|FAIL\) " $(SPARES_SELFTEST_DIR)/$(1).log; exit $$status ))
+	@grep -q "$(3)" $(SPARES_SELFTEST_DIR)/$(1).log || { echo "selftest $(1): no '$(3)' in its output"; exit 1; }
+endef
+
+# selftest_reach NAME DEF REASON
+selftest_reach = $(call expect_reason,$(1),$(call reach_run,$(SPARES_SELFTEST_LEVEL),$(2), \
+                   $(SPARE_ISLANDS_$(SPARES_SELFTEST_LEVEL)),spare_reach),$(3))
+
+.PHONY: checks-spares-selftest
+checks-spares-selftest:
+	@mkdir -p $(SPARES_SELFTEST_DIR)
+	$(foreach fault,no_islands no_island short_island placement, \
+	  $(call checks_python,break_netlist) $(fault) $(SPARES_SELFTEST_DEF) $(SPARES_SELFTEST_DIR)/$(fault).def$(newline))
+	$(call selftest_reach,reach_no_islands,$(SPARES_SELFTEST_DIR)/no_islands.def,no spare island)
+	$(call selftest_reach,reach_no_island,$(SPARES_SELFTEST_DIR)/no_island.def,8 islands. 9 expected)
+	$(call selftest_reach,reach_short_island,$(SPARES_SELFTEST_DIR)/short_island.def,island i02 holds 14 cells)
+	$(call selftest_reach,reach_placement,$(SPARES_SELFTEST_DIR)/placement.def,no placement of)
+	$(call selftest_reach,reach_missing,$(SPARES_SELFTEST_DIR)/missing.def,No such file)
+	$(call expect_reason,reach_limit,$(call reach_run,$(SPARES_SELFTEST_LEVEL),$(SPARES_SELFTEST_DEF), \
+	  $(SPARE_ISLANDS_$(SPARES_SELFTEST_LEVEL)),spare_reach) --reach 10,registers beyond 10 um)
+
+# Spare flops leave the scan count by their name alone, so a spare flop
+# renamed out of the pattern is a scan flop on no chain
+	sed 's/\bspare_i00_sdff1\b/island_i00_sdff1/' $(SPARES_SELFTEST_NETLIST) > $(SPARES_SELFTEST_DIR)/renamed.v
+	$(call expect_reason,scan_renamed_spare,$(call checks_python,scan_chains) $(SPARES_SELFTEST_DIR)/renamed.v \
+	  $(checks_kit),1 scan flops are on no chain)
+
+# A table without the results of either level
+	$(call expect_reason,before_after,$(call checks_python,before_after) --start $(SPARES_START_$(SPARES_SELFTEST_LEVEL)) \
+	  --spares $(SPARES_SELFTEST_LEVEL) --results $(SPARES_SELFTEST_DIR)/none --logs $(SPARES_SELFTEST_DIR)/none, \
+	  figures missing)
+	@echo "checks-spares-selftest: every spare check refused its faulty input"
 
 define newline
 
