@@ -82,6 +82,34 @@ tmvp_1100_eco2,setup_slack_ns,0.016569
 tmvp_1100_eco2,synth_cells,36722
 tmvp_1100_eco2,timed_endpoints,70350
 tmvp_1100_eco2,wire_length_um,454516
+tmvp_1100_spares,bench_br_candidate_permille,978
+tmvp_1100_spares,bench_cycles,8242
+tmvp_1100_spares,bench_idle_end_ns,5732
+tmvp_1100_spares,bench_idle_start_ns,3002
+tmvp_1100_spares,bench_latency_center_cycles,14
+tmvp_1100_spares,bench_latency_cycles,14
+tmvp_1100_spares,bench_light_br_latency_cycles,0
+tmvp_1100_spares,bench_light_center_latency_cycles,14
+tmvp_1100_spares,bench_lookups_per_kcycle,3994
+tmvp_1100_spares,bench_mixed_lookups_per_kcycle,1346
+tmvp_1100_spares,bench_scalers_per_bank,2
+tmvp_1100_spares,bench_stall_cycles,1124
+tmvp_1100_spares,bench_window_end_ns,7211
+tmvp_1100_spares,bench_window_start_ns,3571
+tmvp_1100_spares,cell_area_um2,9087.39
+tmvp_1100_spares,core_area_um2,39343.4
+tmvp_1100_spares,die_area_um2,41100.5
+tmvp_1100_spares,excepted_endpoints,4042
+tmvp_1100_spares,exceptions,17
+tmvp_1100_spares,hold_slack_ns,0.005507
+tmvp_1100_spares,lookups_per_kcycle_per_scaler,1997
+tmvp_1100_spares,max_delays_ns,0.909
+tmvp_1100_spares,period_ns,0.909
+tmvp_1100_spares,power_mw,90.4755
+tmvp_1100_spares,setup_slack_ns,0.015571
+tmvp_1100_spares,synth_cells,36722
+tmvp_1100_spares,timed_endpoints,70350
+tmvp_1100_spares,wire_length_um,455007
 tmvp_bank,bench_br_candidate_permille,978
 tmvp_bank,bench_cycles,8080
 tmvp_bank,bench_idle_end_ns,6076
@@ -240,3 +268,31 @@ tmvp_eco2,setup_slack_ns,0.019607
 tmvp_eco2,synth_cells,36617
 tmvp_eco2,timed_endpoints,70356
 tmvp_eco2,wire_length_um,464382
+tmvp_spares,bench_br_candidate_permille,978
+tmvp_spares,bench_cycles,8150
+tmvp_spares,bench_idle_end_ns,6096
+tmvp_spares,bench_idle_start_ns,3096
+tmvp_spares,bench_latency_center_cycles,14
+tmvp_spares,bench_latency_cycles,14
+tmvp_spares,bench_light_br_latency_cycles,14
+tmvp_spares,bench_light_center_latency_cycles,14
+tmvp_spares,bench_lookups_per_kcycle,3981
+tmvp_spares,bench_mixed_lookups_per_kcycle,1303
+tmvp_spares,bench_scalers_per_bank,2
+tmvp_spares,bench_stall_cycles,1074
+tmvp_spares,bench_window_end_ns,7840
+tmvp_spares,bench_window_start_ns,3840
+tmvp_spares,cell_area_um2,9260.06
+tmvp_spares,core_area_um2,39343.4
+tmvp_spares,die_area_um2,41100.5
+tmvp_spares,excepted_endpoints,4042
+tmvp_spares,exceptions,17
+tmvp_spares,hold_slack_ns,0.003656
+tmvp_spares,lookups_per_kcycle_per_scaler,1990.5
+tmvp_spares,max_delays_ns,1
+tmvp_spares,period_ns,1
+tmvp_spares,power_mw,82.6946
+tmvp_spares,setup_slack_ns,0.018216
+tmvp_spares,synth_cells,36617
+tmvp_spares,timed_endpoints,70356
+tmvp_spares,wire_length_um,464890

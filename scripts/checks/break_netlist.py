@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# break_netlist.py : faulty netlist copies for the checks' own tests
+# break_netlist.py : faulty netlist and DEF copies for the checks' tests
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -103,6 +103,45 @@ def break_netlist_reset(text, signal, source):
     return text[:match.start(2)] + body + text[match.end(2):], True
 
 
+def drop_components(text, pattern):
+    # Components whose name matches leave the DEF, and its count follows
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        return text, False
+    kept = []
+    dropped = 0
+    for line in section.group(2).splitlines(keepends=True):
+        name = re.match(r"\s*- (\S+) ", line)
+        if name and re.fullmatch(pattern, name.group(1)):
+            dropped += 1
+        else:
+            kept.append(line)
+    if dropped == 0:
+        return text, False
+    count = int(section.group(1)) - dropped
+    return text[:section.start()] + f"COMPONENTS {count} ;\n" + "".join(kept) + text[section.end(2):], True
+
+
+def break_no_islands(text):
+    return drop_components(text, r"spare_i\d+_\w+")
+
+
+def break_no_island(text):
+    # The third island goes whole
+    return drop_components(text, r"spare_i02_\w+")
+
+
+def break_short_island(text):
+    # The third island loses its two flops
+    return drop_components(text, r"spare_i02_(sdff|rdff)\d+")
+
+
+def break_placement(text):
+    # A register's placement loses its coordinates
+    text, count = re.subn(r"^(\s*- \S+ SDF\w+ \+ PLACED )\( -?\d+ -?\d+ \)", r"\1( )", text, count=1, flags=re.M)
+    return text, count == 1
+
+
 FAULTS = {
     "unapproved": break_unapproved,
     "slvt": break_slvt,
@@ -111,11 +150,15 @@ FAULTS = {
     "chain": break_chain,
     "reset": break_reset,
     "netlist_reset": None,
+    "no_islands": break_no_islands,
+    "no_island": break_no_island,
+    "short_island": break_short_island,
+    "placement": break_placement,
 }
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of a netlist with one known fault.")
+    parser = argparse.ArgumentParser(description="Writes a copy of a netlist or DEF with one known fault.")
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("source")
     parser.add_argument("target")

@@ -60,9 +60,13 @@ def main():
     sources = collections.Counter()
     ungated = []
     flops = 0
+    spares = 0
     for leaf in design.leaves:
         cell = kit.cell(leaf.master)
         if cell is None or not cell.flop or leaf.master in kit.macros:
+            continue
+        if netlist.is_spare(leaf.path):
+            spares += 1
             continue
         flops += 1
         clock_pins = sorted(cell.clock_pins)
@@ -80,6 +84,11 @@ def main():
         netlist.fail_line(label, f"no Liberty view for {', '.join(unknown[:5])}")
     if flops == 0:
         netlist.fail_line(label, f"no flops under {design.top}")
+
+    # Spare flops have their clock tied low until a metal fix joins it to a
+    # leaf of the tree, so the share is that of the function's flops.
+    if spares:
+        print(f"  {spares} spare flops left out (spare_i*): their clock is tied low, they take no clock")
 
     if arguments.list:
         with open(arguments.list, "w") as handle:

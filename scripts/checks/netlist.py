@@ -771,6 +771,14 @@ def leaf_name(path):
     return path.rsplit("/", 1)[-1]
 
 
+# Spare cells of the islands and their ties, at any level of the hierarchy
+SPARE_NAME = re.compile(r"spare_i\d+_\w+")
+
+
+def is_spare(path):
+    return SPARE_NAME.fullmatch(leaf_name(path)) is not None
+
+
 def vt_of(master):
     match = re.search(r"_ASAP7_75t_(SL|SRAM|L|R)$", master)
     return match.group(1) if match else None

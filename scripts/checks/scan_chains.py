@@ -23,12 +23,16 @@ class Tracer:
         self.kit = kit
         self.loads = collections.defaultdict(list)
         self.scan_flops = set()
+        self.spare_flops = set()
         for leaf in design.leaves:
             cell = kit.cell(leaf.master)
             if cell is None:
                 continue
             if cell.flop and "SI" in cell.pins:
-                self.scan_flops.add(leaf.path)
+                if netlist.is_spare(leaf.path):
+                    self.spare_flops.add(leaf.path)
+                else:
+                    self.scan_flops.add(leaf.path)
             for pin, net in leaf.pins.items():
                 if cell.pins.get(pin.split("[")[0]) == "input":
                     self.loads[net].append((leaf, pin, cell))
@@ -127,6 +131,10 @@ def main():
         chains.append((index, length, inversions % 2))
         print(f"  chain {index}: {length} flops, {inversions} inversions")
 
+    # A spare scan flop joins a chain only by a later metal fix
+    if tracer.spare_flops:
+        print(f"  {len(tracer.spare_flops)} spare scan flops left out (spare_i*): they take no clock "
+              f"and are on no chain")
     off_chain = len(tracer.scan_flops - on_chain)
     if off_chain:
         faults.append(f"{off_chain} scan flops are on no chain")
