@@ -207,6 +207,38 @@ waits for a column, a start completes whatever the fabric does with
 ``axi_arready``, and every refill fetch that begins after ``BUSY`` reads
 clear reads the new picture's field.
 
+1.6 Release 1.5: spare-cell islands
+------------------------------------
+
+Release 1.5 is the production base for metal-only ECOs: each shipping level
+holds islands of spare cells (block plan, section 19), and release 1.5's
+views replace release 1.4's and the partitions' views of releases 1.0 and
+1.2. The function, ports, pins, pin order, outline, registers and every
+released cell's place are those of release 1.4. The table below lists the
+hand-off folders and their spares.
+
+===========================================  =======  =====  ===========================
+Folder under ``build/handoff``               Islands  Cells  Replaces
+===========================================  =======  =====  ===========================
+``tmvp_bank_spares`` (1.0 GHz partition)     9        144    ``tmvp_bank``
+``tmvp_bank_1100_spares`` (grade partition)  9        144    ``tmvp_bank_1100``
+``tmvp_spares`` (1.0 GHz top)                47       752    ``tmvp_eco2``
+``tmvp_1100_spares`` (grade top)             47       752    ``tmvp_1100_eco2``
+===========================================  =======  =====  ===========================
+
+Each island holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of
+``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1``, ``BUFx4``, ``SDFHx1``,
+``DFFASRHQNx1`` and ``ICGx1``, and a ``TIEHIx1`` and a ``TIELOx1`` that tie
+its inputs (clocks low, the reset flop's set and reset high). The file
+``LEVEL_spares.txt`` in each folder lists every spare cell with its island,
+master, place and orientation. Spare cells and their tie nets are named
+``spare_iNN_*``, are marked don't-touch in the routed database, and must be
+kept by any later flow. Each spares level's LEF keeps its start's size,
+pins, pin shapes and pin order (``make spares-lef-compare``); the
+partitions' obstructions differ only on the SLVT implant layers, where spare
+cells of regular threshold voltage stand beside SLVT cells. The macro,
+module and library cell names are unchanged (``tmvp_bank``, ``tmvp``).
+
 2 Outline and pins
 ==================
 

@@ -86,3 +86,7 @@ tmvp_eco2-K-reuse-100um,tmvp_eco2,final,27.1,0.0,6.2,,0,9158.0,52.41,eco-start-i
 tmvp_1100_eco2-D-reuse-100um,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,8985.3,51.42,eco-start-idle.rst
 tmvp_eco2-release-1.4,tmvp_eco2,final,27.1,0.0,6.2,,0,9158.0,52.41,release-1.4.rst
 tmvp_1100_eco2-release-1.4,tmvp_1100_eco2,final,6.2,0.0,6.8,,0,8985.3,51.42,release-1.4.rst
+tmvp_bank_spares-SP,tmvp_bank_spares,final,41.4,0.0,8.2,,0,1104.0,52.78,spares.rst
+tmvp_bank_1100_spares-SP8,tmvp_bank_1100_spares,final,16.3,0.0,8.1,,0,1117.0,53.41,spares.rst
+tmvp_spares-ST,tmvp_spares,final,27.0,0.0,6.2,,0,9158.0,52.41,spares.rst
+tmvp_1100_spares-SG,tmvp_1100_spares,final,6.2,0.0,6.8,,0,8983.6,51.42,spares.rst
