@@ -237,7 +237,12 @@ kept by any later flow. Each spares level's LEF keeps its start's size,
 pins, pin shapes and pin order (``make spares-lef-compare``); the
 partitions' obstructions differ only on the SLVT implant layers, where spare
 cells of regular threshold voltage stand beside SLVT cells. The macro,
-module and library cell names are unchanged (``tmvp_bank``, ``tmvp``).
+module and library cell names are unchanged (``tmvp_bank``, ``tmvp``), and
+the tops' LEFs equal release 1.4's in size, pins and pin order. ``make
+handoff-compare`` found every port within one clock following flat timing
+within 5.6 ps of setup and 2.0 ps of hold at ``tmvp_spares`` and within
+3.1 ps and 1.0 ps at ``tmvp_1100_spares`` (*Spare-cell islands, release
+1.5*, section 6).
 
 2 Outline and pins
 ==================

@@ -179,6 +179,10 @@ in ``tmvp_bank_spares``, two and one in the grade's), where RVT spare cells
 stand beside SLVT cells; the tops' LEFs compare equal in pins and size.
 ``make handoff`` wrote the four levels' views with each level's places file
 of spare cells, and the resolved constraints of each passed their re-read.
+``make handoff-compare`` on the spares tops' hand-off found every port
+within one clock following flat timing within 5.6 ps of setup and 2.0 ps of
+hold at ``tmvp_spares`` and within 3.1 ps and 1.0 ps at
+``tmvp_1100_spares``, against bounds of 10 and 5 ps.
 
 7 Not run or open
 =================
@@ -190,8 +194,6 @@ of spare cells, and the resolved constraints of each passed their re-read.
   (design review, S-3); an ECO there may have to use a farther island.
 - The reset flop of the island has no scan and an asynchronous reset that
   the design's reset scheme does not use (design review, S-8).
-- The views against flat timing (``make handoff-compare``) were not run on
-  the spares tops.
 - The proofs and the protocol models were not run again, since the RTL did
   not change.
 - The grade top's utilization stays open (``utilization_tmvp_1100_spares``).
