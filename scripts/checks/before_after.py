@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import summary
+
 
 class Missing(Exception):
     pass
@@ -48,14 +50,10 @@ def find(path, pattern, what):
 
 
 def read_result(path):
-    values = {}
-    for line in read_lines(path):
-        key, _, value = line.strip().partition(" ")
-        if key:
-            values[key] = value
-    if values.get("verdict") not in ("PASS", "FAIL"):
-        raise Missing(f"no verdict in {path}")
-    return values
+    try:
+        return summary.read_result(path)
+    except ValueError as error:
+        raise Missing(str(error))
 
 
 def worst(verdicts):
