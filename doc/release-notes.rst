@@ -16,7 +16,7 @@ run, and every figure names the run that gave it. All timing and power
 figures rest on the SRAMs' typical-only views derated by 10%, so they are
 estimates.
 
-The table below lists releases 1.0 to 1.4.
+The table below lists the releases.
 
 =======  ========  =====================================  =============
 Release  Commit    Configurations added                   Release run
@@ -26,6 +26,7 @@ Release  Commit    Configurations added                   Release run
 1.2      345bdb0   ``tmvp_bank_1100``, ``tmvp_1100``      *Release 1.2*
 1.3      cb8e721   (none, testbench only)                 *Release 1.3*
 1.4      68c7daa   ``tmvp_eco2``, ``tmvp_1100_eco2``      *Release 1.4*
+1.5      f9dd5b4   the four ``*_spares`` levels           *Release 1.5*
 =======  ========  =====================================  =============
 
 1 Release 1.0
@@ -417,6 +418,32 @@ partitions of runs P and P8, and ``tmvp_spares`` and ``tmvp_1100_spares`` on
 release 1.4's tops of runs ECO2-K and G-D, each top holding its grade's
 spares partition. Every released cell keeps its master, place and
 connections, and the function is release 1.4's. Release 1.5 is the
-production base for metal-only ECOs. The design is commit @@COMMIT@@.
+production base for metal-only ECOs, at commit f9dd5b4.
 
-@@RUN@@
+Nine islands stand in each partition and 47 in each top, 16 cells each
+(1.74% and 1.10% of the standard-cell area), with every register within
+11.98 um of an island in a partition and 16.12 um at a top. Cells added
+were 144 and 752, none removed, resized or moved, and the nets rerouted 36,
+39, 198 and 179 (*Spare-cell islands, release 1.5*, sections 2 and 4).
+
+The release run (*Release 1.5*, section 2) was one ``make signoff`` from a
+clean checkout with nothing else on the machine, which took 4,402 s (73.4
+minutes). It rebuilt every layout identical to runs P, T11, ECO-E, P8, T14,
+ECO2-K and G-D and the new ones to SP, SP8, ST and SG, and gave these lines::
+
+    SIGNOFF PASS tmvp_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tmvp_bank_1100_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tmvp_spares: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS tmvp_1100_spares: 31 passed; not applicable: antenna, rebuilt, faults
+    checks-spares: all passed
+    checks-1100-spares failed: checks-utilization-tmvp_1100_spares
+
+The failing script is the grade top's listed utilization, so ``make
+signoff`` ended ``signoff failed``. ``signoff run --release`` then gave SIGNOFF PASS at all four
+configurations (30, 30, 31 and 31 checks passed).
+
+Open: the grade top's utilization (``utilization_tmvp_1100_spares``); no
+trial metal-only ECO was run, so the procedure of the block plan, section
+19.5, and its comparison of the supply nets are unproven; some islands of
+the tops stand where the start's routing was crowded, and the island's reset
+flop has no scan (design review, section 9).

@@ -90,3 +90,7 @@ tmvp_bank_spares-SP,tmvp_bank_spares,final,41.4,0.0,8.2,,0,1104.0,52.78,spares.r
 tmvp_bank_1100_spares-SP8,tmvp_bank_1100_spares,final,16.3,0.0,8.1,,0,1117.0,53.41,spares.rst
 tmvp_spares-ST,tmvp_spares,final,27.0,0.0,6.2,,0,9158.0,52.41,spares.rst
 tmvp_1100_spares-SG,tmvp_1100_spares,final,6.2,0.0,6.8,,0,8983.6,51.42,spares.rst
+tmvp_bank_spares-release-1.5,tmvp_bank_spares,final,41.4,0.0,8.2,,0,1104.0,52.78,release-1.5.rst
+tmvp_bank_1100_spares-release-1.5,tmvp_bank_1100_spares,final,16.3,0.0,8.1,,0,1117.0,53.41,release-1.5.rst
+tmvp_spares-release-1.5,tmvp_spares,final,27.0,0.0,6.2,,0,9158.0,52.41,release-1.5.rst
+tmvp_1100_spares-release-1.5,tmvp_1100_spares,final,6.2,0.0,6.8,,0,8983.6,51.42,release-1.5.rst
