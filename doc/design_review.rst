@@ -839,13 +839,20 @@ built layouts. The table below gives the findings.
      - block plan, section 19.4
    * - S-12
      - Leaving spares out of the utilization and gating figures changes
-       how the specification's figures are measured, though both pass with
-       them counted (94.3% gated at a top).
+       how the specification's figures are measured. Gating passes with
+       them counted (94.3% gated at a top). The utilization band passes at
+       three of the four shipping levels only with the spares left out.
+       Counted, they add 0.93 point in each partition and 0.58 point at
+       each top, giving 53.71% in ``tmvp_bank_spares`` and 54.34% in
+       ``tmvp_bank_1100_spares`` against 52.5 to 53.5%, and 52.99% in
+       ``tmvp_spares`` against 51.5 to 52.5%. Only ``tmvp_1100_spares``
+       (52.00%) would pass.
      - low
      - Kept: the utilization band applies to the function's cells, with
        the spares reported as their own share, and spare flops, which take
        no clock, are listed apart from the gating share.
-     - utilization and gating scripts on the four configurations
+     - utilization and gating scripts on the four configurations (runs
+       SP, SP8, ST and SG)
 
 The review did not examine the tops' sign-off runs, which did not exist yet,
 or idle power with the spares' leakage.

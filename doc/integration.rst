@@ -372,10 +372,12 @@ core           lookups in flight, response buffers, window, write-back staging a
                memory engine are cleared; the register file keeps its values and
                ``STATUS.READY`` reads 0; nothing is accepted until the next picture start;
                the fabric side finishes any AXI burst it has started, with write beats
-               without strobes, and absorbs read data and write responses
+               without strobes, and absorbs read data and write responses, which set
+               no ``AXI_ERR``
 fabric         the refill in flight is abandoned if read data is still due, and fetched
                again later; a write-back CTU with any command or beat sent and not all
-               responses back is lost and sets ``LOST_WB``; lookups to valid columns go on
+               responses back is lost and sets ``LOST_WB`` (free when a core reset
+               overlaps); lookups to valid columns go on
 configuration  the register file returns to its reset values; the running picture goes
                on; a pending picture start either completes or is abandoned, never loaded
                in part, and ``BUSY`` reads 0 afterwards
@@ -403,8 +405,10 @@ clears. A refill fetch that is in flight at the start finishes in the old
 collocated field, and no fetch of the new picture starts before its entries
 are written. In release 1.4 a fetch that the window has queued behind the
 one in flight does not hold the start and is not made. Releases 1.0 to 1.3
-wait for it (section 1.5). Every write-back beat of a CTU inside the picture must be sent,
-because entries that no beat wrote hold unspecified values in memory.
+wait for it (section 1.5). Every write-back beat of a CTU inside the picture
+must be sent, because entries that no beat wrote hold unspecified values in
+memory, and the CTU must be closed by its last beat before ``START`` is
+written, because the beats of a CTU still open at the start are dropped.
 
 7 AXI master
 ============
@@ -426,17 +430,24 @@ write strobes                 all ones, except beats sent after a core reset (se
 bursts of a transfer          8 reads for each refill of a CTU column, 8 writes for each
                               write-back CTU, in address order
 bursts in flight              at most 15 reads and 15 writes at the port
-write data                    follows its address; at most two bursts of data are owed
-                              to addresses already issued
+write data                    follows its address; at most two bursts and one beat
+                              (33 beats) of data are owed to accepted addresses
 error responses               any response but OKAY sets ``STATUS.AXI_ERR``; read data
-                              is stored as received
+                              is stored as received; responses absorbed after a core
+                              reset set nothing (section 5)
+reset                         ``rst_fab_n``, with which the slave must be reset;
+                              ``axi_rready`` and ``axi_bready`` may be high as soon as
+                              the fabric side is out of reset, so no response to an
+                              address issued before a fabric reset may arrive after it
 ============================  ==================================================================
 
-The figures of bursts in flight and of write data owed are those of the
-AXI channel registers in the RTL (``tmvp_axi_master``). The memory engine
-takes one refill at a time, and a write-back CTU may start before the write
-responses of the one before have returned. The interconnect supplies cache
-and protection attributes, which the unit does not drive.
+The figures of bursts in flight and of write data owed are those of the AXI
+channel registers in the RTL (``tmvp_axi_master``). A write address is issued
+while up to 16 beats of the bursts before it are still to be loaded into the W
+channel register, which can also hold a beat that the slave has not taken. The
+memory engine takes one refill at a time, and a write-back CTU may start
+before the write responses of the one before have returned. The interconnect
+supplies cache and protection attributes, which the unit does not drive.
 
 8 Scan
 ======

@@ -62,27 +62,28 @@ Port            Clock           Minimum low time
 ``rst_cfg_n``   ``clk_cfg``     16 ``clk_cfg`` cycles (80 ns)
 ==============  ==============  ================================
 
-A core reset alone clears every lookup in flight, the response buffers,
-the window, the write-back staging state and the memory engine. The fabric
-side finishes any AXI burst that it has started, from its own beat count:
-write beats carry no strobes, and read data and write responses are
-absorbed. The register file keeps its values, and ``STATUS.READY`` reads 0
-until the next picture start. The core's copy of the picture registers is
-cleared, and lookups and write-back stay stalled until the next picture start
-(section 7.3). A picture start that was pending is abandoned and ``BUSY``
-clears.
+A core reset alone clears every lookup in flight, the response buffers, the
+window, the write-back staging state and the memory engine. The fabric side
+finishes any AXI burst that it has started, from its own beat count: write
+beats carry no strobes, and read data and write responses are absorbed.
+Responses absorbed in this way do not set ``AXI_ERR``. The register file keeps
+its values, and ``STATUS.READY`` reads 0 until the next picture start. The
+core's copy of the picture registers is cleared, and lookups and write-back
+stay stalled until the next picture start (section 7.3). A picture start that
+was pending is abandoned and ``BUSY`` clears.
 
-A fabric reset alone abandons the refill in flight if any of its read data
-is still to come. Its slot becomes invalid and is fetched again once the
-fabric crossing is back in use. A refill whose read data had all arrived is
+A fabric reset alone abandons the refill in flight if any of its read data is
+still to come. Its slot becomes invalid and is fetched again once the fabric
+crossing is back in use. A refill whose read data had all arrived is
 completed. A write-back CTU is lost when the fabric reset reaches the core
 side after any of its write commands or beats had been passed toward the
-fabric and before all its write responses had returned. The sticky
-``LOST_WB`` status bit is then set, even when memory had accepted all the
-data of that CTU, and the CTU's place in memory holds unspecified values. A
-CTU that is still staged, or is being drained from the banks without having
-sent anything toward the fabric, waits and is written once the crossing is
-back in use. Lookups continue for columns that are already valid.
+fabric and before all its write responses had returned. The sticky ``LOST_WB``
+status bit is then set, even when memory had accepted all the data of that
+CTU, and the CTU's place in memory holds unspecified values. When a core reset
+overlaps the fabric reset, whether such a CTU sets ``LOST_WB`` is free. A CTU
+that is still staged, or is being drained from the banks without having sent
+anything toward the fabric, waits and is written once the crossing is back in
+use. Lookups continue for columns that are already valid.
 
 A configuration reset alone returns the register file to its reset values.
 The counters ``MISS_COUNT`` and ``STALL_COUNT`` then take, with the first
@@ -98,11 +99,16 @@ running picture resumes. In both cases ``BUSY`` reads 0 after the reset.
 No port accepts a transfer while the logic behind it is in reset or while a
 crossing that it needs has not finished its reset handshake. Ready,
 acknowledge and valid outputs are low from the edge at which a reset reaches
-the logic until the first cycle in which a transfer can be taken. The
-register port needs the configuration crossing for every access, so it
-acknowledges nothing during a core reset either. An access that is pending
-when a reset begins is acknowledged after the reset, and a read then returns
-the values after the reset.
+the logic until the first cycle in which a transfer can be taken. After a
+fabric reset, ``axi_rready`` and ``axi_bready`` may be high as soon as the
+fabric side is out of reset, because read data and write responses come only
+for addresses issued once the crossing is back in use. The register port needs
+the configuration crossing for every access, so it acknowledges nothing during
+a core reset either. An access acknowledged before a reset reaches the logic
+returns the values before it. One still pending when the reset reaches the
+logic is performed and acknowledged after the reset, so a write changes the
+register file as the reset left it, and a read returns the values after the
+reset.
 
 2.3 Crossings
 -------------
@@ -215,16 +221,16 @@ One valid/ready interface. A beat carries four entries of one 32x8 strip.
 The table below lists its fields. Entry fields are given per entry; entry
 ``k`` is the 8x8 block at x offset ``8*k`` within the strip.
 
-======================  =====  ======  ====================================================
+======================  =====  ======  ========================================================================================================
 Port                    Dir    Width   Description
-======================  =====  ======  ====================================================
+======================  =====  ======  ========================================================================================================
 ``wb_valid``            in     1       beat valid
 ``wb_ready``            out    1       beat ready
 ``wb_ctu_x``            in     6       CTU column in the picture
 ``wb_ctu_y``            in     6       CTU row in the picture
 ``wb_row``              in     4       8x8 row within the CTU, 0 to 15
 ``wb_strip``            in     2       32-sample strip within the CTU, 0 to 3
-``wb_mask``             in     4       entry ``k`` is written when bit ``k`` is set
+``wb_mask``             in     4       entry ``k`` is written with its data when bit ``k`` is set and as all zeros when it is clear (section 4)
 ``wb_last``             in     1       last beat of the CTU
 ``wb_l0_pred``          in     4x1     L0 prediction flag
 ``wb_l0_lt``            in     4x1     L0 reference is long-term
@@ -236,7 +242,7 @@ Port                    Dir    Width   Description
 ``wb_l1_dist``          in     4x16    POC distance to the L1 reference, signed
 ``wb_l1_mvx``           in     4x18    L1 vector, horizontal, signed
 ``wb_l1_mvy``           in     4x18    L1 vector, vertical, signed
-======================  =====  ======  ====================================================
+======================  =====  ======  ========================================================================================================
 
 3.5 AXI4 master (east edge, ``clk_fab``)
 ----------------------------------------
@@ -245,6 +251,9 @@ The unit is an AXI4 master with 32-bit addresses, 128-bit data and 4-bit
 IDs. Only the signals in the table below are present. The interconnect
 supplies cache and protection attributes. Read data that arrives with an
 error response is stored as received, and only ``AXI_ERR`` records it.
+``rst_fab_n`` is the reset of this interface, so the AXI slave must be reset
+with it, and no response to an address issued before a fabric reset may
+arrive after it.
 
 =================  =====  ======  =============================================
 Port               Dir    Width   Description
@@ -549,7 +558,9 @@ write-back uses ``CUR_BASE``.
 
 The registers are in the ``clk_cfg`` domain. Reads of an unmapped address
 return zero and writes to it are ignored. An address whose bits 1:0 are not
-zero is unmapped. The table below lists the registers.
+zero is unmapped. Bits that the table does not name, and bits 10:0 of
+``COL_BASE`` and ``CUR_BASE``, read as zero. The table below lists the
+registers.
 
 =======  ================  ======  ==========  ==================================================
 Offset   Name              Access  Reset       Description
@@ -561,7 +572,7 @@ Offset   Name              Access  Reset       Description
 0x10     ``CUR_BASE``      RW      0           current field base, bits 10:0 ignored
 0x14     ``PIC_PARAMS``    RW      0           bits 7:0 ``TB_L0``, 15:8 ``TB_L1`` (signed), 16 ``LT_L0``, 17 ``LT_L1``, 18 ``NO_BACKWARD_PRED``, 19 ``COLLOCATED_FROM_L0``
 0x18     ``MISS_COUNT``    R       0           lookups answered for a column older than the window, saturating at 2^32-1
-0x1C     ``CLEAR``         W       0           bit 0 clears ``LOST_WB``, bit 1 clears ``AXI_ERR``, bit 2 clears ``MISS_COUNT``, bit 3 clears ``STALL_COUNT`` (release 1.1)
+0x1C     ``CLEAR``         W       0           bit 0 clears ``LOST_WB``, bit 1 clears ``AXI_ERR``, bit 2 clears ``MISS_COUNT``, bit 3 clears ``STALL_COUNT`` (release 1.1); reads as zero
 0x20     ``ID``            R       0x544D5650  constant
 0x24     ``STALL_COUNT``   R       0           ``clk_core`` cycles in which a lookup stalls at the window check (5.3), saturating at 2^32-1; release 1.1
 =======  ================  ======  ==========  ==================================================
@@ -610,7 +621,9 @@ of the picture registers, invalidates the window, clears ``BUSY`` and sets
 ``BUSY`` clears together with the status that follows the start, so a
 ``STATUS`` read that shows ``BUSY`` clear also shows the new ``READY``.
 ``READY`` stays set while a later start is pending. After a core reset
-nothing is accepted until the first picture start.
+nothing is accepted until the first picture start. The beats of a CTU that
+has not been closed by its last beat before ``START`` is written are dropped,
+and beats taken after the start belong to the new picture.
 
 A picture start does not wait for a refill fetch in flight, and a fetch
 that the window has asked for behind it does not hold the start either. The

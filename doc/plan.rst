@@ -550,7 +550,8 @@ address and write enable go to all four banks. One spare entry in the packer
 absorbs the cycle that ``staging_block`` takes. Two CTUs are staged at a
 time, one in each half of the 128x64 staging macro. The first CTU after a
 reset or a picture start uses half 0, and the half changes after each last
-beat.
+beat. A picture start returns both halves to the packer, so the beats of a
+CTU that its last beat has not closed are dropped and never written.
 
 When the last beat of a CTU is written, the engine drains the half. It reads
 one bank a cycle in raster order (the result is ``DRAIN_LATENCY`` cycles
@@ -678,7 +679,12 @@ Each crossing is reset as a whole. A side that enters reset tells the other
 through a synchronizer. Both sides then hold their pointers, toggles and data
 until both report that they have stopped, and only then clear them. Neither
 side uses the crossing again until both report that they are out of reset.
-Each side gives its logic an ``up`` level for that purpose.
+Each side gives its logic an ``up`` level for that purpose. In a crossing
+between ``clk_core`` and ``clk_fab`` the fabric side's level rises once the
+core side has lowered its request, a few cycles before the core side's own,
+and ``tmvp_axi_master`` raises ``axi_rready`` and ``axi_bready`` from it. No
+response can come before the core side issues an address, as long as the AXI
+slave is reset with ``rst_fab_n`` (interface specification, section 3.5).
 
 10 Resets
 =========
@@ -710,7 +716,10 @@ configuration  register file and the configuration side of ``tmvp_cfg_cross``; t
 
 After a core reset the fabric side finishes any burst it has started from its
 own beat count. Write beats then carry no strobes, and read data and write
-responses are absorbed.
+responses are absorbed without setting ``AXI_ERR``. When a core reset and a
+fabric reset overlap, which of them reaches the core first decides whether a
+CTU with write commands or beats out sets ``LOST_WB``, because the core reset
+clears the write-back engine and the core's pending status.
 
 11 Scan
 =======
@@ -1747,8 +1756,10 @@ Configuration              Start   Cells added  Nets rerouted
 The own scripts run on each configuration beside its start: flat timing,
 insertion delay and skew, clock slew at the grade, gating, SLVT share,
 approved cells, hold buffers, idle and full-load power with the spares'
-leakage, utilization with and without spares, scan shift through every
-chain (the spares outside them), the four-state reset check, and the reach
-of section 19.2 measured on the final layout (15 um and 25 um). The
-figures that count registers or flops (gating, scan) count the function's
-registers; spare flops, which take no clock, are listed apart.
+leakage, utilization with the spares left out and the spares' share of the
+placeable area, whose sum is the utilization with the spares and ties
+counted, scan shift through every chain (the spares outside them), the
+four-state reset check, and the reach of section 19.2 measured on the final
+layout (15 um and 25 um). The figures that count registers or flops (gating,
+scan) count the function's registers; spare flops, which take no clock, are
+listed apart.
